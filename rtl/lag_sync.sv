@@ -1,0 +1,17 @@
+module lag_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  // two stages, no reset and no logic between them
+  logic [WIDTH-1:0] first_stage;
+
+  always_ff @(posedge clk) begin
+    first_stage <= d;
+    q <= first_stage;
+  end
+
+endmodule

@@ -1,0 +1,32 @@
+# Temagami-LAG member partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 66000                  # twice the planned 33,000
+
+[limits]
+ir_drop_pct = 1.0              # the partition's share of the 3% per rail
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.9
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "*"                     # scan shift on both clock ports
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw = { fakeram_256x64 = 3.0, fakeram7_256x32 = 1.5 }
