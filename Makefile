@@ -1,0 +1,14 @@
+BUILD ?= build
+THREADS ?= 8
+
+.PHONY: all synth place signoff model bench clean
+all: place
+
+include tools/tools.mk
+-include flow/member.mk
+-include flow/top.mk
+-include model/model.mk
+-include tb/bench.mk
+
+clean:
+	rm -rf $(BUILD)/*
