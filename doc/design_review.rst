@@ -1,0 +1,226 @@
+==========================
+Temagami-LAG design review
+==========================
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across the boundaries and corners, the clock and
+power plans, and the design's own hazards. Each fault below was shown with a
+failing case and fixed in the plan, or left open with its reason. Test names
+are runs of ``lag_tx_tb`` (``test=NAME``). The protocol models are the
+message model and the credit pipeline model (``make model``).
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - A channel's largest pool holds one credit. A rebalancing step moves it
+       in the same cycle in which a pick takes it, so the pool wraps or one
+       credit is spent twice.
+     - serious
+     - Rebalancing moves a credit only from a source whose registered count
+       is at least 2 and exceeds the destination's by at least 2.
+     - credit pipeline model, ``test=rebalance`` with near-empty pools and a
+       far-end occupancy check
+   * - O2
+     - The far end withholds one channel for three ticks. Every member's
+       counter of that channel saturates on one tick, all members fail, and
+       re-spray has no survivor. MAC backpressure also aged flits that were
+       never sent.
+     - serious
+     - A channel counter advances only while another live member has received
+       a report of that channel since the last tick. The acknowledgment
+       counter ages only flits that have finished at the MAC.
+     - ``test=congestion``, far-end backpressure longer than the timeout and
+       long MAC backpressure, with no member failing
+   * - O3
+     - Ingress equals drain capacity, so a lost beat is lost for good. With
+       writes ahead of drain reads and a ranking a cycle old, a member gets
+       writes in long runs that starve its drain and idle its MAC.
+     - serious
+     - Two-flit drain buffer with each read issued at least three cycles
+       ahead, counting reads in flight. No member is picked in more than two
+       consecutive cycles.
+     - ``test=workload``, ``tx_bits_per_cycle`` at least 1022 and idle
+       cycles printed per member
+   * - O4
+     - Both heads wait on one channel that frees about one credit a cycle.
+       The first slot always takes it, and ``in1`` and its other channels
+       stall behind it.
+     - serious
+     - The order of the two slots changes so that a waiting slot goes first,
+       by the registered priority bit of R5.
+     - ``test=starve`` with a progress check on each stream, credit pipeline
+       model
+   * - E1
+     - Every member fails. Re-spray has no target, a member may rejoin only
+       after its re-spray, and the port deadlocks.
+     - serious
+     - Re-spray pauses while no member is live and resumes when one is. O2
+       removes the common cause. The case is not closed (see R1).
+     - ``test=all_fail``, message model
+   * - E2
+     - A member fails by credit timeout with its link up and late reports
+       arrive on it, or its link drops with reports on the wire. The
+       channel loses those credits for good.
+     - serious
+     - The far end reports a running 16-bit freed-slot count per channel on
+       any live link, and the hub adds the difference. Reports that reach the
+       hub for a member that is not live join the free pool.
+     - message model with lost and late reports, ``test=link_down`` and
+       ``test=credit_timeout`` with the pools read over the ring at rest
+   * - E3
+     - ``rst_n`` alone in mid-traffic clears pools and pointers while the far
+       end still holds flits and acknowledgment counts, so both are out of
+       step after the reset.
+     - serious
+     - A core reset is a port reset. It drives ``mac_link_reset`` and
+       ``mac_port_reset``, the far end clears its state, and credits come
+       only from ring grants afterwards.
+     - ``test=core_reset`` with the far-end model reset by the port reset
+       and an access in the first cycle after the reset
+   * - E4
+     - Poisoning every codeword makes the sideband unreadable, so a poisoned
+       flit cannot be sent under its channel and sequence, and a real
+       sideband double error passes as poison.
+     - serious
+     - Only the eight data codewords are poisoned. An uncorrectable sideband
+       is a real fault, sent with ``mac_error`` or dropped from re-spray.
+     - ``test=errors``, data poison, data double errors and sideband double
+       errors
+   * - E5
+     - A member that timed out with its link up rejoins with empty pointers,
+       but the far end's acknowledgment count goes on from before, so new
+       flits are never acknowledged or stale counts free unsent entries.
+     - serious
+     - A member rejoins only after its link has gone down and up. It drives
+       ``mac_link_reset`` and ignores acknowledgments and reports until the
+       link is up again.
+     - message model, ``test=rejoin`` for each failure cause with the first
+       flit after rejoin acknowledged
+   * - B1
+     - The outline was sized from synthesis area. Scan, hold buffers on 708
+       SRAM inputs and the clock tree add 20 to 40%, so the routed partition
+       lands at 68 to 74% with the outline frozen.
+     - serious
+     - The outline is sized from the expected routed area (about 21,200 um2),
+       and 62% is measured on the routed partition.
+     - utilization check on the routed partition, from the partition's
+       first detailed route on
+   * - B2
+     - A 160 um row pitch is a multiple of neither the 0.192 um M6
+       reservation period nor the rows, so rows 1 and 2 put pins on reserved
+       M6 tracks and off the top's M4 tracks, and mirrored copies miss the
+       vertical tracks.
+     - serious
+     - Heights and pitches are multiples of 8.64 um and widths of 0.432 um,
+       with zero track offsets at both levels.
+     - floorplan check (CI), with each instance's origin and orientation
+       from the top's first floorplan on
+   * - B3
+     - A top balanced to the partition's clock-tree or multi-corner view
+       carries a 25 to 40 ps latency bias, and a trunk from the south end
+       skews by 40 to 50 ps at FF, so paths from the hub to row 0 fail flat
+       hold.
+     - serious
+     - Balance per corner to the routed partition's views, written one corner
+       per session without a clock driving cell. The tree is rooted at the
+       spine's centre with equal wire to every row. The partition budgets
+       keep 6 ps of hold margin.
+     - flat timing at FF with parasitics, hold per row, once both levels are
+       routed and extracted
+   * - B4
+     - With a matched register only on the returned data, rows 0 and 1 read
+       in 6 cycles and rows 2 and 3 in 7.
+     - serious
+     - Matched registers on both the re-spray request and the returned data
+       for rows 0 and 1.
+     - ``test=link_down``, which fails every member once,
+       ``respray_latency_cycles`` of 7 and ``respray_latency_spread_cycles``
+       of 0
+   * - B5
+     - Under the M6 reservation only minimum-width M6 lines fit between
+       blocked tracks, so the kit's usual M6 straps and supply pins do not
+       fit.
+     - minor
+     - M6 supply wires are minimum-width lines on free tracks, or the
+       partition's supply pins are on M5.
+     - floorplan check (CI), IR drop at both levels
+   * - B6
+     - At about 1.8 W/mm2 the top's drop was estimated at 1.6 to 2.4%
+       against its 2.0% share.
+     - minor
+     - Shares kept at 1.0% and 2.0%, because the reservation weakens the
+       partition's own grid. The top is fed from a 40 um bump grid.
+     - IR drop at both levels and their sum
+   * - B7
+     - The corridor count left out status, requests, scan and ring, about 490
+       wires, which left about 7 um of margin in a 90 um spine.
+     - minor
+     - The spine is planned at about 100 um for about 2,650 wires.
+     - top congestion map at global route
+
+Second review
+=============
+
+A second review of the plan, after the fixes above, found these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - What the design does now
+     - Covered by
+   * - R1
+     - Every member fails while some have unacknowledged flits. A failed
+       member may rejoin only after its own re-spray ends, and re-spray
+       resumes only when some member is live, so the port hangs for good.
+     - serious
+     - Open in this version. Only a core reset recovers the port. The
+       suggested fix lets a retrained and enabled member go live while no
+       member is live, by resending its own unsent entries.
+     - ``test=all_fail``, message model
+   * - R2
+     - The far end cannot tell a core reset from the loss of all links, so
+       it keeps or clears its history wrongly.
+     - serious
+     - Fixed. Each member has a ``mac_port_reset`` output, asserted with
+       ``mac_link_reset`` during a core reset and held until the link is seen
+       down. Only a port reset clears the far end's history.
+     - ``test=core_reset``, ``test=all_fail``, message model
+   * - R3
+     - Credit reports may use any link, so a healthy member whose own link
+       carries no report times out.
+     - serious
+     - Fixed in the far-end contract. The far end repeats every channel's
+       running count on every live link at least once in every 64 cycles,
+       and the legal minimum of ``TICK`` is 63.
+     - ``test=credit_timeout`` with no other member failing,
+       ``test=congestion``, message model
+   * - R4
+     - With few members live, one member's 10-bit pool receives more than
+       1023 credits and overflows.
+     - serious
+     - Fixed. Member pools are capped at 1023, the excess joins a 13-bit free
+       pool, and rebalancing never moves into a full pool.
+     - ``test=rebalance``, credit pipeline model
+   * - R5
+     - Swapping the pick order every cycle, under a credit that arrives with
+       the same period, always serves one slot first and starves the other
+       stream.
+     - serious
+     - Fixed. A registered priority bit gives the first pick to a slot that
+       waited while the other picked, until it has picked.
+     - ``test=starve``, credit pipeline model

@@ -1,0 +1,839 @@
+===========================
+Temagami-LAG specification
+===========================
+
+Temagami-LAG is the transmit side of one bonded switch port. The switch core
+delivers two streams of 512-bit flits, and the port sprays them over eight
+100G member links. Every member keeps each flit in a replay buffer until the
+far end acknowledges it. When a member fails, its unacknowledged flits are
+sprayed again over the surviving members, and its credits return to their
+channels. The port is built in ASAP7 at 900 ps (1.11 GHz) and is used 64
+times on the switch.
+
+The ports, the configuration ring and the registers are specified in the
+interface document (Temagami-LAG interface). This document specifies the
+behaviour behind them, the pipeline, and the physical plan. Figures that
+rest on the kit's typical-only SRAM models are marked as estimates.
+
+Targets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Value
+   * - Core clock ``clk``
+     - 900 ps at SS, 0.63 V, 100 C with 5% OCV; hold also at FF
+   * - Clock uncertainty
+     - 27 ps setup, 8 ps hold
+   * - Ring clock ``ring_clk`` and scan shift
+     - 100 MHz, asynchronous to ``clk``
+   * - Throughput
+     - at least 1,022 bits per cycle leaving the MACs (1.135 Tb/s) with eight
+       members, against 1,024 offered
+   * - Re-spray read latency
+     - 7 cycles for every member (the specification's limit is 10, equal for
+       every member)
+   * - Credit return latency
+     - 5 cycles (the specification's limit is 7)
+   * - Port timing
+     - ingress 360 ps, MAC 450 ps, ring 4 ns, each against its own clock
+   * - Partition utilization
+     - 62% on the routed partition, outline fixed at RTL freeze
+   * - Layers
+     - partition M1 to M6, top M1 to M7, power M8 and M9, one M6 track in
+       three reserved over the whole port
+   * - Threshold voltage mix
+     - SLVT at most 32% of cells, LVT free
+   * - Static IR drop
+     - 1.0% per rail in the partition and 2.0% at the top, 3% in all
+
+The member count is the parameter ``MEMBERS`` of ``lag_tx``. It is 8 in this
+implementation and may be 4, 6 or 8. Throughput is ``MEMBERS`` times 128 bits
+per cycle, because ingress offers 1,024 bits per cycle and each MAC drains 128.
+
+Hierarchy
+=========
+
+The design has two levels. The top ``lag_tx`` holds the spine logic and
+``MEMBERS`` instances of the hardened partition ``lag_member``. The spine has
+a hub at its south end and a corridor that runs north between the two columns
+of partitions. Member ``2k`` sits east of the spine in row ``k`` and member
+``2k+1`` sits west of it, rows counted from the south. The row of member
+``m`` is ``m/2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 28 15 15
+
+   * - Level
+     - Instance
+     - Module
+     - Planned cells
+     - Macros
+   * - top
+     - ``u_hub``
+     - ``lag_hub``
+     - 38,000 with the corridor
+     - none
+   * - top
+     - ``u_corridor``
+     - ``lag_corridor``
+     -
+     - none
+   * - partition
+     - ``g_member[m].u_member``
+     - ``lag_member``, one netlist
+     - 33,000 each
+     - 9 ``fakeram_256x64``, 1 ``fakeram7_256x32``
+
+The hub holds the ingress skid buffers, the ranking and pick, the credit
+pools, re-spray control and its queue, member health, the hub registers, the
+hub's ring node and the reset synchronizers. The corridor holds, for each row,
+the write multiplexers of both members, the register stage between rows 1 and
+2, and the matched registers of rows 0 and 1. The member holds the write
+input, the encoders, the replay buffer and its port arbiter, the decoders,
+the drain, the decode and aging of credit reports and acknowledgments, the
+member registers and the member's ring node.
+
+Every SRAM sits behind a wrapper (``lag_sram_256x64``, ``lag_sram_256x32``),
+every clock gate behind ``lag_clock_gate`` and every synchronizer behind
+``lag_sync``.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 0.9 ns
+     - datapath and control of the hub, corridor and members
+   * - ``ring_clk``
+     - 10 ns
+     - the ring side of every ring node
+
+The two clocks are asynchronous. The only crossings are inside the ring nodes,
+which reach the core registers through a request and acknowledge handshake
+with two-flop synchronizers, holding address and data stable while it runs.
+
+There are two modes. In ``func`` mode ``scan_en`` and ``test_mode`` are held
+at 0. In ``shift`` mode both are held at 1 and the tester drives 100 MHz on
+``clk`` and ``ring_clk``. ``test_mode`` enables every clock gate.
+
+Resets
+------
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) are asynchronous active-low
+inputs. Each is synchronized once in the hub by a two-flop ``lag_sync`` in
+its own domain and then distributed as a synchronous reset through two
+registered stages in the hub and one register at each member's boundary. The
+hub's own logic uses a chain of the same depth, so the hub and every member
+leave reset on the same edge. ASAP7 scan flops have no asynchronous reset, so
+every flop is reset synchronously, and only control state is reset.
+
+The logic of a domain leaves reset on the fifth rising edge of its clock after
+the edge at which the synchronizer's first flop captures the input high. Each
+reset input must be held low for at least 40 ns (four ``ring_clk`` periods),
+so that the ring nodes see a core reset through their synchronizer.
+
+No port accepts a transfer while the logic behind it is in reset. During a
+core reset ``in0_ready``, ``in1_ready`` and ``mac_valid`` are 0, and
+``mac_link_reset`` and ``mac_port_reset`` are 1 on every member. During a
+ring reset ``ring_out_valid`` is 0.
+
+A core reset alone is a port reset. It discards every flit, credit and pool,
+clears the registers of both levels to their reset values, and drives
+``mac_link_reset`` with ``mac_port_reset`` to every member MAC, so the links
+retrain and the far end clears its buffers and history. After it, the hub has
+no credits until a ring write to ``GRANT``, and every member is failed with
+its re-spray done, so it goes live once its link has been seen down and up
+and its ``CONTROL.enable`` is written 1. While the core is in reset, ring
+accesses to core registers return the status not ready, and an access in
+progress when the core reset arrives is answered not ready.
+
+A ring reset alone drops every frame in flight on the ring and leaves the core
+running with its configuration. Core registers keep their values, and traffic
+continues.
+
+Data flow
+=========
+
+The hub registers each ingress stream in a two-entry skid buffer beside the
+south pins. Each cycle the scheduler picks members for two slots. Slot A
+serves ``in0``. Slot B serves ``in1`` or the re-spray queue, alternating
+between them when both can be placed. The picked flits go north through the
+corridor on three source buses (``in0``, ``in1`` and re-spray, 539 bits each
+with poison). At each row a 3:1 multiplexer per member selects the source
+that the pick named, and its select travels beside the data with the same
+registers. A member accepts every write presented to it, because the hub
+picks only a member with replay space.
+
+Inside the member a write is registered, SEC-DED encoded, and written to the
+entry at the write pointer across all ten macros. Entries are written in
+order. The drain reads entries in write order into a two-flit buffer and sends
+each flit to the MAC as four 128-bit beats. It issues each read at least three
+cycles before its buffer would run dry, counting reads in flight. An entry
+stays until the far end acknowledges it. Re-spray reads return corrected
+flits to the hub over a south-bound bus into which each row merges.
+
+Ingress offers exactly the drain capacity (2 x 512 = 8 x 128 bits per
+cycle), so a lost MAC beat is never made up. A member needs one write every
+four cycles at full load. The hub never picks one member in more than two
+consecutive cycles, so a member receives at most two writes in any three
+cycles, and a drain read delayed by writes waits at most two cycles, within
+its three-cycle lead.
+
+Pipeline and latency
+====================
+
+Counts are in ``clk`` cycles without contention. The farthest row sets each
+count. One corridor register sits between rows 1 and 2 on every long bus, and
+rows 0 and 1 carry a matched register in its place on the re-spray request,
+on the returned re-spray data and on the status bus, so every member has the
+same latency to and from the hub. The spare cycles against the
+specification's limits belong to closure and must not be spent in the RTL.
+
+Write path:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 15 15
+
+   * - Stage
+     - Register
+     - Rows 0, 1
+     - Rows 2, 3
+   * - 1
+     - pick, registered in the hub
+     - 1
+     - 1
+   * - 2
+     - source register in the hub
+     - 2
+     - 2
+   * - 3
+     - corridor register
+     - none
+     - 3
+   * - 4
+     - member input register
+     - 3
+     - 4
+   * - 5
+     - encode register
+     - 4
+     - 5
+   * - 6
+     - SRAM write
+     - 5
+     - 6
+
+Re-spray read path, 7 cycles for every member:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Register
+   * - 0
+     - hub request register (``respray_req_*``)
+   * - 1
+     - corridor register (rows 2, 3) or matched register (rows 0, 1)
+   * - 2
+     - member input register
+   * - 3
+     - SRAM read, address at the macro
+   * - 4
+     - raw data register
+   * - 5
+     - corrected output register (``respray_*``)
+   * - 6
+     - corridor register or matched register
+   * - 7
+     - hub capture register
+
+Credit return path, 5 cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Register
+   * - 0
+     - report at the member's pins (``mac_credit_valid`` high)
+   * - 1
+     - member input register
+   * - 2
+     - decoded output register (``status_credit_*``)
+   * - 3
+     - corridor register or matched register
+   * - 4
+     - hub return register
+   * - 5
+     - pool register, used by the pick in this cycle
+
+The measurement of both latencies at the ports is given in the interface
+document.
+
+Memories and error protection
+=============================
+
+A replay entry is one address across ten single-port macros, so an entry is
+one access.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Macro
+     - Contents
+   * - ``lag_sram_256x64`` 0 to 7
+     - data word ``k`` (flit data ``[64k+63:64k]``)
+   * - ``lag_sram_256x64`` 8
+     - check bytes, bits ``[8k+7:8k]`` are the check byte of data word ``k``
+   * - ``lag_sram_256x32``
+     - the sideband codeword
+
+Each data word is a (72,64) Hsiao SEC-DED codeword. The sideband is 26 bits
+(``{channel[2:0], sequence[15:0], last, length[5:0]}``, channel at bit 25)
+protected as one (32,26) SEC-DED codeword with its 26 data bits in
+``[25:0]`` and its 6 check bits in ``[31:26]``.
+
+A poisoned flit is written with check bits 0 and 1 inverted in each of its
+eight data codewords. The sideband codeword is never poisoned. Poison enters
+the design only through re-spray, as ``respray_poison`` written back with
+``wr_poison``, because the ingress ports carry no poison.
+
+Each data codeword decodes to one of four outcomes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Syndrome
+     - Outcome
+   * - zero
+     - clean
+   * - a single-bit column
+     - corrected, counted in ``CORRECTED``
+   * - the poison pattern (check bits 0 and 1)
+     - poisoned, not counted
+   * - any other
+     - uncorrectable, counted in ``UNCORRECTED``
+
+A flit is poisoned (``mac_poison``, ``respray_poison``) when any data codeword
+is poisoned or uncorrectable. Since every data codeword carries the poison, a
+poisoned flit stays poisoned unless all eight codewords are hit by further
+errors. Note that a double error whose two columns differ only in check bits 0
+and 1 decodes as poisoned rather than uncorrectable. The flit is still
+poisoned, but ``UNCORRECTED`` does not count it. Counters count every read,
+drain and re-spray alike.
+
+The sideband decodes as clean, corrected (counted in ``CORRECTED``) or
+uncorrectable (counted in ``SIDEBAND_ERRORS``). An uncorrectable sideband is
+always a real fault. On a drain read the flit is sent with ``mac_error`` set,
+and the far end acknowledges it, discards it and frees no slot. On a re-spray
+read the entry comes back with ``respray_error``, and the hub drops it and
+counts it in ``RESPRAY_DROPS``. Either way the pool credit that the flit spent
+may stay unused at the far end, so each sideband error can cost its channel
+one credit until the next port reset.
+
+The ``INJECT`` register of each member flips one or two bits of the next
+write's data word or sideband codeword, so the correction logic is reached
+from the ring.
+
+The port arbiter of the replay buffer gives a re-spray read priority, then a
+write, then a drain read.
+
+SRAM timing
+-----------
+
+The kit's SRAM Liberty is characterized at the typical corner only. Every SRAM
+timing arc is derated by 10% at both corners in place of the 5% OCV, and
+every figure on an SRAM path is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - ``fakeram_256x64`` arc
+     - Typical
+     - Derated (estimate)
+   * - clock to read data
+     - 218 ps
+     - 240 ps
+   * - setup of address, data and enables
+     - 50 ps
+     - 55 ps
+   * - hold of address, data and enables
+     - 50 ps
+     - 55 ps
+
+The 55 ps hold on the 708 SRAM inputs of a partition needs hold buffers,
+which the partition's area allows for.
+
+Credits
+=======
+
+Each of the eight channels has credits for one far-end receive buffer. The
+hub splits them, per channel ``c``, into a pool ``pool[c][m]`` for each member
+(10 bits, capped at 1023) and a free pool ``free[c]`` (13 bits, saturating at
+8191). A pick for an ingress flit of channel ``c`` on member ``m`` takes one
+credit from ``pool[c][m]``. A re-sprayed flit takes none. The grants of one
+channel must add up to at most 8191, so the free pool never saturates in use.
+
+Credits enter the hub in two ways. A ring write to ``GRANT`` adds its count to
+``free[c]``. The far end reports, for each channel, a running 16-bit count of
+freed slots since the last port reset, on any live link. The hub keeps the
+last count that it accepted, ``last[c]``, and for a report of count ``n`` from
+member ``m`` forms ``d = n - last[c]`` modulo 2^16.
+
+* If ``d`` is 0 or at least 32768, the report is stale or repeated and changes
+  nothing.
+* Otherwise ``last[c]`` becomes ``n``, and ``d`` joins ``pool[c][m]`` if ``m``
+  is live at the hub, or ``free[c]`` if it is not.
+
+A lost or late report costs nothing, because the next report on any link
+carries the whole count. At most one report per channel is accepted in a
+cycle. When several members deliver a report of one channel in one cycle, the
+lowest-numbered member's report is accepted and the others are dropped.
+
+In each cycle every pool is updated once, from its registered value, in this
+order: the accepted report is added, the pick's credit is taken, and the
+rebalancing step is applied. Any part of a member pool's result above 1023
+joins the free pool in the same cycle. Because the two slots always pick
+different members, a member pool loses at most one credit to picks and one to
+rebalancing in a cycle, and the rebalancing guard below keeps it from going
+below zero.
+
+The hub also keeps per member a queue depth (flits picked less flits drained,
+9 bits) and a replay space count (256 less the flits picked and not yet freed
+by acknowledgment).
+
+Rebalancing
+===========
+
+When ``CONTROL.rebalance`` is 1, the hub makes one rebalancing step every
+``CONTROL.interval + 1`` cycles, visiting the channels in round-robin order.
+A step on channel ``c`` chooses a source and a destination from the
+registered counts.
+
+* The source is ``free[c]`` if it is nonzero, otherwise the largest pool of a
+  live member.
+* The destination is the smallest pool of a live member that is below 1023,
+  ties going to the lowest member number.
+* One credit moves only if the source holds at least 2 and exceeds the
+  destination by at least 2. The free pool needs only to hold at least 1,
+  because picks never take from it.
+
+The guard makes a pick and a rebalancing step from one pool in the same
+cycle safe, because the source holds at least 2.
+
+Ranking and pick
+================
+
+The ranking is a registered 8x8 precedence matrix computed from the previous
+cycle's queue depths. Member ``i`` precedes member ``j`` when its depth is
+smaller, or equal with ``i < j``. The pool nonzero flags are registered beside
+the counts. Each pick is then one AND-OR level over eight bits.
+
+A member is eligible for a slot when all of these hold:
+
+* it is live at the hub
+* its replay space is nonzero
+* it was not picked in both of the last two cycles
+* for an ingress flit of channel ``c``, ``pool[c][m]`` is nonzero
+
+The slot that goes first takes the best-ranked eligible member, and the
+second takes the best-ranked eligible member other than that one, so two
+slots never pick one member. Both pools are decremented in the same cycle.
+
+The order of the two slots is a registered priority bit, slot A first out of
+reset. When a slot had a flit waiting and did not pick while the other slot
+picked, the waiting slot goes first from the next cycle on, and keeps that
+place until it picks while the other waits and does not. Slot B alternates
+between ``in1`` and the re-spray queue after each of its picks while both
+have a flit that can be placed. So neither stream starves behind the other on
+a channel that is short of credits.
+
+Failure and recovery
+====================
+
+Failure causes
+--------------
+
+A live member fails for one of four causes, recorded in its ``STATUS``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Code
+     - Cause
+     - Condition
+   * - 0
+     - ring disable
+     - ``CONTROL.enable`` written 0 while live
+   * - 1
+     - link down
+     - ``mac_link_up`` low while live
+   * - 2
+     - credit timeout
+     - a channel's credit age counter reaches 3
+   * - 3
+     - acknowledgment timeout
+     - the acknowledgment age counter reaches 3
+
+Aging
+-----
+
+Each member divides ``clk`` by ``TICK + 1`` into a tick. The prescaler counts
+down from ``TICK`` and reloads it at each tick, so a new ``TICK`` value takes
+effect from the next tick. The legal range of ``TICK`` starts at 63, and the
+reset value is 1023.
+
+For each channel the member keeps an outstanding flag and a 2-bit saturating
+credit age counter. The flag is set when a flit of that channel that is not
+a re-sprayed copy finishes at the MAC, and cleared when a credit report for
+that channel arrives on the member's own link. At a tick the counter advances
+only while the flag is set and the hub has pulsed ``wr_peer_credit`` for that
+channel since the last tick. The hub pulses ``wr_peer_credit[c]`` to member
+``m`` in each cycle in which another live member delivers a report of channel
+``c``, whether or not the report is accepted. A report of the channel on the
+member's own link clears the counter. A channel that is silent on every link
+is far-end backpressure and ages nothing.
+
+A further 2-bit saturating counter ages acknowledgments. At a tick it
+advances while some flit that has finished at the MAC is unacknowledged, so
+MAC backpressure ages nothing. An acknowledgment that frees an entry clears
+it. A timeout therefore comes between two and three tick periods after the
+last clearing event.
+
+Member actions
+--------------
+
+When a member fails, ``status_live`` drops, ``CONTROL.enable`` clears, and
+the drain stops at once. A flit partly sent is abandoned, and the far end
+discards it on retrain. The member's acknowledgment pointer freezes, and it
+ignores acknowledgments and credit reports until its link is up again. If the
+link is still up, the member drives ``mac_link_reset`` until the link drops.
+The replay buffer keeps its contents, and writes that arrive after the failure
+are written as usual.
+
+Hub actions and re-spray
+------------------------
+
+The hub stops picking the member in the cycle in which it sees
+``status_live`` low. It then waits 8 cycles for the member's write pipeline to
+empty, moves every ``pool[c][m]`` into ``free[c]``, and reads the member's
+unacknowledged entries, from its mirror of the acknowledgment pointer to its
+mirror of the write pointer less one, in order into a four-entry re-spray
+queue. A read request is issued only with a queue entry reserved for its data.
+When the last entry has been read, or at once when none was unacknowledged,
+the hub pulses ``respray_req_done`` to the member.
+
+Each re-sprayed flit is written to a live member with ``wr_respray`` set and
+with ``wr_poison`` equal to the returned ``respray_poison``. It takes no pool
+credit, because the failed member's in-flight credit for that flit returns
+to the channel as the credit of its copy, and it sets no outstanding flag on
+the member that carries it. An entry returned with ``respray_error`` is
+dropped and counted. The copies carry the original channel and sequence, and
+the far end keeps only the first copy of each.
+
+One member is re-sprayed at a time, and later failures wait in the order in
+which they occurred. Re-spray pauses while no member is live and resumes when
+one is.
+
+All members failed
+------------------
+
+If every member fails while a re-spray is pending, the port stops. Re-spray
+waits for a live member, and a member can rejoin only after its own
+re-spray has ended, so no member can go live again. Only a core reset
+recovers the port in this version. The hub's ``STATUS`` shows the state
+(live mask 0 with members waiting).
+
+Rejoin
+------
+
+A failed member goes live again when all of these hold:
+
+* ``respray_req_done`` has been seen since the failure
+* its link has gone down and up again since the failure
+* ``CONTROL.enable`` is 1
+
+It restarts with its write, drain and acknowledgment pointers and its sent
+count at 0, and its credit age state clear. When the hub sees
+``status_live`` rise, it clears its mirrors of that member (write pointer,
+acknowledgment pointer, depth), and the member's pools, which are 0, start to
+fill from reports and rebalancing.
+
+Link reset and port reset
+-------------------------
+
+``mac_link_reset`` asks the MAC to retrain its link. On a single failure with
+the link up it is driven alone until the link drops. During a core reset both
+``mac_link_reset`` and ``mac_port_reset`` are 1. After the core reset ends,
+each member keeps both at 1 until it sees its link down, then drops both.
+``mac_port_reset`` is 1 only in this case.
+
+Configuration ring
+==================
+
+Configuration goes over a 16-bit ring with a valid bit on ``ring_clk``. It
+has one node in the hub (node 0) and one in each member (node ``1+m``),
+threaded in the order hub, members 0, 2, 4, 6, then 1, 3, 5, 7, and out at
+the south pins. Each node passes frames that are not its own through one
+``ring_clk`` register. The frame format, the status codes and the register
+tables are in the interface document. A register write takes effect in the
+cycle after the core side sees the request.
+
+Far-end contract
+================
+
+The design relies on these rules at the far end, and the testbench's far-end
+model keeps them.
+
+* It keeps the first copy of each channel and sequence and discards later
+  copies, and counts one freed slot for each kept flit when the slot is freed.
+* It acknowledges every flit received on a link (kept, duplicate, poisoned or
+  with ``mac_error``) with a count that is cumulative and in order from that
+  link's last retrain.
+* On a retrain without a port reset it keeps its buffers, its sequence history
+  and its freed counts. On a port reset (``mac_port_reset`` seen during
+  the retrain) it clears them.
+* It repeats the running count of every channel on every live link at least
+  once in every 64 cycles, even when unchanged.
+* It acknowledges and discards a flit sent with ``mac_error`` and frees no
+  slot for it.
+
+The protocol models (Protocol models) check the message protocol between hub,
+members and far end, and the hub's credit pipeline cycle by cycle, against
+these rules.
+
+Decisions from the protocol models
+----------------------------------
+
+These decisions were needed to close the protocol and are part of this
+specification.
+
+* The far end cannot tell a core reset from the loss of all links by the
+  links alone. ``mac_port_reset`` tells it, and only a port reset clears the
+  far end's history.
+* Credit reports may arrive on any link, so a healthy member would time out
+  if its own link carried no report. The far end repeats every channel's
+  count on every live link at least once in every 64 cycles, and the legal
+  ``TICK`` minimum of 63 makes a tick period at least 64 cycles, so a healthy
+  member's counter is cleared between any two ticks.
+* A report is accepted only when its difference is nonzero and below 32768,
+  so a repeated or reordered count is harmless.
+* Credit reports and acknowledgments at a member that is not live are ignored
+  by the member. Reports already on their way to the hub when it sees the
+  member not live join the free pool.
+* The case of every member failed with re-spray pending is left open, as
+  described under Failure and recovery.
+
+Partition timing budgets
+========================
+
+Every partition input and output is registered at the boundary. On each
+boundary path the spine gets 60% of the period and the partition 40%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 25 30
+
+   * - Pins
+     - Clock
+     - Outside the partition
+     - Inside the partition
+   * - spine edge
+     - ``clk``
+     - 540 ps
+     - 360 ps
+   * - outer edge (MAC)
+     - ``clk``
+     - 540 ps
+     - 360 ps
+   * - ring
+     - ``ring_clk``
+     - 6 ns
+     - 4 ns
+
+Inside the partition the 360 ps covers a boundary register's clock-to-output
+and the wire to the pin, or the wire from the pin and the register's setup,
+and the 27 ps setup uncertainty applies within it. Outside, the 540 ps
+covers the corridor or hub register and the corridor wire.
+
+The MAC ports have 450 ps at the top. Of the 450 ps inside the die, 90 ps go
+to the top's port buffers in the east and west strips and the wire to the
+partition's outer edge, and 360 ps to the partition, so the partition sees
+the same 540 ps outside on its MAC pins as on its spine edge. The ingress
+ports have 360 ps outside, which leaves 540 ps to the skid buffers beside the
+south pins.
+
+Every boundary path of the partition must keep 6 ps of hold slack at FF
+beyond the 8 ps uncertainty. The margin absorbs the difference between the
+top's clock tree and the partition's insertion delay in flat timing.
+
+Floorplan
+=========
+
+Partition
+---------
+
+The outline is sized from the routed area, because 62% utilization is
+measured on the routed partition (cells with scan, hold buffers, clock tree
+and taps, and the macros, over the core). The core fills the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Area (um2)
+   * - standard cells at synthesis
+     - about 5,000
+   * - standard cells routed (scan, hold buffers, clock tree, taps)
+     - about 6,500
+   * - macros (9 x 16.72 x 42 + 8.36 x 42)
+     - 6,671
+   * - routed total
+     - about 13,170
+   * - core at 62%
+     - about 21,240
+   * - outline (129.168 x 164.16)
+     - 21,204
+
+The outline is 129.168 um wide (299 x 0.432 um) and 164.16 um tall (19 x
+8.64 um), with its long side on the spine. It holds 608 rows of 2,392 sites.
+
+Heights, row pitches and channels are multiples of 8.64 um and widths are
+multiples of 0.432 um, at both levels. 8.64 um is the least common multiple of
+the 0.27 um row, the 0.048 um M4 pitch and the 0.192 um period of the M6
+reservation. 0.432 um is that of the 0.054 um site and the 0.036 um and
+0.048 um pitches of M3 and M5. Track offsets are zero at both levels. So every
+copy, mirrored or not, lands on the rows, the M2 to M7 tracks and the blocked
+M6 tracks. The reservation blocks every third M6 track, starting with the
+track at ``y = 0``.
+
+The ten macros stand in two rows of five at the north and south ends of the
+partition, set back about 20 um from the spine edge. A 256x64 macro is 16.72
+um wide and 42 um tall with its pins on one 42 um edge. Macros in each row are
+mirrored in pairs so that two pin edges share one pin channel, which opens
+onto the logic band between the rows (about 80 um tall).
+
+The spine-edge pins (about 1,300: write, re-spray request, re-spray data,
+status, ring, clocks, resets and scan) use M4 and the free two thirds of M6
+over the full edge. M4 has 20.8 tracks per um and the free M6 10.4, so at
+half of those tracks the edge holds about 15 pins per um, and the pins need
+about 85 um of the 164 um edge. The MAC pins (about 190) sit on the outer
+edge opposite the logic band.
+
+Top
+---
+
+The four pairs stack north from the south edge with 8.64 um channels between
+rows, so the row pitch is 172.8 um (20 x 8.64 um) and the die is about
+691 um tall. The die is about 366 um wide: two partitions of 129.168 um, a
+spine of about 100 um and a strip of about 4 um at each die edge for the
+top's MAC port buffers. West copies use the ``MY`` orientation of the one
+abstract, so their spine edge faces east.
+
+The spine width is set by its vertical wires. The corridor carries about
+2,650 of them: three north-bound source buses of about 540, the south-bound
+re-spray bus of about 540, status (8 x 40), re-spray requests (8 x 10), and
+about 90 for hub control, ring, resets and scan. On M3, M5 and M7 at half
+their tracks (13.9, 10.4 and 7.8 wires per um) they need about 83 um, which
+leaves about 17 um of the spine for its own cells and supplies. The hub
+occupies the spine beside row 0.
+
+Power
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 20 30
+
+   * - Level
+     - Signal layers
+     - Supply layers
+     - Static IR drop per rail
+   * - ``lag_member``
+     - M1 to M6, one M6 track in three blocked
+     - M1 to M6
+     - 1.0%
+   * - ``lag_tx``
+     - M1 to M7, one M6 track in three blocked
+     - M1 to M9, mesh on M8 and M9
+     - 2.0%
+
+The drops of the two levels add, so their shares sum to the 3% limit. The
+partition gets the smaller share because the reservation weakens its grid.
+Under the reservation only minimum-width M6 lines fit between blocked tracks,
+so the partition's M6 supply wires are minimum-width lines on free tracks, or
+its supply pins are on M5. IR analysis takes 3 mW for each
+``fakeram_256x64`` and 1.5 mW for each ``fakeram7_256x32`` (28.5 mW per
+partition) with the workload run's activity for the logic, and feeds the top
+from a bump grid at 40 um pitch, about 150 bumps over the die. At an estimated
+1.8 W/mm2 the port draws about 0.46 W.
+
+Clock tree
+==========
+
+``clk`` enters at the south end and runs up the spine to the root of the top's
+tree at the spine's centre, between rows 1 and 2. From the root the tree
+branches to a point between rows 0 and 1 and a point between rows 2 and 3,
+172.8 um away, and from each of these to the taps of its two rows, 86.4 um
+further, so every tap has the same wire from the root. Wire delay does not
+scale between corners as buffer delay does, so equal wire keeps the taps
+balanced at both corners. Each tap drives its row's corridor registers and
+the clock pins of its two partitions. The hub's registers are driven from
+the row 0 tap.
+
+The top's tree is balanced at each corner against the insertion delay of the
+routed partition, taken from the partition's timing views. Those views are
+written one corner per session, from constraints without a driving cell on
+the clock, so the partition's insertion delay is not biased by the top's
+drive or by another corner.
+
+Clock gates (``lag_clock_gate``, the kit's ICG with its test enable on
+``test_mode``) gate the wide data registers by their valid bits.
+
+Scan
+====
+
+Full scan covers every flop except the synchronizer stages. Each chain stays
+inside one clock domain and one level, so no chain needs a lockup latch, and
+holds at most about 400 flops, so a load takes 4 us at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Level
+     - Chains
+     - On ``clk``
+     - On ``ring_clk``
+   * - ``lag_member``
+     - 16
+     - 0 to 14, up to 6,000 flops
+     - 15
+   * - ``lag_tx`` own
+     - 32
+     - 0 to 30, up to 12,400 flops
+     - 31
+
+The top's ``scan_in`` and ``scan_out`` are ``32 + 16 x MEMBERS`` bits wide.
+Bits 0 to 31 are the top's own chains, and bits ``32 + 16m`` to
+``32 + 16m + 15`` are member ``m``'s chains, wired straight to its scan ports.
+The chains are stitched in the layout flow, and the RTL ties ``scan_out`` low.
