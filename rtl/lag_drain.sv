@@ -1,0 +1,175 @@
+module lag_drain (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+  input  logic         enable,
+  input  logic         restart,
+
+  input  logic [8:0]   write_pointer,
+  output logic         drain_request,
+  output logic [7:0]   drain_address,
+  input  logic         drain_grant,
+
+  input  logic         decoded_valid,
+  input  logic [511:0] decoded_data,
+  input  logic [25:0]  decoded_sideband,
+  input  logic         decoded_poison,
+  input  logic         decoded_error,
+  input  logic         decoded_respray,
+
+  output logic         mac_valid,
+  input  logic         mac_ready,
+  output logic [127:0] mac_data,
+  output logic [1:0]   mac_beat,
+  output logic [2:0]   mac_channel,
+  output logic [15:0]  mac_sequence,
+  output logic         mac_last,
+  output logic [5:0]   mac_length,
+  output logic         mac_poison,
+  output logic         mac_error,
+
+  output logic         drained,
+  output logic [2:0]   drained_channel,
+  output logic         drained_respray
+);
+
+  // read issue: a slot is counted from its read grant until its last beat is loaded
+  logic [8:0] drain_pointer;
+  logic [1:0] occupancy;
+  logic       slot_release;
+
+  assign drain_address = drain_pointer[7:0];
+  assign drain_request = enable && drain_pointer != write_pointer && occupancy != 2'd2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart) begin
+      drain_pointer <= '0;
+    end else if (drain_grant) begin
+      drain_pointer <= drain_pointer + 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !enable) begin
+      occupancy <= '0;
+    end else if (drain_grant && !slot_release) begin
+      occupancy <= occupancy + 2'd1;
+    end else if (!drain_grant && slot_release) begin
+      occupancy <= occupancy - 2'd1;
+    end
+  end
+
+  // two-flit buffer, filled in read order
+  logic [1:0]   slot_full;
+  logic         fill_slot;
+  logic         head_slot;
+  logic [1:0]   next_beat;
+  logic [511:0] slot_data [2];
+  logic [25:0]  slot_sideband [2];
+  logic [1:0]   slot_poison;
+  logic [1:0]   slot_error;
+  logic [1:0]   slot_respray;
+  logic         beat_load;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic         slot_clock;
+    logic [511:0] data;
+    logic [25:0]  sideband;
+    logic         poison;
+    logic         error;
+    logic         respray;
+
+    lag_clock_gate u_slot_gate (
+      .clk(clk),
+      .enable(decoded_valid && fill_slot == slot[0]),
+      .test_mode(test_mode),
+      .gated_clk(slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      data <= decoded_data;
+      sideband <= decoded_sideband;
+      poison <= decoded_poison;
+      error <= decoded_error;
+      respray <= decoded_respray;
+    end
+
+    assign slot_data[slot] = data;
+    assign slot_sideband[slot] = sideband;
+    assign slot_poison[slot] = poison;
+    assign slot_error[slot] = error;
+    assign slot_respray[slot] = respray;
+  end
+
+  assign beat_load = enable && slot_full[head_slot] && (!mac_valid || mac_ready);
+  assign slot_release = beat_load && next_beat == 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !enable) begin
+      slot_full <= '0;
+      fill_slot <= 1'b0;
+      head_slot <= 1'b0;
+      next_beat <= '0;
+    end else begin
+      if (decoded_valid) begin
+        slot_full[fill_slot] <= 1'b1;
+        fill_slot <= !fill_slot;
+      end
+      if (beat_load) begin
+        next_beat <= next_beat + 2'd1;
+      end
+      if (slot_release) begin
+        slot_full[head_slot] <= 1'b0;
+        head_slot <= !head_slot;
+      end
+    end
+  end
+
+  // beat register toward the mac
+  logic mac_clock;
+
+  lag_clock_gate u_mac_gate (
+    .clk(clk),
+    .enable(beat_load),
+    .test_mode(test_mode),
+    .gated_clk(mac_clock)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !enable) begin
+      mac_valid <= 1'b0;
+    end else if (beat_load) begin
+      mac_valid <= 1'b1;
+    end else if (mac_ready) begin
+      mac_valid <= 1'b0;
+    end
+  end
+
+  logic mac_respray;
+
+  always_ff @(posedge mac_clock) begin
+    mac_data <= slot_data[head_slot][128*next_beat +: 128];
+    mac_beat <= next_beat;
+    if (next_beat == 2'd0) begin
+      {mac_channel, mac_sequence, mac_last, mac_length} <= slot_sideband[head_slot];
+      mac_poison <= slot_poison[head_slot];
+      mac_error <= slot_error[head_slot];
+      mac_respray <= slot_respray[head_slot];
+    end
+  end
+
+  // last beat accepted
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drained <= 1'b0;
+    end else begin
+      drained <= mac_valid && mac_ready && mac_beat == 2'd3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drained_channel <= mac_channel;
+    drained_respray <= mac_respray;
+  end
+
+endmodule
