@@ -209,10 +209,12 @@ not interleave flits. Beat ``b`` carries flit data ``[128b+127:128b]`` on
 order in which they were written to it.
 
 ``mac_valid`` stays high with stable beat fields until ``mac_ready`` is high,
-with one exception. When a member fails, it abandons a flit partly sent, so
-``mac_valid`` may fall before ``mac_ready`` only while ``mac_link_up`` is low
-or in the cycle in which ``mac_link_reset`` rises. The far end discards a
-partial flit on retrain. The MAC may hold ``mac_ready`` low for any time.
+with one exception. A member that fails abandons a flit partly sent, so
+``mac_valid`` may fall before ``mac_ready`` when the member fails. On a link
+down this is two cycles after ``mac_link_up`` is first low at the pin, and on
+any other cause it is the cycle in which ``mac_link_reset`` rises. The far
+end discards a partial flit on retrain. The MAC may hold ``mac_ready`` low for
+any time.
 
 A flit with ``mac_poison`` has bad data and is delivered as poisoned. A flit
 with ``mac_error`` has an unreadable sideband. Its sideband fields are
@@ -571,7 +573,7 @@ Hub, node 0:
      - RO
      - 0
      - credits of channel ``c`` in member ``m``'s pool (m 0 to 7) or the free
-       pool (m = 8)
+       pool (m = 8), addresses 0x40 to 0xB8
 
 Registers of absent members (``m`` at or above ``MEMBERS``, other than the
 free pool) return status 2.
@@ -600,7 +602,7 @@ Member ``m``, node ``1+m``:
    * - 0x02
      - ``STATUS``
      - RO
-     - 0x2 with the link down
+     - 0 with the link down
      - ``[0]`` live, ``[1]`` failed, ``[2]`` link up, ``[5:4]`` last failure
        cause (0 ring disable, 1 link down, 2 credit timeout, 3 acknowledgment
        timeout), ``[15:8]`` write pointer, ``[23:16]`` acknowledgment pointer
@@ -636,9 +638,9 @@ Member ``m``, node ``1+m``:
      - 0
      - acknowledgments beyond what was sent
 
-``STATUS[2]`` follows ``mac_link_up``. After a core reset ``STATUS[1]``
-(failed) is 1 with cause 0, because a core reset counts as a failure whose
-re-spray is done.
+``STATUS[2]`` follows ``mac_link_up``. ``STATUS[1]`` (failed) is set by a
+failure and cleared when the member rejoins. After a core reset it is 0,
+although the member goes live only under the rejoin conditions.
 
 Writes under traffic
 --------------------
@@ -654,16 +656,19 @@ Writes under traffic
        stops it before the next step. A new interval applies from the step
        after the current one.
    * - ``GRANT``
-     - The count joins the free pool in the cycle after the core side sees
-       the request, with any other additions of that cycle.
+     - The write takes effect in the cycle after the core side sees the
+       request, and the count reaches the free pool two cycles later, with any
+       other additions of that cycle.
    * - member ``CONTROL``
      - Writing 0 while live fails the member with cause 0. Writing 1 while
        failed lets it rejoin once its other conditions hold, and writing 1
-       while live changes nothing.
+       while live changes nothing. A failure in the cycle of a write clears
+       the enable.
    * - ``TICK``
-     - The interval in progress keeps its length and the new value applies
-       from the next tick. Values below 63 are accepted but outside the
-       specification's range, and healthy members may then time out.
+     - The new value applies to the interval in progress, which ends at once
+       if its count has already passed the value. Values below 63 are
+       accepted but outside the specification's range, and healthy members
+       may then time out.
    * - ``INJECT``
      - Applies to the first write that reaches the encoder after the register
        is set, then clears to 0. A single error flips bit ``b`` (``[10:5]``)
@@ -700,10 +705,11 @@ follows.
      - Never meet, because the drain stops when the member fails. The arbiter
        would give the re-spray read priority.
    * - credit report, pick and rebalancing on one pool in one cycle
-     - All three apply, from the registered count, in this order: report
-       added, pick's credit taken, rebalancing step moved. Any excess over
-       1023 joins the free pool. The rebalancing guard (source at least 2 and
-       at least 2 above the destination) keeps the pool from going below zero.
+     - From the registered count, the report is added, the pick's credit is
+       taken, and the rebalancing step is moved. Any excess over 1023 joins
+       the free pool. The rebalancing guard (source at least 2 and at least 2
+       above the destination) keeps the pool from going below zero, and a step
+       is dropped in a cycle in which a report of its channel arrives.
    * - two reports of one channel in one cycle
      - The lowest-numbered member's report is accepted and the other is
        dropped. It costs nothing, because a later report carries the running
@@ -713,7 +719,7 @@ follows.
        hub sees the member not live joins the free pool.
    * - ``GRANT`` and rebalancing from the free pool
      - Both apply. The rebalancing step uses the registered count, so the
-       granted credits can move from the next step on.
+       granted credits can move from a later step on.
    * - ring write and traffic
      - The write takes effect in the cycle after the core side sees the
        request. Picks and reports in earlier cycles use the old value.
@@ -724,8 +730,11 @@ follows.
    * - acknowledgment and credit report on one member in one cycle
      - Both are processed, independently.
    * - several failure causes in one cycle
-     - The member fails once. The order is free, and ``STATUS`` records one
-       of the causes.
+     - The member fails once, and ``STATUS`` records the first of link down,
+       credit timeout, acknowledgment timeout and ring disable.
+   * - ``INJECT`` written in the cycle of an injected write
+     - The write is injected with the old value, and the new value stays
+       pending for the next write.
    * - rebalancing into a member that fails in the same cycle
      - The credit lands in that member's pool and moves to the free pool with
        the rest after the hub's 8-cycle wait.

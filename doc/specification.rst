@@ -303,10 +303,13 @@ one access.
    * - ``lag_sram_256x32``
      - the sideband codeword
 
-Each data word is a (72,64) Hsiao SEC-DED codeword. The sideband is 26 bits
+Each data word is a (72,64) Hsiao SEC-DED codeword, whose data columns are
+the 56 weight-3 columns followed by eight rotations of a weight-5 column, so
+every check bit covers 26 data bits. The sideband is 26 bits
 (``{channel[2:0], sequence[15:0], last, length[5:0]}``, channel at bit 25)
 protected as one (32,26) SEC-DED codeword with its 26 data bits in
-``[25:0]`` and its 6 check bits in ``[31:26]``.
+``[25:0]`` and its 6 check bits in ``[31:26]``, using every weight-3 and
+weight-5 column of six bits.
 
 A poisoned flit is written with check bits 0 and 1 inverted in each of its
 eight data codewords. The sideband codeword is never poisoned. Poison enters
@@ -335,8 +338,10 @@ is poisoned or uncorrectable. Since every data codeword carries the poison, a
 poisoned flit stays poisoned unless all eight codewords are hit by further
 errors. Note that a double error whose two columns differ only in check bits 0
 and 1 decodes as poisoned rather than uncorrectable. The flit is still
-poisoned, but ``UNCORRECTED`` does not count it. Counters count every read,
-drain and re-spray alike.
+poisoned, but ``UNCORRECTED`` does not count it. The column order makes no
+two adjacent data bits (63 and 0 included) such a pair, so every double error
+that ``INJECT`` can make is counted. Counters count every read, drain and
+re-spray alike.
 
 The sideband decodes as clean, corrected (counted in ``CORRECTED``) or
 uncorrectable (counted in ``SIDEBAND_ERRORS``). An uncorrectable sideband is
@@ -407,13 +412,18 @@ carries the whole count. At most one report per channel is accepted in a
 cycle. When several members deliver a report of one channel in one cycle, the
 lowest-numbered member's report is accepted and the others are dropped.
 
-In each cycle every pool is updated once, from its registered value, in this
-order: the accepted report is added, the pick's credit is taken, and the
-rebalancing step is applied. Any part of a member pool's result above 1023
-joins the free pool in the same cycle. Because the two slots always pick
+In each cycle every member pool is updated once, from its registered value,
+in this order: the accepted report is added, the pick's credit is taken, and
+the rebalancing step is applied. The part of a report that would take the
+pool above 1023 joins the free pool. Because the two slots always pick
 different members, a member pool loses at most one credit to picks and one to
 rebalancing in a cycle, and the rebalancing guard below keeps it from going
 below zero.
+
+The free pool is kept off the pick path, so it takes its additions (the
+excess of a report, a grant, and the balances of a failed member) two cycles
+after the member pools would. Credits in transit in those two cycles are in
+no pool that the registers show.
 
 The hub also keeps per member a queue depth (flits picked less flits drained,
 9 bits) and a replay space count (256 less the flits picked and not yet freed
@@ -436,7 +446,12 @@ registered counts.
   because picks never take from it.
 
 The guard makes a pick and a rebalancing step from one pool in the same
-cycle safe, because the source holds at least 2.
+cycle safe, because the source holds at least 2. A step is planned from counts
+registered two cycles before it applies, and is checked again against the
+registered counts in the cycle in which it applies. It is dropped when that
+check fails, when the destination has since reached 1023, or when a report of
+its channel arrives in that cycle, so a report and a move never meet on one
+pool.
 
 Ranking and pick
 ================
@@ -471,7 +486,9 @@ Failure and recovery
 Failure causes
 --------------
 
-A live member fails for one of four causes, recorded in its ``STATUS``:
+A live member fails for one of four causes, recorded in its ``STATUS``. When
+several hold in one cycle, the first in the order link down, credit timeout,
+acknowledgment timeout, ring disable is recorded.
 
 .. list-table::
    :header-rows: 1
@@ -482,7 +499,7 @@ A live member fails for one of four causes, recorded in its ``STATUS``:
      - Condition
    * - 0
      - ring disable
-     - ``CONTROL.enable`` written 0 while live
+     - ``CONTROL.enable`` 0 while live
    * - 1
      - link down
      - ``mac_link_up`` low while live
@@ -497,14 +514,16 @@ Aging
 -----
 
 Each member divides ``clk`` by ``TICK + 1`` into a tick. The prescaler counts
-down from ``TICK`` and reloads it at each tick, so a new ``TICK`` value takes
-effect from the next tick. The legal range of ``TICK`` starts at 63, and the
-reset value is 1023.
+up from 0 and ticks when its count reaches ``TICK``, so a new value applies to
+the interval in progress, which ends at once if its count has already passed
+the new value. The legal range of ``TICK`` starts at 63, and the reset value
+is 1023.
 
 For each channel the member keeps an outstanding flag and a 2-bit saturating
 credit age counter. The flag is set when a flit of that channel that is not
 a re-sprayed copy finishes at the MAC, and cleared when a credit report for
-that channel arrives on the member's own link. At a tick the counter advances
+that channel arrives on the member's own link. When both happen in one cycle
+the flag is set, because the report may not cover that flit. At a tick the counter advances
 only while the flag is set and the hub has pulsed ``wr_peer_credit`` for that
 channel since the last tick. The hub pulses ``wr_peer_credit[c]`` to member
 ``m`` in each cycle in which another live member delivers a report of channel
@@ -538,8 +557,8 @@ empty, moves every ``pool[c][m]`` into ``free[c]``, and reads the member's
 unacknowledged entries, from its mirror of the acknowledgment pointer to its
 mirror of the write pointer less one, in order into a four-entry re-spray
 queue. A read request is issued only with a queue entry reserved for its data.
-When the last entry has been read, or at once when none was unacknowledged,
-the hub pulses ``respray_req_done`` to the member.
+When the last entry has been read, or after the wait when none was
+unacknowledged, the hub pulses ``respray_req_done`` to the member.
 
 Each re-sprayed flit is written to a live member with ``wr_respray`` set and
 with ``wr_poison`` equal to the returned ``respray_poison``. It takes no pool
@@ -662,24 +681,23 @@ boundary path the spine gets 60% of the period and the partition 40%.
      - 360 ps
    * - outer edge (MAC)
      - ``clk``
-     - 540 ps
-     - 360 ps
+     - 475 ps
+     - 425 ps
    * - ring
      - ``ring_clk``
      - 6 ns
      - 4 ns
 
-Inside the partition the 360 ps covers a boundary register's clock-to-output
+On the spine edge the 360 ps inside covers a boundary register's clock-to-output
 and the wire to the pin, or the wire from the pin and the register's setup,
 and the 27 ps setup uncertainty applies within it. Outside, the 540 ps
 covers the corridor or hub register and the corridor wire.
 
-The MAC ports have 450 ps at the top. Of the 450 ps inside the die, 90 ps go
-to the top's port buffers in the east and west strips and the wire to the
-partition's outer edge, and 360 ps to the partition, so the partition sees
-the same 540 ps outside on its MAC pins as on its spine edge. The ingress
-ports have 360 ps outside, which leaves 540 ps to the skid buffers beside the
-south pins.
+The MAC ports have 450 ps outside the die. The top's port buffer in the east
+or west strip takes about 20 ps and the strip's wire to the partition's outer
+edge with its derate about 5 ps, so the partition sees 475 ps outside on its
+MAC pins and keeps 425 ps inside. The ingress ports have 360 ps outside,
+which leaves 540 ps to the skid buffers beside the south pins.
 
 Every boundary path of the partition must keep 6 ps of hold slack at FF
 beyond the 8 ps uncertainty. The margin absorbs the difference between the
