@@ -463,10 +463,10 @@ frame with its response in place. Every node passes other frames through one
    * - Status
      - Meaning
    * - 0
-     - done; a read returns the register in the data words and a write
-       echoes its data
+     - done, with a read's register value or a write's own data in the data
+       words
    * - 1
-     - not ready, the core logic is in reset; nothing was accessed
+     - not ready, because the core logic is in reset, and nothing was accessed
    * - 2
      - no such register at this node
    * - 7

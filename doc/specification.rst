@@ -11,9 +11,8 @@ channels. The port is built in ASAP7 at 900 ps (1.11 GHz) and is used 64
 times on the switch.
 
 The ports, the configuration ring and the registers are specified in the
-interface document (Temagami-LAG interface). This document specifies the
-behaviour behind them, the pipeline, and the physical plan. Figures that
-rest on the kit's typical-only SRAM models are marked as estimates.
+interface document (Temagami-LAG interface). Figures that rest on the kit's
+typical-only SRAM models are marked as estimates.
 
 Targets
 =======
@@ -25,11 +24,11 @@ Targets
    * - Target
      - Value
    * - Core clock ``clk``
-     - 900 ps at SS, 0.63 V, 100 C with 5% OCV; hold also at FF
+     - 900 ps at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF
    * - Clock uncertainty
      - 27 ps setup, 8 ps hold
-   * - Ring clock ``ring_clk`` and scan shift
-     - 100 MHz, asynchronous to ``clk``
+   * - Ring clock ``ring_clk``, scan shift
+     - 100 MHz each, asynchronous to ``clk``
    * - Throughput
      - at least 1,022 bits per cycle leaving the MACs (1.135 Tb/s) with eight
        members, against 1,024 offered
