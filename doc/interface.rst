@@ -757,3 +757,26 @@ and the specification's limit is 7.
 The re-spray read latency is read from ``RESPRAY_LATENCY[m]`` after member
 ``m`` has been re-sprayed. It must be 7 for every member, so the spread over
 the members is 0, and the specification's limit is 10.
+
+The testbench prints these figures, which the sign-off configuration bounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 45 20
+
+   * - ``FIGURE`` line
+     - Meaning
+     - Required
+   * - ``tx_bits_per_cycle``
+     - bits leaving all MACs per cycle over the workload's steady state, two
+       decimals
+     - at least 1022
+   * - ``respray_latency_cycles``
+     - largest re-spray read latency over the members
+     - 7, at most 10
+   * - ``respray_latency_spread_cycles``
+     - largest less smallest re-spray read latency over the members
+     - 0
+   * - ``credit_latency_cycles``
+     - largest credit return latency, pin to usable
+     - 5, at most 7
