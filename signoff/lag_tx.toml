@@ -1,0 +1,29 @@
+include = "signoff/lag_tx.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/lag_tx/1_synth.v"
+def = "build/lag_tx/6_final.def"
+gds = "build/lag_tx/6_final.gds"
+
+[[macro]]
+name = "lag_member"
+lef = "build/lag_member/lag_member.lef"
+gds = "build/lag_member/6_final.gds"
+lib = { slow = "build/lag_member/lag_member_SS.lib", typical = "build/lag_member/lag_member_TT.lib", fast = "build/lag_member/lag_member_FF.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = "tb/fakeram_256x64.sv"
+
+[[macro]]
+name = "fakeram7_256x32"
+model = "tb/fakeram7_256x32.sv"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lag_tx.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lag_tx.sdc"]
