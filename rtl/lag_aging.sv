@@ -27,19 +27,19 @@ module lag_aging (
     end
   end
 
-  // global tick
+  // global tick, counting down so that a new period starts at the next tick
   logic [19:0] prescaler;
   logic        tick;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      prescaler <= '0;
+      prescaler <= 20'd1023;
       tick <= 1'b0;
-    end else if (prescaler >= tick_period) begin
-      prescaler <= '0;
+    end else if (prescaler == '0) begin
+      prescaler <= tick_period;
       tick <= 1'b1;
     end else begin
-      prescaler <= prescaler + 20'd1;
+      prescaler <= prescaler - 20'd1;
       tick <= 1'b0;
     end
   end

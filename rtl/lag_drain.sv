@@ -33,10 +33,11 @@ module lag_drain (
   output logic         drained_respray
 );
 
-  // read issue: a slot is counted from its read grant until its last beat is loaded
+  // read issue: a flit counts from its read grant until its beat 2 is loaded,
+  // which gives each read five cycles of lead on the beats
   logic [8:0] drain_pointer;
   logic [1:0] occupancy;
-  logic       slot_release;
+  logic       flit_retire;
 
   assign drain_address = drain_pointer[7:0];
   assign drain_request = enable && drain_pointer != write_pointer && occupancy != 2'd2;
@@ -52,9 +53,9 @@ module lag_drain (
   always_ff @(posedge clk) begin
     if (!rst_n || !enable) begin
       occupancy <= '0;
-    end else if (drain_grant && !slot_release) begin
+    end else if (drain_grant && !flit_retire) begin
       occupancy <= occupancy + 2'd1;
-    end else if (!drain_grant && slot_release) begin
+    end else if (!drain_grant && flit_retire) begin
       occupancy <= occupancy - 2'd1;
     end
   end
@@ -70,6 +71,10 @@ module lag_drain (
   logic [1:0]   slot_error;
   logic [1:0]   slot_respray;
   logic         beat_load;
+  logic         slot_release;
+  logic         fill_free;
+  logic         slot_fill;
+  logic         arrival_waiting;
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
     logic         slot_clock;
@@ -81,7 +86,7 @@ module lag_drain (
 
     lag_clock_gate u_slot_gate (
       .clk(clk),
-      .enable(decoded_valid && fill_slot == slot[0]),
+      .enable(slot_fill && fill_slot == slot[0]),
       .test_mode(test_mode),
       .gated_clk(slot_clock)
     );
@@ -102,7 +107,13 @@ module lag_drain (
   end
 
   assign beat_load = enable && slot_full[head_slot] && (!mac_valid || mac_ready);
+  assign flit_retire = beat_load && next_beat == 2'd2;
   assign slot_release = beat_load && next_beat == 2'd3;
+
+  // a read that returns before its slot has sent beat 3 waits in the raw data
+  // register, which no other read reloads while the drain runs
+  assign fill_free = !slot_full[fill_slot] || (slot_release && head_slot == fill_slot);
+  assign slot_fill = (decoded_valid || arrival_waiting) && fill_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !enable) begin
@@ -110,11 +121,8 @@ module lag_drain (
       fill_slot <= 1'b0;
       head_slot <= 1'b0;
       next_beat <= '0;
+      arrival_waiting <= 1'b0;
     end else begin
-      if (decoded_valid) begin
-        slot_full[fill_slot] <= 1'b1;
-        fill_slot <= !fill_slot;
-      end
       if (beat_load) begin
         next_beat <= next_beat + 2'd1;
       end
@@ -122,6 +130,11 @@ module lag_drain (
         slot_full[head_slot] <= 1'b0;
         head_slot <= !head_slot;
       end
+      if (slot_fill) begin
+        slot_full[fill_slot] <= 1'b1;
+        fill_slot <= !fill_slot;
+      end
+      arrival_waiting <= (decoded_valid || arrival_waiting) && !fill_free;
     end
   end
 

@@ -51,7 +51,7 @@ module lag_member_health (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       live <= 1'b0;
-      failed <= 1'b0;
+      failed <= 1'b1;
       respray_done <= 1'b1;
       link_seen_down <= 1'b0;
     end else if (failure) begin
