@@ -115,6 +115,13 @@ module lag_drain (
   assign fill_free = !slot_full[fill_slot] || (slot_release && head_slot == fill_slot);
   assign slot_fill = (decoded_valid || arrival_waiting) && fill_free;
 
+  // the occupancy count keeps a second read from landing on a waiting one
+  always_ff @(posedge clk) begin
+    if (rst_n && enable) begin
+      assert (!(decoded_valid && arrival_waiting));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || !enable) begin
       slot_full <= '0;
