@@ -89,7 +89,7 @@ module lag_member_health (
     end
   end
 
-  // retrain requests: held from core reset, or from a failure with the link up, until the link drops
+  // retrain requests are held from a core reset, or from a failure with the link up, until the link drops
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mac_link_reset <= 1'b1;

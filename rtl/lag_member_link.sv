@@ -64,7 +64,7 @@ module lag_member_link (
     status_credit_count <= credit_count;
   end
 
-  // acknowledgments: running counts since the link last retrained
+  // acknowledgment counts since the link last retrained
   logic [15:0] sent_count;
   logic [15:0] acked_count;
   logic [15:0] freed_count;

@@ -91,7 +91,7 @@ module lag_replay_buffer (
     end
   end
 
-  // read tag, then raw data captured in the one cycle the macro output is valid
+  // the macro output is valid only in the cycle after the read, so the raw register loads exactly then
   logic read_valid;
   logic read_drain;
   logic read_respray;

@@ -53,7 +53,7 @@ module lag_ring_node (
     .q(core_running_ring)
   );
 
-  // core side: one access per request, data sampled with the pulse
+  // core side, one access per request
   logic [31:0] read_data;
   logic        valid_address;
 
