@@ -47,9 +47,9 @@ Plan review
        writes ahead of drain reads and a ranking a cycle old, a member gets
        writes in long runs that starve its drain and idle its MAC.
      - serious
-     - Two-flit drain buffer with each read issued at least three cycles
-       ahead, counting reads in flight. No member is picked in more than two
-       consecutive cycles.
+     - Two-flit drain buffer, with each read issued five cycles ahead of the
+       beats (three were planned), counting reads in flight. No member is
+       picked in more than two consecutive cycles.
      - ``test=workload``, ``tx_bits_per_cycle`` at least 1022 and idle
        cycles printed per member
    * - O4

@@ -602,7 +602,7 @@ Member ``m``, node ``1+m``:
    * - 0x02
      - ``STATUS``
      - RO
-     - 0 with the link down
+     - 0x2 with the link down
      - ``[0]`` live, ``[1]`` failed, ``[2]`` link up, ``[5:4]`` last failure
        cause (0 ring disable, 1 link down, 2 credit timeout, 3 acknowledgment
        timeout), ``[15:8]`` write pointer, ``[23:16]`` acknowledgment pointer
@@ -639,8 +639,8 @@ Member ``m``, node ``1+m``:
      - acknowledgments beyond what was sent
 
 ``STATUS[2]`` follows ``mac_link_up``. ``STATUS[1]`` (failed) is set by a
-failure and cleared when the member rejoins. After a core reset it is 0,
-although the member goes live only under the rejoin conditions.
+failure and cleared when the member rejoins. After a core reset it is 1 with
+cause 0, because a core reset counts as a failure whose re-spray is done.
 
 Writes under traffic
 --------------------
@@ -665,10 +665,9 @@ Writes under traffic
        while live changes nothing. A failure in the cycle of a write clears
        the enable.
    * - ``TICK``
-     - The new value applies to the interval in progress, which ends at once
-       if its count has already passed the value. Values below 63 are
-       accepted but outside the specification's range, and healthy members
-       may then time out.
+     - The interval in progress keeps its length, and the new value applies
+       from the next tick. Values below 63 are accepted but outside the
+       specification's range, and healthy members may then time out.
    * - ``INJECT``
      - Applies to the first write that reaches the encoder after the register
        is set, then clears to 0. A single error flips bit ``b`` (``[10:5]``)
@@ -700,7 +699,7 @@ follows.
        writes after its write pipeline has emptied. The member asserts this.
    * - write and drain read on one member
      - The write goes first and the drain read follows in the next free
-       cycle, within the drain's three-cycle lead.
+       cycle, within the drain's five-cycle lead.
    * - re-spray read and drain read
      - Never meet, because the drain stops when the member fails. The arbiter
        would give the re-spray read priority.

@@ -177,8 +177,10 @@ picks only a member with replay space.
 Inside the member a write is registered, SEC-DED encoded, and written to the
 entry at the write pointer across all ten macros. Entries are written in
 order. The drain reads entries in write order into a two-flit buffer and sends
-each flit to the MAC as four 128-bit beats. It issues each read at least three
-cycles before its buffer would run dry, counting reads in flight. An entry
+each flit to the MAC as four 128-bit beats. It counts reads in flight and
+issues the read of the next flit when the flit ahead of it loads its beat 2,
+which gives each read five cycles of lead on the beats. A read that returns
+before its buffer slot is free waits in the raw data register. An entry
 stays until the far end acknowledges it. Re-spray reads return corrected
 flits to the hub over a south-bound bus into which each row merges.
 
@@ -187,7 +189,7 @@ cycle), so a lost MAC beat is never made up. A member needs one write every
 four cycles at full load. The hub never picks one member in more than two
 consecutive cycles, so a member receives at most two writes in any three
 cycles, and a drain read delayed by writes waits at most two cycles, within
-its three-cycle lead.
+its five-cycle lead.
 
 Pipeline and latency
 ====================
@@ -513,10 +515,9 @@ Aging
 -----
 
 Each member divides ``clk`` by ``TICK + 1`` into a tick. The prescaler counts
-up from 0 and ticks when its count reaches ``TICK``, so a new value applies to
-the interval in progress, which ends at once if its count has already passed
-the new value. The legal range of ``TICK`` starts at 63, and the reset value
-is 1023.
+down from ``TICK`` and reloads it at each tick, so a new value applies from
+the next tick and the interval in progress keeps its length. The legal range
+of ``TICK`` starts at 63, and the reset value is 1023.
 
 For each channel the member keeps an outstanding flag and a 2-bit saturating
 credit age counter. The flag is set when a flit of that channel that is not
