@@ -47,22 +47,20 @@ module lag_member_health (
   logic respray_done;
 
   assign restart = !live && respray_done && link_seen_down && link_up && control_enable;
+  assign failed = !live;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       live <= 1'b0;
-      failed <= 1'b1;
       respray_done <= 1'b1;
       link_seen_down <= 1'b0;
     end else if (failure) begin
       live <= 1'b0;
-      failed <= 1'b1;
       respray_done <= 1'b0;
       link_seen_down <= !link_up;
     end else begin
       if (restart) begin
         live <= 1'b1;
-        failed <= 1'b0;
       end
       if (done_input) begin
         respray_done <= 1'b1;

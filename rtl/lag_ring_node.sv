@@ -89,7 +89,7 @@ module lag_ring_node (
 
   // ring side
   state_t      state;
-  logic [2:0]  status;
+  logic [1:0]  status;
   logic [1:0]  response_index;
   logic        claim;
   logic        consume;
@@ -154,9 +154,9 @@ module lag_ring_node (
       reg_write_data[15:0] <= in_data;
     end
     if (state == ACCESS && !core_running_ring) begin
-      status <= STATUS_NOT_READY;
+      status <= STATUS_NOT_READY[1:0];
     end else if (state == ACCESS && request && acknowledge_ring) begin
-      status <= valid_address ? STATUS_DONE : STATUS_NO_REGISTER;
+      status <= valid_address ? STATUS_DONE[1:0] : STATUS_NO_REGISTER[1:0];
       if (valid_address && !reg_write) begin
         reg_write_data <= read_data;
       end
@@ -165,7 +165,7 @@ module lag_ring_node (
 
   always_comb begin
     case (response_index)
-      2'd0: response = {node, reg_write, status, reg_address};
+      2'd0: response = {node, reg_write, 1'b0, status, reg_address};
       2'd1: response = reg_write_data[31:16];
       default: response = reg_write_data[15:0];
     endcase
