@@ -64,6 +64,7 @@ module lag_corridor #(
   logic [ROWS-1:0]             row_error;
 
   // near rows
+  logic [MEMBERS-1:0]          request;
   logic                        near_request_valid;
   logic [7:0]                  near_address;
   logic                        near_valid;
@@ -223,7 +224,6 @@ module lag_corridor #(
   end
 
   // status and request valids, matched or corridor register by row
-  logic [MEMBERS-1:0] request;
 
   always_ff @(posedge clk) begin
     if (!corridor_rst_n) begin

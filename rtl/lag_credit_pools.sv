@@ -1,0 +1,322 @@
+module lag_credit_pools #(
+  parameter int MEMBERS = 8
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic [MEMBERS-1:0]          live,
+
+  input  logic [MEMBERS-1:0]          report_valid,
+  input  logic [MEMBERS-1:0][2:0]     report_channel,
+  input  logic [MEMBERS-1:0][15:0]    report_count,
+
+  input  logic [MEMBERS-1:0]          in0_member,
+  input  logic [2:0]                  in0_channel,
+  input  logic [MEMBERS-1:0]          in1_member,
+  input  logic [2:0]                  in1_channel,
+
+  input  logic                        grant_valid,
+  input  logic [2:0]                  grant_channel,
+  input  logic [12:0]                 grant_count,
+
+  input  logic                        move_valid,
+  input  logic [MEMBERS-1:0]          move_member,
+
+  input  logic                        rebalance_enable,
+  input  logic [7:0]                  rebalance_interval,
+
+  output logic [7:0][MEMBERS-1:0]     nonzero,
+  output logic [7:0][MEMBERS-1:0][9:0] pool,
+  output logic [7:0][12:0]            free,
+  output logic [MEMBERS-1:0][7:0]     peer_credit
+);
+
+  localparam logic [9:0]  POOL_FULL = 10'd1023;
+  localparam logic [12:0] FREE_FULL = 13'd8191;
+
+  logic [7:0][15:0] last;
+
+  // one report per channel, lowest member first
+  logic [7:0]                   report_present;
+  logic [7:0][MEMBERS-1:0]      report_member;
+  logic [7:0][15:0]             report_value;
+  logic [7:0][15:0]             difference;
+  logic [7:0]                   accept;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      report_present[c] = 1'b0;
+      report_member[c] = '0;
+      report_value[c] = '0;
+      for (int m = 0; m < MEMBERS; m++) begin
+        if (report_valid[m] && report_channel[m] == 3'(c) && !report_present[c]) begin
+          report_present[c] = 1'b1;
+          report_member[c][m] = 1'b1;
+          report_value[c] = report_count[m];
+        end
+      end
+      difference[c] = report_value[c] - last[c];
+      accept[c] = report_present[c] && difference[c] != 16'd0 && !difference[c][15];
+    end
+  end
+
+  // split each accepted difference between the member pool and the free pool
+  logic [7:0][MEMBERS-1:0][9:0] pool_add;
+  logic [7:0][15:0]             excess;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      logic [9:0] added;
+      added = '0;
+      for (int m = 0; m < MEMBERS; m++) begin
+        logic [9:0] room;
+        room = ~pool[c][m];
+        pool_add[c][m] = '0;
+        if (accept[c] && report_member[c][m] && live[m]) begin
+          if (difference[c][14:10] != 5'd0 || difference[c][9:0] > room) begin
+            pool_add[c][m] = room;
+          end else begin
+            pool_add[c][m] = difference[c][9:0];
+          end
+        end
+        added = added | pool_add[c][m];
+      end
+      excess[c] = accept[c] ? difference[c] - 16'(added) : 16'd0;
+    end
+  end
+
+  // peer credit pulses for the credit age counters
+  logic [7:0][MEMBERS-1:0] live_report;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      for (int m = 0; m < MEMBERS; m++) begin
+        live_report[c][m] = report_valid[m] && live[m] && report_channel[m] == 3'(c);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      peer_credit <= '0;
+    end else begin
+      for (int m = 0; m < MEMBERS; m++) begin
+        for (int c = 0; c < 8; c++) begin
+          peer_credit[m][c] <= |(live_report[c] & ~(MEMBERS'(1) << m));
+        end
+      end
+    end
+  end
+
+  // rebalancing: snapshot one channel, plan from it, apply after a fresh check
+  logic [7:0]                 interval_count;
+  logic [2:0]                 rebalance_channel;
+  logic                       snapshot_valid;
+  logic [2:0]                 snapshot_channel;
+  logic [MEMBERS-1:0][9:0]    snapshot_pool;
+  logic [MEMBERS-1:0]         snapshot_live;
+  logic                       snapshot_free;
+  logic                       plan_valid;
+  logic [2:0]                 plan_channel;
+  logic                       plan_from_free;
+  logic [MEMBERS-1:0]         plan_source;
+  logic [MEMBERS-1:0]         plan_destination;
+  logic                       step;
+
+  assign step = rebalance_enable && interval_count == rebalance_interval;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      interval_count <= '0;
+      rebalance_channel <= '0;
+      snapshot_valid <= 1'b0;
+    end else begin
+      snapshot_valid <= step;
+      if (step || !rebalance_enable) begin
+        interval_count <= '0;
+      end else begin
+        interval_count <= interval_count + 8'd1;
+      end
+      if (step) begin
+        rebalance_channel <= rebalance_channel + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step) begin
+      snapshot_channel <= rebalance_channel;
+      snapshot_pool <= pool[rebalance_channel];
+      snapshot_live <= live;
+      snapshot_free <= free[rebalance_channel] != 13'd0;
+    end
+  end
+
+  // largest and smallest live pools, ties to the lower member
+  logic [MEMBERS-1:0] largest;
+  logic [MEMBERS-1:0] smallest;
+  logic [MEMBERS-1:0] open_destination;
+
+  always_comb begin
+    for (int i = 0; i < MEMBERS; i++) begin
+      open_destination[i] = snapshot_live[i] && snapshot_pool[i] != POOL_FULL;
+    end
+    for (int i = 0; i < MEMBERS; i++) begin
+      largest[i] = snapshot_live[i];
+      smallest[i] = open_destination[i];
+      for (int j = 0; j < MEMBERS; j++) begin
+        if (j < i) begin
+          largest[i] = largest[i] && !(snapshot_live[j] && snapshot_pool[j] >= snapshot_pool[i]);
+          smallest[i] = smallest[i] && !(open_destination[j] && snapshot_pool[j] <= snapshot_pool[i]);
+        end else if (j > i) begin
+          largest[i] = largest[i] && !(snapshot_live[j] && snapshot_pool[j] > snapshot_pool[i]);
+          smallest[i] = smallest[i] && !(open_destination[j] && snapshot_pool[j] < snapshot_pool[i]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      plan_valid <= 1'b0;
+    end else begin
+      plan_valid <= snapshot_valid && (|smallest) && (snapshot_free || (|largest));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (snapshot_valid) begin
+      plan_channel <= snapshot_channel;
+      plan_from_free <= snapshot_free;
+      plan_source <= largest;
+      plan_destination <= smallest;
+    end
+  end
+
+  // The move is checked again against this cycle's registered counts, and it is
+  // dropped when a report lands on the channel, so that neither pool can pass
+  // its limit or go below zero with a pick in the same cycle.
+  logic [9:0]  source_count;
+  logic [9:0]  destination_count;
+  logic        move_allowed;
+  logic [7:0][MEMBERS-1:0] rebalance_in;
+  logic [7:0][MEMBERS-1:0] rebalance_out;
+  logic [7:0]              rebalance_free_out;
+
+  always_comb begin
+    source_count = '0;
+    destination_count = '0;
+    for (int m = 0; m < MEMBERS; m++) begin
+      source_count = source_count | (plan_source[m] ? pool[plan_channel][m] : 10'd0);
+      destination_count = destination_count | (plan_destination[m] ? pool[plan_channel][m] : 10'd0);
+    end
+    move_allowed = plan_valid && !report_present[plan_channel] && (|(plan_destination & live)) && destination_count != POOL_FULL;
+    if (plan_from_free) begin
+      move_allowed = move_allowed && free[plan_channel] != 13'd0;
+    end else begin
+      move_allowed = move_allowed && (|(plan_source & live)) && plan_source != plan_destination && source_count >= 10'd2 && {1'b0, source_count} >= {1'b0, destination_count} + 11'd2;
+    end
+    rebalance_in = '0;
+    rebalance_out = '0;
+    rebalance_free_out = '0;
+    if (move_allowed) begin
+      rebalance_in[plan_channel] = plan_destination;
+      if (plan_from_free) begin
+        rebalance_free_out[plan_channel] = 1'b1;
+      end else begin
+        rebalance_out[plan_channel] = plan_source;
+      end
+    end
+  end
+
+  // member pools; the pick arrives late and only selects between two results
+  logic [7:0][MEMBERS-1:0]       take;
+  logic [7:0][MEMBERS-1:0][10:0] base;
+  logic [7:0][MEMBERS-1:0][9:0]  pool_next;
+  logic [7:0][MEMBERS-1:0]       nonzero_next;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      for (int m = 0; m < MEMBERS; m++) begin
+        logic [9:0] kept;
+        logic [9:0] kept_less;
+        take[c][m] = (in0_member[m] && in0_channel == 3'(c)) || (in1_member[m] && in1_channel == 3'(c));
+        base[c][m] = {1'b0, pool[c][m]} + {1'b0, pool_add[c][m]} + 11'(rebalance_in[c][m]) - 11'(rebalance_out[c][m]);
+        kept = base[c][m][9:0];
+        kept_less = kept - 10'd1;
+        if (move_valid && move_member[m]) begin
+          pool_next[c][m] = '0;
+          nonzero_next[c][m] = 1'b0;
+        end else if (take[c][m]) begin
+          pool_next[c][m] = kept_less;
+          nonzero_next[c][m] = kept != 10'd1;
+        end else begin
+          pool_next[c][m] = kept;
+          nonzero_next[c][m] = kept != 10'd0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pool <= '0;
+      nonzero <= '0;
+      last <= '0;
+    end else begin
+      pool <= pool_next;
+      nonzero <= nonzero_next;
+      for (int c = 0; c < 8; c++) begin
+        if (accept[c]) begin
+          last[c] <= report_value[c];
+        end
+      end
+    end
+  end
+
+  // free pools take their additions one cycle late, off the pick path
+  logic [7:0][12:0] excess_held;
+  logic [7:0][12:0] grant_held;
+  logic [7:0][9:0]  move_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      excess_held <= '0;
+      grant_held <= '0;
+      move_held <= '0;
+      free <= '0;
+    end else begin
+      for (int c = 0; c < 8; c++) begin
+        logic [9:0]  moved;
+        logic [17:0] total;
+        moved = '0;
+        for (int m = 0; m < MEMBERS; m++) begin
+          moved = moved | (move_member[m] ? pool[c][m] : 10'd0);
+        end
+        excess_held[c] <= excess[c] > 16'(FREE_FULL) ? FREE_FULL : excess[c][12:0];
+        grant_held[c] <= grant_valid && grant_channel == 3'(c) ? grant_count : 13'd0;
+        move_held[c] <= move_valid ? moved : 10'd0;
+        total = 18'(free[c]) + 18'(excess_held[c]) + 18'(grant_held[c]) + 18'(move_held[c]) - 18'(rebalance_free_out[c]);
+        free[c] <= total > 18'(FREE_FULL) ? FREE_FULL : total[12:0];
+      end
+    end
+  end
+
+  // pool invariants
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int c = 0; c < 8; c++) begin
+        for (int m = 0; m < MEMBERS; m++) begin
+          assert (base[c][m] <= 11'(POOL_FULL));
+          assert (!take[c][m] || base[c][m] != 11'd0);
+          assert (!take[c][m] || nonzero[c][m]);
+          assert (nonzero[c][m] == (pool[c][m] != 10'd0));
+          assert (!(move_valid && move_member[m]) || (!take[c][m] && pool_add[c][m] == 10'd0 && !rebalance_in[c][m]));
+        end
+        assert (!(rebalance_free_out[c] && free[c] == 13'd0));
+      end
+      assert ((move_member & (move_member - 1'b1)) == '0);
+      assert ((in0_member & in1_member) == '0);
+    end
+  end
+
+endmodule
