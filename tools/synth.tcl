@@ -1,0 +1,32 @@
+set_thread_count $::env(SYNTH_THREADS)
+
+# slow corner, every threshold; the SRAM views come last
+read_liberty -dont_use $::env(SYNTH_DONT_USE) {*}$::env(SYNTH_LIBS)
+read_lef {*}$::env(SYNTH_LEFS)
+
+read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_RTL)
+
+# registers pair by name and polarity with the RTL, for the equivalence
+# and reset checks of sign-off
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# each scan output gets its own tie cell, so the layout can stitch the
+# chains one port at a time
+set_tie_cells -per_port
+
+set lag_member_test_free 1
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# clock gates stay even where synthesis could prove them always on
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+
+synthesize -effort $::env(SYNTH_EFFORT)
+
+set reports $::env(SYNTH_REPORTS)
+report_results > $reports/synth_results.rpt
+report_cell_usage > $reports/synth_cells.rpt
+report_checks -path_count 20 > $reports/synth_timing.rpt
+report_wns > $reports/synth_wns.rpt
+write_netlist $::env(SYNTH_OUT)
