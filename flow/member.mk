@@ -1,0 +1,89 @@
+MEMBER_BUILD = $(BUILD)/lag_member
+MEMBER_THREADS = 6
+
+# kit
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7_DIR ?= $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB_DIR ?= $(ASAP7_DIR)/lib/NLDM
+ASAP7_VTS ?= LVT RVT SLVT
+ASAP7_SLOW_LIBS ?= $(foreach vt,$(ASAP7_VTS),\
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+ASAP7_SRAM_LIBS ?= $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(ASAP7_LIB_DIR)/fakeram7_256x32.lib
+ASAP7_TECH_LEF ?= $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef
+ASAP7_CELL_LEFS ?= $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+ASAP7_SRAM_LEFS ?= $(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeram7_256x32.lef
+
+# DFFHQx4 has no scan twin, and the layout swaps plain flops for scan flops
+# itself, so synthesis infers neither scan flops nor clock gates
+MEMBER_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* SDFL* DHL* DLL*
+MEMBER_SYNTH_DONT_USE = $(MEMBER_DONT_USE) SDF* ICG*
+MEMBER_SYNTH_EFFORT = high
+
+MEMBER_RTL = $(sort $(wildcard rtl/*.sv))
+MEMBER_SDC = constraints/lag_member.sdc
+MEMBER_SCRIPTS = flow/member
+MEMBER_SETUP = $(MEMBER_SCRIPTS)/setup.tcl $(wildcard $(PNR_HOOKS)/member_*.tcl)
+
+# the database that the abstract is written from
+MEMBER_ABSTRACT_FROM = 3_place
+
+MEMBER_ENV = MEMBER_BUILD=$(MEMBER_BUILD) MEMBER_THREADS=$(MEMBER_THREADS) \
+	MEMBER_SDC=$(MEMBER_SDC) MEMBER_SCRIPTS=$(MEMBER_SCRIPTS) PNR_HOOKS=$(PNR_HOOKS) SET_RC=$(ASAP7_DIR)/setRC.tcl \
+	TECH_LEF='$(ASAP7_TECH_LEF)' CELL_LEFS='$(ASAP7_CELL_LEFS)' SRAM_LEFS='$(ASAP7_SRAM_LEFS)' \
+	SLOW_LIBS='$(ASAP7_SLOW_LIBS) $(ASAP7_SRAM_LIBS)' DONT_USE='$(MEMBER_DONT_USE)'
+
+.PHONY: member-synth member-floorplan member-place member-abstract member-picture member-inputs
+synth: member-synth
+place: member-place member-abstract
+
+member-synth: $(MEMBER_BUILD)/1_synth.v
+member-floorplan: $(MEMBER_BUILD)/2_floorplan.odb
+member-place: $(MEMBER_BUILD)/3_place.odb
+member-abstract: $(MEMBER_BUILD)/lag_member.lef
+member-picture: doc/images/lag_member_placed.png
+
+# A stage runs again when the content of its inputs or settings changes. Each
+# stage has a stamp of their hashes that is rewritten only when it differs.
+define member_stamp
+@mkdir -p $(@D)
+@{ echo '$(2)'; sha256sum $(1); } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+$(MEMBER_BUILD)/1_synth.inputs: member-inputs
+	$(call member_stamp,$(MEMBER_RTL) $(MEMBER_SDC) tools/synth.tcl,$(ASAP7_SLOW_LIBS) $(ASAP7_SRAM_LIBS) $(MEMBER_SYNTH_DONT_USE) $(MEMBER_SYNTH_EFFORT))
+
+$(MEMBER_BUILD)/1_synth.v: $(MEMBER_BUILD)/1_synth.inputs
+	SYNTH_THREADS=$(MEMBER_THREADS) SYNTH_TOP=lag_member SYNTH_RTL='$(MEMBER_RTL)' \
+	SYNTH_LIBS='$(ASAP7_SLOW_LIBS) $(ASAP7_SRAM_LIBS)' SYNTH_LEFS='$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(ASAP7_SRAM_LEFS)' \
+	SYNTH_DONT_USE='$(MEMBER_SYNTH_DONT_USE)' SYNTH_SDC=$(MEMBER_SDC) SYNTH_EFFORT=$(MEMBER_SYNTH_EFFORT) \
+	SYNTH_REPORTS=$(MEMBER_BUILD) SYNTH_OUT=$@.new \
+	$(SYNTHESIZE) > $(MEMBER_BUILD)/1_synth.log 2>&1
+	mv $@.new $@
+
+$(MEMBER_BUILD)/2_floorplan.inputs: $(MEMBER_BUILD)/1_synth.v member-inputs
+	$(call member_stamp,$< $(MEMBER_SDC) $(MEMBER_SETUP) $(addprefix $(MEMBER_SCRIPTS)/,floorplan.tcl tracks.tcl macros.tcl pins.tcl power.tcl taps.tcl scan_swap.tcl),$(ASAP7_SLOW_LIBS) $(MEMBER_DONT_USE))
+
+$(MEMBER_BUILD)/2_floorplan.odb: $(MEMBER_BUILD)/2_floorplan.inputs
+	$(MEMBER_ENV) $(PLACE_AND_ROUTE) $(MEMBER_SCRIPTS)/floorplan.tcl > $(MEMBER_BUILD)/2_floorplan.log 2>&1
+
+$(MEMBER_BUILD)/3_place.inputs: $(MEMBER_BUILD)/2_floorplan.odb member-inputs
+	$(call member_stamp,$< $(MEMBER_SDC) $(MEMBER_SETUP) $(addprefix $(MEMBER_SCRIPTS)/,place.tcl scan_stitch.tcl report.tcl),$(ASAP7_SLOW_LIBS) $(MEMBER_DONT_USE))
+
+$(MEMBER_BUILD)/3_place.odb: $(MEMBER_BUILD)/3_place.inputs
+	$(MEMBER_ENV) $(PLACE_AND_ROUTE) $(MEMBER_SCRIPTS)/place.tcl > $(MEMBER_BUILD)/3_place.log 2>&1
+
+$(MEMBER_BUILD)/abstract.inputs: $(MEMBER_BUILD)/$(MEMBER_ABSTRACT_FROM).odb member-inputs
+	$(call member_stamp,$< $(MEMBER_SDC) $(MEMBER_SETUP) $(MEMBER_SCRIPTS)/abstract.tcl,$(ASAP7_SLOW_LIBS))
+
+$(MEMBER_BUILD)/lag_member.lef: $(MEMBER_BUILD)/abstract.inputs
+	$(MEMBER_ENV) MEMBER_ABSTRACT_FROM=$(MEMBER_ABSTRACT_FROM) \
+	$(PLACE_AND_ROUTE) $(MEMBER_SCRIPTS)/abstract.tcl > $(MEMBER_BUILD)/abstract.log 2>&1
+
+doc/images/lag_member_placed.png: $(MEMBER_BUILD)/3_place.odb $(MEMBER_SCRIPTS)/picture.tcl
+	MEMBER_BUILD=$(MEMBER_BUILD) TECH_LEF='$(ASAP7_TECH_LEF)' CELL_LEFS='$(ASAP7_CELL_LEFS)' SRAM_LEFS='$(ASAP7_SRAM_LEFS)' \
+	PICTURE=$@ $(DRAW) $(MEMBER_SCRIPTS)/picture.tcl > $(MEMBER_BUILD)/picture.log 2>&1
