@@ -35,25 +35,54 @@ module lag_credit_pools #(
 
   logic [7:0][15:0] last;
 
-  // one report per channel, lowest member first
+  // Reports are sorted by channel ahead of the hub return register, so that the
+  // pool stage starts from one registered report per channel. The lowest
+  // member wins and the others are dropped.
+  logic [7:0][MEMBERS-1:0]      reported_next;
+  logic [7:0]                   report_present_next;
+  logic [7:0][MEMBERS-1:0]      report_member_next;
+  logic [7:0][15:0]             report_value_next;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      for (int m = 0; m < MEMBERS; m++) begin
+        reported_next[c][m] = report_valid[m] && report_channel[m] == 3'(c);
+      end
+      report_present_next[c] = |reported_next[c];
+      report_value_next[c] = '0;
+      for (int m = 0; m < MEMBERS; m++) begin
+        report_member_next[c][m] = reported_next[c][m] && (reported_next[c] & ((MEMBERS'(1) << m) - MEMBERS'(1))) == '0;
+        report_value_next[c] = report_value_next[c] | (report_member_next[c][m] ? report_count[m] : 16'd0);
+      end
+    end
+  end
+
+  // hub return register for credit reports
+  logic [7:0][MEMBERS-1:0]      reported;
   logic [7:0]                   report_present;
   logic [7:0][MEMBERS-1:0]      report_member;
   logic [7:0][15:0]             report_value;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reported <= '0;
+      report_present <= '0;
+    end else begin
+      reported <= reported_next;
+      report_present <= report_present_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    report_member <= report_member_next;
+    report_value <= report_value_next;
+  end
+
   logic [7:0][15:0]             difference;
   logic [7:0]                   accept;
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      report_present[c] = 1'b0;
-      report_member[c] = '0;
-      report_value[c] = '0;
-      for (int m = 0; m < MEMBERS; m++) begin
-        if (report_valid[m] && report_channel[m] == 3'(c) && !report_present[c]) begin
-          report_present[c] = 1'b1;
-          report_member[c][m] = 1'b1;
-          report_value[c] = report_count[m];
-        end
-      end
       difference[c] = report_value[c] - last[c];
       accept[c] = report_present[c] && difference[c] != 16'd0 && !difference[c][15];
     end
@@ -85,23 +114,13 @@ module lag_credit_pools #(
   end
 
   // peer credit pulses for the credit age counters
-  logic [7:0][MEMBERS-1:0] live_report;
-
-  always_comb begin
-    for (int c = 0; c < 8; c++) begin
-      for (int m = 0; m < MEMBERS; m++) begin
-        live_report[c][m] = report_valid[m] && live[m] && report_channel[m] == 3'(c);
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       peer_credit <= '0;
     end else begin
       for (int m = 0; m < MEMBERS; m++) begin
         for (int c = 0; c < 8; c++) begin
-          peer_credit[m][c] <= |(live_report[c] & ~(MEMBERS'(1) << m));
+          peer_credit[m][c] <= |(reported[c] & live & ~(MEMBERS'(1) << m));
         end
       end
     end

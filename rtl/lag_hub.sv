@@ -58,31 +58,21 @@ module lag_hub #(
     .ingress_hold     (ingress_hold)
   );
 
-  // hub return registers
+  // hub return registers; credit reports are registered in the pools
   logic [MEMBERS-1:0]       status_live;
-  logic [MEMBERS-1:0]       report_valid;
-  logic [MEMBERS-1:0][2:0]  report_channel;
-  logic [MEMBERS-1:0][15:0] report_count;
   logic [MEMBERS-1:0]       freed;
   logic [MEMBERS-1:0]       drained;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       status_live <= '0;
-      report_valid <= '0;
       freed <= '0;
       drained <= '0;
     end else begin
       status_live <= return_live;
-      report_valid <= return_credit_valid;
       freed <= return_freed;
       drained <= return_drained;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    report_channel <= return_credit_channel;
-    report_count <= return_credit_count;
   end
 
   // ingress
@@ -217,9 +207,9 @@ module lag_hub #(
     .clk               (clk),
     .rst_n             (core_rst_n),
     .live              (live),
-    .report_valid      (report_valid),
-    .report_channel    (report_channel),
-    .report_count      (report_count),
+    .report_valid      (return_credit_valid),
+    .report_channel    (return_credit_channel),
+    .report_count      (return_credit_count),
     .in0_member        (in0_member),
     .in0_channel       (in0_head_channel),
     .in1_member        (in1_member),
