@@ -143,9 +143,13 @@ module lag_corridor #(
         .gated_clk(source_clk)
       );
 
+      logic [538:0] stored;
+
       always_ff @(posedge source_clk) begin
-        far_source_flit[source] <= source_flit[source];
+        stored <= source_flit[source];
       end
+
+      assign far_source_flit[source] = stored;
     end
 
     assign far_request_valid = |hub_respray_request[MEMBERS-1:NEAR];

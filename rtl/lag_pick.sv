@@ -130,30 +130,28 @@ module lag_pick #(
   end
 
   // source registers, loaded from each head while it is valid
-  logic [2:0] head_valid;
-  logic [2:0] source_clk;
+  logic [2:0]          head_valid;
+  logic [2:0][538:0]   head_flit;
 
   assign head_valid = {respray_valid, in1_valid, in0_valid};
+  assign head_flit = {respray_flit, in1_flit, in0_flit};
 
   for (genvar source = 0; source < 3; source++) begin : g_source
+    logic         source_clk;
+    logic [538:0] stored;
+
     lag_clock_gate u_gate (
       .clk      (clk),
       .enable   (head_valid[source]),
       .test_mode(test_mode),
-      .gated_clk(source_clk[source])
+      .gated_clk(source_clk)
     );
-  end
 
-  always_ff @(posedge source_clk[0]) begin
-    source_flit[0] <= in0_flit;
-  end
+    always_ff @(posedge source_clk) begin
+      stored <= head_flit[source];
+    end
 
-  always_ff @(posedge source_clk[1]) begin
-    source_flit[1] <= in1_flit;
-  end
-
-  always_ff @(posedge source_clk[2]) begin
-    source_flit[2] <= respray_flit;
+    assign source_flit[source] = stored;
   end
 
   always_ff @(posedge clk) begin
