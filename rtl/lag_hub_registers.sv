@@ -83,12 +83,16 @@ module lag_hub_registers #(
     end
   end
 
-  // read multiplexer and address decode
+  // read multiplexer and address decode; pools sit at 0x40 + 16 * channel + member
+  logic [7:0] pool_offset;
+  logic       pool_range;
   logic [3:0] pool_member;
   logic [2:0] pool_channel;
 
-  assign pool_member = address[3:0];
-  assign pool_channel = address[6:4];
+  assign pool_offset = address - 8'h40;
+  assign pool_range = address >= 8'h40 && address < 8'hC0;
+  assign pool_member = pool_offset[3:0];
+  assign pool_channel = pool_offset[6:4];
 
   always_comb begin
     read_data = '0;
@@ -129,10 +133,10 @@ module lag_hub_registers #(
         if (address[7:4] == 4'h1 && 32'(address[3:0]) < MEMBERS) begin
           read_data = 32'(latency[address[2:0]]);
           valid_address = 1'b1;
-        end else if (address[7:6] == 2'b01 && pool_member == 4'd8) begin
+        end else if (pool_range && pool_member == 4'd8) begin
           read_data = 32'(free[pool_channel]);
           valid_address = 1'b1;
-        end else if (address[7:6] == 2'b01 && 32'(pool_member) < MEMBERS) begin
+        end else if (pool_range && 32'(pool_member) < MEMBERS) begin
           read_data = 32'(pool[pool_channel][pool_member[2:0]]);
           valid_address = 1'b1;
         end
