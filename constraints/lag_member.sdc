@@ -28,11 +28,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the SRAM Liberty is typical only, so its delays and checks carry 10%
+# The SRAM Liberty is typical only, so its delays carry 10% either way and
+# its setup and hold checks grow by 10%.
 set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
-set_timing_derate -early 0.90 -cell_check $sram_cells
+set_timing_derate -early 1.10 -cell_check $sram_cells
 set_timing_derate -late 1.10 -cell_check $sram_cells
 
 # test pins
@@ -66,6 +67,7 @@ if {![info exists ::lag_member_no_clock_driver] || !$::lag_member_no_clock_drive
     set_driving_cell -lib_cell $port_driver -pin Y [get_ports {clk ring_clk}]
 }
 set_load 4 [all_outputs]
+set_max_transition 100 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
