@@ -23,7 +23,12 @@ MEMBER_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* SDFL* DHL* 
 MEMBER_SYNTH_DONT_USE = $(MEMBER_DONT_USE) SDF* ICG*
 MEMBER_SYNTH_EFFORT = high
 
-MEMBER_RTL = $(sort $(wildcard rtl/*.sv))
+# the partition's own RTL, so that a change elsewhere does not resynthesize it
+MEMBER_RTL = $(addprefix rtl/,lag_member.sv lag_member_write.sv lag_member_link.sv \
+	lag_member_health.sv lag_member_registers.sv lag_replay_buffer.sv lag_replay_decode.sv \
+	lag_drain.sv lag_aging.sv lag_ring_node.sv lag_secded_encode_72_64.sv \
+	lag_secded_decode_72_64.sv lag_secded_encode_32_26.sv lag_secded_decode_32_26.sv \
+	lag_sram_256x64.sv lag_sram_256x32.sv lag_clock_gate.sv lag_sync.sv)
 MEMBER_SDC = constraints/lag_member.sdc
 MEMBER_SCRIPTS = flow/member
 MEMBER_SETUP = $(MEMBER_SCRIPTS)/setup.tcl $(wildcard $(PNR_HOOKS)/member_*.tcl)
