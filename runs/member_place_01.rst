@@ -15,18 +15,18 @@ gates, 5% derates, 10% on the SRAMs and 27 ps of setup uncertainty.
    [GRT-9041] The design will route. The tightest area, (30.8, 65.0) (33.1,
    67.3) um, asks for 106% of what detailed routing fills with ease
 
-The worst setup ends are in the decoder and the error counters, each with
-about 40 ps to spare (the timing goal of this stage allows -45 ps):
+The worst setup ends are in the decoder and the error counters, with 38 to
+54 ps to spare (the timing goal of this stage allows -45 ps):
 
-=========================================================  =========
-End                                                         Slack (ps)
-=========================================================  =========
-``u_decode.uncorrectable_flags[*]``                         38.5
-``u_registers.sideband_error_count[31]`` (32-bit increment)  38.4
-``u_drain.g_slot[*].poison``                                41.7
-``u_decode.respray_poison``                                 41.7
-``u_registers.corrected_count[*]``                          49.0
-=========================================================  =========
+=========================================  ==========
+End                                        Slack (ps)
+=========================================  ==========
+``u_decode.uncorrectable_flags[6]``        38.5
+``u_drain.g_slot[0].poison``               41.7
+``u_decode.respray_poison``                41.7
+``u_registers.corrected_count[31]``        49.0
+``u_decode.corrected_flags[2]``            51.2
+=========================================  ==========
 
 The decoder paths run from ``u_replay.raw_data`` through the (72,64)
 syndrome, its compare against the single-bit and poison patterns, and the
