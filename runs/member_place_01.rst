@@ -33,9 +33,10 @@ syndrome, its compare against the single-bit and poison patterns, and the
 OR over eight codewords, in about 17 levels. They meet, but are the first
 to watch once the clock tree and wires are in.
 
-Hold misses by up to 15 ps before the clock tree, at the spine-edge input
-registers (``wr_data`` to ``u_write.input_data``) whose -6 ps early input
-delay asks for delay cells, and at SRAM inputs. Hold is repaired after the
+Hold misses by up to 15 ps before the clock tree, at the first flop of the
+scan chains (``scan_in[15]`` to ``node[3]``, -15.0 ps) and at the spine-edge
+input registers (``wr_data`` to ``u_write.input_data``, -12.5 ps), whose
+-6 ps early input delay asks for delay cells. Hold is repaired after the
 clock tree.
 
 Scan: 4352 flops in 15 clk chains of 286 (the last 276) and one ring_clk
