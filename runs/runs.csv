@@ -2,3 +2,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 member_synth_01,lag_member,synth,7,,,,,2282.4,13765
 member_floorplan_m6_supply,lag_member,floorplan,,,,,,,
 member_place_01,lag_member,place,38.5,0.0,-15.0,0,,2862.0,15323
+member_place_outline_129p6,lag_member,place,39.4,0.0,-13.9,0,,2857.0,15496
