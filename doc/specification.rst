@@ -734,6 +734,9 @@ and taps, and the macros, over the core). The core fills the outline.
 
 The outline is 129.168 um wide (299 x 0.432 um) and 164.16 um tall (19 x
 8.64 um), with its long side on the spine. It holds 608 rows of 2,392 sites.
+The cell areas above are estimates for 33,000 cells. The areas that
+synthesis and placement give are recorded in ``runs/``, and the outline is
+set from them before RTL freeze, in whole 8.64 um rows.
 
 Heights, row pitches and channels are multiples of 8.64 um and widths are
 multiples of 0.432 um, at both levels. 8.64 um is the least common multiple of
