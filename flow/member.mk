@@ -91,4 +91,5 @@ $(MEMBER_BUILD)/lag_member.lef: $(MEMBER_BUILD)/abstract.inputs
 
 doc/images/lag_member_placed.png: $(MEMBER_BUILD)/3_place.odb $(MEMBER_SCRIPTS)/picture.tcl
 	MEMBER_BUILD=$(MEMBER_BUILD) TECH_LEF='$(ASAP7_TECH_LEF)' CELL_LEFS='$(ASAP7_CELL_LEFS)' SRAM_LEFS='$(ASAP7_SRAM_LEFS)' \
-	PICTURE=$@ $(DRAW) $(MEMBER_SCRIPTS)/picture.tcl > $(MEMBER_BUILD)/picture.log 2>&1
+	PICTURE=$(MEMBER_BUILD)/placed.png $(DRAW) $(MEMBER_SCRIPTS)/picture.tcl > $(MEMBER_BUILD)/picture.log 2>&1
+	convert $(MEMBER_BUILD)/placed.png -colors 32 PNG8:$@

@@ -5,7 +5,7 @@ foreach lef [concat $::env(CELL_LEFS) $::env(SRAM_LEFS)] {
 read_def $::env(MEMBER_BUILD)/3_place.def
 
 # cells and SRAMs only; the supply straps would hide the placement
-save_image -width 480 \
+save_image -width 640 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(PICTURE)
