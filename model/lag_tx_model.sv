@@ -1,0 +1,347 @@
+package lag_tx_model_pkg;
+
+  localparam int CHANNELS = 8;
+  localparam int MAX_MEMBERS = 8;
+
+  // ring status codes
+  localparam int STATUS_DONE = 0;
+  localparam int STATUS_NOT_READY = 1;
+  localparam int STATUS_NO_REGISTER = 2;
+  localparam int STATUS_UNCLAIMED = 7;
+
+  // hub registers
+  localparam int HUB_ID = 8'h00;
+  localparam int HUB_CONTROL = 8'h01;
+  localparam int HUB_STATUS = 8'h02;
+  localparam int HUB_GRANT = 8'h03;
+  localparam int HUB_IN0_FLITS = 8'h04;
+  localparam int HUB_IN1_FLITS = 8'h05;
+  localparam int HUB_RESPRAY_FLITS = 8'h06;
+  localparam int HUB_RESPRAY_DROPS = 8'h07;
+  localparam int HUB_RESPRAY_LATENCY = 8'h10;
+  localparam int HUB_POOL = 8'h40;
+  localparam logic [31:0] HUB_ID_VALUE = 32'h4C41_4701;
+  localparam int FREE_POOL = 8;
+
+  // member registers
+  localparam int MEMBER_CONTROL = 8'h00;
+  localparam int MEMBER_TICK = 8'h01;
+  localparam int MEMBER_STATUS = 8'h02;
+  localparam int MEMBER_INJECT = 8'h03;
+  localparam int MEMBER_CORRECTED = 8'h04;
+  localparam int MEMBER_UNCORRECTED = 8'h05;
+  localparam int MEMBER_SIDEBAND_ERRORS = 8'h06;
+  localparam int MEMBER_TX_FLITS = 8'h07;
+  localparam int MEMBER_ACK_ERRORS = 8'h08;
+  localparam int MEMBER_REGISTERS = 9;
+  localparam logic [31:0] TICK_RESET = 32'd1023;
+
+  // failure causes in member STATUS[5:4]
+  localparam int CAUSE_RING_DISABLE = 0;
+  localparam int CAUSE_LINK_DOWN = 1;
+  localparam int CAUSE_CREDIT_TIMEOUT = 2;
+  localparam int CAUSE_ACK_TIMEOUT = 3;
+
+  // limits of the specification
+  localparam int CREDIT_LATENCY_LIMIT = 7;
+  localparam int RESPRAY_LATENCY_LIMIT = 10;
+  localparam int MEMBER_POOL_LIMIT = 1023;
+  localparam int FREE_POOL_LIMIT = 8191;
+
+  function automatic int pool_address(int channel, int pool);
+    return HUB_POOL + 16 * channel + pool;
+  endfunction
+
+  function automatic int hub_reset_value(int address, output bit defined);
+    defined = 1;
+    if (address == HUB_ID)
+      return HUB_ID_VALUE;
+    if (address == HUB_CONTROL || (address >= HUB_IN0_FLITS && address <= HUB_RESPRAY_DROPS))
+      return 0;
+    if (address >= HUB_RESPRAY_LATENCY && address < HUB_RESPRAY_LATENCY + MAX_MEMBERS)
+      return 0;
+    if (address >= HUB_POOL && address < HUB_POOL + 16 * CHANNELS && (address - HUB_POOL) % 16 <= FREE_POOL)
+      return 0;
+    defined = 0;
+    return 0;
+  endfunction
+
+  function automatic int member_reset_value(int address, output bit defined);
+    defined = 1;
+    case (address)
+      MEMBER_CONTROL: return 0;
+      MEMBER_TICK: return TICK_RESET;
+      MEMBER_INJECT: return 0;
+      MEMBER_CORRECTED, MEMBER_UNCORRECTED, MEMBER_SIDEBAND_ERRORS, MEMBER_TX_FLITS, MEMBER_ACK_ERRORS: return 0;
+      default: defined = 0;
+    endcase
+    return 0;
+  endfunction
+
+  // mask of the bits that a read-write register holds
+  function automatic logic [31:0] writable_mask(int node, int address);
+    if (node == 0 && address == HUB_CONTROL)
+      return 32'h0000_FF01;
+    if (node != 0 && address == MEMBER_CONTROL)
+      return 32'h0000_0001;
+    if (node != 0 && address == MEMBER_TICK)
+      return 32'h000F_FFFF;
+    if (node != 0 && address == MEMBER_INJECT)
+      return 32'h0000_0FFF;
+    return 32'h0;
+  endfunction
+
+  // The pick of a credit in cycle p shows as in0_ready rising in cycle p + 1,
+  // because in0_ready is registered behind the skid buffer.
+  function automatic int credit_latency(longint report_cycle, longint ready_rise_cycle);
+    return int'((ready_rise_cycle - 1) - report_cycle);
+  endfunction
+
+  class lag_tx_model;
+
+    int members;
+    int errors;
+    int error_prints;
+    string first_error;
+
+    // every accepted flit by channel and sequence
+    logic [511:0] expected_data[int];
+    logic [6:0] expected_tail[int];
+    bit expected_poison[int];
+    bit stale[int];
+    bit may_lose[int];
+
+    // delivery in sequence order after reordering
+    int next_sequence[CHANNELS];
+    int top_sequence[CHANNELS];
+    logic [511:0] held_data[int];
+    logic [6:0] held_tail[int];
+    bit held_poison[int];
+    bit delivered[int];
+    logic [511:0] delivered_data[int];
+
+    longint accepted[2];
+    longint accepted_total;
+    longint delivered_total;
+    longint lost_total;
+    longint stale_total;
+    int unknown_losses_allowed;
+    int granted[CHANNELS];
+    int poisoned_seen;
+
+    function new(int members);
+      this.members = members;
+      clear_port();
+      accepted[0] = 0;
+      accepted[1] = 0;
+    endfunction
+
+    function void error(string message);
+      errors++;
+      if (errors == 1)
+        first_error = message;
+      if (error_prints < 30) begin
+        error_prints++;
+        $display("ERROR %s", message);
+      end
+    endfunction
+
+    function int key(int channel, int sequence_number);
+      return (channel << 16) | (sequence_number & 16'hFFFF);
+    endfunction
+
+    function void clear_port();
+      for (int c = 0; c < CHANNELS; c++) begin
+        granted[c] = 0;
+        next_sequence[c] = 0;
+        top_sequence[c] = -1;
+      end
+    endfunction
+
+    // ingress side
+
+    function void accept(int stream, int channel, int sequence_number, logic [511:0] data, logic last, logic [5:0] length);
+      int k = key(channel, sequence_number);
+      if (expected_data.exists(k) && !stale.exists(k))
+        error($sformatf("in%0d: channel %0d sequence %0d accepted twice", stream, channel, sequence_number));
+      expected_data[k] = data;
+      expected_tail[k] = {last, length};
+      if (stale.exists(k))
+        stale.delete(k);
+      if (sequence_number > top_sequence[channel])
+        top_sequence[channel] = sequence_number;
+      accepted[stream]++;
+      accepted_total++;
+    endfunction
+
+    function void grant(int channel, int count);
+      granted[channel] += count;
+    endfunction
+
+    function void expect_poison(int channel, int sequence_number);
+      expected_poison[key(channel, sequence_number)] = 1;
+    endfunction
+
+    function void allow_unknown_loss();
+      unknown_losses_allowed++;
+    endfunction
+
+    function void allow_loss(int channel, int sequence_number);
+      may_lose[key(channel, sequence_number)] = 1;
+    endfunction
+
+    // accepted flits that have not reached the far end and may not be lost
+    function int missing();
+      int count = 0;
+      foreach (expected_data[k])
+        if (!held_data.exists(k) && !may_lose.exists(k))
+          count++;
+      return count;
+    endfunction
+
+    // Start of a port reset: flits accepted so far and not delivered may be lost.
+    function void begin_port_reset();
+      foreach (expected_data[k])
+        if (!delivered.exists(k))
+          may_lose[k] = 1;
+    endfunction
+
+    // The far end has cleared. Old flits still undelivered become stale, and the
+    // delivery order restarts at base for each channel.
+    function void far_end_cleared(int base[CHANNELS]);
+      int pending[$];
+      foreach (expected_data[k])
+        if (!delivered.exists(k))
+          pending.push_back(k);
+      foreach (pending[i]) begin
+        stale[pending[i]] = 1;
+        stale_total++;
+        expected_data.delete(pending[i]);
+        expected_tail.delete(pending[i]);
+      end
+      held_data.delete();
+      held_tail.delete();
+      held_poison.delete();
+      delivered.delete();
+      delivered_data.delete();
+      may_lose.delete();
+      for (int c = 0; c < CHANNELS; c++) begin
+        granted[c] = 0;
+        next_sequence[c] = base[c];
+        top_sequence[c] = base[c] - 1;
+      end
+    endfunction
+
+    // far end side: first copy of a (channel, sequence_number)
+
+    function void arrive(int link, int channel, int sequence_number, logic [511:0] data, logic last,
+                         logic [5:0] length, logic poison);
+      int k = key(channel, sequence_number);
+      if (stale.exists(k)) begin
+        error($sformatf("link %0d: channel %0d sequence %0d from before the port reset was delivered after it",
+                        link, channel, sequence_number));
+        return;
+      end
+      if (!expected_data.exists(k)) begin
+        error($sformatf("link %0d: channel %0d sequence %0d was never accepted", link, channel, sequence_number));
+        return;
+      end
+      if (sequence_number < next_sequence[channel] || held_data.exists(k)) begin
+        error($sformatf("link %0d: channel %0d sequence %0d delivered twice", link, channel, sequence_number));
+        return;
+      end
+      held_data[k] = data;
+      held_tail[k] = {last, length};
+      held_poison[k] = poison;
+      release_in_order(channel);
+    endfunction
+
+    // a later copy that the far end discards
+    function void duplicate(int link, int channel, int sequence_number, logic [511:0] data, logic poison);
+      int k = key(channel, sequence_number);
+      logic [511:0] original;
+      if (delivered_data.exists(k))
+        original = delivered_data[k];
+      else if (expected_data.exists(k))
+        original = expected_data[k];
+      else begin
+        if (!stale.exists(k))
+          error($sformatf("link %0d: duplicate of channel %0d sequence %0d that was never accepted",
+                          link, channel, sequence_number));
+        return;
+      end
+      if (!poison && !expected_poison.exists(k) && data !== original)
+        error($sformatf("link %0d: duplicate of channel %0d sequence %0d carries other data", link, channel, sequence_number));
+    endfunction
+
+    function void check_flit(int channel, int sequence_number);
+      int k = key(channel, sequence_number);
+      bit poison_expected = expected_poison.exists(k);
+      if (held_poison[k] !== poison_expected)
+        error($sformatf("channel %0d sequence %0d delivered with poison %0d, expected %0d",
+                        channel, sequence_number, held_poison[k], poison_expected));
+      if (held_poison[k])
+        poisoned_seen++;
+      else if (held_data[k] !== expected_data[k])
+        error($sformatf("channel %0d sequence %0d delivered with wrong data", channel, sequence_number));
+      if (held_tail[k] !== expected_tail[k])
+        error($sformatf("channel %0d sequence %0d delivered with last/length %h, expected %h",
+                        channel, sequence_number, held_tail[k], expected_tail[k]));
+    endfunction
+
+    function void deliver(int channel, int sequence_number);
+      int k = key(channel, sequence_number);
+      check_flit(channel, sequence_number);
+      delivered[k] = 1;
+      delivered_data[k] = expected_data[k];
+      delivered_total++;
+      held_data.delete(k);
+      held_tail.delete(k);
+      held_poison.delete(k);
+      expected_data.delete(k);
+      expected_tail.delete(k);
+      may_lose.delete(k);
+    endfunction
+
+    function void release_in_order(int channel);
+      while (held_data.exists(key(channel, next_sequence[channel]))) begin
+        deliver(channel, next_sequence[channel]);
+        next_sequence[channel]++;
+      end
+    endfunction
+
+    function longint outstanding();
+      return accepted_total - delivered_total - lost_total;
+    endfunction
+
+    // End of run: every accepted flit must have arrived once, apart from the
+    // losses that the run allowed.
+    function void finish();
+      int unknown = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int s = next_sequence[c]; s <= top_sequence[c]; s++) begin
+          int k;
+          k = key(c, s);
+          if (held_data.exists(k))
+            deliver(c, s);
+          else if (!expected_data.exists(k) || stale.exists(k))
+            continue;
+          else if (may_lose.exists(k)) begin
+            lost_total++;
+            expected_data.delete(k);
+          end else begin
+            unknown++;
+            lost_total++;
+            if (unknown > unknown_losses_allowed)
+              error($sformatf("channel %0d sequence %0d was accepted and never delivered", c, s));
+          end
+        end
+        next_sequence[c] = top_sequence[c] + 1;
+      end
+      if (unknown < unknown_losses_allowed)
+        error($sformatf("%0d flits were expected lost to sideband errors, %0d were", unknown_losses_allowed, unknown));
+    endfunction
+
+  endclass
+
+endpackage

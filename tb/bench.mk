@@ -1,0 +1,49 @@
+BENCH_DIR := $(BUILD)/bench
+BENCH_RUNS := workload link_down credit_timeout all_fail rejoin congestion rebalance starve errors core_reset ring_reset registers
+BENCH_MEMBER_RUNS := workload link_down rejoin
+BENCH_MEMBER_COUNTS := 4 6
+BENCH_PERIOD := +period_ns=0.9
+
+# clock gate cell model, read where the platform keeps it
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+
+BENCH_SOURCES := $(wildcard rtl/*.sv) tb/fakeram_256x64.sv tb/fakeram7_256x32.sv $(CELL_MODELS) \
+	model/lag_tx_model.sv tb/lag_far_end.sv tb/lag_tx_env.sv
+
+.PHONY: bench bench-members bench-xcheck
+
+$(BENCH_DIR)/%.f: $(BENCH_SOURCES) tb/%.sv
+	mkdir -p $(BENCH_DIR)
+	printf '%s\n' $(BENCH_SOURCES) tb/$*.sv > $@
+
+# Each run passes when its log ends with BENCH PASS and the simulator exits cleanly.
+define bench_check
+	if $(1) && [ "$$(tail -n 1 $(2))" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(2); then \
+	  echo "PASS $(3)"; \
+	else \
+	  echo "FAIL $(3): $$(grep -m 1 -E 'ERROR|error' $(2))"; failed=1; \
+	fi
+endef
+
+bench: $(BENCH_DIR)/lag_tx_tb.f
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  $(call bench_check,$(call simulate,$<,lag_tx_tb,+test=$$run $(BENCH_PERIOD),$(BENCH_DIR)/$$run.log),$(BENCH_DIR)/$$run.log,$$run); \
+	done; \
+	exit $$failed
+
+bench-members: $(BENCH_DIR)/lag_tx_members_tb.f
+	@failed=0; \
+	for members in $(BENCH_MEMBER_COUNTS); do \
+	  for run in $(BENCH_MEMBER_RUNS); do \
+	    log=$(BENCH_DIR)/members_$${members}_$$run.log; \
+	    $(call bench_check,$(call simulate,$<,lag_tx_members_tb,$(call sim_parameter,MEMBERS,$$members) +test=$$run $(BENCH_PERIOD),$$log),$$log,$$run with $$members members); \
+	  done; \
+	done; \
+	exit $$failed
+
+bench-xcheck: $(BENCH_DIR)/lag_tx_xcheck_tb.f
+	@failed=0; \
+	$(call bench_check,$(call simulate,$<,lag_tx_xcheck_tb,+test=workload $(BENCH_PERIOD),$(BENCH_DIR)/xcheck.log),$(BENCH_DIR)/xcheck.log,unknown control outputs after reset); \
+	exit $$failed

@@ -1,0 +1,295 @@
+package lag_far_end_pkg;
+
+  import lag_tx_model_pkg::*;
+
+  localparam int LINKS = 8;
+
+  class lag_far_end;
+
+    int members;
+    lag_tx_model model;
+
+    // link model
+    bit link_up[LINKS];
+    bit force_down[LINKS];
+    int down_cycles[LINKS];
+    int reset_cycles[LINKS];
+    int retrain_cycles = 24;
+    int link_reset_delay = 2;
+    int ready_mode[LINKS];
+    int ready_percent = 50;
+    longint retrains[LINKS];
+    int port_resets;
+    bit port_reset_active;
+
+    // receive side of each link
+    int next_beat[LINKS];
+    logic [511:0] rx_data[LINKS];
+    logic [2:0] rx_channel[LINKS];
+    logic [15:0] rx_sequence[LINKS];
+    logic rx_last[LINKS];
+    logic [5:0] rx_length[LINKS];
+    logic rx_poison[LINKS];
+    logic rx_error[LINKS];
+    logic [15:0] rx_count[LINKS];
+    longint flits[LINKS];
+    longint beats[LINKS];
+    longint error_flits[LINKS];
+
+    // acknowledgments
+    logic [15:0] ack_history[LINKS][64];
+    logic [15:0] ack_sent[LINKS];
+    int ack_delay = 12;
+
+    // receive buffer of each channel
+    bit seen[int];
+    int occupancy[CHANNELS];
+    int peak_occupancy[CHANNELS];
+    longint free_time[CHANNELS][$];
+    logic [15:0] freed[CHANNELS];
+    int hold_cycles = 8;
+    bit frozen;
+    int free_interval[CHANNELS];
+    longint kept;
+    longint duplicates;
+
+    // credit reports
+    bit report_enable[LINKS];
+    bit channel_report_enable[CHANNELS];
+    bit report_pending[CHANNELS];
+    logic [15:0] reported[CHANNELS];
+    int report_link[CHANNELS];
+    int repeat_period = 48;
+    int repeat_channel[LINKS];
+    int inject_link = -1;
+    int inject_channel;
+    longint inject_cycle;
+
+    // pins driven into the port
+    bit ready[LINKS];
+    bit credit_valid[LINKS];
+    logic [2:0] credit_channel[LINKS];
+    logic [15:0] credit_count[LINKS];
+    bit ack_valid[LINKS];
+    logic [15:0] ack_count[LINKS];
+
+    int unsigned random_state = 32'h1234_5678;
+
+    function new(int members, lag_tx_model model);
+      this.members = members;
+      this.model = model;
+      for (int m = 0; m < LINKS; m++) begin
+        report_enable[m] = 1;
+        ready_mode[m] = 0;
+        repeat_channel[m] = m % CHANNELS;
+        clear_link(m);
+      end
+      for (int c = 0; c < CHANNELS; c++)
+        channel_report_enable[c] = 1;
+      clear_port();
+    endfunction
+
+    function int unsigned random();
+      random_state ^= random_state << 13;
+      random_state ^= random_state >> 17;
+      random_state ^= random_state << 5;
+      return random_state;
+    endfunction
+
+    function void clear_port();
+      seen.delete();
+      kept = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        occupancy[c] = 0;
+        free_time[c].delete();
+        freed[c] = 0;
+        reported[c] = 0;
+        report_pending[c] = 0;
+      end
+    endfunction
+
+    function void clear_link(int m);
+      next_beat[m] = 0;
+      rx_count[m] = 0;
+      ack_sent[m] = 0;
+      for (int i = 0; i < 64; i++)
+        ack_history[m][i] = 0;
+    endfunction
+
+    // One beat accepted at the pins of link m.
+    function void beat(int m, longint now, logic [1:0] number, logic [127:0] data, logic [2:0] channel,
+                       logic [15:0] sequence_number, logic last, logic [5:0] length, logic poison, logic sideband_error);
+      if (!link_up[m]) begin
+        model.error($sformatf("link %0d: beat accepted while the link is down, cycle %0d", m, now));
+        return;
+      end
+      beats[m]++;
+      if ($isunknown({number, channel, sequence_number, last, length, poison, sideband_error})) begin
+        model.error($sformatf("link %0d: beat with unknown sideband at cycle %0d", m, now));
+        return;
+      end
+      if (int'(number) != next_beat[m]) begin
+        model.error($sformatf("link %0d: beat %0d arrived where beat %0d was due, cycle %0d", m, number, next_beat[m], now));
+        next_beat[m] = 0;
+        return;
+      end
+      if (number == 0) begin
+        rx_channel[m] = channel;
+        rx_sequence[m] = sequence_number;
+        rx_last[m] = last;
+        rx_length[m] = length;
+        rx_poison[m] = poison;
+        rx_error[m] = sideband_error;
+      end else begin
+        if (!sideband_error && !rx_error[m] && {channel, sequence_number, last, length} !== {rx_channel[m], rx_sequence[m], rx_last[m], rx_length[m]})
+          model.error($sformatf("link %0d: flit sideband changed at beat %0d, cycle %0d", m, number, now));
+        rx_poison[m] |= poison;
+        rx_error[m] |= sideband_error;
+      end
+      rx_data[m][128 * number +: 128] = data;
+      next_beat[m] = (next_beat[m] + 1) % 4;
+      if (number == 3)
+        receive(m, now);
+    endfunction
+
+    function void receive(int m, longint now);
+      int c = rx_channel[m];
+      int k = model.key(c, rx_sequence[m]);
+      flits[m]++;
+      rx_count[m]++;
+      if (rx_error[m]) begin
+        error_flits[m]++;
+        return;
+      end
+      if (seen.exists(k)) begin
+        duplicates++;
+        model.duplicate(m, c, rx_sequence[m], rx_data[m], rx_poison[m]);
+        return;
+      end
+      seen[k] = 1;
+      kept++;
+      occupancy[c]++;
+      if (occupancy[c] > peak_occupancy[c])
+        peak_occupancy[c] = occupancy[c];
+      if (occupancy[c] > model.granted[c])
+        model.error($sformatf("channel %0d: far end holds %0d flits against a grant of %0d, cycle %0d",
+                              c, occupancy[c], model.granted[c], now));
+      free_time[c].push_back(now + hold_cycles);
+      model.arrive(m, c, rx_sequence[m], rx_data[m], rx_last[m], rx_length[m], rx_poison[m]);
+    endfunction
+
+    // Link state after the cycle; mac_link_reset and mac_port_reset as seen in it.
+    function void link_cycle(int m, logic link_reset, logic port_reset);
+      if (link_up[m]) begin
+        if (link_reset === 1'b1)
+          reset_cycles[m]++;
+        else
+          reset_cycles[m] = 0;
+        if (force_down[m] || reset_cycles[m] >= link_reset_delay) begin
+          link_up[m] = 0;
+          down_cycles[m] = 0;
+          retrains[m]++;
+          clear_link(m);
+        end
+      end else begin
+        down_cycles[m]++;
+        if (port_reset === 1'b1 && !port_reset_active) begin
+          port_reset_active = 1;
+          port_resets++;
+          clear_port();
+        end
+        if (!force_down[m] && down_cycles[m] >= retrain_cycles && link_reset === 1'b0) begin
+          link_up[m] = 1;
+          reset_cycles[m] = 0;
+        end
+      end
+    endfunction
+
+    function void port_reset_cycle(logic [LINKS-1:0] port_reset);
+      if (port_reset === '0)
+        port_reset_active = 0;
+    endfunction
+
+    // Changed counts go out on the live links in turn, one channel after another.
+    int report_turn;
+
+    function int next_report_link(int c);
+      for (int i = 0; i < LINKS; i++) begin
+        int m;
+        m = (report_turn + i) % members;
+        if (link_up[m] && report_enable[m]) begin
+          report_turn = (m + 1) % members;
+          return m;
+        end
+      end
+      return 0;
+    endfunction
+
+    // frees, acknowledgments, credit reports and ready for the next cycle
+    function void advance(longint now);
+      for (int c = 0; c < CHANNELS; c++) begin
+        bit allowed;
+        allowed = !frozen;
+        if (free_interval[c] > 0 && now % free_interval[c] != 0)
+          allowed = 0;
+        if (allowed && free_time[c].size() > 0 && free_time[c][0] <= now) begin
+          void'(free_time[c].pop_front());
+          occupancy[c]--;
+          freed[c]++;
+        end
+        if (freed[c] != reported[c] && !report_pending[c]) begin
+          report_pending[c] = 1;
+          report_link[c] = next_report_link(c);
+        end
+        if (report_pending[c] && !(link_up[report_link[c]] && report_enable[report_link[c]]))
+          report_link[c] = next_report_link(c);
+        if (report_pending[c])
+          reported[c] = freed[c];
+      end
+      for (int m = 0; m < members; m++) begin
+        logic [15:0] delayed;
+        ack_history[m][now & 63] = rx_count[m];
+        delayed = ack_history[m][(now - ack_delay) & 63];
+        ack_valid[m] = link_up[m] && delayed != ack_sent[m];
+        ack_count[m] = delayed;
+        if (ack_valid[m])
+          ack_sent[m] = delayed;
+
+        credit_valid[m] = 0;
+        if (link_up[m] && inject_link == m) begin
+          credit_valid[m] = 1;
+          credit_channel[m] = inject_channel;
+          credit_count[m] = freed[inject_channel];
+          inject_link = -1;
+          inject_cycle = now;
+        end else if (link_up[m] && report_enable[m]) begin
+          int c;
+          c = -1;
+          if ((now + m) % (repeat_period / CHANNELS) == 0) begin
+            c = repeat_channel[m];
+            repeat_channel[m] = (repeat_channel[m] + 1) % CHANNELS;
+            if (!channel_report_enable[c])
+              c = -1;
+          end
+          for (int i = 0; i < CHANNELS; i++)
+            if (c < 0 && report_pending[i] && report_link[i] == m && channel_report_enable[i])
+              c = i;
+          if (c >= 0) begin
+            credit_valid[m] = 1;
+            credit_channel[m] = c;
+            credit_count[m] = freed[c];
+            if (report_link[c] == m)
+              report_pending[c] = 0;
+          end
+        end
+        case (ready_mode[m])
+          0: ready[m] = link_up[m];
+          1: ready[m] = 0;
+          default: ready[m] = link_up[m] && (random() % 100 < ready_percent);
+        endcase
+      end
+    endfunction
+
+  endclass
+
+endpackage

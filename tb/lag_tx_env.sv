@@ -1,0 +1,1326 @@
+module lag_tx_env #(
+  parameter int MEMBERS = 8
+) (
+  output logic                      clk,
+  output logic                      rst_n,
+  output logic                      ring_clk,
+  output logic                      ring_rst_n,
+  output logic                      scan_en,
+  output logic                      test_mode,
+  output logic [32+16*MEMBERS-1:0]  scan_in,
+  input  logic [32+16*MEMBERS-1:0]  scan_out,
+
+  output logic                      in0_valid,
+  input  logic                      in0_ready,
+  output logic [511:0]              in0_data,
+  output logic [2:0]                in0_channel,
+  output logic [15:0]               in0_sequence,
+  output logic                      in0_last,
+  output logic [5:0]                in0_length,
+
+  output logic                      in1_valid,
+  input  logic                      in1_ready,
+  output logic [511:0]              in1_data,
+  output logic [2:0]                in1_channel,
+  output logic [15:0]               in1_sequence,
+  output logic                      in1_last,
+  output logic [5:0]                in1_length,
+
+  input  logic [MEMBERS-1:0]        mac_valid,
+  output logic [MEMBERS-1:0]        mac_ready,
+  input  logic [128*MEMBERS-1:0]    mac_data,
+  input  logic [2*MEMBERS-1:0]      mac_beat,
+  input  logic [3*MEMBERS-1:0]      mac_channel,
+  input  logic [16*MEMBERS-1:0]     mac_sequence,
+  input  logic [MEMBERS-1:0]        mac_last,
+  input  logic [6*MEMBERS-1:0]      mac_length,
+  input  logic [MEMBERS-1:0]        mac_poison,
+  input  logic [MEMBERS-1:0]        mac_error,
+  output logic [MEMBERS-1:0]        mac_credit_valid,
+  output logic [3*MEMBERS-1:0]      mac_credit_channel,
+  output logic [16*MEMBERS-1:0]     mac_credit_count,
+  output logic [MEMBERS-1:0]        mac_ack_valid,
+  output logic [16*MEMBERS-1:0]     mac_ack_count,
+  output logic [MEMBERS-1:0]        mac_link_up,
+  input  logic [MEMBERS-1:0]        mac_link_reset,
+  input  logic [MEMBERS-1:0]        mac_port_reset,
+
+  output logic                      ring_in_valid,
+  output logic [15:0]               ring_in_data,
+  input  logic                      ring_out_valid,
+  input  logic [15:0]               ring_out_data
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import lag_tx_model_pkg::*;
+  import lag_far_end_pkg::*;
+
+  localparam logic [7:0] ALL_MEMBERS = 8'((1 << MEMBERS) - 1);
+  localparam int RESET_SETTLE = 8;
+  localparam int RING_SETTLE = 7;
+  localparam int RING_TIMEOUT = 200;
+
+  lag_tx_model model;
+  lag_far_end far;
+
+  string test_name;
+  real period_ns;
+  longint cycle;
+  int unsigned random_state;
+
+  // clocks
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.9;
+    clk = 0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The ring clock starts off the core clock's edges, because the two are asynchronous.
+  initial begin
+    ring_clk = 0;
+    #3.3;
+    forever #5 ring_clk = ~ring_clk;
+  end
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  // ingress streams
+
+  bit traffic[2];
+  int load_percent[2];
+  bit [7:0] channel_mask[2];
+  int favoured_channel = -1;
+  int favoured_percent;
+  bit stream_valid[2];
+  logic [511:0] stream_data[2];
+  logic [2:0] stream_channel[2];
+  logic [15:0] stream_sequence[2];
+  logic stream_last[2];
+  logic [5:0] stream_length[2];
+  int next_sequence[CHANNELS];
+  longint accepted_in_window[2];
+  bit progress_check;
+  int progress_limit = 256;
+  int stall_run[2];
+  int longest_stall[2];
+
+  // monitors
+
+  longint reset_fall_cycle;
+  longint reset_rise_cycle;
+  bit [MEMBERS-1:0] failure_allowed;
+  bit [MEMBERS-1:0] previous_link_reset;
+  bit [MEMBERS-1:0] previous_valid;
+  bit [MEMBERS-1:0] previous_ready;
+  logic [128+2+3+16+1+6+2-1:0] previous_beat[MEMBERS];
+  int link_down_age[MEMBERS];
+  int port_resets_seen;
+
+  bit window_active;
+  longint window_cycles;
+  longint window_beats[MEMBERS];
+  longint window_idle[MEMBERS];
+  longint total_beats;
+
+  bit capture_armed[MEMBERS];
+  bit capture_done[MEMBERS];
+  bit capture_expect_poison[MEMBERS];
+  int captured_channel[MEMBERS];
+  int captured_sequence[MEMBERS];
+  logic captured_poison[MEMBERS];
+  logic captured_error[MEMBERS];
+
+  bit latency_armed;
+  longint latency_result;
+
+  function automatic void new_flit(int s);
+    int c;
+    do
+      c = random32() % CHANNELS;
+    while (!channel_mask[s][c]);
+    if (favoured_channel >= 0 && random32() % 100 < favoured_percent)
+      c = favoured_channel;
+    stream_channel[s] = c;
+    stream_sequence[s] = next_sequence[c];
+    next_sequence[c]++;
+    for (int w = 0; w < 16; w++)
+      stream_data[s][32*w +: 32] = random32();
+    stream_last[s] = random32() % 4 == 0;
+    stream_length[s] = random32();
+    stream_valid[s] = 1;
+  endfunction
+
+  // One bench cycle, run on the falling edge. The port's outputs are sampled here, and
+  // its inputs change here, so neither side races the rising edge that moves the port.
+  // A transfer at a rising edge is judged from the previous falling edge's sample and drive.
+  bit sampled_ready[2];
+  logic [MEMBERS-1:0] sampled_valid;
+  logic [128*MEMBERS-1:0] sampled_data;
+  logic [2*MEMBERS-1:0] sampled_beat;
+  logic [3*MEMBERS-1:0] sampled_channel;
+  logic [16*MEMBERS-1:0] sampled_sequence;
+  logic [MEMBERS-1:0] sampled_last;
+  logic [6*MEMBERS-1:0] sampled_length;
+  logic [MEMBERS-1:0] sampled_poison;
+  logic [MEMBERS-1:0] sampled_error;
+  logic [MEMBERS-1:0] sampled_link_reset;
+  logic [MEMBERS-1:0] sampled_port_reset;
+  logic [MEMBERS-1:0] driven_ready;
+  logic sampled_rst_n;
+
+  function automatic logic [128+2+3+16+1+6+2-1:0] sampled_fields(int m);
+    return {sampled_data[128*m +: 128], sampled_beat[2*m +: 2], sampled_channel[3*m +: 3],
+            sampled_sequence[16*m +: 16], sampled_last[m], sampled_length[6*m +: 6], sampled_poison[m],
+            sampled_error[m]};
+  endfunction
+
+  always @(negedge clk) begin
+    if (far != null) begin
+
+      // resets at the ports
+      if (!sampled_rst_n && cycle - reset_fall_cycle > RESET_SETTLE) begin
+        if (sampled_ready[0] !== 1'b0 || sampled_ready[1] !== 1'b0)
+          model.error($sformatf("ingress ready not 0 in core reset, cycle %0d", cycle));
+        if (sampled_valid !== '0)
+          model.error($sformatf("mac_valid %b in core reset, cycle %0d", sampled_valid, cycle));
+        if (sampled_link_reset !== ALL_MEMBERS[MEMBERS-1:0] || sampled_port_reset !== ALL_MEMBERS[MEMBERS-1:0])
+          model.error($sformatf("mac_link_reset %b mac_port_reset %b in core reset, cycle %0d",
+                                sampled_link_reset, sampled_port_reset, cycle));
+      end
+      if (sampled_rst_n && cycle - reset_rise_cycle > RESET_SETTLE) begin
+        if ($isunknown({sampled_ready[0], sampled_ready[1], sampled_valid, sampled_link_reset, sampled_port_reset}))
+          model.error($sformatf("unknown control output after reset, cycle %0d", cycle));
+        if ((sampled_port_reset & ~sampled_link_reset) != '0)
+          model.error($sformatf("mac_port_reset %b without mac_link_reset %b, cycle %0d", sampled_port_reset,
+                                sampled_link_reset, cycle));
+        if (cycle - reset_rise_cycle > RESET_SETTLE + 16 && sampled_port_reset != '0)
+          model.error($sformatf("mac_port_reset %b long after the core reset, cycle %0d", sampled_port_reset, cycle));
+      end
+
+      // ingress handshakes
+      for (int s = 0; s < 2; s++) begin
+        if (stream_valid[s] && sampled_ready[s] === 1'b1) begin
+          if (!sampled_rst_n && cycle - reset_fall_cycle > RESET_SETTLE)
+            model.error($sformatf("in%0d accepted a flit in core reset, cycle %0d", s, cycle));
+          model.accept(s, stream_channel[s], stream_sequence[s], stream_data[s], stream_last[s], stream_length[s]);
+          if (!sampled_rst_n)
+            model.allow_loss(stream_channel[s], stream_sequence[s]);
+          stream_valid[s] = 0;
+          stall_run[s] = 0;
+          if (window_active)
+            accepted_in_window[s]++;
+        end else if (stream_valid[s]) begin
+          stall_run[s]++;
+          if (stall_run[s] > longest_stall[s])
+            longest_stall[s] = stall_run[s];
+          if (progress_check && stall_run[s] == progress_limit)
+            model.error($sformatf("in%0d made no progress for %0d cycles, cycle %0d", s, progress_limit, cycle));
+        end
+      end
+
+      // MAC beats
+      for (int m = 0; m < MEMBERS; m++) begin
+        bit link_reset;
+        bit after_reset;
+        link_reset = sampled_link_reset[m] === 1'b1;
+        after_reset = sampled_rst_n && cycle - reset_rise_cycle > RESET_SETTLE;
+        if (far.link_up[m])
+          link_down_age[m] = 0;
+        else
+          link_down_age[m]++;
+        if (after_reset && previous_valid[m] && !previous_ready[m] && link_down_age[m] < 2 && !link_reset) begin
+          if (sampled_valid[m] !== 1'b1)
+            model.error($sformatf("member %0d: mac_valid fell before mac_ready, cycle %0d", m, cycle));
+          else if (sampled_fields(m) !== previous_beat[m])
+            model.error($sformatf("member %0d: beat changed under backpressure, cycle %0d", m, cycle));
+        end
+        if (after_reset && sampled_valid[m] === 1'b1 && previous_link_reset[m] && link_reset)
+          model.error($sformatf("member %0d: sends while it drives mac_link_reset, cycle %0d", m, cycle));
+        if (after_reset && link_reset && !previous_link_reset[m] && cycle - reset_rise_cycle > RESET_SETTLE + 16) begin
+          if (!failure_allowed[m])
+            model.error($sformatf("member %0d failed unexpectedly (mac_link_reset), cycle %0d", m, cycle));
+        end
+        if (after_reset && previous_link_reset[m] && !link_reset && far.link_up[m])
+          model.error($sformatf("member %0d: mac_link_reset fell while the link was up, cycle %0d", m, cycle));
+        if (capture_armed[m] && sampled_valid[m] === 1'b1 && sampled_beat[2*m +: 2] == 0) begin
+          capture_armed[m] = 0;
+          capture_done[m] = 1;
+          captured_channel[m] = sampled_channel[3*m +: 3];
+          captured_sequence[m] = sampled_sequence[16*m +: 16];
+          captured_poison[m] = sampled_poison[m];
+          captured_error[m] = sampled_error[m];
+          if (capture_expect_poison[m])
+            model.expect_poison(captured_channel[m], captured_sequence[m]);
+        end
+        if (sampled_valid[m] === 1'b1 && driven_ready[m] === 1'b1) begin
+          if (!sampled_rst_n && cycle - reset_fall_cycle > RESET_SETTLE)
+            model.error($sformatf("member %0d: beat accepted in core reset, cycle %0d", m, cycle));
+          far.beat(m, cycle, sampled_beat[2*m +: 2], sampled_data[128*m +: 128], sampled_channel[3*m +: 3],
+                   sampled_sequence[16*m +: 16], sampled_last[m], sampled_length[6*m +: 6], sampled_poison[m],
+                   sampled_error[m]);
+          total_beats++;
+          if (window_active)
+            window_beats[m]++;
+        end else if (sampled_valid[m] !== 1'b0 && sampled_valid[m] !== 1'b1 && after_reset) begin
+          model.error($sformatf("member %0d: mac_valid unknown, cycle %0d", m, cycle));
+        end else if (window_active) begin
+          window_idle[m]++;
+        end
+        previous_valid[m] = sampled_valid[m] === 1'b1;
+        previous_ready[m] = driven_ready[m] === 1'b1;
+        previous_beat[m] = sampled_fields(m);
+        previous_link_reset[m] = link_reset;
+      end
+      if (window_active)
+        window_cycles++;
+
+      // links and the far end
+      for (int m = 0; m < MEMBERS; m++)
+        far.link_cycle(m, sampled_link_reset[m], sampled_port_reset[m]);
+      far.port_reset_cycle(8'(sampled_port_reset));
+      if (far.port_resets != port_resets_seen) begin
+        int base[CHANNELS];
+        port_resets_seen = far.port_resets;
+        for (int c = 0; c < CHANNELS; c++) begin
+          base[c] = next_sequence[c];
+          for (int s = 0; s < 2; s++)
+            if (stream_valid[s] && stream_channel[s] == c && int'(stream_sequence[s]) < base[c])
+              base[c] = stream_sequence[s];
+        end
+        model.far_end_cleared(base);
+      end
+      far.advance(cycle);
+
+      // credit latency: the first cycle with in0_ready high after the report's cycle
+      if (latency_armed && far.inject_link < 0 && cycle > far.inject_cycle && in0_ready === 1'b1) begin
+        latency_armed = 0;
+        latency_result = credit_latency(far.inject_cycle, cycle);
+      end
+
+      for (int s = 0; s < 2; s++)
+        if (!stream_valid[s] && traffic[s] && random32() % 100 < load_percent[s])
+          new_flit(s);
+
+      // inputs for this cycle
+      for (int m = 0; m < MEMBERS; m++) begin
+        driven_ready[m] = far.ready[m];
+        mac_link_up[m] = far.link_up[m];
+        mac_credit_valid[m] = far.credit_valid[m];
+        mac_credit_channel[3*m +: 3] = far.credit_channel[m];
+        mac_credit_count[16*m +: 16] = far.credit_count[m];
+        mac_ack_valid[m] = far.ack_valid[m];
+        mac_ack_count[16*m +: 16] = far.ack_count[m];
+      end
+      mac_ready = driven_ready;
+      in0_valid = stream_valid[0];
+      in0_data = stream_data[0];
+      in0_channel = stream_channel[0];
+      in0_sequence = stream_sequence[0];
+      in0_last = stream_last[0];
+      in0_length = stream_length[0];
+      in1_valid = stream_valid[1];
+      in1_data = stream_data[1];
+      in1_channel = stream_channel[1];
+      in1_sequence = stream_sequence[1];
+      in1_last = stream_last[1];
+      in1_length = stream_length[1];
+    end
+
+    // outputs of this cycle, judged at the next falling edge
+    sampled_rst_n = rst_n;
+    sampled_ready[0] = in0_ready;
+    sampled_ready[1] = in1_ready;
+    sampled_valid = mac_valid;
+    sampled_data = mac_data;
+    sampled_beat = mac_beat;
+    sampled_channel = mac_channel;
+    sampled_sequence = mac_sequence;
+    sampled_last = mac_last;
+    sampled_length = mac_length;
+    sampled_poison = mac_poison;
+    sampled_error = mac_error;
+    sampled_link_reset = mac_link_reset;
+    sampled_port_reset = mac_port_reset;
+    cycle++;
+  end
+
+  // configuration ring
+
+  logic [15:0] ring_words[3];
+  int ring_run;
+  logic [47:0] ring_responses[$];
+  int ring_reset_cycles;
+
+  // ring_out is sampled on the falling edge, clear of the edge that moves it
+  always @(negedge ring_clk) begin
+    if (ring_rst_n !== 1'b1) begin
+      ring_reset_cycles++;
+      if (ring_reset_cycles >= RING_SETTLE && ring_out_valid !== 1'b0 && model != null)
+        model.error("ring_out_valid not 0 in ring reset");
+      ring_run = 0;
+    end else begin
+      ring_reset_cycles = 0;
+      if (ring_out_valid === 1'b1) begin
+        if (ring_run < 3)
+          ring_words[ring_run] = ring_out_data;
+        ring_run++;
+      end else begin
+        if (ring_run == 3)
+          ring_responses.push_back({ring_words[0], ring_words[1], ring_words[2]});
+        else if (ring_run != 0)
+          model.error($sformatf("ring_out carried a frame of %0d words", ring_run));
+        ring_run = 0;
+      end
+    end
+  end
+
+  // Ring words change on the falling edge, half a period clear of the edge that samples them.
+  task automatic ring_send(int node, bit write, int address, logic [31:0] data);
+    ring_in_valid <= 1;
+    ring_in_data <= {4'(node), write, 3'b111, 8'(address)};
+    @(negedge ring_clk);
+    ring_in_data <= data[31:16];
+    @(negedge ring_clk);
+    ring_in_data <= data[15:0];
+    @(negedge ring_clk);
+    ring_in_valid <= 0;
+    ring_in_data <= '0;
+  endtask
+
+  // Returns the response status, or -1 when no response came back.
+  task automatic ring_response(int node, bit write, int address, logic [31:0] data, output int status,
+                               output logic [31:0] read_data);
+    int waited = 0;
+    logic [47:0] frame;
+    while (ring_responses.size() == 0 && waited < RING_TIMEOUT) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    @(posedge ring_clk);
+    if (ring_responses.size() == 0) begin
+      status = -1;
+      read_data = 'x;
+      return;
+    end
+    frame = ring_responses.pop_front();
+    status = frame[42:40];
+    read_data = frame[31:0];
+    if (frame[47:44] != 4'(node) || frame[43] != write || frame[39:32] != 8'(address))
+      model.error($sformatf("ring response header %h to a request for node %0d address %h", frame[47:32], node, address));
+    if (write && status == STATUS_DONE && read_data !== data)
+      model.error($sformatf("ring write to node %0d address %h echoed %h, not %h", node, address, read_data, data));
+  endtask
+
+  task automatic ring_access(int node, bit write, int address, logic [31:0] data, output int status,
+                             output logic [31:0] read_data);
+    ring_responses.delete();
+    @(negedge ring_clk);
+    ring_send(node, write, address, data);
+    ring_response(node, write, address, data, status, read_data);
+  endtask
+
+  function automatic int node_of(int member);
+    return member < 0 ? 0 : member + 1;
+  endfunction
+
+  task automatic ring_write(int member, int address, logic [31:0] data);
+    int status;
+    logic [31:0] read_data;
+    ring_access(node_of(member), 1, address, data, status, read_data);
+    if (status != STATUS_DONE)
+      model.error($sformatf("ring write node %0d address %h: status %0d", node_of(member), address, status));
+  endtask
+
+  task automatic ring_read(int member, int address, output logic [31:0] value);
+    int status;
+    ring_access(node_of(member), 0, address, 0, status, value);
+    if (status != STATUS_DONE)
+      model.error($sformatf("ring read node %0d address %h: status %0d", node_of(member), address, status));
+  endtask
+
+  task automatic ring_expect(int member, int address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] value;
+    ring_read(member, address, value);
+    if ((value & mask) !== (expected & mask))
+      model.error($sformatf("node %0d register %h reads %h, expected %h under mask %h", node_of(member), address,
+                            value, expected, mask));
+  endtask
+
+  task automatic ring_expect_status(int node, bit write, int address, int expected);
+    int status;
+    logic [31:0] read_data;
+    ring_access(node, write, address, 32'h0, status, read_data);
+    if (status != expected)
+      model.error($sformatf("node %0d address %h %s: status %0d, expected %0d", node, address,
+                            write ? "write" : "read", status, expected));
+  endtask
+
+  // test steps
+
+  // The test steps act a quarter period after the rising edge, clear of both edges.
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+    #(period_ns / 4.0);
+  endtask
+
+  task automatic wait_links_up(bit [7:0] mask, int limit);
+    int waited = 0;
+    bit all_up;
+    do begin
+      all_up = 1;
+      for (int m = 0; m < MEMBERS; m++)
+        if (mask[m] && !far.link_up[m])
+          all_up = 0;
+      if (!all_up)
+        wait_cycles(1);
+      waited++;
+    end while (!all_up && waited < limit);
+    if (!all_up)
+      model.error($sformatf("links %b not up after %0d cycles", mask, limit));
+  endtask
+
+  task automatic hub_status(output logic [31:0] value);
+    ring_read(-1, HUB_STATUS, value);
+  endtask
+
+  task automatic wait_live(bit [7:0] mask, int limit, output bit live);
+    logic [31:0] value;
+    longint start = cycle;
+    do
+      hub_status(value);
+    while ((value[7:0] & mask) != mask && cycle - start < limit);
+    live = (value[7:0] & mask) == mask;
+    if (!live)
+      model.error($sformatf("members %b not live after %0d cycles, hub status %h", mask, limit, value));
+  endtask
+
+  task automatic wait_respray_idle(bit [7:0] not_live, int limit);
+    logic [31:0] value;
+    longint start = cycle;
+    do
+      hub_status(value);
+    while (((value[7:0] & not_live) != 0 || value[15:8] != 0 || value[16]) && cycle - start < limit);
+    if ((value[7:0] & not_live) != 0 || value[15:8] != 0 || value[16])
+      model.error($sformatf("re-spray not finished after %0d cycles, hub status %h", limit, value));
+  endtask
+
+  task automatic grant(int channel, int count);
+    ring_write(-1, HUB_GRANT, (32'(count) << 16) | 32'(channel));
+    model.grant(channel, count);
+  endtask
+
+  task automatic start_resets();
+    wait_cycles(1);
+    rst_n = 0;
+    ring_rst_n = 0;
+    reset_fall_cycle = cycle;
+    wait_cycles(60);
+    @(negedge ring_clk);
+    ring_rst_n = 1;
+    wait_cycles(1);
+    rst_n = 1;
+    reset_rise_cycle = cycle;
+    repeat (6) @(posedge ring_clk);
+  endtask
+
+  task automatic configure(int grant_per_channel, int tick, logic [31:0] hub_control = 32'h0000_0001);
+    bit live;
+    wait_links_up(ALL_MEMBERS, 400);
+    ring_write(-1, HUB_CONTROL, hub_control);
+    for (int m = 0; m < MEMBERS; m++) begin
+      if (tick != TICK_RESET)
+        ring_write(m, MEMBER_TICK, tick);
+      ring_write(m, MEMBER_CONTROL, 1);
+    end
+    wait_live(ALL_MEMBERS, 2000, live);
+    if (grant_per_channel > 0)
+      for (int c = 0; c < CHANNELS; c++)
+        grant(c, grant_per_channel);
+  endtask
+
+  task automatic bring_up(int grant_per_channel, int tick, logic [31:0] hub_control = 32'h0000_0001);
+    start_resets();
+    configure(grant_per_channel, tick, hub_control);
+  endtask
+
+  task automatic set_traffic(bit on, bit [7:0] mask = 8'hFF);
+    for (int s = 0; s < 2; s++) begin
+      traffic[s] = on;
+      channel_mask[s] = mask;
+      load_percent[s] = 100;
+    end
+  endtask
+
+  // Stops new flits and waits until every accepted flit has reached the far end.
+  task automatic drain(int limit);
+    longint start = cycle;
+    traffic[0] = 0;
+    traffic[1] = 0;
+    while ((stream_valid[0] || stream_valid[1]) && cycle - start < limit)
+      wait_cycles(8);
+    if (stream_valid[0] || stream_valid[1])
+      model.error($sformatf("ingress still holds a flit %0d cycles after traffic stopped", limit));
+    while (model.missing() > model.unknown_losses_allowed && cycle - start < limit)
+      wait_cycles(16);
+    if (model.missing() > model.unknown_losses_allowed)
+      model.error($sformatf("%0d accepted flits not delivered %0d cycles after traffic stopped", model.missing(), limit));
+    wait_cycles(64);
+  endtask
+
+  task automatic check_pool_totals(int channel);
+    logic [31:0] value;
+    longint total = 0;
+    ring_write(-1, HUB_CONTROL, 0);
+    wait_cycles(16);
+    for (int m = 0; m <= FREE_POOL; m++) begin
+      if (m < MEMBERS || m == FREE_POOL) begin
+        ring_read(-1, pool_address(channel, m), value);
+        if (m < FREE_POOL && value > MEMBER_POOL_LIMIT)
+          model.error($sformatf("pool %0d of channel %0d holds %0d", m, channel, value));
+        total += value;
+      end
+    end
+    $display("channel %0d: the pools hold %0d credits at rest, %0d granted", channel, total, model.granted[channel]);
+    if (total != model.granted[channel])
+      model.error($sformatf("channel %0d: the pools hold %0d credits at rest, expected %0d", channel, total,
+                            model.granted[channel]));
+  endtask
+
+  task automatic quiesce();
+    drain(4000);
+    wait_cycles(32);
+  endtask
+
+  task automatic finish_run();
+    model.finish();
+    $display("flits: %0d accepted on in0, %0d on in1, %0d delivered, %0d duplicate copies discarded, %0d lost to resets",
+             model.accepted[0], model.accepted[1], model.delivered_total, far.duplicates, model.stale_total);
+    $display("FIGURE cycles %0d", cycle);
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors, the first: %s", model.errors, model.first_error);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // runs
+
+  localparam int TICK_FAST = 63;
+
+  task automatic open_window();
+    for (int m = 0; m < MEMBERS; m++) begin
+      window_beats[m] = 0;
+      window_idle[m] = 0;
+    end
+    accepted_in_window[0] = 0;
+    accepted_in_window[1] = 0;
+    window_cycles = 0;
+    window_active = 1;
+  endtask
+
+  task automatic wait_link_reset(int member, int limit, output int waited);
+    longint start = cycle;
+    while (mac_link_reset[member] !== 1'b1 && cycle - start < limit)
+      wait_cycles(1);
+    waited = int'(cycle - start);
+    if (mac_link_reset[member] !== 1'b1)
+      model.error($sformatf("member %0d did not fail within %0d cycles", member, limit));
+  endtask
+
+  task automatic wait_retrained(int member, longint retrains_before, int limit);
+    longint start = cycle;
+    while (!(far.retrains[member] > retrains_before && far.link_up[member]) && cycle - start < limit)
+      wait_cycles(1);
+    if (!far.link_up[member])
+      model.error($sformatf("link %0d did not retrain within %0d cycles", member, limit));
+  endtask
+
+  task automatic rejoin(int member);
+    bit live;
+    wait_links_up(8'(1 << member), 400);
+    ring_write(member, MEMBER_CONTROL, 1);
+    wait_live(8'(1 << member), 2000, live);
+    failure_allowed[member] = 0;
+  endtask
+
+  task automatic test_workload();
+    real bits;
+    real threshold = MEMBERS * 128 - 2;
+    longint beats = 0;
+    $display("workload: full load on in0 and in1 over all channels with ample credits");
+    $display("checks: delivery once per channel and sequence with its data, beat order, far-end occupancy, throughput");
+    bring_up(128, TICK_RESET);
+    set_traffic(1);
+    wait_cycles(1500);
+    open_window();
+    wait_cycles(3000);
+    window_active = 0;
+    drain(3000);
+    for (int m = 0; m < MEMBERS; m++) begin
+      beats += window_beats[m];
+      $display("member %0d mac_idle_cycles %0d of %0d", m, window_idle[m], window_cycles);
+    end
+    bits = real'(beats) * 128.0 / real'(window_cycles);
+    $display("steady state: %0d cycles, %0d flits accepted on in0, %0d on in1", window_cycles, accepted_in_window[0],
+             accepted_in_window[1]);
+    $display("FIGURE tx_bits_per_cycle %.2f", bits);
+    if (bits < threshold)
+      model.error($sformatf("%.2f bits per cycle leave the MACs, the specification asks for %.0f", bits, threshold));
+  endtask
+
+  task automatic test_link_down();
+    logic [31:0] value;
+    int largest = 0;
+    int smallest = 1 << 30;
+    $display("link_down: each member's link drops in turn under full traffic, then the member rejoins");
+    $display("checks: unacknowledged flits delivered once through the survivors, failure cause, re-spray latency per member, pool totals at rest");
+    far.ack_delay = 24;
+    bring_up(96, TICK_FAST);
+    set_traffic(1);
+    wait_cycles(400);
+    for (int k = 0; k < MEMBERS; k++) begin
+      failure_allowed[k] = 1;
+      far.force_down[k] = 1;
+      wait_cycles(40);
+      wait_respray_idle(8'(1 << k), 3000);
+      ring_expect(k, MEMBER_STATUS, 32'h12, 32'h37);
+      ring_read(-1, HUB_RESPRAY_LATENCY + k, value);
+      $display("respray_latency member %0d %0d", k, value);
+      if (value == 0)
+        model.error($sformatf("member %0d: no re-spray latency was measured", k));
+      if (int'(value) > largest)
+        largest = value;
+      if (int'(value) < smallest)
+        smallest = value;
+      far.force_down[k] = 0;
+      rejoin(k);
+      wait_cycles(200);
+    end
+    drain(4000);
+    $display("FIGURE respray_latency_cycles %0d", largest);
+    $display("FIGURE respray_latency_spread_cycles %0d", largest - smallest);
+    if (largest > RESPRAY_LATENCY_LIMIT)
+      model.error($sformatf("re-spray latency %0d above the specification's %0d", largest, RESPRAY_LATENCY_LIMIT));
+    if (largest != smallest)
+      model.error($sformatf("re-spray latency differs between members by %0d cycles", largest - smallest));
+    check_pool_totals(0);
+    check_pool_totals(5);
+  endtask
+
+  task automatic test_credit_timeout();
+    int member = 3;
+    int waited;
+    logic [31:0] value;
+    $display("credit_timeout: the far end stops credit reports on member %0d's link alone under full traffic", member);
+    $display("checks: that member fails by credit timeout within three tick periods, no other member fails, delivery once, pool totals at rest");
+    bring_up(96, TICK_FAST);
+    set_traffic(1);
+    wait_cycles(500);
+    failure_allowed[member] = 1;
+    far.report_enable[member] = 0;
+    wait_link_reset(member, 3000, waited);
+    $display("member %0d timed out %0d cycles after its link's reports stopped", member, waited);
+    if (waited > 3 * (TICK_FAST + 1) + 32)
+      model.error($sformatf("credit timeout took %0d cycles at a tick period of %0d", waited, TICK_FAST + 1));
+    far.report_enable[member] = 1;
+    wait_cycles(20);
+    ring_expect(member, MEMBER_STATUS, 32'h22, 32'h33);
+    wait_cycles(1000);
+    hub_status(value);
+    if (value[7:0] != (ALL_MEMBERS & ~8'(1 << member)))
+      model.error($sformatf("hub live mask %b after the credit timeout of member %0d", value[7:0], member));
+    drain(4000);
+    check_pool_totals(1);
+    check_pool_totals(6);
+  endtask
+
+  task automatic test_all_fail();
+    bit live;
+    $display("all_fail: every link drops under full traffic, then the links retrain and the ring enables every member");
+    $display("checks: the port recovers and every unacknowledged flit is delivered once");
+    far.ack_delay = 24;
+    bring_up(96, TICK_FAST);
+    set_traffic(1);
+    wait_cycles(500);
+    failure_allowed = '1;
+    for (int m = 0; m < MEMBERS; m++)
+      far.force_down[m] = 1;
+    wait_cycles(300);
+    for (int m = 0; m < MEMBERS; m++)
+      far.force_down[m] = 0;
+    wait_links_up(ALL_MEMBERS, 400);
+    for (int m = 0; m < MEMBERS; m++)
+      ring_write(m, MEMBER_CONTROL, 1);
+    wait_live(ALL_MEMBERS, 6000, live);
+    if (!live) begin
+      model.error("the port hangs after every member failed: no member went live again");
+      finish_run();
+    end
+    failure_allowed = '0;
+    wait_cycles(800);
+    drain(4000);
+  endtask
+
+  task automatic test_rejoin();
+    int members_used[3];
+    int causes[3];
+    int waited;
+    longint retrains;
+    longint flits;
+    logic [31:0] value;
+    members_used = '{1, 2, MEMBERS - 1};
+    causes = '{CAUSE_LINK_DOWN, CAUSE_CREDIT_TIMEOUT, CAUSE_RING_DISABLE};
+    $display("rejoin: members fail by link down, credit timeout and ring disable under traffic, then rejoin");
+    $display("checks: failure cause, rejoin after re-spray and retrain, first flit after rejoin acknowledged, delivery once");
+    bring_up(96, TICK_FAST);
+    set_traffic(1);
+    wait_cycles(400);
+    for (int i = 0; i < 3; i++) begin
+      int member;
+      member = members_used[i];
+      failure_allowed[member] = 1;
+      retrains = far.retrains[member];
+      case (causes[i])
+        CAUSE_LINK_DOWN: begin
+          far.force_down[member] = 1;
+          wait_cycles(100);
+        end
+        CAUSE_CREDIT_TIMEOUT: begin
+          far.report_enable[member] = 0;
+          wait_link_reset(member, 3000, waited);
+          far.report_enable[member] = 1;
+        end
+        default:
+          ring_write(member, MEMBER_CONTROL, 0);
+      endcase
+      wait_respray_idle(8'(1 << member), 3000);
+      ring_expect(member, MEMBER_STATUS, 32'h2 | 32'(causes[i] << 4), 32'h33);
+      far.force_down[member] = 0;
+      wait_retrained(member, retrains, 600);
+      flits = far.flits[member];
+      rejoin(member);
+      while (far.flits[member] == flits && cycle < 1000000)
+        wait_cycles(1);
+      wait_cycles(far.ack_delay + 40);
+      ring_read(member, MEMBER_STATUS, value);
+      $display("member %0d rejoined after cause %0d: status %h", member, causes[i], value);
+      if (!value[0] || value[1])
+        model.error($sformatf("member %0d not live after rejoin, status %h", member, value));
+      if (value[23:16] == 0)
+        model.error($sformatf("member %0d: no flit acknowledged after rejoin, status %h", member, value));
+      ring_expect(member, MEMBER_ACK_ERRORS, 0);
+    end
+    drain(4000);
+  endtask
+
+  task automatic test_congestion();
+    logic [31:0] value;
+    $display("congestion: far-end congestion with credits withheld on every link, then long and random MAC backpressure");
+    $display("checks: no member fails, beats stable under backpressure, delivery once");
+    bring_up(64, TICK_FAST);
+    set_traffic(1);
+    wait_cycles(400);
+    far.frozen = 1;
+    for (int m = 0; m < MEMBERS; m++)
+      far.report_enable[m] = 0;
+    wait_cycles(1200);
+    far.frozen = 0;
+    for (int m = 0; m < MEMBERS; m++)
+      far.report_enable[m] = 1;
+    wait_cycles(400);
+    for (int m = 0; m < MEMBERS; m++)
+      far.ready_mode[m] = 1;
+    wait_cycles(1200);
+    for (int m = 0; m < MEMBERS; m++)
+      far.ready_mode[m] = 2;
+    wait_cycles(1000);
+    for (int m = 0; m < MEMBERS; m++)
+      far.ready_mode[m] = 0;
+    wait_cycles(300);
+    hub_status(value);
+    if (value[7:0] != ALL_MEMBERS)
+      model.error($sformatf("hub live mask %b after congestion", value[7:0]));
+    drain(4000);
+  endtask
+
+  task automatic test_rebalance();
+    logic [31:0] value;
+    longint accepted;
+    int waited = 0;
+    $display("rebalance: two credits per channel spread by rebalancing under full traffic, then a large grant with one live member");
+    $display("checks: far-end occupancy never above the grant, progress, member pool at most 1023, pool totals at rest");
+    bring_up(2, TICK_FAST);
+    set_traffic(1);
+    accepted = model.accepted_total;
+    wait_cycles(2500);
+    accepted = model.accepted_total - accepted;
+    $display("%0d flits accepted in 2500 cycles with two credits per channel", accepted);
+    for (int c = 0; c < CHANNELS; c++)
+      $display("channel %0d: far end held at most %0d of %0d granted", c, far.peak_occupancy[c], model.granted[c]);
+    if (accepted < 100)
+      model.error("traffic did not move with near-empty pools");
+    drain(4000);
+
+    for (int m = 1; m < MEMBERS; m++) begin
+      failure_allowed[m] = 1;
+      far.force_down[m] = 1;
+    end
+    wait_respray_idle(ALL_MEMBERS & ~8'h1, 4000);
+    grant(0, 8000);
+    set_traffic(1, 8'h01);
+    progress_limit = 400;
+    progress_check = 1;
+    do begin
+      wait_cycles(1000);
+      waited += 1000;
+      ring_read(-1, pool_address(0, 0), value);
+      if (value > MEMBER_POOL_LIMIT)
+        model.error($sformatf("member 0 pool of channel 0 holds %0d", value));
+    end while (value < MEMBER_POOL_LIMIT && waited < 10000);
+    $display("member 0 pool of channel 0: %0d credits after %0d cycles", value, waited);
+    wait_cycles(500);
+    ring_read(-1, pool_address(0, 0), value);
+    if (value > MEMBER_POOL_LIMIT)
+      model.error($sformatf("member 0 pool of channel 0 holds %0d", value));
+    progress_check = 0;
+    drain(4000);
+    check_pool_totals(0);
+  endtask
+
+  task automatic test_starve();
+    longint accepted_before[2];
+    longint taken[2];
+    $display("starve: channel 3 gets one freed slot every four cycles and heads both streams");
+    $display("checks: each stream progresses (no stall beyond 256 cycles), share between streams, delivery once");
+    start_resets();
+    configure(0, TICK_FAST);
+    for (int c = 0; c < CHANNELS; c++)
+      grant(c, c == 3 ? 6 : 64);
+    far.free_interval[3] = 4;
+    progress_limit = 256;
+    progress_check = 1;
+    accepted_before[0] = model.accepted[0];
+    accepted_before[1] = model.accepted[1];
+    set_traffic(1, 8'h08);
+    wait_cycles(2000);
+    for (int s = 0; s < 2; s++)
+      taken[s] = model.accepted[s] - accepted_before[s];
+    $display("channel 3 alone: in0 %0d flits, in1 %0d flits, longest stall %0d and %0d cycles", taken[0], taken[1],
+             longest_stall[0], longest_stall[1]);
+    for (int s = 0; s < 2; s++)
+      if (taken[s] * 10 < (taken[0] + taken[1]) * 3)
+        model.error($sformatf("in%0d took %0d of %0d flits on the starved channel", s, taken[s], taken[0] + taken[1]));
+    favoured_channel = 3;
+    favoured_percent = 50;
+    set_traffic(1);
+    accepted_before[0] = model.accepted[0];
+    accepted_before[1] = model.accepted[1];
+    wait_cycles(2000);
+    $display("channel 3 mixed with the others: in0 %0d flits, in1 %0d flits, longest stall %0d and %0d cycles",
+             model.accepted[0] - accepted_before[0], model.accepted[1] - accepted_before[1], longest_stall[0], longest_stall[1]);
+    progress_check = 0;
+    drain(4000);
+  endtask
+
+  task automatic arm_capture(int member, bit poison);
+    capture_done[member] = 0;
+    capture_expect_poison[member] = poison;
+    capture_armed[member] = 1;
+  endtask
+
+  task automatic wait_capture(int member, int limit);
+    longint start = cycle;
+    while (!capture_done[member] && cycle - start < limit)
+      wait_cycles(1);
+    if (!capture_done[member])
+      model.error($sformatf("member %0d sent no flit after the injection", member));
+  endtask
+
+  task automatic test_errors();
+    logic [31:0] value;
+    $display("errors: single, double and sideband errors injected over the ring, and a poisoned flit re-sprayed");
+    $display("checks: correction and counters, poison delivered, mac_error discarded, poison kept through re-spray");
+    bring_up(64, TICK_FAST);
+    set_traffic(1);
+    wait_cycles(300);
+
+    // single data error, corrected
+    quiesce();
+    ring_write(1, MEMBER_INJECT, 32'h1 | (2 << 2) | (17 << 5));
+    ring_expect(1, MEMBER_INJECT, 32'h1 | (2 << 2) | (17 << 5));
+    arm_capture(1, 0);
+    set_traffic(1);
+    wait_capture(1, 1000);
+    wait_cycles(300);
+    if (captured_poison[1] !== 1'b0 || captured_error[1] !== 1'b0)
+      model.error("a corrected single error left the MAC marked");
+    ring_expect(1, MEMBER_CORRECTED, 1);
+    ring_expect(1, MEMBER_UNCORRECTED, 0);
+    ring_expect(1, MEMBER_INJECT, 0);
+
+    // double data error, poisoned
+    quiesce();
+    ring_write(2, MEMBER_INJECT, 32'h2 | (5 << 2) | (40 << 5));
+    arm_capture(2, 1);
+    set_traffic(1);
+    wait_capture(2, 1000);
+    wait_cycles(300);
+    if (captured_poison[2] !== 1'b1)
+      model.error("a double data error left the MAC without poison");
+    ring_expect(2, MEMBER_UNCORRECTED, 1);
+
+    // double sideband error
+    quiesce();
+    model.allow_unknown_loss();
+    ring_write(3, MEMBER_INJECT, 32'h2 | (1 << 11) | (7 << 5));
+    arm_capture(3, 0);
+    set_traffic(1);
+    wait_capture(3, 1000);
+    wait_cycles(300);
+    if (captured_error[3] !== 1'b1)
+      model.error("a double sideband error left the MAC without mac_error");
+    if (far.error_flits[3] != 1)
+      model.error($sformatf("%0d flits with mac_error on link 3, expected 1", far.error_flits[3]));
+    ring_expect(3, MEMBER_SIDEBAND_ERRORS, 1);
+
+    // poisoned flit held at the MAC, then re-sprayed through the survivors
+    quiesce();
+    far.ready_mode[0] = 1;
+    ring_write(0, MEMBER_INJECT, 32'h2 | (0 << 2) | (3 << 5));
+    arm_capture(0, 1);
+    set_traffic(1);
+    wait_capture(0, 1000);
+    wait_cycles(100);
+    if (captured_poison[0] !== 1'b1)
+      model.error("the flit held at member 0 is not poisoned");
+    failure_allowed[0] = 1;
+    far.force_down[0] = 1;
+    far.ready_mode[0] = 0;
+    wait_respray_idle(8'h1, 3000);
+    wait_cycles(200);
+    far.force_down[0] = 0;
+    rejoin(0);
+    drain(4000);
+    ring_read(-1, HUB_RESPRAY_FLITS, value);
+    $display("%0d flits re-sprayed from member 0, %0d poisoned flits delivered", value, model.poisoned_seen);
+    if (value == 0)
+      model.error("nothing was re-sprayed from member 0");
+    if (model.poisoned_seen != 2)
+      model.error($sformatf("%0d poisoned flits delivered, expected 2", model.poisoned_seen));
+  endtask
+
+  task automatic test_core_reset();
+    longint accepted_at_release[2];
+    longint beats;
+    int ready_edges[2];
+    $display("core_reset: rst_n alone under full traffic, ring reads while the core is in reset, an ingress flit from the first cycle after it");
+    $display("checks: no transfer in reset, mac_link_reset and mac_port_reset, status not ready, no flit before a grant, delivery once after the reset");
+    bring_up(64, TICK_FAST);
+    set_traffic(1);
+    wait_cycles(600);
+
+    wait_cycles(1);
+    rst_n = 0;
+    reset_fall_cycle = cycle;
+    model.begin_port_reset();
+    failure_allowed = '1;
+    wait_cycles(20);
+    ring_expect_status(0, 0, HUB_ID, STATUS_NOT_READY);
+    ring_expect_status(1, 0, MEMBER_STATUS, STATUS_NOT_READY);
+    ring_expect_status(0, 1, HUB_GRANT, STATUS_NOT_READY);
+    while (cycle - reset_fall_cycle < 600)
+      wait_cycles(1);
+
+    rst_n = 1;
+    reset_rise_cycle = cycle;
+    accepted_at_release[0] = model.accepted[0];
+    accepted_at_release[1] = model.accepted[1];
+    if (!stream_valid[0])
+      model.error("in0 offers no flit in the first cycle after the core reset");
+    $display("in0 offers channel %0d sequence %0d from the first cycle after the reset", stream_channel[0],
+             stream_sequence[0]);
+
+    // rising edges from the release of rst_n to the one that raises each ready
+    ready_edges[0] = -1;
+    ready_edges[1] = -1;
+    for (int edges = 1; edges <= 40; edges++) begin
+      wait_cycles(1);
+      if (in0_ready === 1'b1 && ready_edges[0] < 0)
+        ready_edges[0] = edges;
+      if (in1_ready === 1'b1 && ready_edges[1] < 0)
+        ready_edges[1] = edges;
+    end
+    failure_allowed = '0;
+    $display("in0_ready rose on rising edge %0d and in1_ready on edge %0d after rst_n", ready_edges[0], ready_edges[1]);
+    for (int s = 0; s < 2; s++)
+      if (ready_edges[s] != 7)
+        model.error($sformatf("in%0d_ready rose on edge %0d after rst_n, the specification gives 7", s, ready_edges[s]));
+
+    beats = total_beats;
+    configure(0, TICK_FAST);
+    wait_cycles(200);
+    if (total_beats != beats)
+      model.error("flits left a MAC after the core reset before any credit was granted");
+    for (int c = 0; c < CHANNELS; c++)
+      grant(c, 64);
+    wait_cycles(1500);
+    drain(4000);
+    ring_expect(-1, HUB_IN0_FLITS, 32'(model.accepted[0] - accepted_at_release[0]));
+    ring_expect(-1, HUB_IN1_FLITS, 32'(model.accepted[1] - accepted_at_release[1]));
+  endtask
+
+  task automatic test_ring_reset();
+    int status;
+    logic [31:0] value;
+    longint accepted;
+    longint beats;
+    $display("ring_reset: ring_rst_n alone under full traffic with a frame in flight, then a frame in the first cycle the ring takes one");
+    $display("checks: traffic flows through the ring reset, ring_out_valid 0 in it, the frame in flight dropped, configuration kept");
+    bring_up(64, TICK_FAST, 32'h0000_0301);
+    set_traffic(1);
+    wait_cycles(300);
+
+    ring_responses.delete();
+    @(negedge ring_clk);
+    ring_send(0, 0, HUB_ID, 0);
+    ring_rst_n = 0;
+    accepted = model.accepted_total;
+    beats = total_beats;
+    repeat (40) @(negedge ring_clk);
+    $display("%0d flits accepted and %0d beats sent during the ring reset", model.accepted_total - accepted,
+             total_beats - beats);
+    if (model.accepted_total == accepted || total_beats == beats)
+      model.error("traffic stopped during the ring reset");
+    ring_responses.delete();
+    ring_rst_n = 1;
+
+    // The ring logic leaves reset on the fifth edge after the one that captures ring_rst_n high.
+    repeat (6) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_send(0, 0, HUB_CONTROL, 0);
+    ring_response(0, 0, HUB_CONTROL, 0, status, value);
+    $display("frame in the first cycle after the ring reset: status %0d, data %h", status, value);
+    if (status != STATUS_DONE || value !== 32'h0000_0301)
+      model.error($sformatf("first frame after the ring reset: status %0d data %h", status, value));
+    ring_expect(0, MEMBER_TICK, TICK_FAST);
+    ring_expect(MEMBERS - 1, MEMBER_CONTROL, 1);
+    hub_status(value);
+    if (value[7:0] != ALL_MEMBERS)
+      model.error($sformatf("hub live mask %b after the ring reset", value[7:0]));
+    drain(4000);
+  endtask
+
+  task automatic measure_credit_latency();
+    int largest = -1;
+    longint start;
+    int low_run;
+    ring_write(-1, HUB_CONTROL, 0);
+    far.channel_report_enable[7] = 0;
+    traffic[1] = 0;
+    channel_mask[0] = 8'h80;
+    traffic[0] = 1;
+    for (int m = 0; m < MEMBERS; m++) begin
+      start = cycle;
+      low_run = 0;
+      while (!(low_run >= 64 && far.occupancy[7] == 0 && stream_valid[0]) && cycle - start < 4000) begin
+        wait_cycles(1);
+        low_run = in0_ready === 1'b0 ? low_run + 1 : 0;
+      end
+      latency_result = -1;
+      latency_armed = 1;
+      far.inject_channel = 7;
+      far.inject_link = m;
+      start = cycle;
+      while (latency_armed && cycle - start < 200)
+        wait_cycles(1);
+      if (latency_armed) begin
+        latency_armed = 0;
+        model.error($sformatf("in0_ready did not rise after a credit report on member %0d", m));
+      end else begin
+        $display("credit report on member %0d usable after %0d cycles", m, latency_result);
+        if (latency_result > largest)
+          largest = int'(latency_result);
+      end
+    end
+    traffic[0] = 0;
+    far.channel_report_enable[7] = 1;
+    $display("FIGURE credit_latency_cycles %0d", largest);
+    if (largest > CREDIT_LATENCY_LIMIT || largest < 0)
+      model.error($sformatf("credit latency %0d, the specification's limit is %0d", largest, CREDIT_LATENCY_LIMIT));
+  endtask
+
+  task automatic test_registers();
+    bit defined;
+    logic [31:0] expected;
+    $display("registers: every hub and member register over the ring, reset values, access, counters under traffic");
+    $display("checks: reset values, read-write masks, status codes, grant saturation, counters against the bench, credit latency");
+    start_resets();
+    wait_links_up(ALL_MEMBERS, 400);
+
+    // hub reset values
+    for (int address = HUB_ID; address <= HUB_RESPRAY_DROPS; address++)
+      if (address != HUB_STATUS && address != HUB_GRANT) begin
+        expected = hub_reset_value(address, defined);
+        ring_expect(-1, address, expected);
+      end
+    ring_expect(-1, HUB_STATUS, 0);
+    ring_expect(-1, HUB_GRANT, 0);
+    for (int m = 0; m < 8; m++)
+      if (m < MEMBERS)
+        ring_expect(-1, HUB_RESPRAY_LATENCY + m, 0);
+      else
+        ring_expect_status(0, 0, HUB_RESPRAY_LATENCY + m, STATUS_NO_REGISTER);
+    for (int c = 0; c < CHANNELS; c++)
+      for (int m = 0; m <= FREE_POOL; m++)
+        if (m < MEMBERS || m == FREE_POOL)
+          ring_expect(-1, pool_address(c, m), 0);
+        else
+          ring_expect_status(0, 0, pool_address(c, m), STATUS_NO_REGISTER);
+    ring_expect_status(0, 0, 8'h08, STATUS_NO_REGISTER);
+    ring_expect_status(0, 0, pool_address(7, 9), STATUS_NO_REGISTER);
+    ring_expect_status(0, 0, 8'hFF, STATUS_NO_REGISTER);
+    ring_expect_status(15, 0, 0, STATUS_UNCLAIMED);
+    if (MEMBERS < 8)
+      ring_expect_status(MEMBERS + 1, 0, 0, STATUS_UNCLAIMED);
+
+    // member reset values
+    for (int m = 0; m < MEMBERS; m++) begin
+      for (int address = MEMBER_CONTROL; address <= MEMBER_ACK_ERRORS; address++)
+        if (address != MEMBER_STATUS) begin
+          expected = member_reset_value(address, defined);
+          ring_expect(m, address, expected);
+        end
+      ring_expect(m, MEMBER_STATUS, 32'h4);
+      ring_expect_status(node_of(m), 0, 8'h09, STATUS_NO_REGISTER);
+    end
+
+    // access rules
+    ring_write(-1, HUB_ID, 0);
+    ring_expect(-1, HUB_ID, HUB_ID_VALUE);
+    ring_write(-1, HUB_CONTROL, 32'hFFFF_FFFF);
+    ring_expect(-1, HUB_CONTROL, writable_mask(0, HUB_CONTROL));
+    ring_write(-1, HUB_CONTROL, 0);
+    ring_write(0, MEMBER_TICK, 32'hFFFF_FFFF);
+    ring_expect(0, MEMBER_TICK, writable_mask(1, MEMBER_TICK));
+    ring_write(0, MEMBER_CONTROL, 32'hFFFF_FFFE);
+    ring_expect(0, MEMBER_CONTROL, 0);
+    ring_write(0, MEMBER_TX_FLITS, 32'h1234);
+    ring_expect(0, MEMBER_TX_FLITS, 0);
+    ring_write(0, MEMBER_INJECT, 32'hFFFF_F001);
+    ring_expect(0, MEMBER_INJECT, 32'h0000_0001);
+
+    // grants reach the free pool and saturate
+    grant(2, 5);
+    ring_expect(-1, pool_address(2, FREE_POOL), 5);
+    grant(2, FREE_POOL_LIMIT);
+    ring_expect(-1, pool_address(2, FREE_POOL), FREE_POOL_LIMIT);
+    model.granted[2] = FREE_POOL_LIMIT;
+
+    // counters under traffic, with writes under traffic
+    configure(0, TICK_FAST);
+    for (int c = 0; c < CHANNELS; c++)
+      if (c != 2)
+        grant(c, 64);
+    set_traffic(1);
+    wait_cycles(600);
+    ring_write(-1, HUB_CONTROL, 32'h0000_0401);
+    ring_expect(-1, HUB_CONTROL, 32'h0000_0401);
+    ring_write(0, MEMBER_TICK, 100);
+    ring_expect(0, MEMBER_TICK, 100);
+    wait_cycles(600);
+    drain(4000);
+    ring_expect(-1, HUB_IN0_FLITS, 32'(model.accepted[0]));
+    ring_expect(-1, HUB_IN1_FLITS, 32'(model.accepted[1]));
+    ring_expect(-1, HUB_RESPRAY_FLITS, 0);
+    ring_expect(-1, HUB_RESPRAY_DROPS, 0);
+    ring_expect(-1, HUB_STATUS, 32'(ALL_MEMBERS));
+    for (int m = 0; m < MEMBERS; m++) begin
+      ring_expect(m, MEMBER_TX_FLITS, 32'(far.flits[m]));
+      ring_expect(m, MEMBER_ACK_ERRORS, 0);
+      ring_expect(m, MEMBER_STATUS, 32'h5, 32'h37);
+    end
+    ring_expect(0, MEMBER_INJECT, 0);
+    ring_expect(0, MEMBER_CORRECTED, 1);
+
+    measure_credit_latency();
+    drain(4000);
+  endtask
+
+  task automatic run_test();
+    if (test_name == "registers" && !$test$plusargs("max_cycles"))
+      watchdog_limit = 250000;
+    case (test_name)
+      "workload": test_workload();
+      "link_down": test_link_down();
+      "credit_timeout": test_credit_timeout();
+      "all_fail": test_all_fail();
+      "rejoin": test_rejoin();
+      "congestion": test_congestion();
+      "rebalance": test_rebalance();
+      "starve": test_starve();
+      "errors": test_errors();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "registers": test_registers();
+      default: model.error($sformatf("no run named %s", test_name));
+    endcase
+    finish_run();
+  endtask
+
+  // watchdog
+
+  longint watchdog_limit = 80000;
+
+  initial begin
+    longint limit;
+    if ($value$plusargs("max_cycles=%d", limit))
+      watchdog_limit = limit;
+    wait (cycle >= watchdog_limit);
+    $display("ERROR watchdog: run still going at cycle %0d", cycle);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    int seed;
+    model = new(MEMBERS);
+    far = new(MEMBERS, model);
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = 32'h9E37_79B9 ^ seed;
+    far.random_state = 32'h2545_F491 ^ seed;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    cycle = 0;
+    rst_n = 0;
+    ring_rst_n = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    ring_in_valid = 0;
+    ring_in_data = '0;
+    in0_valid = 0;
+    in1_valid = 0;
+    mac_ready = '0;
+    mac_link_up = '0;
+    mac_credit_valid = '0;
+    mac_ack_valid = '0;
+    for (int s = 0; s < 2; s++) begin
+      channel_mask[s] = 8'hFF;
+      load_percent[s] = 100;
+    end
+    run_test();
+  end
+
+endmodule
