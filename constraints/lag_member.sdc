@@ -1,5 +1,4 @@
-# modes func and shift; the layout flow sets lag_member_test_free to leave
-# scan_en and test_mode open, so that shift paths get hold repair
+# mode
 set sdc_mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set sdc_mode $::env(SIGNOFF_MODE)
@@ -28,8 +27,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM Liberty is typical only, so its delays carry 10% either way and
-# its setup and hold checks grow by 10%.
+# the SRAM Liberty is typical only, so its delays carry 10% either way and
+# its setup and hold checks grow by 10%
 set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
@@ -37,14 +36,16 @@ set_timing_derate -early 1.10 -cell_check $sram_cells
 set_timing_derate -late 1.10 -cell_check $sram_cells
 
 # test pins
+# the tester holds scan_en and test_mode in each mode; the layout flow sets
+# lag_member_test_free to leave them open, so that shift paths get hold repair
 if {![info exists ::lag_member_test_free] || !$::lag_member_test_free} {
-    # scan_en and test_mode are held by the tester in each mode
     set test_level [expr {$sdc_mode eq "shift" ? 1 : 0}]
     set_case_analysis $test_level [get_ports scan_en]
     set_case_analysis $test_level [get_ports test_mode]
 }
 
 # ports by interface
+# rst_n and ring_rst_n come synchronized from the hub, so they are timed as data
 set spine_inputs [get_ports {wr_* respray_req_* rst_n scan_en test_mode}]
 set spine_outputs [get_ports {respray_valid respray_data* respray_channel* respray_sequence* respray_last respray_length* respray_poison respray_error status_*}]
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
