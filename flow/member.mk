@@ -51,8 +51,8 @@ member-place: $(MEMBER_BUILD)/3_place.odb
 member-abstract: $(MEMBER_BUILD)/lag_member.lef
 member-picture: doc/images/lag_member_placed.png
 
-# A stage runs again when the content of its inputs or settings changes. Each
-# stage has a stamp of their hashes that is rewritten only when it differs.
+# a stage runs again when the content of its inputs or settings changes: its
+# stamp of their hashes is rewritten only when it differs
 define member_stamp
 @mkdir -p $(@D)
 @{ echo '$(2)'; sha256sum $(1); } > $@.new
@@ -92,4 +92,4 @@ $(MEMBER_BUILD)/lag_member.lef: $(MEMBER_BUILD)/abstract.inputs
 doc/images/lag_member_placed.png: $(MEMBER_BUILD)/3_place.odb $(MEMBER_SCRIPTS)/picture.tcl
 	MEMBER_BUILD=$(MEMBER_BUILD) TECH_LEF='$(ASAP7_TECH_LEF)' CELL_LEFS='$(ASAP7_CELL_LEFS)' SRAM_LEFS='$(ASAP7_SRAM_LEFS)' \
 	PICTURE=$(MEMBER_BUILD)/placed.png $(DRAW) $(MEMBER_SCRIPTS)/picture.tcl > $(MEMBER_BUILD)/picture.log 2>&1
-	convert $(MEMBER_BUILD)/placed.png -colors 32 PNG8:$@
+	convert $(MEMBER_BUILD)/placed.png -strip -colors 32 PNG8:$@

@@ -1,8 +1,6 @@
-# Two rows of five SRAMs, flush with the north and south edges and set back
-# about 20 um from the spine edge. The pins of a macro are all on its west
-# edge, so the first two of each row face each other (MY, R0) across one pin
-# channel, as do the next two, and the fifth stands flush with the east edge,
-# facing west. Every channel opens onto the logic band between the rows.
+# SRAM pins are all on the west edge, so the first two of each row face each
+# other (MY, R0) across one pin channel, as do the next two, and the fifth
+# stands flush with the east edge facing west
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]

@@ -1,7 +1,3 @@
-# Spine edge (west, x = 0): write data and re-spray data bit by bit beside
-# each other, the words of the south SRAM row to the south, those of the
-# north row and the sideband to the north, control in between. MAC edge
-# (east): the beat and its handshake, then credits and acknowledgments.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
@@ -31,6 +27,8 @@ proc data_bits {first last} {
   return $names
 }
 
+# spine edge, south to north: the south SRAM row's words, control, the
+# sideband and the north row's words, each write bit beside its re-spray bit
 set west [data_bits 0 319]
 lappend west {*}[port_bits {
   status_* respray_req_* respray_valid respray_poison respray_error
@@ -42,6 +40,7 @@ lappend west {*}[port_bits {
 }]
 lappend west {*}[data_bits 320 511]
 
+# MAC edge
 set east [port_bits {
   mac_data* mac_beat* mac_valid mac_ready mac_channel* mac_sequence* mac_last
   mac_length* mac_poison mac_error mac_credit_* mac_ack_* mac_link_*
@@ -59,8 +58,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Pin slots on every other M4 track and on the first free M6 track of each
-# 0.192 um period, about 15 pins per micron. spread takes every n-th slot.
+# slots on every other M4 track and on the first free M6 track of each
+# 0.192 um period, about 15 pins per micron; spread takes every n-th slot
 proc pin_slots {count spread} {
   set slots {}
   for {set track 1} {$track * 0.096 * $spread < $::die_height} {incr track} {

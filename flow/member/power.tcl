@@ -18,13 +18,13 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
-# Minimum-width M6 supply lines on free tracks, which are also supply pins
-# for the top to reach from M7. pdngen puts no via between a 0.12 um M5 strap
-# and a 0.032 um M6 line (PDN-0110), because the kit's via overhangs the
-# line on M5, so the lines and a via that stays within both wires are drawn
-# here. VDD takes the second free track of one 0.192 um period and VSS that
-# of the next, every 5.376 um; the first free track of each period stays
-# open for pins and signals. Lines stop short of the edges, clear of the pins.
+# minimum-width M6 supply lines on free tracks, also the pins that the top
+# reaches from M7
+# pdngen puts no via between a 0.12 um M5 strap and a 0.032 um M6 line
+# (PDN-0110), since the kit's via overhangs the line on M5, so the lines and
+# a via that fits the crossing are drawn here. VDD and VSS take the second
+# free track of neighbouring 0.192 um periods, every 5.376 um, and stop
+# short of the edges, clear of the pins.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,7 +1,6 @@
-# Chains 0 to 14 take the clk flops and chain 15 the ring_clk flops. Each
-# domain's flops are ordered along a snake over bands of the placement and
-# cut into chains of equal length, so each chain covers one patch. Scan
-# flops have only QN, so every link inverts.
+# chains 0 to 14 take the clk flops and chain 15 the ring_clk flops, each a
+# run of a snake over bands of the placement; scan flops have only QN, so
+# every link inverts
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band_height 4.32
@@ -73,8 +72,8 @@ proc output_net {inst} {
   return $net
 }
 
-# The scan output ports are tied low by synthesis until now: drop each tie
-# cell and its net, and drive the port from the last flop of its chain.
+# synthesis ties the scan outputs low; the tie cell goes, and the last flop
+# of the chain drives the port
 proc stitch {chain flops} {
   set net [port_net "scan_in\[$chain\]"]
   foreach name $flops {

@@ -1,6 +1,5 @@
-# Every flop but the two stages of each synchronizer becomes the scan flop
-# of the same size and threshold. The scan input stays open until the chains
-# are stitched after global placement.
+# every flop but the two stages of each synchronizer becomes the scan flop
+# of its size and threshold; scan inputs stay open until stitching
 set block [ord::get_db_block]
 set db [ord::get_db]
 

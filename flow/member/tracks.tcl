@@ -1,7 +1,6 @@
-# Every track starts at the origin, so mirrored and unmirrored copies land on
-# the top's tracks. M2 keeps the kit's seven tracks per row, which line up
-# with the cell pins. One M6 track in three (y = 0, 0.192, ...) is left out
-# over the whole partition for the top's buses.
+# every track starts at the origin, so mirrored copies land on the top's
+# tracks; M2 keeps the kit's seven tracks per row, in line with the cell
+# pins, and M6 leaves out one track in three (y = 0.192 n) for the top's buses
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
