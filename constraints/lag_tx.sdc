@@ -39,14 +39,12 @@ if {[info exists ::typical_only_cells] && [llength $::typical_only_cells]} {
 }
 
 # test control
-# The scan enable and the clock gates' test enable are held by mode, so each
-# mode times only its own paths through the scan muxes and the gates.
-if {$mode eq "func"} {
-  set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
-} else {
-  set_case_analysis 1 [get_ports scan_en]
-  set_case_analysis 1 [get_ports test_mode]
+# The tester holds scan_en and test_mode in each mode. The layout flow sets
+# lag_tx_test_free to leave them open, so that shift paths get hold repair.
+if {![info exists ::lag_tx_test_free] || !$::lag_tx_test_free} {
+  set test_level [expr {$mode eq "shift" ? 1 : 0}]
+  set_case_analysis $test_level [get_ports scan_en]
+  set_case_analysis $test_level [get_ports test_mode]
 }
 
 # drivers and loads
@@ -93,13 +91,20 @@ for {set chain 0} {$chain < 32 + 16 * $members} {incr chain} {
     lappend core_chains $chain
   }
 }
-foreach {clock_words chains} [list $core_clock $core_chains $ring_clock $ring_chains] {
-  set scan_inputs [get_ports [lmap chain $chains { string cat "scan_in\[" $chain "\]" }]]
-  set scan_outputs [get_ports [lmap chain $chains { string cat "scan_out\[" $chain "\]" }]]
-  set_input_delay {*}$clock_words -max 2000 $scan_inputs
-  set_input_delay {*}$clock_words -min 0 $scan_inputs
-  set_output_delay {*}$clock_words -max 2000 $scan_outputs
-  set_output_delay {*}$clock_words -min 0 $scan_outputs
+if {$mode eq "shift"} {
+  foreach {clock_words chains} [list $core_clock $core_chains $ring_clock $ring_chains] {
+    set scan_inputs [get_ports [lmap chain $chains { string cat "scan_in\[" $chain "\]" }]]
+    set scan_outputs [get_ports [lmap chain $chains { string cat "scan_out\[" $chain "\]" }]]
+    set_input_delay {*}$clock_words -max 2000 $scan_inputs
+    set_input_delay {*}$clock_words -min 0 $scan_inputs
+    set_output_delay {*}$clock_words -max 2000 $scan_outputs
+    set_output_delay {*}$clock_words -min 0 $scan_outputs
+  }
+} else {
+  # With scan_en low the scan ports carry nothing that the core uses or
+  # sends, so their paths are false in func mode. Shift mode times them.
+  set_false_path -from [get_ports scan_in*]
+  set_false_path -to [get_ports scan_out*]
 }
 
 # asynchronous resets
