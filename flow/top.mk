@@ -1,0 +1,85 @@
+TOP_BUILD = $(BUILD)/lag_tx
+TOP_THREADS = 4
+PYTHON ?= python3
+
+# kit, slow corner
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7_DIR ?= $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB_DIR ?= $(ASAP7_DIR)/lib/NLDM
+TOP_VTS = LVT RVT SLVT
+TOP_SLOW_LIBS = $(foreach vt,$(TOP_VTS),\
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+TOP_TECH_LEF = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef
+TOP_CELL_LEFS = $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# DFFHQx4 has no scan twin; scan flops and clock gates come from the layout
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* SDFL* DHL* DLL*
+TOP_SYNTH_DONT_USE = $(TOP_DONT_USE) SDF* ICG*
+
+# the partition as a macro: its abstract, and its slow view once it exists
+MEMBER_LEF ?= $(BUILD)/lag_member/lag_member.lef
+MEMBER_LIB ?= $(wildcard $(BUILD)/lag_member/lag_member_slow.lib)
+
+TOP_RTL = $(sort $(wildcard rtl/*.sv))
+TOP_SDC = constraints/lag_tx.sdc
+TOP_SCRIPTS = flow/top
+TOP_FLOORPLAN_TCL = $(addprefix $(TOP_SCRIPTS)/,libraries.tcl geometry.tcl floorplan.tcl pins.tcl power.tcl reserve.tcl)
+TOP_PLACE_TCL = $(addprefix $(TOP_SCRIPTS)/,libraries.tcl geometry.tcl pins.tcl place.tcl report.tcl)
+
+TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS) TOP_SDC=$(TOP_SDC) \
+	TECH_LEF='$(TOP_TECH_LEF)' CELL_LEFS='$(TOP_CELL_LEFS)' MEMBER_LEF='$(MEMBER_LEF)' \
+	SLOW_LIBS='$(TOP_SLOW_LIBS)' MEMBER_LIB='$(MEMBER_LIB)' DONT_USE='$(TOP_DONT_USE)' \
+	PLATFORM_DIR=$(ASAP7_DIR)
+
+.PHONY: top-synth top-floorplan top-place top-picture top-check top-inputs
+synth: top-synth
+place: top-place
+
+top-synth: $(TOP_BUILD)/1_synth.v
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+top-place: $(TOP_BUILD)/3_place.odb
+top-picture: doc/images/lag_tx_placed.png
+
+# A stage runs again when the content of its inputs or settings changes. Each
+# stage has a stamp of their hashes that is rewritten only when it differs.
+define top_stamp
+@mkdir -p $(@D)
+@{ echo '$(2)'; sha256sum $(1); } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+$(TOP_BUILD)/1_synth.inputs: top-inputs
+	$(call top_stamp,$(TOP_RTL) $(TOP_SDC) $(MEMBER_LIB) tools/synth_top.tcl,$(TOP_SLOW_LIBS) $(TOP_SYNTH_DONT_USE))
+
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.inputs
+	$(TOP_ENV) TOP_RTL='$(TOP_RTL)' SYNTH_DONT_USE='$(TOP_SYNTH_DONT_USE)' SYNTH_OUT=$@.new \
+	$(TOP_SYNTHESIZE) > $(TOP_BUILD)/1_synth.log 2>&1
+	mv $@.new $@
+
+$(TOP_BUILD)/2_floorplan.inputs: $(TOP_BUILD)/1_synth.v top-inputs
+	$(call top_stamp,$< $(TOP_SDC) $(MEMBER_LEF) $(MEMBER_LIB) $(TOP_FLOORPLAN_TCL),$(TOP_SLOW_LIBS) $(TOP_DONT_USE))
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.inputs
+	$(TOP_ENV) $(TOP_PLACE_AND_ROUTE) $(TOP_SCRIPTS)/floorplan.tcl > $(TOP_BUILD)/2_floorplan.log 2>&1
+
+$(TOP_BUILD)/3_place.inputs: $(TOP_BUILD)/2_floorplan.odb top-inputs
+	$(call top_stamp,$< $(TOP_SDC) $(MEMBER_LEF) $(MEMBER_LIB) $(TOP_PLACE_TCL),$(TOP_SLOW_LIBS) $(TOP_DONT_USE))
+
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.inputs
+	$(TOP_ENV) $(TOP_PLACE_AND_ROUTE) $(TOP_SCRIPTS)/place.tcl > $(TOP_BUILD)/3_place.log 2>&1
+
+doc/images/lag_tx_placed.png: $(TOP_BUILD)/3_place.odb $(TOP_SCRIPTS)/picture.tcl
+	PICTURE_DEF=$(TOP_BUILD)/3_place.def TECH_LEF='$(TOP_TECH_LEF)' CELL_LEFS='$(TOP_CELL_LEFS)' MEMBER_LEF='$(MEMBER_LEF)' \
+	PICTURE=$@ $(DRAW) $(TOP_SCRIPTS)/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
+
+# floorplan and scan targets of both levels; the partition is read as its own
+# flow left it, never rebuilt from here
+top-check: $(TOP_BUILD)/3_place.odb
+	$(PYTHON) scripts/check_floorplan.py \
+	  --member $(BUILD)/lag_member/3_place.def --top $(TOP_BUILD)/3_place.def \
+	  --lef $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeram7_256x32.lef $(MEMBER_LEF) \
+	  --member-flow flow/member --top-flow $(TOP_SCRIPTS)

@@ -1,0 +1,32 @@
+source flow/top/libraries.tcl
+read_db $::env(TOP_BUILD)/2_floorplan.odb
+set lag_tx_test_free 1
+read_sdc $::env(TOP_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)
+source flow/top/geometry.tcl
+set_routing_layers -signal M2-M7
+
+# pins follow a first placement of the hub and corridor
+global_placement -skip_io -density 0.6
+source flow/top/pins.tcl
+global_placement -timing_driven -routability_driven -density 0.6
+
+# port buffers and electrical repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $::env(TOP_BUILD)/3_place_setup.rpt
+report_worst_slack -max
+report_tns
+report_design_area
+set stage 3_place
+source flow/top/report.tcl
+
+write_db $::env(TOP_BUILD)/3_place.odb
+write_def $::env(TOP_BUILD)/3_place.def
