@@ -15,6 +15,11 @@ if {$placed} {
   estimate_parasitics -placement
 }
 
+# clock pins
+foreach name {clk ring_clk} {
+  [[ord::get_db_block] findBTerm $name] setSigType CLOCK
+}
+
 # one corner per session: the slow corner alone is loaded here
 write_abstract_lef -bloat_occupied_layers $build/lag_member.lef.new
 write_timing_model -library_name lag_member_slow -cell_name lag_member $build/lag_member_slow.lib
