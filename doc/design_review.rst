@@ -112,8 +112,9 @@ Plan review
        SRAM inputs and the clock tree add 20 to 40%, so the routed partition
        lands at 68 to 74% with the outline frozen.
      - serious
-     - The outline is sized from the expected routed area (about 21,200 um2),
-       and 62% is measured on the routed partition.
+     - The outline is sized from the expected routed area, and 62% is
+       measured on the routed partition. After the first synthesis gave 42%
+       of the planned cells, the outline went from 19 to 15 rows (129.6 um).
      - utilization check on the routed partition, from the partition's
        first detailed route on
    * - B2

@@ -46,7 +46,7 @@ copies are placed in ``R0`` and west copies in ``MY``, so every copy has its
 spine edge toward the spine. In ``R0`` the spine edge is the west edge of the
 abstract and carries every pin except the MAC pins, on M4 and on the free M6
 tracks. The MAC pins are on the east (outer) edge. The outline is 129.168 um
-by 164.16 um and fixed.
+wide and 129.6 um tall, and the port is 366.336 um by 552.96 um.
 
 The origin of every copy lies on the 8.64 um vertical and 0.432 um horizontal
 grid of the port, and the port's track offsets are zero, so every copy lands
@@ -68,7 +68,7 @@ Power
 
 The port has one supply, ``VDD`` and ``VSS``. The top's mesh on M8 and M9
 connects down to the partitions' M5 straps and minimum-width M6 lines. The
-chip feeds the port from a bump grid at 40 um pitch, about 150 bumps over
+chip feeds the port from a bump grid at 40 um pitch, about 120 bumps over
 the port. The port's static IR drop is at most 3% per rail, shared as 1.0% in
 the partition and 2.0% at the top, from the M8 and M9 mesh down. The chip's
 own drop above M9 is not part of that budget.

@@ -711,32 +711,40 @@ Partition
 
 The outline is sized from the routed area, because 62% utilization is
 measured on the routed partition (cells with scan, hold buffers, clock tree
-and taps, and the macros, over the core). The core fills the outline.
+and taps, and the macros, over the core). The core fills the outline. The
+plan sized it for 33,000 cells. The first synthesis gave 13,765 cells, so the
+outline was cut from 19 to 15 rows of 8.64 um before RTL freeze.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 52 24 24
 
-   * - Item
-     - Area (um2)
+   * - Area (um2)
+     - Plan
+     - Current
    * - standard cells at synthesis
      - about 5,000
-   * - standard cells routed (scan, hold buffers, clock tree, taps)
+     - 2,282
+   * - standard cells placed, with scan and taps
+     -
+     - about 2,860
+   * - standard cells routed, with clock tree and hold buffers
      - about 6,500
+     - about 3,700 (estimate)
    * - macros (9 x 16.72 x 42 + 8.36 x 42)
      - 6,671
-   * - routed total
-     - about 13,170
+     - 6,671
    * - core at 62%
      - about 21,240
-   * - outline (129.168 x 164.16)
-     - 21,204
+     - about 16,740
+   * - outline
+     - 129.168 x 164.16 = 21,204
+     - 129.168 x 129.6 = 16,740
 
-The outline is 129.168 um wide (299 x 0.432 um) and 164.16 um tall (19 x
-8.64 um), with its long side on the spine. It holds 608 rows of 2,392 sites.
-The cell areas above are estimates for 33,000 cells. The areas that
-synthesis and placement give are recorded in ``runs/``, and the outline is
-set from them before RTL freeze, in whole 8.64 um rows.
+The outline is 129.168 um wide (299 x 0.432 um) and 129.6 um tall (15 x
+8.64 um), with its long side on the spine. It holds 480 rows of 2,392 sites.
+The partition placed at 56.9% utilization in this outline, and the clock
+tree, hold buffers and repair are expected to bring it near 62% when routed.
 
 Heights, row pitches and channels are multiples of 8.64 um and widths are
 multiples of 0.432 um, at both levels. 8.64 um is the least common multiple of
@@ -751,23 +759,24 @@ The ten macros stand in two rows of five at the north and south ends of the
 partition, set back about 20 um from the spine edge. A 256x64 macro is 16.72
 um wide and 42 um tall with its pins on one 42 um edge. Macros in each row are
 mirrored in pairs so that two pin edges share one pin channel, which opens
-onto the logic band between the rows (about 80 um tall).
+onto the logic band between the rows (45.6 um tall).
 
-The spine-edge pins (about 1,300: write, re-spray request, re-spray data,
+The spine-edge pins (about 1,200: write, re-spray request, re-spray data,
 status, ring, clocks, resets and scan) use M4 and the free two thirds of M6
 over the full edge. M4 has 20.8 tracks per um and the free M6 10.4, so at
 half of those tracks the edge holds about 15 pins per um, and the pins need
-about 85 um of the 164 um edge. The MAC pins (about 190) sit on the outer
-edge opposite the logic band.
+about 77 um of the 129.6 um edge. They reach past the logic band into the
+setback beside the macro rows. The MAC pins (about 190) sit on the outer edge
+opposite the logic band.
 
 Top
 ---
 
-The four pairs stack north from the south edge with 8.64 um channels between
-rows, so the row pitch is 172.8 um (20 x 8.64 um) and the die is about
-691 um tall. The die is about 366 um wide: two partitions of 129.168 um, a
-spine of about 100 um and a strip of about 4 um at each die edge for the
-top's MAC port buffers. West copies use the ``MY`` orientation of the one
+The four pairs stack north from an 8.64 um channel at the south edge, with
+8.64 um channels between rows, so the row pitch is 138.24 um (16 x 8.64 um)
+and the die is 552.96 um tall. The die is 366.336 um wide: two partitions of
+129.168 um, a spine of 99.36 um and a strip of 4.32 um at each die edge for
+the top's MAC port buffers. West copies use the ``MY`` orientation of the one
 abstract, so their spine edge faces east.
 
 The spine width is set by its vertical wires. The corridor carries about
@@ -805,8 +814,7 @@ so the partition's M6 supply wires are minimum-width lines on free tracks, or
 its supply pins are on M5. IR analysis takes 3 mW for each
 ``fakeram_256x64`` and 1.5 mW for each ``fakeram7_256x32`` (28.5 mW per
 partition) with the workload run's activity for the logic, and feeds the top
-from a bump grid at 40 um pitch, about 150 bumps over the die. At an estimated
-1.8 W/mm2 the port draws about 0.46 W.
+from a bump grid at 40 um pitch, about 120 bumps over the die.
 
 Clock tree
 ==========
@@ -814,12 +822,12 @@ Clock tree
 ``clk`` enters at the south end and runs up the spine to the root of the top's
 tree at the spine's centre, between rows 1 and 2. From the root the tree
 branches to a point between rows 0 and 1 and a point between rows 2 and 3,
-172.8 um away, and from each of these to the taps of its two rows, 86.4 um
-further, so every tap has the same wire from the root. Wire delay does not
-scale between corners as buffer delay does, so equal wire keeps the taps
-balanced at both corners. Each tap drives its row's corridor registers and
-the clock pins of its two partitions. The hub's registers are driven from
-the row 0 tap.
+one row pitch (138.24 um) away, and from each of these to the taps of its two
+rows, half a row pitch further, so every tap has the same wire from the root.
+Wire delay does not scale between corners as buffer delay does, so equal wire
+keeps the taps balanced at both corners. Each tap drives its row's corridor
+registers and the clock pins of its two partitions. The hub's registers are
+driven from the row 0 tap.
 
 The top's tree is balanced at each corner against the insertion delay of the
 routed partition, taken from the partition's timing views. Those views are
