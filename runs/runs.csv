@@ -3,3 +3,7 @@ member_synth_01,lag_member,synth,7,,,,,2282.4,13765
 member_floorplan_m6_supply,lag_member,floorplan,,,,,,,
 member_place_01,lag_member,place,38.5,0.0,-15.0,0,,2862.0,15323
 member_place_outline_129p6,lag_member,place,39.4,0.0,-13.9,0,,2857.0,15496
+top_synth_01,lag_tx,synth,-12,,,,,7112.5,44949
+top_floorplan_m6_reserve,lag_tx,floorplan,,,,,,,
+top_place_scan_ports,lag_tx,place,14.5,0.0,,,,,
+top_place_01,lag_tx,place,32.5,0.0,20.1,,,9526.5,82170
