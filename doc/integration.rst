@@ -100,7 +100,8 @@ acknowledgments go out of step.
 * On ``mac_link_reset`` the MAC takes the link down and retrains it.
 * When the MAC sees ``mac_port_reset`` at any time while the link is down or
   training, the far end clears its buffers, sequence history and freed
-  counts. It clears them on no other retrain.
+  counts. It clears them once for each port reset, and not again until
+  ``mac_port_reset`` has been 0 on every link, and on no other retrain.
 * The far end repeats the running freed-slot count of every channel on every
   live link at least once in every 64 cycles, even when unchanged.
 * It acknowledges every flit received on a link, cumulatively and in order

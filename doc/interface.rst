@@ -260,7 +260,9 @@ both at 1 until it sees its link down, then drops both. The MAC must pass the
 port reset to the far end if it sees ``mac_port_reset`` at any time while the
 link is down or training, because the member drops it as soon as it sees the
 link down. The far end clears its buffers, sequence history and freed counts
-only on a port reset.
+only on a port reset, once, at the first retrain that sees
+``mac_port_reset``, and not again until ``mac_port_reset`` has been 0 on every
+link.
 
 Resets at the ports
 ===================

@@ -628,8 +628,10 @@ model keeps them.
   with ``mac_error``) with a count that is cumulative and in order from that
   link's last retrain.
 * On a retrain without a port reset it keeps its buffers, its sequence history
-  and its freed counts. On a port reset (``mac_port_reset`` seen during
-  the retrain) it clears them.
+  and its freed counts. A port reset clears them once, at the first retrain
+  that sees ``mac_port_reset``, and not again until ``mac_port_reset`` has
+  been 0 on every link, because the members drop it one by one as their
+  links go down.
 * It repeats the running count of every channel on every live link at least
   once in every 64 cycles, even when unchanged.
 * It acknowledges and discards a flit sent with ``mac_error`` and frees no
