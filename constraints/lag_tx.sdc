@@ -79,7 +79,7 @@ set_output_delay {*}$ring_clock -min 0 [get_ports ring_out_*]
 
 # scan ports
 # Chain 31 of the top and chain 15 of every member shift on ring_clk, the rest
-# on clk. A fifth of the shift period is left to the tester on each side.
+# on clk. A fifth of the clock period is left to the tester on each side.
 set members [expr {([llength [get_ports scan_in*]] - 32) / 16}]
 set ring_chains [list 31]
 for {set member 0} {$member < $members} {incr member} {
@@ -91,16 +91,16 @@ for {set chain 0} {$chain < 32 + 16 * $members} {incr chain} {
     lappend core_chains $chain
   }
 }
-if {$mode eq "shift"} {
-  foreach {clock_words chains} [list $core_clock $core_chains $ring_clock $ring_chains] {
-    set scan_inputs [get_ports [lmap chain $chains { string cat "scan_in\[" $chain "\]" }]]
-    set scan_outputs [get_ports [lmap chain $chains { string cat "scan_out\[" $chain "\]" }]]
-    set_input_delay {*}$clock_words -max 2000 $scan_inputs
-    set_input_delay {*}$clock_words -min 0 $scan_inputs
-    set_output_delay {*}$clock_words -max 2000 $scan_outputs
-    set_output_delay {*}$clock_words -min 0 $scan_outputs
-  }
-} else {
+set core_scan_delay [expr {$mode eq "shift" ? 2000 : 180}]
+foreach {clock_words chains delay} [list $core_clock $core_chains $core_scan_delay $ring_clock $ring_chains 2000] {
+  set scan_inputs [get_ports [lmap chain $chains { string cat "scan_in\[" $chain "\]" }]]
+  set scan_outputs [get_ports [lmap chain $chains { string cat "scan_out\[" $chain "\]" }]]
+  set_input_delay {*}$clock_words -max $delay $scan_inputs
+  set_input_delay {*}$clock_words -min 0 $scan_inputs
+  set_output_delay {*}$clock_words -max $delay $scan_outputs
+  set_output_delay {*}$clock_words -min 0 $scan_outputs
+}
+if {$mode eq "func"} {
   # With scan_en low the scan ports carry nothing that the core uses or
   # sends, so their paths are false in func mode. Shift mode times them.
   set_false_path -from [get_ports scan_in*]
