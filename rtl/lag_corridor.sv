@@ -11,12 +11,14 @@ module lag_corridor #(
   input  logic [MEMBERS-1:0]           hub_respray_request,
   input  logic [7:0]                   hub_respray_address,
   input  logic [MEMBERS-1:0]           hub_respray_done,
+  input  logic [MEMBERS-1:0]           hub_respray_resume,
   input  logic [MEMBERS-1:0][7:0]      hub_peer_credit,
 
   output logic                         return_valid,
   output logic [538:0]                 return_flit,
   output logic                         return_error,
   output logic [MEMBERS-1:0]           return_live,
+  output logic [MEMBERS-1:0]           return_ready,
   output logic [MEMBERS-1:0]           return_credit_valid,
   output logic [MEMBERS-1:0][2:0]      return_credit_channel,
   output logic [MEMBERS-1:0][15:0]     return_credit_count,
@@ -30,11 +32,13 @@ module lag_corridor #(
   output logic [MEMBERS-1:0]           respray_req_valid,
   output logic [MEMBERS-1:0][7:0]      respray_req_address,
   output logic [MEMBERS-1:0]           respray_req_done,
+  output logic [MEMBERS-1:0]           respray_req_resume,
 
   input  logic [MEMBERS-1:0]           respray_valid,
   input  logic [MEMBERS-1:0][538:0]    respray_flit,
   input  logic [MEMBERS-1:0]           respray_error,
   input  logic [MEMBERS-1:0]           status_live,
+  input  logic [MEMBERS-1:0]           status_ready,
   input  logic [MEMBERS-1:0]           status_credit_valid,
   input  logic [MEMBERS-1:0][2:0]      status_credit_channel,
   input  logic [MEMBERS-1:0][15:0]     status_credit_count,
@@ -232,13 +236,17 @@ module lag_corridor #(
   always_ff @(posedge clk) begin
     if (!corridor_rst_n) begin
       request <= '0;
+      respray_req_resume <= '0;
       return_live <= '0;
+      return_ready <= '0;
       return_credit_valid <= '0;
       return_freed <= '0;
       return_drained <= '0;
     end else begin
       request <= hub_respray_request;
+      respray_req_resume <= hub_respray_resume;
       return_live <= status_live;
+      return_ready <= status_ready;
       return_credit_valid <= status_credit_valid;
       return_freed <= status_freed;
       return_drained <= status_drained;

@@ -4,6 +4,8 @@ module lag_drain (
   input  logic         test_mode,
   input  logic         enable,
   input  logic         restart,
+  input  logic         resume,
+  input  logic [8:0]   resume_pointer,
 
   input  logic [8:0]   write_pointer,
   output logic         drain_request,
@@ -45,6 +47,8 @@ module lag_drain (
   always_ff @(posedge clk) begin
     if (!rst_n || restart) begin
       drain_pointer <= '0;
+    end else if (resume) begin
+      drain_pointer <= resume_pointer;
     end else if (drain_grant) begin
       drain_pointer <= drain_pointer + 9'd1;
     end

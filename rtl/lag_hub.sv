@@ -23,12 +23,14 @@ module lag_hub #(
   output logic [MEMBERS-1:0]       respray_request,
   output logic [7:0]               respray_address,
   output logic [MEMBERS-1:0]       respray_done,
+  output logic [MEMBERS-1:0]       respray_resume,
   output logic [MEMBERS-1:0][7:0]  peer_credit,
 
   input  logic                     return_valid,
   input  logic [538:0]             return_flit,
   input  logic                     return_error,
   input  logic [MEMBERS-1:0]       return_live,
+  input  logic [MEMBERS-1:0]       return_ready,
   input  logic [MEMBERS-1:0]       return_credit_valid,
   input  logic [MEMBERS-1:0][2:0]  return_credit_channel,
   input  logic [MEMBERS-1:0][15:0] return_credit_count,
@@ -60,16 +62,19 @@ module lag_hub #(
 
   // hub return registers; credit reports are registered in the pools
   logic [MEMBERS-1:0]       status_live;
+  logic [MEMBERS-1:0]       status_ready;
   logic [MEMBERS-1:0]       freed;
   logic [MEMBERS-1:0]       drained;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       status_live <= '0;
+      status_ready <= '0;
       freed <= '0;
       drained <= '0;
     end else begin
       status_live <= return_live;
+      status_ready <= return_ready;
       freed <= return_freed;
       drained <= return_drained;
     end
@@ -116,11 +121,15 @@ module lag_hub #(
   // member health and re-spray
   logic [MEMBERS-1:0]       live;
   logic [MEMBERS-1:0]       rejoin;
+  logic [MEMBERS-1:0]       resumed;
   logic [MEMBERS-1:0][7:0]  write_pointer;
   logic [MEMBERS-1:0][7:0]  ack_pointer;
   logic                     move_valid;
   logic [MEMBERS-1:0]       move_member;
   logic                     captured;
+  logic                     queue_start;
+  logic                     queue_cancel;
+  logic                     queue_discard;
   logic                     dropped;
   logic [2:0]               queue_count;
   logic                     respray_head_valid;
@@ -137,17 +146,23 @@ module lag_hub #(
     .clk           (clk),
     .rst_n         (core_rst_n),
     .status_live   (status_live),
+    .status_ready  (status_ready),
     .live          (live),
     .rejoin        (rejoin),
+    .resumed       (resumed),
     .write_pointer (write_pointer),
     .ack_pointer   (ack_pointer),
     .move_valid    (move_valid),
     .move_member   (move_member),
     .captured      (captured),
     .queue_count   (queue_count),
+    .queue_start   (queue_start),
+    .queue_cancel  (queue_cancel),
+    .queue_discard (queue_discard),
     .request       (respray_request),
     .address       (respray_address),
     .done          (respray_done),
+    .resume        (respray_resume),
     .waiting       (waiting),
     .active        (respray_active),
     .current_member(respray_member),
@@ -161,6 +176,9 @@ module lag_hub #(
     .return_valid(return_valid),
     .return_flit (return_flit),
     .return_error(return_error),
+    .start       (queue_start),
+    .cancel      (queue_cancel),
+    .discard     (queue_discard),
     .captured    (captured),
     .dropped     (dropped),
     .count       (queue_count),
@@ -183,6 +201,7 @@ module lag_hub #(
     .drained      (drained),
     .freed        (freed),
     .clear        (rejoin),
+    .resume       (resumed),
     .ahead       (ahead),
     .space        (space),
     .write_pointer(write_pointer),

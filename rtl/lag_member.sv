@@ -23,6 +23,7 @@ module lag_member (
   input  logic         respray_req_valid,
   input  logic [7:0]   respray_req_address,
   input  logic         respray_req_done,
+  input  logic         respray_req_resume,
   output logic         respray_valid,
   output logic [511:0] respray_data,
   output logic [2:0]   respray_channel,
@@ -33,6 +34,7 @@ module lag_member (
   output logic         respray_error,
 
   output logic         status_live,
+  output logic         status_ready,
   output logic         status_credit_valid,
   output logic [2:0]   status_credit_channel,
   output logic [15:0]  status_credit_count,
@@ -85,6 +87,7 @@ module lag_member (
   logic       running;
   logic       failure;
   logic       restart;
+  logic       resume;
   logic       failed;
   logic [1:0] cause;
   logic       link_up;
@@ -97,6 +100,7 @@ module lag_member (
     .rst_n(core_reset_n),
     .mac_link_up(mac_link_up),
     .respray_req_done(respray_req_done),
+    .respray_req_resume(respray_req_resume),
     .control_enable(control_enable),
     .credit_timeout(credit_timeout),
     .ack_timeout(ack_timeout),
@@ -104,6 +108,8 @@ module lag_member (
     .running(running),
     .failure(failure),
     .restart(restart),
+    .resume(resume),
+    .ready(status_ready),
     .failed(failed),
     .cause(cause),
     .link_up(link_up),
@@ -167,6 +173,7 @@ module lag_member (
 
   // replay buffer and shared read path
   logic [8:0]   write_pointer;
+  logic [8:0]   ack_pointer;
   logic         drain_request;
   logic [7:0]   drain_address;
   logic         drain_grant;
@@ -247,6 +254,8 @@ module lag_member (
     .test_mode(test_mode),
     .enable(running),
     .restart(restart),
+    .resume(resume),
+    .resume_pointer(ack_pointer),
     .write_pointer(write_pointer),
     .drain_request(drain_request),
     .drain_address(drain_address),
@@ -280,13 +289,13 @@ module lag_member (
   logic       ack_advance;
   logic       ack_error;
   logic       unacknowledged;
-  logic [7:0] ack_pointer;
 
   lag_member_link u_link (
     .clk(clk),
     .rst_n(core_reset_n),
     .running(running),
     .restart(restart),
+    .resume(resume),
     .mac_credit_valid(mac_credit_valid),
     .mac_credit_channel(mac_credit_channel),
     .mac_credit_count(mac_credit_count),
@@ -378,7 +387,7 @@ module lag_member (
     .link_up(link_up),
     .cause(cause),
     .write_pointer(write_pointer[7:0]),
-    .ack_pointer(ack_pointer),
+    .ack_pointer(ack_pointer[7:0]),
     .corrected_flags(corrected_flags),
     .uncorrectable_flags(uncorrectable_flags),
     .sideband_error_flag(sideband_error_flag),

@@ -4,6 +4,7 @@ module lag_member_health (
 
   input  logic       mac_link_up,
   input  logic       respray_req_done,
+  input  logic       respray_req_resume,
   input  logic       control_enable,
   input  logic       credit_timeout,
   input  logic       ack_timeout,
@@ -12,6 +13,8 @@ module lag_member_health (
   output logic       running,
   output logic       failure,
   output logic       restart,
+  output logic       resume,
+  output logic       ready,
   output logic       failed,
   output logic [1:0] cause,
   output logic       link_up,
@@ -26,6 +29,7 @@ module lag_member_health (
 
   // the link level is sampled through reset, so the first cycle after reset sees the pin
   logic done_input;
+  logic resume_input;
   logic link_seen_down;
 
   always_ff @(posedge clk) begin
@@ -35,8 +39,10 @@ module lag_member_health (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_input <= 1'b0;
+      resume_input <= 1'b0;
     end else begin
       done_input <= respray_req_done;
+      resume_input <= respray_req_resume;
     end
   end
 
@@ -45,9 +51,16 @@ module lag_member_health (
 
   // rejoin conditions, with a core reset counted as a failure whose re-spray is done
   logic respray_done;
+  logic rejoin_ready;
 
-  assign restart = !live && respray_done && link_seen_down && link_up && control_enable;
+  assign rejoin_ready = !live && link_seen_down && link_up && control_enable;
+  assign restart = rejoin_ready && respray_done && !resume_input;
   assign failed = !live;
+
+  // A resume makes the member live even if its link or enable has dropped
+  // since it reported ready, because the hub has already taken it back. The
+  // failure check then takes it down again with its pointers intact.
+  assign resume = resume_input;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -59,7 +72,7 @@ module lag_member_health (
       respray_done <= 1'b0;
       link_seen_down <= !link_up;
     end else begin
-      if (restart) begin
+      if (restart || resume) begin
         live <= 1'b1;
       end
       if (done_input) begin
@@ -68,6 +81,22 @@ module lag_member_health (
       if (!link_up) begin
         link_seen_down <= 1'b1;
       end
+    end
+  end
+
+  // waiting only for its re-spray to end, reported to the hub
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= rejoin_ready && !restart && !resume;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!resume_input || !live);
+      assert (!ready || !live);
     end
   end
 

@@ -3,6 +3,7 @@ module lag_member_link (
   input  logic        rst_n,
   input  logic        running,
   input  logic        restart,
+  input  logic        resume,
 
   input  logic        mac_credit_valid,
   input  logic [2:0]  mac_credit_channel,
@@ -21,7 +22,7 @@ module lag_member_link (
   output logic        ack_advance,
   output logic        ack_error,
   output logic        unacknowledged,
-  output logic [7:0]  ack_pointer
+  output logic [8:0]  ack_pointer
 );
 
   // input registers
@@ -78,10 +79,10 @@ module lag_member_link (
   assign ack_advance = ack_accept && ack_distance != '0;
   assign ack_error = ack_valid && running && !ack_accept;
   assign unacknowledged = sent_count != acked_count;
-  assign ack_pointer = freed_count[7:0];
 
+  // a resume restarts the counts with the far end's, and keeps the replay pointers
   always_ff @(posedge clk) begin
-    if (!rst_n || restart) begin
+    if (!rst_n || restart || resume) begin
       sent_count <= '0;
     end else if (drained) begin
       sent_count <= sent_count + 16'd1;
@@ -89,7 +90,7 @@ module lag_member_link (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || restart) begin
+    if (!rst_n || restart || resume) begin
       acked_count <= '0;
     end else if (ack_accept) begin
       acked_count <= ack_count;
@@ -102,10 +103,18 @@ module lag_member_link (
   assign free_entry = running && freed_count != acked_count;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || restart) begin
+    if (!rst_n || restart || resume) begin
       freed_count <= '0;
     end else if (free_entry) begin
       freed_count <= freed_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart) begin
+      ack_pointer <= '0;
+    end else if (free_entry) begin
+      ack_pointer <= ack_pointer + 9'd1;
     end
   end
 

@@ -8,6 +8,7 @@ module lag_rank #(
   input  logic [MEMBERS-1:0]              drained,
   input  logic [MEMBERS-1:0]              freed,
   input  logic [MEMBERS-1:0]              clear,
+  input  logic [MEMBERS-1:0]              resume,
 
   output logic [MEMBERS-1:0][MEMBERS-1:0] ahead,
   output logic [MEMBERS-1:0]              space,
@@ -29,6 +30,10 @@ module lag_rank #(
         depth_next[m] = '0;
         written_next[m] = '0;
         acknowledged_next[m] = '0;
+      end else if (resume[m]) begin
+        depth_next[m] = written[m] - acknowledged[m];
+        written_next[m] = written[m];
+        acknowledged_next[m] = acknowledged[m];
       end else begin
         depth_next[m] = depth[m] + 9'(picked[m]) - 9'(drained[m]);
         written_next[m] = written[m] + 9'(picked[m]);
@@ -72,6 +77,9 @@ module lag_rank #(
         assert (!picked[m] || space[m]);
         assert (!drained[m] || depth[m] != 9'd0 || clear[m]);
         assert (!freed[m] || written[m] != acknowledged[m] || clear[m]);
+        assert (!resume[m] || (!clear[m] && !picked[m] && !drained[m] && !freed[m]));
+        assert (!resume[m] || written[m] - acknowledged[m] <= 9'd256);
+        assert (depth[m] <= written[m] - acknowledged[m] || clear[m] || resume[m]);
       end
     end
   end

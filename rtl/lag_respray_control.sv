@@ -5,8 +5,10 @@ module lag_respray_control #(
   input  logic                    rst_n,
 
   input  logic [MEMBERS-1:0]      status_live,
+  input  logic [MEMBERS-1:0]      status_ready,
   output logic [MEMBERS-1:0]      live,
   output logic [MEMBERS-1:0]      rejoin,
+  output logic [MEMBERS-1:0]      resumed,
 
   input  logic [MEMBERS-1:0][7:0] write_pointer,
   input  logic [MEMBERS-1:0][7:0] ack_pointer,
@@ -15,9 +17,13 @@ module lag_respray_control #(
 
   input  logic                    captured,
   input  logic [2:0]              queue_count,
+  output logic                    queue_start,
+  output logic                    queue_cancel,
+  output logic                    queue_discard,
   output logic [MEMBERS-1:0]      request,
   output logic [7:0]              address,
   output logic [MEMBERS-1:0]      done,
+  output logic [MEMBERS-1:0]      resume,
 
   output logic [MEMBERS-1:0]      waiting,
   output logic                    active,
@@ -32,7 +38,8 @@ module lag_respray_control #(
     SETTLE,
     MOVE,
     READ,
-    FINISH
+    FINISH,
+    DISCARD
   } state_t;
 
   state_t             state;
@@ -40,8 +47,11 @@ module lag_respray_control #(
   logic [MEMBERS-1:0] failed;
 
   // hub view of member health
+  logic [MEMBERS-1:0] resuming;
+
   assign failed = live & ~status_live;
-  assign rejoin = status_live & ~live;
+  assign rejoin = status_live & ~live & ~resuming;
+  assign resumed = status_live & ~live & resuming;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -85,6 +95,44 @@ module lag_respray_control #(
     end
   end
 
+  // With no member live, re-spray cannot go on and no failed member can end
+  // its own, so the oldest waiting member that reports ready is told to resend
+  // its own entries instead. Its queued copies are cancelled, and reads still
+  // in flight for it are discarded on return. A second resume waits until the
+  // first member shows live.
+  logic [MEMBERS-1:0] candidate;
+  logic [MEMBERS-1:0] resume_member;
+  logic [MEMBERS-1:0] resume_grant;
+  logic               resume_valid;
+  logic               resume_current;
+
+  assign candidate = waiting & status_ready;
+
+  always_comb begin
+    for (int i = 0; i < MEMBERS; i++) begin
+      resume_member[i] = candidate[i];
+      for (int j = 0; j < MEMBERS; j++) begin
+        if (j != i && candidate[j] && older[j][i]) begin
+          resume_member[i] = 1'b0;
+        end
+      end
+    end
+  end
+
+  assign resume_valid = !(|(live | status_live | resuming)) && |candidate;
+  assign resume_grant = resume_valid ? resume_member : '0;
+  assign resume_current = state != IDLE && (current & resume_grant) != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resuming <= '0;
+      resume <= '0;
+    end else begin
+      resuming <= (resuming & ~status_live) | resume_grant;
+      resume <= resume_grant;
+    end
+  end
+
   // one member at a time: settle, move pools, read unacknowledged entries
   logic [2:0] settle_count;
   logic [7:0] read_pointer;
@@ -98,6 +146,9 @@ module lag_respray_control #(
   assign move_valid = state == MOVE;
   assign move_member = current;
   assign active = state != IDLE;
+  assign queue_start = state == MOVE;
+  assign queue_cancel = resume_current;
+  assign queue_discard = resume_current || state == DISCARD;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -112,10 +163,10 @@ module lag_respray_control #(
       request <= issue ? current : '0;
       done <= '0;
       outstanding <= outstanding + 3'(issue) - 3'(captured);
-      waiting <= waiting | failed;
+      waiting <= (waiting | failed) & ~resume_grant;
       case (state)
         IDLE: begin
-          if (|waiting) begin
+          if (|waiting && !resume_valid) begin
             current <= oldest;
             settle_count <= '0;
             state <= SETTLE;
@@ -137,13 +188,22 @@ module lag_respray_control #(
         end
         FINISH: begin
           done <= current;
-          waiting <= (waiting | failed) & ~current;
+          waiting <= (waiting | failed) & ~current & ~resume_grant;
           state <= IDLE;
+        end
+        DISCARD: begin
+          if (outstanding == 3'd0) begin
+            state <= IDLE;
+          end
         end
         default: begin
           state <= IDLE;
         end
       endcase
+      if (resume_current) begin
+        done <= '0;
+        state <= DISCARD;
+      end
     end
   end
 
@@ -216,7 +276,11 @@ module lag_respray_control #(
       assert (4'(outstanding) + 4'(queue_count) <= 4'd4);
       assert (!captured || outstanding != 3'd0);
       assert ((rejoin & waiting) == '0);
-      assert (state == IDLE || (current & live) == '0);
+      assert (state == IDLE || state == DISCARD || (current & live) == '0);
+      assert (!resume_valid || (live | status_live) == '0);
+      assert ((resume_member & (resume_member - 1'b1)) == '0);
+      assert ((resuming & waiting) == '0);
+      assert (!queue_cancel || !issue);
     end
   end
 

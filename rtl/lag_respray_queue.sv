@@ -7,6 +7,9 @@ module lag_respray_queue (
   input  logic [538:0] return_flit,
   input  logic         return_error,
 
+  input  logic         start,
+  input  logic         cancel,
+  input  logic         discard,
   output logic         captured,
   output logic         dropped,
   output logic [2:0]   count,
@@ -43,7 +46,7 @@ module lag_respray_queue (
   end
 
   assign captured = capture_valid;
-  assign dropped = capture_valid & capture_error;
+  assign dropped = capture_valid & capture_error & !discard;
 
   // four entries, every slot reserved before its read is issued
   logic [3:0][538:0] entry;
@@ -52,17 +55,30 @@ module lag_respray_queue (
   logic [1:0]        read_pointer;
   logic              push;
 
-  assign push = capture_valid & !capture_error;
+  assign push = capture_valid & !capture_error & !discard;
+
+  // Entries of the member now in re-spray sit behind any left by the member
+  // before it, so a cancel takes back only that many from the tail.
+  logic [2:0] owned;
+  logic [2:0] removed;
+  logic       take_owned;
+
+  assign removed = cancel && !start ? owned : 3'd0;
+  assign take_owned = take && count == owned;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
+      owned <= '0;
       write_pointer <= '0;
       read_pointer <= '0;
     end else begin
-      count <= count + 3'(push) - 3'(take);
-      if (push) begin
-        write_pointer <= write_pointer + 2'd1;
+      count <= count + 3'(push) - 3'(take) - removed;
+      write_pointer <= write_pointer + 2'(push) - removed[1:0];
+      if (start || cancel) begin
+        owned <= '0;
+      end else begin
+        owned <= owned + 3'(push) - 3'(take_owned);
       end
       if (take) begin
         read_pointer <= read_pointer + 2'd1;
@@ -94,6 +110,8 @@ module lag_respray_queue (
     if (rst_n) begin
       assert (!push || count != 3'd4);
       assert (!take || head_valid);
+      assert (owned <= count);
+      assert (!cancel || (!take && !push));
     end
   end
 

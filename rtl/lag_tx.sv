@@ -62,6 +62,7 @@ module lag_tx #(
   logic [MEMBERS-1:0]           hub_respray_request;
   logic [7:0]                   hub_respray_address;
   logic [MEMBERS-1:0]           hub_respray_done;
+  logic [MEMBERS-1:0]           hub_respray_resume;
   logic [MEMBERS-1:0][7:0]      hub_peer_credit;
 
   // corridor to hub
@@ -69,6 +70,7 @@ module lag_tx #(
   logic [FLIT-1:0]              return_flit;
   logic                         return_error;
   logic [MEMBERS-1:0]           return_live;
+  logic [MEMBERS-1:0]           return_ready;
   logic [MEMBERS-1:0]           return_credit_valid;
   logic [MEMBERS-1:0][2:0]      return_credit_channel;
   logic [MEMBERS-1:0][15:0]     return_credit_count;
@@ -83,12 +85,14 @@ module lag_tx #(
   logic [MEMBERS-1:0]           respray_req_valid;
   logic [MEMBERS-1:0][7:0]      respray_req_address;
   logic [MEMBERS-1:0]           respray_req_done;
+  logic [MEMBERS-1:0]           respray_req_resume;
 
   // members to corridor
   logic [MEMBERS-1:0]           respray_valid;
   logic [MEMBERS-1:0][FLIT-1:0] respray_flit;
   logic [MEMBERS-1:0]           respray_error;
   logic [MEMBERS-1:0]           status_live;
+  logic [MEMBERS-1:0]           status_ready;
   logic [MEMBERS-1:0]           status_credit_valid;
   logic [MEMBERS-1:0][2:0]      status_credit_channel;
   logic [MEMBERS-1:0][15:0]     status_credit_count;
@@ -126,11 +130,13 @@ module lag_tx #(
     .respray_request      (hub_respray_request),
     .respray_address      (hub_respray_address),
     .respray_done         (hub_respray_done),
+    .respray_resume       (hub_respray_resume),
     .peer_credit          (hub_peer_credit),
     .return_valid         (return_valid),
     .return_flit          (return_flit),
     .return_error         (return_error),
     .return_live          (return_live),
+    .return_ready         (return_ready),
     .return_credit_valid  (return_credit_valid),
     .return_credit_channel(return_credit_channel),
     .return_credit_count  (return_credit_count),
@@ -154,11 +160,13 @@ module lag_tx #(
     .hub_respray_request  (hub_respray_request),
     .hub_respray_address  (hub_respray_address),
     .hub_respray_done     (hub_respray_done),
+    .hub_respray_resume   (hub_respray_resume),
     .hub_peer_credit      (hub_peer_credit),
     .return_valid         (return_valid),
     .return_flit          (return_flit),
     .return_error         (return_error),
     .return_live          (return_live),
+    .return_ready         (return_ready),
     .return_credit_valid  (return_credit_valid),
     .return_credit_channel(return_credit_channel),
     .return_credit_count  (return_credit_count),
@@ -171,10 +179,12 @@ module lag_tx #(
     .respray_req_valid    (respray_req_valid),
     .respray_req_address  (respray_req_address),
     .respray_req_done     (respray_req_done),
+    .respray_req_resume   (respray_req_resume),
     .respray_valid        (respray_valid),
     .respray_flit         (respray_flit),
     .respray_error        (respray_error),
     .status_live          (status_live),
+    .status_ready         (status_ready),
     .status_credit_valid  (status_credit_valid),
     .status_credit_channel(status_credit_channel),
     .status_credit_count  (status_credit_count),
@@ -220,6 +230,7 @@ module lag_tx #(
       .respray_req_valid    (respray_req_valid[m]),
       .respray_req_address  (respray_req_address[m]),
       .respray_req_done     (respray_req_done[m]),
+      .respray_req_resume   (respray_req_resume[m]),
       .respray_valid        (respray_valid[m]),
       .respray_data         (respray_flit[m][538:27]),
       .respray_channel      (respray_flit[m][26:24]),
@@ -229,6 +240,7 @@ module lag_tx #(
       .respray_poison       (respray_flit[m][0]),
       .respray_error        (respray_error[m]),
       .status_live          (status_live[m]),
+      .status_ready         (status_ready[m]),
       .status_credit_valid  (status_credit_valid[m]),
       .status_credit_channel(status_credit_channel[m]),
       .status_credit_count  (status_credit_count[m]),
