@@ -29,13 +29,13 @@ Placement density overflow         0.099
 The goal of -45 ps is met with 77 ps to spare, so no path goes back to the
 RTL owners yet (``3_place.failing_paths.rpt`` is empty). The closest paths
 run inside the credit pools, 25 to 27 gates deep, from the report register
-to the pool and excess registers. Timing repair
-rebuilt some of the port buffers, and every input still drives exactly one.
+to the pool and excess registers. Timing repair rebuilt some of the port
+buffers, and every input still drives exactly one.
 
 The floorplan check passes every item but the top's scan chains, which are
 not stitched yet (0 of 32). The placer puts most of the hub's logic beside
 rows 1 and 2, between its south pins and the partitions, rather than beside
-row 0 as planned; nothing fails for it at placement.
+row 0 as planned. Holding the hub there failed timing (top_place_hub_region).
 
 Not judged here: hold at the fast corner, clock tree, routing and its
 overflow, and timing inside the partitions, which the abstract leaves out.
