@@ -23,6 +23,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $::env(TOP_BUILD)/3_place_setup.rpt
 report_worst_slack -max
+report_worst_slack -min
 report_tns
 report_design_area
 set stage 3_place

@@ -4,8 +4,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # top cells: rails, M5 straps with a pair in each edge strip, M8 and M9 mesh
-# The M5 to M8 stacks are one cut row high, with their M6 metal at minimum
-# width on a free track, so the top leaves the reserved M6 tracks empty.
+# Straps are centred on their offsets, VSS first. Sign-off is to feed each
+# rail at its M9 straps under a 40 um bump grid per rail: VSS at
+# x = 29.2 + 40i and VDD at x = 19.2 + 40i, both at y = 20 + 40j.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -14,6 +15,8 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.0 -pitch 19.2 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 9.2
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
+# The M5 to M8 stacks are one cut row high, with their M6 metal at minimum
+# width on a free track, so the top leaves the reserved M6 tracks empty.
 add_pdn_connect -grid core -layers {M5 M8} -max_rows 1 -ongrid M6 -min_width_layers M6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
