@@ -54,6 +54,7 @@ tapcell -distance 25 \
 source flow/top/pins.tcl
 source flow/top/power.tcl
 source flow/top/reserve.tcl
+source flow/top/scan_swap.tcl
 
 write_db $::env(TOP_BUILD)/2_floorplan.odb
 write_def $::env(TOP_BUILD)/2_floorplan.def

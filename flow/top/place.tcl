@@ -7,8 +7,9 @@ set_dont_use $::env(DONT_USE)
 source flow/top/geometry.tcl
 set_routing_layers -signal M2-M7
 
-# pins follow a first placement of the hub and corridor
+# chains and pins follow a first placement of the hub and corridor
 global_placement -skip_io -density 0.6
+source flow/top/scan_stitch.tcl
 source flow/top/pins.tcl
 global_placement -timing_driven -routability_driven -density 0.6
 
