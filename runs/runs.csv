@@ -8,3 +8,4 @@ top_floorplan_m6_reserve,lag_tx,floorplan,,,,,,,
 top_place_scan_ports,lag_tx,place,14.5,0.0,,,,,
 top_place_01,lag_tx,place,32.5,0.0,20.1,,,9526.5,82170
 top_place_hub_region,lag_tx,place,-371.5,-12688.1,19.0,,,,
+top_place_scan_stitch,lag_tx,place,19.5,0.0,24.4,,,10197.0,80510
