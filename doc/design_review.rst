@@ -66,7 +66,7 @@ Plan review
        after its re-spray, and the port deadlocks.
      - serious
      - Re-spray pauses while no member is live and resumes when one is. O2
-       removes the common cause. The case is not closed (see R1).
+       removes the common cause, and R1 closes the case.
      - ``test=all_fail``, message model
    * - E2
      - A member fails by credit timeout with its link up and late reports
@@ -189,17 +189,19 @@ A second review of the plan, after the fixes above, found these cases.
        member may rejoin only after its own re-spray ends, and re-spray
        resumes only when some member is live, so the port hangs for good.
      - serious
-     - Open in this version. Only a core reset recovers the port. The
-       suggested fix lets a retrained and enabled member go live while no
-       member is live, by resending its own unsent entries.
+     - Fixed. While no member is live, the oldest failed member that has
+       retrained and is enabled goes live by resending its own unacknowledged
+       entries (``respray_req_resume``). Copies left in the re-spray queue by
+       earlier re-sprays are still written.
      - ``test=all_fail``, message model
    * - R2
      - The far end cannot tell a core reset from the loss of all links, so
        it keeps or clears its history wrongly.
      - serious
      - Fixed. Each member has a ``mac_port_reset`` output, asserted with
-       ``mac_link_reset`` during a core reset and held until the link is seen
-       down. Only a port reset clears the far end's history.
+       ``mac_link_reset`` during a core reset and held on every member until
+       every link has been seen down. Only a port reset clears the far end's
+       history.
      - ``test=core_reset``, ``test=all_fail``, message model
    * - R3
      - Credit reports may use any link, so a healthy member whose own link

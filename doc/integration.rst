@@ -98,10 +98,12 @@ The MAC and the far end must keep these rules, or credits and
 acknowledgments go out of step.
 
 * On ``mac_link_reset`` the MAC takes the link down and retrains it.
-* When the MAC sees ``mac_port_reset`` at any time while the link is down or
-  training, the far end clears its buffers, sequence history and freed
-  counts. It clears them once for each port reset, and not again until
-  ``mac_port_reset`` has been 0 on every link, and on no other retrain.
+* The MAC keeps its link down while ``mac_link_reset`` is 1, except that a
+  link that is down when a port reset begins may train once to carry
+  ``mac_port_reset`` while no link has yet carried it.
+* The far end clears its buffers, sequence history and freed counts whenever
+  a link goes down while carrying ``mac_port_reset``, and on no other
+  retrain.
 * The far end repeats the running freed-slot count of every channel on every
   live link at least once in every 64 cycles, even when unchanged.
 * It acknowledges every flit received on a link, cumulatively and in order
@@ -114,8 +116,9 @@ acknowledgments go out of step.
 
 Software must grant each channel its far-end buffer through ``GRANT`` after
 every core reset, at most 8191 credits per channel, and enable each member
-through its ``CONTROL``. If every member fails while a re-spray is pending,
-the port stops until a core reset.
+through its ``CONTROL``. After a failure a member is enabled again through
+its ``CONTROL``, and goes live once its link has retrained and its re-spray
+has ended, or at once when no member is live.
 
 Status
 ======

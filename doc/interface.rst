@@ -255,14 +255,14 @@ until it sees ``mac_link_up`` low. A member that fails by link down does not
 drive it.
 
 ``mac_port_reset`` is 1 only with ``mac_link_reset`` after a core reset.
-During a core reset both are 1 on every member. After it each member holds
-both at 1 until it sees its link down, then drops both. The MAC must pass the
-port reset to the far end if it sees ``mac_port_reset`` at any time while the
-link is down or training, because the member drops it as soon as it sees the
-link down. The far end clears its buffers, sequence history and freed counts
-only on a port reset, once, at the first retrain that sees
-``mac_port_reset``, and not again until ``mac_port_reset`` has been 0 on every
-link.
+During a core reset both are 1 on every member. After it every member holds
+both at 1 until every link has been seen down and at least one link has gone
+down while carrying ``mac_port_reset``, and then all members drop both in the
+same cycle. The MAC keeps its link down while ``mac_link_reset`` is 1, except
+that a link that is down when the port reset begins may train once with
+``mac_port_reset`` while no link has yet carried it. The far end clears its
+buffers, sequence history and freed counts whenever a link goes down while
+carrying ``mac_port_reset``, and on no other retrain.
 
 Resets at the ports
 ===================
@@ -365,6 +365,11 @@ spine edge.
      - in
      - 1
      - pulse: the hub has finished this member's re-spray
+   * - ``respray_req_resume``
+     - in
+     - 1
+     - pulse: go live with no member live, resending own unacknowledged
+       entries
    * - ``respray_valid``
      - out
      - 1
@@ -389,6 +394,10 @@ spine edge.
      - out
      - 1
      - member live
+   * - ``status_ready``
+     - out
+     - 1
+     - failed, retrained and enabled, waiting only for its re-spray to end
    * - ``status_credit_valid``
      - out
      - 1

@@ -152,8 +152,8 @@ clears the registers of both levels to their reset values, and drives
 ``mac_link_reset`` with ``mac_port_reset`` to every member MAC, so the links
 retrain and the far end clears its buffers and history. After it, the hub has
 no credits until a ring write to ``GRANT``, and every member is failed with
-its re-spray done, so it goes live once its link has been seen down and up
-and its ``CONTROL.enable`` is written 1. While the core is in reset, ring
+its re-spray done. A member goes live once the port reset has ended (see Link
+reset and port reset), its link is up again and its ``CONTROL.enable`` is 1. While the core is in reset, ring
 accesses to core registers return the status not ready, and an access in
 progress when the core reset arrives is answered not ready.
 
@@ -415,8 +415,8 @@ lowest-numbered member's report is accepted and the others are dropped.
 
 In each cycle every member pool is updated once, from its registered value,
 in this order: the accepted report is added, the pick's credit is taken, and
-the rebalancing step is applied. The part of a report that would take the
-pool above 1023 joins the free pool. Because the two slots always pick
+the rebalancing step is applied. The cap of 1023 applies to the sum of every
+addition in the cycle, and the part above it joins the free pool. Because the two slots always pick
 different members, a member pool loses at most one credit to picks and one to
 rebalancing in a cycle, and the rebalancing guard below keeps it from going
 below zero.
@@ -572,14 +572,30 @@ One member is re-sprayed at a time, and later failures wait in the order in
 which they occurred. Re-spray pauses while no member is live and resumes when
 one is.
 
-All members failed
-------------------
+Resume with no member live
+--------------------------
 
-If every member fails while a re-spray is pending, the port stops. Re-spray
-waits for a live member, and a member can rejoin only after its own
-re-spray has ended, so no member can go live again. Only a core reset
-recovers the port in this version. The hub's ``STATUS`` shows the state
-(live mask 0 with members waiting).
+While no member is live, re-spray cannot go on and no failed member can end
+its own re-spray, so the hub lets one failed member go live on its own link.
+A failed member asserts ``status_ready`` while its link has gone down and up
+since the failure and its ``CONTROL.enable`` is 1, but its re-spray has not
+ended. When the hub sees no member live and no resume in progress, it pulses
+``respray_req_resume`` to the oldest waiting member that is ready. A second
+resume waits until the first member shows live.
+
+The resumed member goes live with its replay contents and write pointer kept.
+Its drain restarts at its frozen acknowledgment pointer, so it resends its
+own unacknowledged entries from the first one, and its sent and acknowledged
+counts restart at 0 with the far end's count after the retrain. The hub takes
+the member out of the failure order, keeps its mirrors and sets its depth to
+its unacknowledged count. If the member was being re-sprayed, the hub ends
+that re-spray, takes back the queued copies of it and discards its reads
+still in flight, because the member resends those entries itself. Copies left
+in the queue by earlier re-sprays are still written, and the far end discards
+any duplicate.
+
+A failed member with no unacknowledged entry gets ``respray_req_done`` when it
+reaches the head of the failure order, even while no member is live.
 
 Rejoin
 ------
@@ -600,9 +616,14 @@ Link reset and port reset
 -------------------------
 
 ``mac_link_reset`` asks the MAC to retrain its link. On a single failure with
-the link up it is driven alone until the link drops. During a core reset both
-``mac_link_reset`` and ``mac_port_reset`` are 1. After the core reset ends,
-each member keeps both at 1 until it sees its link down, then drops both.
+the link up it is driven alone until the link drops.
+
+During a core reset both ``mac_link_reset`` and ``mac_port_reset`` are 1 on
+every member. After the core reset ends, every member keeps both at 1 until
+every link has been seen down and at least one link has gone down while
+carrying ``mac_port_reset``. All members then drop both in the same cycle.
+No member goes live before that, so no flit or report from before the reset
+reaches the far end or the pools after the far end's last clear.
 ``mac_port_reset`` is 1 only in this case.
 
 Configuration ring
@@ -628,10 +649,12 @@ model keeps them.
   with ``mac_error``) with a count that is cumulative and in order from that
   link's last retrain.
 * On a retrain without a port reset it keeps its buffers, its sequence history
-  and its freed counts. A port reset clears them once, at the first retrain
-  that sees ``mac_port_reset``, and not again until ``mac_port_reset`` has
-  been 0 on every link, because the members drop it one by one as their
-  links go down.
+  and its freed counts. It clears them whenever a link goes down while
+  carrying ``mac_port_reset``.
+* The MAC keeps its link down while ``mac_link_reset`` is 1. A link that is
+  down when a port reset begins may train once with ``mac_port_reset`` while
+  no link has yet carried it, so that a port whose links were all down is
+  still cleared.
 * It repeats the running count of every channel on every live link at least
   once in every 64 cycles, even when unchanged.
 * It acknowledges and discards a flit sent with ``mac_error`` and frees no
@@ -639,7 +662,8 @@ model keeps them.
 
 The protocol models (Protocol models) check the message protocol between hub,
 members and far end, and the hub's credit pipeline cycle by cycle, against
-these rules.
+these rules. Each rule that the models refuted in its first form has a
+testbench case, listed there.
 
 Decisions from the protocol models
 ----------------------------------
@@ -660,8 +684,18 @@ specification.
 * Credit reports and acknowledgments at a member that is not live are ignored
   by the member. Reports already on their way to the hub when it sees the
   member not live join the free pool.
-* The case of every member failed with re-spray pending is left open, as
-  described under Failure and recovery.
+* With every member failed and re-spray pending, the port deadlocks unless
+  a failed member may go live by resending its own entries (Resume with no
+  member live). Its copies left in the re-spray queue by earlier re-sprays
+  must still be written, or a flit is lost.
+* Members dropping ``mac_port_reset`` one by one as their own links go down
+  lets a flit sent after the reset be cleared by a later link's drop. A far
+  end that clears only once lets a flit from before the reset, still on a
+  link that is up, be kept after the clear. Holding the port reset on every
+  member until every link is down closes both.
+* When a report and a rebalancing step add to one member pool in one cycle,
+  the cap of 1023 applies to their sum, and the part above it joins the free
+  pool.
 
 Partition timing budgets
 ========================
