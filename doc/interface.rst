@@ -745,6 +745,13 @@ follows.
    * - ``INJECT`` written in the cycle of an injected write
      - The write is injected with the old value, and the new value stays
        pending for the next write.
+   * - resume of a member that is being re-sprayed
+     - The re-spray ends, its queued copies are taken back and its reads in
+       flight are discarded, because the member resends those entries.
+       Copies left by earlier re-sprays are still written.
+   * - several members ready while no member is live
+     - The oldest in failure order resumes, and the next resume waits until
+       that member shows live.
    * - rebalancing into a member that fails in the same cycle
      - The credit lands in that member's pool and moves to the free pool with
        the rest after the hub's 8-cycle wait.
