@@ -213,7 +213,7 @@ package lag_far_end_pkg;
     // Changed counts go out on the live links in turn, one channel after another.
     int report_turn;
 
-    function int next_report_link(int c);
+    function int next_report_link();
       for (int i = 0; i < LINKS; i++) begin
         int m;
         m = (report_turn + i) % members;
@@ -225,29 +225,55 @@ package lag_far_end_pkg;
       return 0;
     endfunction
 
+    // The bench reads the far end's state through calls, because a simulator may keep
+    // a class field read across the call that changed it.
+    function int port_reset_count();
+      return port_resets;
+    endfunction
+
+    function bit report_injected(output longint cycle);
+      cycle = inject_cycle;
+      return inject_link < 0;
+    endfunction
+
+    function void pins(int m, output bit ready_pin, output bit link_up_pin, output bit credit_valid_pin,
+                       output logic [2:0] credit_channel_pin, output logic [15:0] credit_count_pin,
+                       output bit ack_valid_pin, output logic [15:0] ack_count_pin);
+      ready_pin = ready[m];
+      link_up_pin = link_up[m];
+      credit_valid_pin = credit_valid[m];
+      credit_channel_pin = credit_channel[m];
+      credit_count_pin = credit_count[m];
+      ack_valid_pin = ack_valid[m];
+      ack_count_pin = ack_count[m];
+    endfunction
+
     // frees, acknowledgments, credit reports and ready for the next cycle
     function void advance(longint now);
-      for (int c = 0; c < CHANNELS; c++) begin
-        bit allowed;
+      int chosen;
+      bit allowed;
+      logic [15:0] delayed;
+
+      for (int channel = 0; channel < CHANNELS; channel++) begin
         allowed = !frozen;
-        if (free_interval[c] > 0 && now % free_interval[c] != 0)
+        if (free_interval[channel] > 0 && now % free_interval[channel] != 0)
           allowed = 0;
-        if (allowed && free_time[c].size() > 0 && free_time[c][0] <= now) begin
-          void'(free_time[c].pop_front());
-          occupancy[c]--;
-          freed[c]++;
+        if (allowed && free_time[channel].size() > 0 && free_time[channel][0] <= now) begin
+          void'(free_time[channel].pop_front());
+          occupancy[channel]--;
+          freed[channel]++;
         end
-        if (freed[c] != reported[c] && !report_pending[c]) begin
-          report_pending[c] = 1;
-          report_link[c] = next_report_link(c);
+        if (freed[channel] != reported[channel] && !report_pending[channel]) begin
+          report_pending[channel] = 1;
+          report_link[channel] = next_report_link();
         end
-        if (report_pending[c] && !(link_up[report_link[c]] && report_enable[report_link[c]]))
-          report_link[c] = next_report_link(c);
-        if (report_pending[c])
-          reported[c] = freed[c];
+        if (report_pending[channel] && !(link_up[report_link[channel]] && report_enable[report_link[channel]]))
+          report_link[channel] = next_report_link();
+        if (report_pending[channel])
+          reported[channel] = freed[channel];
       end
+
       for (int m = 0; m < members; m++) begin
-        logic [15:0] delayed;
         ack_history[m][now & 63] = rx_count[m];
         delayed = ack_history[m][(now - ack_delay) & 63];
         ack_valid[m] = link_up[m] && delayed != ack_sent[m];
@@ -255,33 +281,30 @@ package lag_far_end_pkg;
         if (ack_valid[m])
           ack_sent[m] = delayed;
 
-        credit_valid[m] = 0;
+        // a repeat in its slot, else a changed count waiting for this link
+        chosen = -1;
         if (link_up[m] && inject_link == m) begin
-          credit_valid[m] = 1;
-          credit_channel[m] = inject_channel;
-          credit_count[m] = freed[inject_channel];
+          chosen = inject_channel;
           inject_link = -1;
           inject_cycle = now;
         end else if (link_up[m] && report_enable[m]) begin
-          int c;
-          c = -1;
           if ((now + m) % (repeat_period / CHANNELS) == 0) begin
-            c = repeat_channel[m];
+            if (channel_report_enable[repeat_channel[m]])
+              chosen = repeat_channel[m];
             repeat_channel[m] = (repeat_channel[m] + 1) % CHANNELS;
-            if (!channel_report_enable[c])
-              c = -1;
           end
-          for (int i = 0; i < CHANNELS; i++)
-            if (c < 0 && report_pending[i] && report_link[i] == m && channel_report_enable[i])
-              c = i;
-          if (c >= 0) begin
-            credit_valid[m] = 1;
-            credit_channel[m] = c;
-            credit_count[m] = freed[c];
-            if (report_link[c] == m)
-              report_pending[c] = 0;
-          end
+          for (int channel = 0; channel < CHANNELS; channel++)
+            if (chosen < 0 && report_pending[channel] && report_link[channel] == m && channel_report_enable[channel])
+              chosen = channel;
+          if (chosen >= 0 && report_link[chosen] == m)
+            report_pending[chosen] = 0;
         end
+        credit_valid[m] = chosen >= 0;
+        if (chosen >= 0) begin
+          credit_channel[m] = 3'(chosen);
+          credit_count[m] = freed[chosen];
+        end
+
         case (ready_mode[m])
           0: ready[m] = link_up[m];
           1: ready[m] = 0;

@@ -141,6 +141,7 @@ module lag_tx_env #(
 
   bit latency_armed;
   longint latency_result;
+  longint report_cycle;
 
   function automatic void new_flit(int s);
     int c;
@@ -175,6 +176,12 @@ module lag_tx_env #(
   logic [MEMBERS-1:0] sampled_link_reset;
   logic [MEMBERS-1:0] sampled_port_reset;
   logic [MEMBERS-1:0] driven_ready;
+  logic [MEMBERS-1:0] next_link_up;
+  logic [MEMBERS-1:0] next_credit_valid;
+  logic [3*MEMBERS-1:0] next_credit_channel;
+  logic [16*MEMBERS-1:0] next_credit_count;
+  logic [MEMBERS-1:0] next_ack_valid;
+  logic [16*MEMBERS-1:0] next_ack_count;
   logic sampled_rst_n;
 
   function automatic logic [128+2+3+16+1+6+2-1:0] sampled_fields(int m);
@@ -233,7 +240,7 @@ module lag_tx_env #(
         bit after_reset;
         link_reset = sampled_link_reset[m] === 1'b1;
         after_reset = sampled_rst_n && cycle - reset_rise_cycle > RESET_SETTLE;
-        if (far.link_up[m])
+        if (mac_link_up[m])
           link_down_age[m] = 0;
         else
           link_down_age[m]++;
@@ -249,7 +256,7 @@ module lag_tx_env #(
           if (!failure_allowed[m])
             model.error($sformatf("member %0d failed unexpectedly (mac_link_reset), cycle %0d", m, cycle));
         end
-        if (after_reset && previous_link_reset[m] && !link_reset && far.link_up[m])
+        if (after_reset && previous_link_reset[m] && !link_reset && mac_link_up[m])
           model.error($sformatf("member %0d: mac_link_reset fell while the link was up, cycle %0d", m, cycle));
         if (capture_armed[m] && sampled_valid[m] === 1'b1 && sampled_beat[2*m +: 2] == 0) begin
           capture_armed[m] = 0;
@@ -287,9 +294,9 @@ module lag_tx_env #(
       for (int m = 0; m < MEMBERS; m++)
         far.link_cycle(m, sampled_link_reset[m], sampled_port_reset[m]);
       far.port_reset_cycle(8'(sampled_port_reset));
-      if (far.port_resets != port_resets_seen) begin
+      if (far.port_reset_count() != port_resets_seen) begin
         int base[CHANNELS];
-        port_resets_seen = far.port_resets;
+        port_resets_seen = far.port_reset_count();
         for (int c = 0; c < CHANNELS; c++) begin
           base[c] = next_sequence[c];
           for (int s = 0; s < 2; s++)
@@ -301,9 +308,9 @@ module lag_tx_env #(
       far.advance(cycle);
 
       // credit latency: the first cycle with in0_ready high after the report's cycle
-      if (latency_armed && far.inject_link < 0 && cycle > far.inject_cycle && in0_ready === 1'b1) begin
+      if (latency_armed && far.report_injected(report_cycle) && cycle > report_cycle && in0_ready === 1'b1) begin
         latency_armed = 0;
-        latency_result = credit_latency(far.inject_cycle, cycle);
+        latency_result = credit_latency(report_cycle, cycle);
       end
 
       for (int s = 0; s < 2; s++)
@@ -312,27 +319,23 @@ module lag_tx_env #(
 
       // inputs for this cycle
       for (int m = 0; m < MEMBERS; m++) begin
-        driven_ready[m] = far.ready[m];
-        mac_link_up[m] = far.link_up[m];
-        mac_credit_valid[m] = far.credit_valid[m];
-        mac_credit_channel[3*m +: 3] = far.credit_channel[m];
-        mac_credit_count[16*m +: 16] = far.credit_count[m];
-        mac_ack_valid[m] = far.ack_valid[m];
-        mac_ack_count[16*m +: 16] = far.ack_count[m];
+        bit ready_pin;
+        bit link_up_pin;
+        bit credit_valid_pin;
+        logic [2:0] credit_channel_pin;
+        logic [15:0] credit_count_pin;
+        bit ack_valid_pin;
+        logic [15:0] ack_count_pin;
+        far.pins(m, ready_pin, link_up_pin, credit_valid_pin, credit_channel_pin, credit_count_pin, ack_valid_pin,
+                 ack_count_pin);
+        driven_ready[m] = ready_pin;
+        next_link_up[m] = link_up_pin;
+        next_credit_valid[m] = credit_valid_pin;
+        next_credit_channel[3*m +: 3] = credit_channel_pin;
+        next_credit_count[16*m +: 16] = credit_count_pin;
+        next_ack_valid[m] = ack_valid_pin;
+        next_ack_count[16*m +: 16] = ack_count_pin;
       end
-      mac_ready = driven_ready;
-      in0_valid = stream_valid[0];
-      in0_data = stream_data[0];
-      in0_channel = stream_channel[0];
-      in0_sequence = stream_sequence[0];
-      in0_last = stream_last[0];
-      in0_length = stream_length[0];
-      in1_valid = stream_valid[1];
-      in1_data = stream_data[1];
-      in1_channel = stream_channel[1];
-      in1_sequence = stream_sequence[1];
-      in1_last = stream_last[1];
-      in1_length = stream_length[1];
     end
 
     // outputs of this cycle, judged at the next falling edge
@@ -351,6 +354,34 @@ module lag_tx_env #(
     sampled_link_reset = mac_link_reset;
     sampled_port_reset = mac_port_reset;
     cycle++;
+  end
+
+  // The inputs change an eighth of a period after the falling edge, once the bench
+  // cycle above has run and away from the edge on which the clock gates open.
+
+  always @(negedge clk) begin
+    #(period_ns / 8.0);
+    if (far != null) begin
+      mac_ready = driven_ready;
+      mac_link_up = next_link_up;
+      mac_credit_valid = next_credit_valid;
+      mac_credit_channel = next_credit_channel;
+      mac_credit_count = next_credit_count;
+      mac_ack_valid = next_ack_valid;
+      mac_ack_count = next_ack_count;
+      in0_valid = stream_valid[0];
+      in0_data = stream_data[0];
+      in0_channel = stream_channel[0];
+      in0_sequence = stream_sequence[0];
+      in0_last = stream_last[0];
+      in0_length = stream_length[0];
+      in1_valid = stream_valid[1];
+      in1_data = stream_data[1];
+      in1_channel = stream_channel[1];
+      in1_sequence = stream_sequence[1];
+      in1_last = stream_last[1];
+      in1_length = stream_length[1];
+    end
   end
 
   // configuration ring
@@ -1125,6 +1156,10 @@ module lag_tx_env #(
     int largest = -1;
     longint start;
     int low_run;
+    // A report on one link pulses peer credit to the others, so ticks are stopped to
+    // keep the members that hold channel 7 from a credit timeout while it is withheld.
+    for (int m = 0; m < MEMBERS; m++)
+      ring_write(m, MEMBER_TICK, 32'h000F_FFFF);
     ring_write(-1, HUB_CONTROL, 0);
     far.channel_report_enable[7] = 0;
     traffic[1] = 0;
