@@ -16,7 +16,8 @@ TOP_SLOW_LIBS = $(foreach vt,$(TOP_VTS),\
 TOP_TECH_LEF = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef
 TOP_CELL_LEFS = $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-# DFFHQx4 has no scan twin; scan flops and clock gates come from the layout
+# DFFHQx4 has no scan twin. Scan flops come from the layout, and clock gates
+# only from the RTL.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* SDFL* DHL* DLL*
 TOP_SYNTH_DONT_USE = $(TOP_DONT_USE) SDF* ICG*
 
