@@ -151,11 +151,6 @@ class Design:
         self.wire_layers = set()
 
 
-def statements(text, start, end):
-    body = text[start:end]
-    return [part.strip() for part in body.split(";") if part.strip()]
-
-
 def section(text, name):
     match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END {name}", text, re.S | re.M)
     return match.group(1) if match else None
