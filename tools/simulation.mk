@@ -1,4 +1,4 @@
-# Poppy compiles and runs in one step, in four states.
+# Poppy compiles and runs in one step, in four states
 
 SIMULATE ?= poppy
 SIM_THREADS ?= 3
