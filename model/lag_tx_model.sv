@@ -91,8 +91,8 @@ package lag_tx_model_pkg;
     return 32'h0;
   endfunction
 
-  // The pick of a credit in cycle p shows as in0_ready rising in cycle p + 1,
-  // because in0_ready is registered behind the skid buffer.
+  // the pick of a credit in cycle p shows as in0_ready rising in cycle p + 1, because
+  // in0_ready is registered behind the skid buffer
   function automatic int credit_latency(longint report_cycle, longint ready_rise_cycle);
     return int'((ready_rise_cycle - 1) - report_cycle);
   endfunction
@@ -199,15 +199,15 @@ package lag_tx_model_pkg;
       return count;
     endfunction
 
-    // Start of a port reset: flits accepted so far and not delivered may be lost.
+    // flits accepted and not delivered when a port reset starts may be lost
     function void begin_port_reset();
       foreach (expected_data[k])
         if (!delivered.exists(k))
           may_lose[k] = 1;
     endfunction
 
-    // The far end has cleared. Old flits still undelivered become stale, and the
-    // delivery order restarts at base for each channel.
+    // once the far end has cleared, old flits still undelivered are stale and the
+    // delivery order restarts at base for each channel
     function void far_end_cleared(int base[CHANNELS]);
       int pending[$];
       foreach (expected_data[k])
@@ -232,13 +232,13 @@ package lag_tx_model_pkg;
       end
     endfunction
 
-    // far end side: first copy of a (channel, sequence_number)
+    // far end side: the first copy of a channel and sequence
 
     function void arrive(int link, int channel, int sequence_number, logic [511:0] data, logic last,
                          logic [5:0] length, logic poison);
       int k = key(channel, sequence_number);
       if (stale.exists(k)) begin
-        error($sformatf("link %0d: channel %0d sequence %0d from before the port reset was delivered after it",
+        error($sformatf("link %0d: channel %0d sequence %0d, accepted before the far end last cleared, was delivered after it",
                         link, channel, sequence_number));
         return;
       end
@@ -314,8 +314,7 @@ package lag_tx_model_pkg;
       return accepted_total - delivered_total - lost_total;
     endfunction
 
-    // End of run: every accepted flit must have arrived once, apart from the
-    // losses that the run allowed.
+    // every accepted flit must have arrived once, apart from the losses that the run allowed
     function void finish();
       int unknown = 0;
       for (int c = 0; c < CHANNELS; c++) begin

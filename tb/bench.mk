@@ -17,7 +17,7 @@ $(BENCH_DIR)/%.f: $(BENCH_SOURCES) tb/%.sv
 	mkdir -p $(BENCH_DIR)
 	printf '%s\n' $(BENCH_SOURCES) tb/$*.sv > $@
 
-# Each run passes when its log ends with BENCH PASS and the simulator exits cleanly.
+# a run passes when its log ends with BENCH PASS and the simulator exits cleanly
 define bench_check
 	if $(1) && [ "$$(tail -n 1 $(2))" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(2); then \
 	  echo "PASS $(3)"; \

@@ -15,12 +15,15 @@ package lag_far_end_pkg;
     int down_cycles[LINKS];
     int reset_cycles[LINKS];
     int retrain_cycles = 24;
-    int link_reset_delay = 2;
+    int link_reset_delay[LINKS];
     int ready_mode[LINKS];
     int ready_percent = 50;
     longint retrains[LINKS];
     int port_resets;
     bit port_reset_active;
+    bit port_reset_carried;
+    bit down_at_port_reset[LINKS];
+    bit trained_in_port_reset[LINKS];
 
     // receive side of each link
     int next_beat[LINKS];
@@ -82,6 +85,7 @@ package lag_far_end_pkg;
         report_enable[m] = 1;
         ready_mode[m] = 0;
         repeat_channel[m] = m % CHANNELS;
+        link_reset_delay[m] = 2;
         clear_link(m);
       end
       for (int c = 0; c < CHANNELS; c++)
@@ -116,7 +120,7 @@ package lag_far_end_pkg;
         ack_history[m][i] = 0;
     endfunction
 
-    // One beat accepted at the pins of link m.
+    // one beat accepted at the pins of link m
     function void beat(int m, longint now, logic [1:0] number, logic [127:0] data, logic [2:0] channel,
                        logic [15:0] sequence_number, logic last, logic [5:0] length, logic poison, logic sideband_error);
       if (!link_up[m]) begin
@@ -178,39 +182,64 @@ package lag_far_end_pkg;
       model.arrive(m, c, rx_sequence[m], rx_data[m], rx_last[m], rx_length[m], rx_poison[m]);
     endfunction
 
-    // Link state after the cycle; mac_link_reset and mac_port_reset as seen in it.
-    function void link_cycle(int m, logic link_reset, logic port_reset);
-      if (link_up[m]) begin
-        if (link_reset === 1'b1)
-          reset_cycles[m]++;
-        else
-          reset_cycles[m] = 0;
-        if (force_down[m] || reset_cycles[m] >= link_reset_delay) begin
-          link_up[m] = 0;
-          down_cycles[m] = 0;
-          retrains[m]++;
-          clear_link(m);
+    // a link that is down when a port reset begins may train once with it while no link
+    // has carried it yet, and the far end clears whenever a link goes down carrying it
+    function void links_cycle(logic [LINKS-1:0] link_reset, logic [LINKS-1:0] port_reset);
+      bit any_port_reset;
+      bit all_clear;
+      any_port_reset = 0;
+      all_clear = 1;
+      for (int m = 0; m < members; m++) begin
+        any_port_reset |= port_reset[m] === 1'b1;
+        all_clear &= port_reset[m] === 1'b0;
+      end
+      if (!port_reset_active && any_port_reset) begin
+        port_reset_active = 1;
+        port_reset_carried = 0;
+        for (int m = 0; m < members; m++) begin
+          down_at_port_reset[m] = !link_up[m];
+          trained_in_port_reset[m] = 0;
         end
-      end else begin
-        down_cycles[m]++;
-        if (port_reset === 1'b1 && !port_reset_active) begin
-          port_reset_active = 1;
-          port_resets++;
-          clear_port();
-        end
-        if (!force_down[m] && down_cycles[m] >= retrain_cycles && link_reset === 1'b0) begin
-          link_up[m] = 1;
-          reset_cycles[m] = 0;
+      end else if (port_reset_active && all_clear) begin
+        port_reset_active = 0;
+      end
+
+      for (int m = 0; m < members; m++) begin
+        if (link_up[m]) begin
+          if (port_reset[m] === 1'b1)
+            port_reset_carried = 1;
+          if (link_reset[m] === 1'b1)
+            reset_cycles[m]++;
+          else
+            reset_cycles[m] = 0;
+          if (force_down[m] || reset_cycles[m] >= link_reset_delay[m]) begin
+            link_up[m] = 0;
+            down_cycles[m] = 0;
+            retrains[m]++;
+            clear_link(m);
+            if (port_reset[m] === 1'b1) begin
+              port_resets++;
+              clear_port();
+            end
+          end
+        end else begin
+          down_cycles[m]++;
+          if (!force_down[m] && down_cycles[m] >= retrain_cycles) begin
+            if (link_reset[m] === 1'b0) begin
+              link_up[m] = 1;
+              reset_cycles[m] = 0;
+            end else if (port_reset_active && port_reset[m] === 1'b1 && !port_reset_carried && down_at_port_reset[m]
+                         && !trained_in_port_reset[m]) begin
+              link_up[m] = 1;
+              reset_cycles[m] = 0;
+              trained_in_port_reset[m] = 1;
+            end
+          end
         end
       end
     endfunction
 
-    function void port_reset_cycle(logic [LINKS-1:0] port_reset);
-      if (port_reset === '0)
-        port_reset_active = 0;
-    endfunction
-
-    // Changed counts go out on the live links in turn, one channel after another.
+    // changed counts go out on the live links in turn
     int report_turn;
 
     function int next_report_link();
@@ -225,8 +254,8 @@ package lag_far_end_pkg;
       return 0;
     endfunction
 
-    // The bench reads the far end's state through calls, because a simulator may keep
-    // a class field read across the call that changed it.
+    // the bench reads the far end's state through calls, because one simulator kept a
+    // class field's old value across the call that changed it
     function int port_reset_count();
       return port_resets;
     endfunction

@@ -61,9 +61,11 @@ module lag_tx_env #(
   localparam int RESET_SETTLE = 8;
   localparam int RING_SETTLE = 7;
   localparam int RING_TIMEOUT = 200;
+  localparam int PORT_RESET_LIMIT = 400;
 
   lag_tx_model model;
   lag_far_end far;
+  longint watchdog_limit = 80000;
 
   string test_name;
   real period_ns;
@@ -79,7 +81,7 @@ module lag_tx_env #(
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // The ring clock starts off the core clock's edges, because the two are asynchronous.
+  // the ring clock starts off the core clock's edges, because the two are asynchronous
   initial begin
     ring_clk = 0;
     #3.3;
@@ -124,6 +126,8 @@ module lag_tx_env #(
   logic [128+2+3+16+1+6+2-1:0] previous_beat[MEMBERS];
   int link_down_age[MEMBERS];
   int port_resets_seen;
+  bit port_reset_dropped;
+  bit port_reset_split;
 
   bit window_active;
   longint window_cycles;
@@ -160,9 +164,8 @@ module lag_tx_env #(
     stream_valid[s] = 1;
   endfunction
 
-  // One bench cycle, run on the falling edge. The port's outputs are sampled here, and
-  // its inputs change here, so neither side races the rising edge that moves the port.
-  // A transfer at a rising edge is judged from the previous falling edge's sample and drive.
+  // one bench cycle on the falling edge: a transfer at a rising edge is judged from the
+  // previous falling edge's sample and drive, so nothing races the edge that moves the port
   bit sampled_ready[2];
   logic [MEMBERS-1:0] sampled_valid;
   logic [128*MEMBERS-1:0] sampled_data;
@@ -209,8 +212,18 @@ module lag_tx_env #(
         if ((sampled_port_reset & ~sampled_link_reset) != '0)
           model.error($sformatf("mac_port_reset %b without mac_link_reset %b, cycle %0d", sampled_port_reset,
                                 sampled_link_reset, cycle));
-        if (cycle - reset_rise_cycle > RESET_SETTLE + 16 && sampled_port_reset != '0)
-          model.error($sformatf("mac_port_reset %b long after the core reset, cycle %0d", sampled_port_reset, cycle));
+        if (sampled_port_reset != '0 && sampled_port_reset != ALL_MEMBERS[MEMBERS-1:0] && !port_reset_split) begin
+          port_reset_split = 1;
+          model.error($sformatf("members dropped mac_port_reset in different cycles (%b), cycle %0d",
+                                sampled_port_reset, cycle));
+        end
+        if (sampled_port_reset == '0)
+          port_reset_dropped = 1;
+        else if (port_reset_dropped)
+          model.error($sformatf("mac_port_reset %b after it was dropped, cycle %0d", sampled_port_reset, cycle));
+        else if (cycle - reset_rise_cycle == PORT_RESET_LIMIT)
+          model.error($sformatf("mac_port_reset %b still 1 %0d cycles after the core reset", sampled_port_reset,
+                                PORT_RESET_LIMIT));
       end
 
       // ingress handshakes
@@ -291,9 +304,7 @@ module lag_tx_env #(
         window_cycles++;
 
       // links and the far end
-      for (int m = 0; m < MEMBERS; m++)
-        far.link_cycle(m, sampled_link_reset[m], sampled_port_reset[m]);
-      far.port_reset_cycle(8'(sampled_port_reset));
+      far.links_cycle(8'(sampled_link_reset), 8'(sampled_port_reset));
       if (far.port_reset_count() != port_resets_seen) begin
         int base[CHANNELS];
         port_resets_seen = far.port_reset_count();
@@ -356,8 +367,8 @@ module lag_tx_env #(
     cycle++;
   end
 
-  // The inputs change an eighth of a period after the falling edge, once the bench
-  // cycle above has run and away from the edge on which the clock gates open.
+  // inputs change an eighth of a period after the falling edge, after the bench cycle has
+  // run and clear of the edge on which the clock gate latches open
 
   always @(negedge clk) begin
     #(period_ns / 8.0);
@@ -414,7 +425,7 @@ module lag_tx_env #(
     end
   end
 
-  // Ring words change on the falling edge, half a period clear of the edge that samples them.
+  // ring words change on the falling edge, half a period clear of the edge that samples them
   task automatic ring_send(int node, bit write, int address, logic [31:0] data);
     ring_in_valid <= 1;
     ring_in_data <= {4'(node), write, 3'b111, 8'(address)};
@@ -427,7 +438,7 @@ module lag_tx_env #(
     ring_in_data <= '0;
   endtask
 
-  // Returns the response status, or -1 when no response came back.
+  // returns the response status, or -1 when no response came back
   task automatic ring_response(int node, bit write, int address, logic [31:0] data, output int status,
                                output logic [31:0] read_data);
     int waited = 0;
@@ -497,7 +508,7 @@ module lag_tx_env #(
 
   // test steps
 
-  // The test steps act a quarter period after the rising edge, clear of both edges.
+  // the test steps act a quarter period after the rising edge, clear of both edges
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
     #(period_ns / 4.0);
@@ -544,9 +555,10 @@ module lag_tx_env #(
       model.error($sformatf("re-spray not finished after %0d cycles, hub status %h", limit, value));
   endtask
 
+  // the model learns of a grant first, because the port may use it before the response returns
   task automatic grant(int channel, int count);
-    ring_write(-1, HUB_GRANT, (32'(count) << 16) | 32'(channel));
     model.grant(channel, count);
+    ring_write(-1, HUB_GRANT, (32'(count) << 16) | 32'(channel));
   endtask
 
   task automatic start_resets();
@@ -559,6 +571,8 @@ module lag_tx_env #(
     ring_rst_n = 1;
     wait_cycles(1);
     rst_n = 1;
+    port_reset_dropped = 0;
+    port_reset_split = 0;
     reset_rise_cycle = cycle;
     repeat (6) @(posedge ring_clk);
   endtask
@@ -591,7 +605,7 @@ module lag_tx_env #(
     end
   endtask
 
-  // Stops new flits and waits until every accepted flit has reached the far end.
+  // stops new flits and waits until every accepted flit has reached the far end
   task automatic drain(int limit);
     longint start = cycle;
     traffic[0] = 0;
@@ -1061,6 +1075,10 @@ module lag_tx_env #(
     set_traffic(1);
     wait_cycles(600);
 
+    // the links take the retrain request at different speeds, and the last one only
+    // after the core reset has ended
+    for (int m = 0; m < MEMBERS; m++)
+      far.link_reset_delay[m] = m == MEMBERS - 1 ? 700 : 2 + 5 * m;
     wait_cycles(1);
     rst_n = 0;
     reset_fall_cycle = cycle;
@@ -1074,6 +1092,8 @@ module lag_tx_env #(
       wait_cycles(1);
 
     rst_n = 1;
+    port_reset_dropped = 0;
+    port_reset_split = 0;
     reset_rise_cycle = cycle;
     accepted_at_release[0] = model.accepted[0];
     accepted_at_release[1] = model.accepted[1];
@@ -1136,7 +1156,7 @@ module lag_tx_env #(
     ring_responses.delete();
     ring_rst_n = 1;
 
-    // The ring logic leaves reset on the fifth edge after the one that captures ring_rst_n high.
+    // the ring logic leaves reset on the fifth edge after the one that captures ring_rst_n high
     repeat (6) @(posedge ring_clk);
     @(negedge ring_clk);
     ring_send(0, 0, HUB_CONTROL, 0);
@@ -1156,8 +1176,8 @@ module lag_tx_env #(
     int largest = -1;
     longint start;
     int low_run;
-    // A report on one link pulses peer credit to the others, so ticks are stopped to
-    // keep the members that hold channel 7 from a credit timeout while it is withheld.
+    // a report on one link pulses peer credit to the others, so ticks are stopped to
+    // keep the members that hold channel 7 from a credit timeout while it is withheld
     for (int m = 0; m < MEMBERS; m++)
       ring_write(m, MEMBER_TICK, 32'h000F_FFFF);
     ring_write(-1, HUB_CONTROL, 0);
@@ -1314,8 +1334,6 @@ module lag_tx_env #(
   endtask
 
   // watchdog
-
-  longint watchdog_limit = 80000;
 
   initial begin
     longint limit;

@@ -50,18 +50,18 @@ module lag_tx_xcheck_tb;
   logic                      ring_out_valid;
   logic [15:0]               ring_out_data;
 
-  // +undriven_link_up leaves mac_link_up unknown, to show that the check below can fail
-  logic [MEMBERS-1:0]        link_up_at_port;
-  bit                        undriven_link_up;
+  // +undriven_in0_valid leaves in0_valid unknown, to show that the check below can fail
+  logic                      in0_valid_at_port;
+  bit                        undriven_in0_valid;
 
   initial
-    undriven_link_up = $test$plusargs("undriven_link_up");
+    undriven_in0_valid = $test$plusargs("undriven_in0_valid");
 
-  assign link_up_at_port = undriven_link_up ? 'x : mac_link_up;
+  assign in0_valid_at_port = undriven_in0_valid ? 1'bx : in0_valid;
 
   lag_tx dut (
     .*,
-    .mac_link_up(link_up_at_port)
+    .in0_valid(in0_valid_at_port)
   );
 
   lag_tx_env #(.MEMBERS(MEMBERS)) env (.*);
