@@ -926,19 +926,30 @@ module lag_tx_env #(
     set_traffic(1, 8'h01);
     progress_limit = 400;
     progress_check = 1;
+    wait_cycles(2000);
+    progress_check = 0;
+    drain(4000);
+
+    // with the port at rest, rebalancing fills the one live pool up to its cap
     do begin
-      wait_cycles(1000);
-      waited += 1000;
+      wait_cycles(2000);
+      waited += 2000;
       ring_read(-1, pool_address(0, 0), value);
       if (value > MEMBER_POOL_LIMIT)
         model.error($sformatf("member 0 pool of channel 0 holds %0d", value));
-    end while (value < MEMBER_POOL_LIMIT && waited < 10000);
-    $display("member 0 pool of channel 0: %0d credits after %0d cycles", value, waited);
-    wait_cycles(500);
+    end while (value < MEMBER_POOL_LIMIT && waited < 12000);
+    $display("member 0 pool of channel 0: %0d credits after %0d cycles at rest", value, waited);
+    if (value != MEMBER_POOL_LIMIT)
+      model.error($sformatf("member 0 pool of channel 0 reached %0d, not its cap", value));
+
+    // reports on a full pool spill into the free pool while the channel keeps moving
+    set_traffic(1, 8'h01);
+    progress_check = 1;
+    wait_cycles(1500);
+    progress_check = 0;
     ring_read(-1, pool_address(0, 0), value);
     if (value > MEMBER_POOL_LIMIT)
       model.error($sformatf("member 0 pool of channel 0 holds %0d", value));
-    progress_check = 0;
     drain(4000);
     check_pool_totals(0);
   endtask
