@@ -153,9 +153,10 @@ clears the registers of both levels to their reset values, and drives
 retrain and the far end clears its buffers and history. After it, the hub has
 no credits until a ring write to ``GRANT``, and every member is failed with
 its re-spray done. A member goes live once the port reset has ended (see Link
-reset and port reset), its link is up again and its ``CONTROL.enable`` is 1. While the core is in reset, ring
-accesses to core registers return the status not ready, and an access in
-progress when the core reset arrives is answered not ready.
+reset and port reset), its link is up again and its ``CONTROL.enable`` is 1.
+While the core is in reset, ring accesses to core registers return the status
+not ready, and an access in progress when the core reset arrives is answered
+not ready.
 
 A ring reset alone drops every frame in flight on the ring and leaves the core
 running with its configuration. Core registers keep their values, and traffic
@@ -201,40 +202,33 @@ on the returned re-spray data and on the status bus, so every member has the
 same latency to and from the hub. The spare cycles against the
 specification's limits belong to closure and must not be spent in the RTL.
 
-Write path:
+Write path, six stages for rows 2 and 3 and five for rows 0 and 1:
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 60 15 15
+   :widths: 60 20 20
 
    * - Stage
-     - Register
      - Rows 0, 1
      - Rows 2, 3
-   * - 1
-     - pick, registered in the hub
+   * - pick in the hub, from registered state
+     - 0
+     - 0
+   * - source register and row select in the hub
      - 1
      - 1
-   * - 2
-     - source register in the hub
-     - 2
-     - 2
-   * - 3
-     - corridor register
+   * - corridor register
      - none
+     - 2
+   * - member input register
+     - 2
      - 3
-   * - 4
-     - member input register
+   * - encode register
      - 3
      - 4
-   * - 5
-     - encode register
+   * - SRAM write, captured at the end of the cycle
      - 4
      - 5
-   * - 6
-     - SRAM write
-     - 5
-     - 6
 
 Re-spray read path, 7 cycles for every member:
 
