@@ -410,10 +410,10 @@ lowest-numbered member's report is accepted and the others are dropped.
 In each cycle every member pool is updated once, from its registered value,
 in this order: the accepted report is added, the pick's credit is taken, and
 the rebalancing step is applied. The cap of 1023 applies to the sum of every
-addition in the cycle, and the part above it joins the free pool. Because the two slots always pick
-different members, a member pool loses at most one credit to picks and one to
-rebalancing in a cycle, and the rebalancing guard below keeps it from going
-below zero.
+addition in the cycle, and the part above it joins the free pool. Because the
+two slots always pick different members, a member pool loses at most one
+credit to picks and one to rebalancing in a cycle, and the rebalancing guard
+below keeps it from going below zero.
 
 The free pool is kept off the pick path, so it takes its additions (the
 excess of a report, a grant, and the balances of a failed member) two cycles
