@@ -517,9 +517,9 @@ For each channel the member keeps an outstanding flag and a 2-bit saturating
 credit age counter. The flag is set when a flit of that channel that is not
 a re-sprayed copy finishes at the MAC, and cleared when a credit report for
 that channel arrives on the member's own link. When both happen in one cycle
-the flag is set, because the report may not cover that flit. At a tick the counter advances
-only while the flag is set and the hub has pulsed ``wr_peer_credit`` for that
-channel since the last tick. The hub pulses ``wr_peer_credit[c]`` to member
+the flag is set, because the report may not cover that flit. At a tick the
+counter advances only while the flag is set and the hub has pulsed
+``wr_peer_credit`` for that channel since the last tick. The hub pulses ``wr_peer_credit[c]`` to member
 ``m`` in each cycle in which another live member delivers a report of channel
 ``c``, whether or not the report is accepted. A report of the channel on the
 member's own link clears the counter. A channel that is silent on every link
