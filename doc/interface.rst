@@ -12,7 +12,8 @@ Top-level ports
 ===============
 
 ``lag_tx`` has one parameter, ``MEMBERS`` (8, legal 4, 6 and 8). Per-member
-buses carry member ``m`` in slice ``m`` (for example ``mac_data[128m+127:128m]``).
+buses carry member ``m`` in slice ``m`` (for example
+``mac_data[128m+127:128m]``).
 
 .. list-table::
    :header-rows: 1
@@ -378,7 +379,8 @@ spine edge.
      - out
      - 512
      - corrected flit data
-   * - ``respray_channel``, ``respray_sequence``, ``respray_last``, ``respray_length``
+   * - ``respray_channel``, ``respray_sequence``,
+       ``respray_last``, ``respray_length``
      - out
      - 3, 16, 1, 6
      - corrected sideband
