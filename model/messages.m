@@ -11,7 +11,7 @@ const
 -- rule variants, switched by make model-bad
 const
   REJOIN_OWN_LINK: true;
-  DROP_QUEUED_COPIES: false;
+  QUEUED_COPIES: 1;
   RESET_BARRIER: true;
   CLEAR_ONCE: false;
   REPORT_EVERY_LINK: true;
@@ -84,6 +84,7 @@ var
   respray_queued: boolean;
   respray_queue: flit;
   respray_owner: member;
+  respray_current: boolean;
 
   kept: array[flit] of boolean;
   held: 0..FLITS;
@@ -265,6 +266,7 @@ begin
   respray_queued := false;
   undefine respray_queue;
   undefine respray_owner;
+  respray_current := false;
 
   held := 0;
   freed := 0;
@@ -333,6 +335,7 @@ begin
   respray_queued := false;
   undefine respray_queue;
   undefine respray_owner;
+  respray_current := false;
 
   for f: flit do
     if status[f] = ACCEPTED then
@@ -417,8 +420,9 @@ ruleset m: member do
     if order[0] = m then
       respray_pointer := 0;
     endif;
-    if DROP_QUEUED_COPIES & respray_queued then
-      if respray_owner = m then
+    -- 1 takes back the copies of the re-spray in progress, 2 every copy of this member
+    if QUEUED_COPIES > 0 & respray_queued then
+      if respray_owner = m & (QUEUED_COPIES = 2 | respray_current) then
         respray_queued := false;
         undefine respray_queue;
         undefine respray_owner;
@@ -464,8 +468,9 @@ rule "re-spray read"
 begin
   respray_queue := mem[order[0]].replay[respray_pointer].id;
   respray_queued := true;
-  if DROP_QUEUED_COPIES then
+  if QUEUED_COPIES > 0 then
     respray_owner := order[0];
+    respray_current := true;
   endif;
   respray_pointer := respray_pointer + 1;
 end;
@@ -480,6 +485,7 @@ begin
   mem[h].done := true;
   remove_from_order(h);
   respray_pointer := 0;
+  respray_current := false;
 end;
 
 ruleset m: member do
@@ -491,6 +497,7 @@ ruleset m: member do
     respray_queued := false;
     undefine respray_queue;
     undefine respray_owner;
+    respray_current := false;
   end;
 end;
 

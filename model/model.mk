@@ -14,7 +14,7 @@ MODEL_CHECKS := \
 # rules that must fail with a counterexample
 MODEL_BAD_CHECKS := \
   messages_plan_rejoin:messages:REJOIN_OWN_LINK=false \
-  messages_drop_queued_copies:messages:DROP_QUEUED_COPIES=true \
+  messages_drop_queued_copies:messages:QUEUED_COPIES=2 \
   messages_reset_per_link:messages:RESET_BARRIER=false \
   messages_reset_clear_once:messages:RESET_BARRIER=false,CLEAR_ONCE=true \
   messages_one_link_report:messages:AGING=true,CORE_RESETS=0,CHECK_LIVENESS=false,FLITS=1,REPORT_EVERY_LINK=false \
@@ -56,7 +56,7 @@ define model_checks
 	  elif grep -q "error(s) found" $$work.log; then verdict=counterexample; \
 	  else verdict=crash; fi; \
 	  printf '%-32s %-15s %-36s %s s\n' $$name $$verdict "$$states" $$seconds | tee -a $(MODEL_DIR)/$(1).summary; \
-	  grep -E '(invariant|liveness property|assertion) .*(failed|violated)|^[[:space:]]*".*"$$' $$work.log | head -2 || true; \
+	  grep -E -i '(invariant|liveness property|assertion) .*(failed|violated)|^[[:space:]]*".*"$$' $$work.log | head -2 || true; \
 	  if [ $(1) = good ]; then test $$verdict = pass; else test $$verdict = counterexample; fi; \
 	done
 endef
