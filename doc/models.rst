@@ -1,0 +1,338 @@
+Protocol models
+===============
+
+The credit and replay protocol of the port is checked with two explicit-state
+Murphi models before the hub's RTL is final. The message model covers the
+protocol between the hub, the members and the far end. The credit pipeline model
+covers the hub's credit tables cycle by cycle, with every writer that can touch
+a pool in one clock edge. ``make model`` generates each checker into
+``build/model/``, compiles it with ``cc -O2 -mcx16``, runs it on four threads
+with a limit of five minutes, and fails on any counterexample, time-out, crash
+or missing tool. ``make model-bad`` runs the rule variants listed under
+Counterexamples and fails unless every one of them is refuted.
+
+Message model
+-------------
+
+``model/messages.m`` has two members, one channel, two flits with their own
+sequence numbers, a far-end buffer of two slots granted by the ring, replay
+buffers of two entries, links that carry one message each way, and one core
+reset. The hub keeps the member pools, the free pool, the last seen count and
+the re-spray order and queue (one entry). Every member keeps its replay entries,
+its drain position, its link state and the flags that gate rejoin. The far end
+keeps the sequence history, its held flits, the running freed count, and one
+acknowledgment count per link.
+
+The environment may at any time grant a credit, take a link down or up, disable
+a live member from the ring (which stands for every failure with the link still
+up: credit timeout, acknowledgment timeout and ring disable), apply the core
+reset, and free a far-end slot. Reports may be late, because each link carries
+its own copy of the running count, and a lost report is a report that was never
+sent. A message that arrives in a state that does not expect it is an
+assertion: an acknowledgment beyond the flits sent, a re-spray end for a member
+that is not waiting, a second failure of a member whose re-spray has not ended,
+or a replay write without space. Acknowledgment counts are kept relative to
+the last one the member processed, which is equivalent to the cumulative count
+because a link delivers in order and a retrain empties it.
+
+The checks are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Form
+   * - The far-end buffer never holds more flits than it has slots
+     - invariant
+   * - The hub never holds more credits than were granted
+     - invariant
+   * - Credits at the hub, in flight, held and freed but not yet counted add up
+       to the grant, whenever no port reset is pending
+     - invariant
+   * - Every flit is kept at most once, and no flit from before a core reset is
+       kept after the port reset
+     - invariant and assertion
+   * - From every reachable state the port can reach quiescence with every
+       accepted flit kept once, every credit back at the hub and nothing on a
+       link
+     - liveness (every state reaches the goal)
+   * - A healthy member never reaches a credit age of 3 (aging run only)
+     - invariant
+
+The aging run (``messages_aging``) adds the tick, the outstanding flag, the
+peer flag and the 2-bit age of each member, and lets a report be lost between
+the member and the pool. A tick may fall only after every live member has
+received a report since the previous tick, which is the far end's obligation
+to repeat every channel's count on every live link within each tick. The run
+has one flit and no core reset, and skips the liveness pass, which the main
+run makes on the same protocol. With two flits it took 263 s, too close to the
+limit.
+
+Decisions
+~~~~~~~~~
+
+These rules were settled by the model and belong in the specification:
+
+* A member may go live while no other member is live, with its own re-spray
+  not finished, once its link has retrained. It resends its own
+  unacknowledged entries on its own link from the first one, it leaves the
+  failure order, and the re-spray pointer restarts if it was the member being
+  re-sprayed. Without this the port deadlocks (first counterexample below).
+  The model lets any such member go live, which covers the specification's
+  choice of the oldest one.
+* When a member goes live this way, the hub takes back only the queued copies
+  of the re-spray in progress, which the member resends itself. Copies left by
+  an ended re-spray are still written, and the far end discards the duplicate.
+  The queue can still hold the last entry of a re-spray whose end was
+  signalled, including one of an earlier failure of the same member whose
+  replay buffer has since been emptied, so taking back every copy of the
+  member loses that flit.
+* A member whose replay holds no unacknowledged entry gets its re-spray end as
+  soon as it reaches the head of the failure order, even while no member is
+  live.
+* After a core reset every member keeps ``mac_link_reset`` and
+  ``mac_port_reset`` asserted, and its link stays in retrain, until every link
+  is down and at least one link has dropped with ``mac_port_reset`` asserted.
+  A link that was already down may train once with ``mac_port_reset`` asserted
+  while no link has carried it, so that a port whose links were all down is
+  still cleared. The far end clears its history, buffer and freed counts
+  whenever a link drops with ``mac_port_reset`` asserted. Only after this do
+  members go live, so no flit or report from before the reset reaches the far
+  end or the pools after its last clear. A far end that clears only once per
+  port reset is not enough, because a flit from before the reset can still
+  arrive on a link that is up after that one clear (second reset
+  counterexample below).
+* The far end must repeat every channel's count on every live link within each
+  tick. One report per tick on any one link times a healthy member out.
+
+The model assumes that the MAC holds a link down while ``mac_link_reset`` is
+asserted. A port whose every link stays dead after a core reset never
+completes the barrier above, and the ring can only see this as members that do
+not go live.
+
+Credit pipeline model
+---------------------
+
+``model/credit_pipeline.m`` has two members, one channel, member pools capped
+at 2 (standing for 1023), a free pool capped at 3 (standing for 8191), three
+granted credits, one replay entry per member, a write pipeline of two cycles
+before a failed member's pools move, and running counts modulo 8 (standing for
+16 bits, with the acceptance window at half the modulus). The tables are the
+member pools and the free pool, the registered nonzero flags, the last seen
+count, the registered precedence matrix built from the previous cycle's depths
+with ties to the lower member, the pick history of the last two cycles, the
+replay space and depth of each member, the registered priority bit and the
+turn between ``in1`` and the re-spray queue.
+
+One rule is one clock edge. In it the two-slot pick, one credit report for the
+channel (current or one count late), one rebalancing step, and a member
+failing or rejoining all write the pools together, each reading the registered
+values, and the results are summed before the caps apply. Head arrivals,
+drains, acknowledgments and far-end frees fall between edges. No stall or
+bypass other than those of the specification is modelled: a pick reads the
+registered nonzero flags, rebalancing reads the registered counts, and a report
+is usable from the next edge.
+
+The checks are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Form
+   * - No pool below zero or above its cap, and the free pool within its cap
+     - assertion on every edge
+   * - Pools, free pool, credits at the far end and freed but uncounted credits
+       add up to the grant
+     - invariant
+   * - The two slots never take one member
+     - assertion
+   * - The nonzero flags equal the pools they stand for
+     - invariant
+   * - A slot that could have picked but lost its member to the other slot
+       loses at most once before it picks
+     - invariant
+
+Decision: when a report and a rebalancing step add to the same pool in one
+cycle, the cap applies to the sum of every addition of that cycle, and the part
+above the cap goes to the free pool. A cap applied to the report alone wraps
+the pool (third pipeline counterexample below).
+
+What the models leave out
+-------------------------
+
+Both models use one channel, so reports of different channels never meet on a
+link and the lowest-member rule between simultaneous reports is not exercised
+(the running count makes a dropped report equal to one never sent). The message
+model treats the hub-to-member interface as atomic, so the write pipeline, the
+re-spray read latency and the credit return latency do not appear in it. The
+pipeline model has the write pipeline wait, shortened to two cycles. Poison and sideband errors, the ingress streams and the pick are not
+in the message model. The pipeline model leaves out the re-spray reads and the
+ring, and does not check starvation between ``in1`` and the re-spray queue.
+
+Three flits with replay buffers of three entries and two messages per link
+direction had not finished the search after five minutes (36 million states).
+Three flits with the present buffer and link sizes searched ten million states
+in 72 s and then spent over four minutes in the liveness pass. The model was
+therefore cut to two flits, two replay entries and one message per link
+direction. This
+leaves out a credit report overtaking an acknowledgment on one link, and more
+than one copy of a flit in one replay buffer. Three members in the pipeline
+model had not finished after five minutes (3.2 million states and still
+growing) and were cut to two, which leaves out the second
+slot choosing between two members other than the first slot's pick.
+
+Counterexamples
+---------------
+
+Each variant below is the rule as first written, kept as a constant that
+``make model-bad`` switches. Every one fails, and each trace is a testbench
+case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+     - Trace
+     - Testbench case
+   * - ``messages_plan_rejoin``
+     - A failed member rejoins only after its own re-spray ends, re-spray
+       pauses while no member is live
+     - Member 1 loses its link with a flit sent but not acknowledged, then
+       member 0 fails from the ring. Member 1's re-spray waits for a live
+       member and member 0 waits behind it in the failure order, so neither
+       can go live (liveness violated)
+     - Fail every member in mid-traffic with unacknowledged flits, retrain
+       every link, and check that every flit arrives once
+   * - ``messages_drop_queued_copies``
+     - A member that goes live on its own link takes back every one of its
+       copies still in the re-spray queue
+     - Member 1 fails holding flit 0, and member 0 fails while the re-spray
+       of member 1 has flit 0 in the queue, so the re-spray ends with no
+       member live to take the copy. Member 1 rejoins with an empty replay
+       buffer, fails again before the copy is written, and goes live on its
+       own link. Taking back every
+       copy of member 1 drops flit 0 for good (liveness violated)
+     - Fail every member with re-spray pending, retrain one member, fail it
+       again before the queue has drained, retrain it, and check that every
+       flit arrives once
+   * - ``messages_reset_per_link``
+     - Each member drops ``mac_port_reset`` when its own link is seen down
+     - Link 1 is up and link 0 down at the core reset. Member 0 goes live when
+       link 0 comes up, takes the first grant and its flit is kept. Link 1 then
+       drops with ``mac_port_reset`` and the far end clears that flit and its
+       credit (credits not conserved)
+     - Core reset with one link down and one up, grant and send on the first
+       link to return, then drop the other link
+   * - ``messages_reset_clear_once``
+     - The far end clears at the first port-reset indication and not again
+       until ``mac_port_reset`` is 0 on every link
+     - Both links are up at the core reset, with a flit from member 0 still on
+       link 0. Link 1 drops first and the far end clears. The old flit then
+       arrives on link 0 and is kept, and the drop of link 0 brings no second
+       clear, so the far end holds a flit that no credit accounts for (credits
+       not conserved)
+     - Core reset with a flit in flight on one link while another link drops
+       first, then check the far-end occupancy against the grant after the
+       links return
+   * - ``messages_one_link_report``
+     - The far end sends one report per tick on any one live link
+     - Member 0 sends a flit. Reports arrive only on link 1, each one pulsing
+       member 0's peer flag, so member 0's age reaches 3 in three ticks
+     - Two live members, far end reporting every count on one link only,
+       check that no member times out when reports go to every link
+   * - ``pipeline_rebalance_last_credit``
+     - Rebalance when the source exceeds the destination by 1
+     - Member 0 holds the last credit and member 1 none. In one edge the pick
+       takes member 0's credit and rebalancing moves it to member 1, so member
+       0's pool goes below zero
+     - Rebalancing enabled with one credit left in the channel and traffic on
+       it, with the far-end occupancy assertion
+   * - ``pipeline_alternate_order``
+     - The slots swap pick order every cycle
+     - One credit reaches a pool every other cycle, always in a cycle in
+       which slot B goes first. Slot B takes it each time and slot A loses
+       twice in a row
+     - Both streams on one starved channel with a periodic credit, with a
+       progress check on each stream
+   * - ``pipeline_cap_per_writer``
+     - A report's overflow is judged on the registered pool alone
+     - Member 1's pool is 1 under a cap of 2. A report adds 1 and a
+       rebalancing step from the free pool adds 1 in the same edge, and the
+       pool wraps to 0 (credits not conserved)
+     - Rebalancing enabled with a member pool one below its cap and a credit
+       report for that member in the same cycle, with the pool totals read
+       back at quiescence
+
+Last run
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - States
+     - Rules fired
+     - Time (s)
+   * - ``messages``
+     - pass
+     - 3,343,908
+     - 20,245,806
+     - 84
+   * - ``messages_aging``
+     - pass
+     - 1,247,298
+     - 10,668,210
+     - 12
+   * - ``credit_pipeline``
+     - pass
+     - 1,777,072
+     - 41,583,824
+     - 110
+   * - ``messages_plan_rejoin``
+     - counterexample
+     - 509,789
+     - 2,948,127
+     - 12
+   * - ``messages_drop_queued_copies``
+     - counterexample
+     - 3,495,226
+     - 21,053,494
+     - 86
+   * - ``messages_reset_per_link``
+     - counterexample
+     - 383
+     - 1,110
+     - 0
+   * - ``messages_reset_clear_once``
+     - counterexample
+     - 515
+     - 1,628
+     - 0
+   * - ``messages_one_link_report``
+     - counterexample
+     - 15,284
+     - 88,937
+     - 0
+   * - ``pipeline_rebalance_last_credit``
+     - counterexample
+     - 124,747
+     - 1,368,775
+     - 4
+   * - ``pipeline_alternate_order``
+     - counterexample
+     - 21,917
+     - 189,905
+     - 0
+   * - ``pipeline_cap_per_writer``
+     - counterexample
+     - 2,946
+     - 22,051
+     - 0
+
+Each checker ran on four threads with 48 GB available. A refuted run stops at
+its first counterexample, so its state count changes with thread timing from
+run to run. Each summary line is also written to ``build/model/good.summary``
+and ``build/model/bad.summary``.
