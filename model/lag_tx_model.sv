@@ -42,9 +42,11 @@ package lag_tx_model_pkg;
   localparam int CAUSE_CREDIT_TIMEOUT = 2;
   localparam int CAUSE_ACK_TIMEOUT = 3;
 
-  // limits of the specification
+  // limits of the specification, and the latencies that the interface fixes below them
   localparam int CREDIT_LATENCY_LIMIT = 7;
   localparam int RESPRAY_LATENCY_LIMIT = 10;
+  localparam int CREDIT_LATENCY = 5;
+  localparam int RESPRAY_LATENCY = 7;
   localparam int MEMBER_POOL_LIMIT = 1023;
   localparam int FREE_POOL_LIMIT = 8191;
 
@@ -308,10 +310,6 @@ package lag_tx_model_pkg;
         deliver(channel, next_sequence[channel]);
         next_sequence[channel]++;
       end
-    endfunction
-
-    function longint outstanding();
-      return accepted_total - delivered_total - lost_total;
     endfunction
 
     // every accepted flit must have arrived once, apart from the losses that the run allowed

@@ -759,6 +759,9 @@ module lag_tx_env #(
       model.error($sformatf("re-spray latency %0d above the specification's %0d", largest, RESPRAY_LATENCY_LIMIT));
     if (largest != smallest)
       model.error($sformatf("re-spray latency differs between members by %0d cycles", largest - smallest));
+    if (largest != RESPRAY_LATENCY || smallest != RESPRAY_LATENCY)
+      model.error($sformatf("re-spray latency %0d to %0d cycles, the interface gives %0d", smallest, largest,
+                            RESPRAY_LATENCY));
     check_pool_totals(0);
     check_pool_totals(5);
   endtask
@@ -1224,6 +1227,8 @@ module lag_tx_env #(
     $display("FIGURE credit_latency_cycles %0d", largest);
     if (largest > CREDIT_LATENCY_LIMIT || largest < 0)
       model.error($sformatf("credit latency %0d, the specification's limit is %0d", largest, CREDIT_LATENCY_LIMIT));
+    else if (largest != CREDIT_LATENCY)
+      model.error($sformatf("credit latency %0d, the interface gives %0d", largest, CREDIT_LATENCY));
   endtask
 
   task automatic test_registers();
