@@ -282,8 +282,10 @@ package lag_tx_model_pkg;
       if (held_poison[k] !== poison_expected)
         error($sformatf("channel %0d sequence %0d delivered with poison %0d, expected %0d",
                         channel, sequence_number, held_poison[k], poison_expected));
-      if (held_poison[k])
+      if (held_poison[k]) begin
         poisoned_seen++;
+        $display("channel %0d sequence %0d delivered poisoned", channel, sequence_number);
+      end
       else if (held_data[k] !== expected_data[k])
         error($sformatf("channel %0d sequence %0d delivered with wrong data", channel, sequence_number));
       if (held_tail[k] !== expected_tail[k])

@@ -645,8 +645,14 @@ module lag_tx_env #(
     wait_cycles(32);
   endtask
 
+  // poisoned deliveries are counted after the final flush, because a flit lost to a
+  // sideband error holds its channel's later flits back until then
+  int expected_poisoned = -1;
+
   task automatic finish_run();
     model.finish();
+    if (expected_poisoned >= 0 && model.poisoned_seen != expected_poisoned)
+      model.error($sformatf("%0d poisoned flits delivered, expected %0d", model.poisoned_seen, expected_poisoned));
     $display("flits: %0d accepted on in0, %0d on in1, %0d delivered, %0d duplicate copies discarded, %0d lost to resets",
              model.accepted[0], model.accepted[1], model.delivered_total, far.duplicates, model.stale_total);
     $display("FIGURE cycles %0d", cycle);
@@ -1004,6 +1010,9 @@ module lag_tx_env #(
       wait_cycles(1);
     if (!capture_done[member])
       model.error($sformatf("member %0d sent no flit after the injection", member));
+    else
+      $display("member %0d: first flit after the injection is channel %0d sequence %0d, poison %b, error %b", member,
+               captured_channel[member], captured_sequence[member], captured_poison[member], captured_error[member]);
   endtask
 
   task automatic test_errors();
@@ -1072,11 +1081,10 @@ module lag_tx_env #(
     rejoin(0);
     drain(4000);
     ring_read(-1, HUB_RESPRAY_FLITS, value);
-    $display("%0d flits re-sprayed from member 0, %0d poisoned flits delivered", value, model.poisoned_seen);
+    $display("%0d flits re-sprayed from member 0", value);
     if (value == 0)
       model.error("nothing was re-sprayed from member 0");
-    if (model.poisoned_seen != 2)
-      model.error($sformatf("%0d poisoned flits delivered, expected 2", model.poisoned_seen));
+    expected_poisoned = 2;
   endtask
 
   task automatic test_core_reset();
