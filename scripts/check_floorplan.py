@@ -52,6 +52,7 @@ class Library:
         self.masters = {}
         self.layers = {}
         self.layer_order = []
+        self.vias = {}
 
 
 def read_lef(path, library):
@@ -59,7 +60,7 @@ def read_lef(path, library):
         lines = pathlib.Path(path).read_text().splitlines()
     except OSError as error:
         raise Unreadable(f"{path}: {error}")
-    master = pin = layer = skipping = None
+    master = pin = layer = skipping = via = None
     geometry_layer = None
     for number, line in enumerate(lines, 1):
         words = line.split("#")[0].replace(";", " ; ").split()
@@ -70,8 +71,19 @@ def read_lef(path, library):
                 if words[0] == "END" and len(words) > 1 and words[1] == skipping:
                     skipping = None
                 continue
+            if via is not None:
+                if words[0] == "END" and len(words) > 1 and words[1] == via:
+                    via = None
+                elif words[0] == "LAYER":
+                    geometry_layer = words[1]
+                elif words[0] == "RECT":
+                    library.vias[via].append((geometry_layer, *(float(word) for word in words[1:5])))
+                continue
             if master is None and layer is None:
-                if words[0] in ("VIA", "VIARULE", "SITE", "NONDEFAULTRULE") and len(words) > 1:
+                if words[0] == "VIA" and len(words) > 1:
+                    via = words[1]
+                    library.vias[via] = []
+                elif words[0] in ("VIARULE", "SITE", "NONDEFAULTRULE") and len(words) > 1:
                     skipping = words[1]
                 elif words[0] in ("SPACING", "PROPERTYDEFINITIONS", "UNITS"):
                     skipping = words[0]
@@ -90,7 +102,7 @@ def read_lef(path, library):
                     layer["type"] = words[1]
                 elif words[0] == "PITCH":
                     layer["pitch"] = float(words[1])
-                elif words[0] == "WIDTH" and len(words) == 3:
+                elif words[0] == "WIDTH" and len(words) == 3 and not layer["width"]:
                     layer["width"] = float(words[1])
                 elif words[0] == "SPACING" and len(words) == 3 and not layer["spacing"]:
                     layer["spacing"] = float(words[1])
@@ -156,7 +168,7 @@ def section(text, name):
     return match.group(1) if match else None
 
 
-def read_def(path):
+def read_def(path, library):
     try:
         text = pathlib.Path(path).read_text()
     except OSError as error:
@@ -283,8 +295,11 @@ def read_def(path):
                 else:
                     box = (x - half, min(y, y2), x + half, max(y, y2))
                 design.special_shapes.append((layer, box))
-            elif via and via in design.vias:
-                for shape_layer, left, bottom, right, top in design.vias[via]:
+            elif via:
+                shapes = design.vias.get(via, library.vias.get(via))
+                if shapes is None:
+                    raise Unreadable(f"{path}: supply via {via} is defined nowhere")
+                for shape_layer, left, bottom, right, top in shapes:
                     design.special_shapes.append((shape_layer, (x + left, y + bottom, x + right, y + top)))
 
     body = section(text, "NETS")
@@ -837,8 +852,8 @@ def main():
         sites = [master for master in library.masters.values() if master.kind.startswith("CORE")]
         library.row_height = min((master.height for master in sites), default=0.27)
 
-        member = read_def(arguments.member)
-        top = read_def(arguments.top)
+        member = read_def(arguments.member, library)
+        top = read_def(arguments.top, library)
 
         check_utilization(report, "member", member, library)
         check_halos(report, "member", member, library)

@@ -11,18 +11,22 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.184 -offset 1.2
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.0 -pitch 19.2 -offset 4.896
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.088 -pitch 17.28 -offset 2.976
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 9.2
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# The M5 to M8 stacks are one cut row high, with their M6 metal at minimum
-# width on a free track, so the top leaves the reserved M6 tracks empty.
-add_pdn_connect -grid core -layers {M5 M8} -max_rows 1 -ongrid M6 -min_width_layers M6
+# M8 repeats every 17.28 um, eight times a partition row, so every channel
+# holds a strap of each net and pdngen adds none of its own. Each strap is
+# centred midway between two reserved M6 tracks, and the M5 to M8 stacks are
+# one cut row high on that centre, so their M6 metal keeps off the reserved
+# tracks.
+add_pdn_connect -grid core -layers {M5 M8} -max_rows 1
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# partitions: their M5 supply pins meet the M8 straps through the same
-# narrow stacks, so M7 stays free for signals over the partitions
+# partitions: M7 straps over their minimum-width M6 supply lines
 define_pdn_grid -macro -cells lag_member -name member -voltage_domains CORE -grid_over_pg_pins
-add_pdn_connect -grid member -layers {M5 M8} -max_rows 1 -ongrid M6 -min_width_layers M6
+add_pdn_stripe -grid member -layer M7 -width 0.544 -spacing 0.48 -pitch 10.752 -offset 2.0
+add_pdn_connect -grid member -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid member -layers {M7 M8}
 
 pdngen
