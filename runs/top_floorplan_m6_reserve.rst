@@ -16,24 +16,32 @@ stacks on M8 straps centred midway between two reserved tracks (a pitch of
 19.2 um, 100 periods) cleared the regular stacks, but pdngen added one extra
 M8 strap below each partition row, and its 648 shapes fell anywhere.
 
-The fix is in the stacks themselves: one cut row high, aligned to the M6
-tracks (``-ongrid M6``) with their M6 metal at minimum width
-(``-min_width_layers M6``), and the top's M6 tracks made only on the two free
-positions of each period. Every M6 pad then sits on a free track with
-0.032 um to the reserved ones.
+Single-row stacks snapped to the free M6 tracks (``-ongrid M6``) looked
+clean, but only because the check then read the M6 width as 0 and ignored
+vias defined in the technology LEF. Read correctly, pdngen had put a
+0.054 um square of M6 fill on each snapped stack to meet the minimum area,
+0.021 um from the nearest reserved track, against 0.032 um of spacing.
 
-=====================================  =======  =======
-Step                                   Shapes   Check
-=====================================  =======  =======
-Stacks at every crossing               9,432    FAIL
-M8 centres midway between reserved     648      FAIL
-Single-row stacks on free M6 tracks    0        PASS
-=====================================  =======  =======
+In the fix, the M8 straps repeat every 17.28 um, eight times a partition
+row. Every 8.64 um channel then holds one strap of each net, so pdngen adds
+no straps of its own. Each strap centre lies midway between two reserved
+tracks (0.096 um past a multiple of 0.192 um), and the stacks stay one cut
+row high on that centre, so the M6 metal and its fill square end 0.053 um
+from the reserved tracks.
 
-These floorplans were made with a development abstract of the partition
-(outline and pins only, in the build folder), before the partition's own
-abstract existed. The partition's supply pins turned out to be on M5, so the
-same narrow stacks now join them to M8, and M7 carries no supply. Later
-partition abstracts from a routed partition will obstruct its M6; the stacks
-onto its M5 pins then need free M6 above the pins, which the partition's
-layout has to leave.
+=============================================  =======  =======
+Step                                           Shapes   Check
+=============================================  =======  =======
+Stacks at every crossing                       9,432    FAIL
+Single-row stacks, M8 centred between tracks   648      FAIL
+Single-row stacks snapped to free tracks       10,184   FAIL
+M8 every 17.28 um, stacks on its centre        0        PASS
+=============================================  =======  =======
+
+The first two floorplans were made with a development abstract of the
+partition (outline and pins only, in the build folder), before the
+partition's own abstract existed. The partition now has minimum-width M6
+supply lines on free tracks, which M7 straps over each partition join to
+the M8 mesh, so no top stack passes through a partition's M6. The M8
+straps now cover 18.5% of the die, against 33% with the 9.6 um pattern,
+and the IR drop analysis has to show that this is enough.

@@ -32,8 +32,9 @@ run inside the credit pools, 25 to 27 gates deep, from the report register
 to the pool and excess registers. Timing repair rebuilt some of the port
 buffers, and every input still drives exactly one.
 
-The floorplan check passes every item but the top's scan chains, which are
-not stitched yet (0 of 32). The placer puts most of the hub's logic beside
+The floorplan check passed every item but the top's scan chains, which are
+not stitched yet (0 of 32). Its supply item was a false pass, corrected in
+top_floorplan_m6_reserve. The placer puts most of the hub's logic beside
 rows 1 and 2, between its south pins and the partitions, rather than beside
 row 0 as planned. Holding the hub there failed timing (top_place_hub_region).
 

@@ -28,8 +28,11 @@ Setup TNS (ps)               0             0
 Hold WNS (ps)                +20.1         +24.4
 Standard cells               82,170        80,510
 Standard cell area (um2)     9,527         10,197
-Floorplan check              1 FAIL        all PASS
+Floorplan check              2 FAIL        1 FAIL
 ===========================  ============  ============
+
+Both columns count the supply item as it failed once the check read the
+M6 width and the technology vias (top_floorplan_m6_reserve).
 
 Scan flops are larger than plain ones (7% more cell area) and cost some
 setup slack. Hold on the shift paths is not repaired at placement, since
