@@ -618,9 +618,9 @@ every link has been seen down and at least one link has gone down while
 carrying ``mac_port_reset``. All members then drop both in the same cycle.
 No member goes live before that, so no flit or report from before the reset
 reaches the far end or the pools after the far end's last clear.
-``mac_port_reset`` is 1 only in this case. If a link never trains again
-after a core reset, the port reset does not end, and the ring sees every
-member stay failed.
+``mac_port_reset`` is 1 only in this case. If every link stays dead after a
+core reset, no link carries the port reset, so it does not end and the ring
+sees every member stay failed.
 
 Configuration ring
 ==================
