@@ -273,8 +273,9 @@ logic behind the core ports leaves reset on the fifth rising ``clk`` edge
 after the edge at which the synchronizer's first flop captures ``rst_n`` high.
 ``in0_ready`` and ``in1_ready`` rise on that same edge, so the first transfer
 can happen on the sixth edge after the capture. A flit offered from the first
-cycle after the reset is accepted in the first cycle in which ready is high. No flit leaves a MAC until the ring has granted credits and the
-member has gone live.
+cycle after the reset is accepted in the first cycle in which ready is high.
+No flit leaves a MAC until the ring has granted credits and the member has
+gone live.
 
 During a ring reset ``ring_out_valid`` is 0 and frames in flight are dropped.
 The ring leaves reset on the fifth rising ``ring_clk`` edge after the edge at
