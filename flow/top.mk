@@ -21,9 +21,12 @@ TOP_CELL_LEFS = $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* SDFL* DHL* DLL*
 TOP_SYNTH_DONT_USE = $(TOP_DONT_USE) SDF* ICG*
 
-# the partition as a macro: its abstract, and its slow view once it exists
+# The partition is a macro by its abstract and slow view, which its own flow
+# writes together. They are built here only when missing, so a run of the top
+# never rebuilds the partition under its owner. A view that has fallen behind
+# the partition's RTL stops synthesis at the port mismatch.
 MEMBER_LEF ?= $(BUILD)/lag_member/lag_member.lef
-MEMBER_LIB ?= $(wildcard $(BUILD)/lag_member/lag_member_slow.lib)
+MEMBER_LIB ?= $(BUILD)/lag_member/lag_member_slow.lib
 
 TOP_RTL = $(sort $(wildcard rtl/*.sv))
 TOP_SDC = constraints/lag_tx.sdc
@@ -53,7 +56,7 @@ define top_stamp
 @if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-$(TOP_BUILD)/1_synth.inputs: top-inputs
+$(TOP_BUILD)/1_synth.inputs: top-inputs | $(if $(wildcard $(MEMBER_LEF)),,$(MEMBER_LEF))
 	$(call top_stamp,$(TOP_RTL) $(TOP_SDC) $(MEMBER_LIB) tools/synth_top.tcl,$(TOP_SLOW_LIBS) $(TOP_SYNTH_DONT_USE))
 
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.inputs

@@ -14,7 +14,7 @@ set member_master [[dict get $member_cells 0] getMaster]
 set member_width [expr {[$member_master getWidth] / double($dbu)}]
 set member_height [expr {[$member_master getHeight] / double($dbu)}]
 
-# edge strips for port buffers, spine, and one row height of channel between pairs
+# edge strips for port buffers, the spine, and 8.64 um channels between pairs
 set edge_strip 4.32
 set spine_width 99.36
 set channel 8.64

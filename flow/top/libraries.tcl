@@ -7,6 +7,4 @@ read_lef $::env(MEMBER_LEF)
 foreach lib $::env(SLOW_LIBS) {
   read_liberty $lib
 }
-if {$::env(MEMBER_LIB) ne ""} {
-  read_liberty $::env(MEMBER_LIB)
-}
+read_liberty $::env(MEMBER_LIB)
