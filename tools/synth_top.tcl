@@ -2,9 +2,7 @@ set_thread_count $::env(TOP_THREADS)
 
 # slow corner; the partition's view comes last
 read_liberty -dont_use $::env(SYNTH_DONT_USE) {*}$::env(SLOW_LIBS)
-if {$::env(MEMBER_LIB) ne ""} {
-  read_liberty $::env(MEMBER_LIB)
-}
+read_liberty $::env(MEMBER_LIB)
 read_lef $::env(TECH_LEF) {*}$::env(CELL_LEFS)
 
 # lag_member is hardened on its own and stays an instance
