@@ -12,6 +12,7 @@ module lag_corridor #(
   input  logic [7:0]                   hub_respray_address,
   input  logic [MEMBERS-1:0]           hub_respray_done,
   input  logic [MEMBERS-1:0]           hub_respray_resume,
+  input  logic                         hub_respray_release,
   input  logic [MEMBERS-1:0][7:0]      hub_peer_credit,
 
   output logic                         return_valid,
@@ -19,6 +20,8 @@ module lag_corridor #(
   output logic                         return_error,
   output logic [MEMBERS-1:0]           return_live,
   output logic [MEMBERS-1:0]           return_ready,
+  output logic [MEMBERS-1:0]           return_seen_down,
+  output logic [MEMBERS-1:0]           return_reset_carried,
   output logic [MEMBERS-1:0]           return_credit_valid,
   output logic [MEMBERS-1:0][2:0]      return_credit_channel,
   output logic [MEMBERS-1:0][15:0]     return_credit_count,
@@ -33,12 +36,15 @@ module lag_corridor #(
   output logic [MEMBERS-1:0][7:0]      respray_req_address,
   output logic [MEMBERS-1:0]           respray_req_done,
   output logic [MEMBERS-1:0]           respray_req_resume,
+  output logic [MEMBERS-1:0]           respray_req_release,
 
   input  logic [MEMBERS-1:0]           respray_valid,
   input  logic [MEMBERS-1:0][538:0]    respray_flit,
   input  logic [MEMBERS-1:0]           respray_error,
   input  logic [MEMBERS-1:0]           status_live,
   input  logic [MEMBERS-1:0]           status_ready,
+  input  logic [MEMBERS-1:0]           status_seen_down,
+  input  logic [MEMBERS-1:0]           status_reset_carried,
   input  logic [MEMBERS-1:0]           status_credit_valid,
   input  logic [MEMBERS-1:0][2:0]      status_credit_channel,
   input  logic [MEMBERS-1:0][15:0]     status_credit_count,
@@ -237,16 +243,22 @@ module lag_corridor #(
     if (!corridor_rst_n) begin
       request <= '0;
       respray_req_resume <= '0;
+      respray_req_release <= '0;
       return_live <= '0;
       return_ready <= '0;
+      return_seen_down <= '0;
+      return_reset_carried <= '0;
       return_credit_valid <= '0;
       return_freed <= '0;
       return_drained <= '0;
     end else begin
       request <= hub_respray_request;
       respray_req_resume <= hub_respray_resume;
+      respray_req_release <= {MEMBERS{hub_respray_release}};
       return_live <= status_live;
       return_ready <= status_ready;
+      return_seen_down <= status_seen_down;
+      return_reset_carried <= status_reset_carried;
       return_credit_valid <= status_credit_valid;
       return_freed <= status_freed;
       return_drained <= status_drained;

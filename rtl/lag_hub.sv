@@ -24,6 +24,7 @@ module lag_hub #(
   output logic [7:0]               respray_address,
   output logic [MEMBERS-1:0]       respray_done,
   output logic [MEMBERS-1:0]       respray_resume,
+  output logic                     respray_release,
   output logic [MEMBERS-1:0][7:0]  peer_credit,
 
   input  logic                     return_valid,
@@ -31,6 +32,8 @@ module lag_hub #(
   input  logic                     return_error,
   input  logic [MEMBERS-1:0]       return_live,
   input  logic [MEMBERS-1:0]       return_ready,
+  input  logic [MEMBERS-1:0]       return_seen_down,
+  input  logic [MEMBERS-1:0]       return_reset_carried,
   input  logic [MEMBERS-1:0]       return_credit_valid,
   input  logic [MEMBERS-1:0][2:0]  return_credit_channel,
   input  logic [MEMBERS-1:0][15:0] return_credit_count,
@@ -63,6 +66,8 @@ module lag_hub #(
   // hub return registers; credit reports are registered in the pools
   logic [MEMBERS-1:0]       status_live;
   logic [MEMBERS-1:0]       status_ready;
+  logic [MEMBERS-1:0]       seen_down;
+  logic [MEMBERS-1:0]       reset_carried;
   logic [MEMBERS-1:0]       freed;
   logic [MEMBERS-1:0]       drained;
 
@@ -70,13 +75,38 @@ module lag_hub #(
     if (!core_rst_n) begin
       status_live <= '0;
       status_ready <= '0;
+      seen_down <= '0;
+      reset_carried <= '0;
       freed <= '0;
       drained <= '0;
     end else begin
       status_live <= return_live;
       status_ready <= return_ready;
+      seen_down <= return_seen_down;
+      reset_carried <= return_reset_carried;
       freed <= return_freed;
       drained <= return_drained;
+    end
+  end
+
+  // port reset release, once per core reset
+  logic released;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      released <= 1'b0;
+      respray_release <= 1'b0;
+    end else if (!released && &seen_down && |reset_carried) begin
+      released <= 1'b1;
+      respray_release <= 1'b1;
+    end else begin
+      respray_release <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst_n) begin
+      assert (released || status_live == '0);
     end
   end
 

@@ -24,6 +24,7 @@ module lag_member (
   input  logic [7:0]   respray_req_address,
   input  logic         respray_req_done,
   input  logic         respray_req_resume,
+  input  logic         respray_req_release,
   output logic         respray_valid,
   output logic [511:0] respray_data,
   output logic [2:0]   respray_channel,
@@ -35,6 +36,8 @@ module lag_member (
 
   output logic         status_live,
   output logic         status_ready,
+  output logic         status_seen_down,
+  output logic         status_reset_carried,
   output logic         status_credit_valid,
   output logic [2:0]   status_credit_channel,
   output logic [15:0]  status_credit_count,
@@ -101,6 +104,7 @@ module lag_member (
     .mac_link_up(mac_link_up),
     .respray_req_done(respray_req_done),
     .respray_req_resume(respray_req_resume),
+    .respray_req_release(respray_req_release),
     .control_enable(control_enable),
     .credit_timeout(credit_timeout),
     .ack_timeout(ack_timeout),
@@ -113,6 +117,8 @@ module lag_member (
     .failed(failed),
     .cause(cause),
     .link_up(link_up),
+    .down_since_reset(status_seen_down),
+    .port_reset_carried(status_reset_carried),
     .mac_link_reset(mac_link_reset),
     .mac_port_reset(mac_port_reset)
   );

@@ -5,6 +5,7 @@ module lag_member_health (
   input  logic       mac_link_up,
   input  logic       respray_req_done,
   input  logic       respray_req_resume,
+  input  logic       respray_req_release,
   input  logic       control_enable,
   input  logic       credit_timeout,
   input  logic       ack_timeout,
@@ -18,6 +19,8 @@ module lag_member_health (
   output logic       failed,
   output logic [1:0] cause,
   output logic       link_up,
+  output logic       down_since_reset,
+  output logic       port_reset_carried,
   output logic       mac_link_reset,
   output logic       mac_port_reset
 );
@@ -30,6 +33,7 @@ module lag_member_health (
   // the link level is sampled through reset, so the first cycle after reset sees the pin
   logic done_input;
   logic resume_input;
+  logic release_input;
   logic link_seen_down;
 
   always_ff @(posedge clk) begin
@@ -40,9 +44,11 @@ module lag_member_health (
     if (!rst_n) begin
       done_input <= 1'b0;
       resume_input <= 1'b0;
+      release_input <= 1'b0;
     end else begin
       done_input <= respray_req_done;
       resume_input <= respray_req_resume;
+      release_input <= respray_req_release;
     end
   end
 
@@ -53,7 +59,7 @@ module lag_member_health (
   logic respray_done;
   logic rejoin_ready;
 
-  assign rejoin_ready = !live && link_seen_down && link_up && control_enable;
+  assign rejoin_ready = !live && link_seen_down && link_up && control_enable && !mac_port_reset;
   assign restart = rejoin_ready && respray_done && !resume_input;
   assign failed = !live;
 
@@ -116,18 +122,60 @@ module lag_member_health (
     end
   end
 
-  // retrain requests are held from a core reset, or from a failure with the link up, until the link drops
+  // port reset barrier, reported to the hub
+  logic link_up_previous;
+  logic port_reset_sampled;
+
+  always_ff @(posedge clk) begin
+    link_up_previous <= link_up;
+    port_reset_sampled <= mac_port_reset;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      down_since_reset <= 1'b0;
+    end else if (!link_up) begin
+      down_since_reset <= 1'b1;
+    end
+  end
+
+  // A link drop is judged against the port reset that was on the pin in the
+  // cycle the drop was sampled, and is recorded through the core reset as
+  // well, because links dropped during the reset have already cleared the far
+  // end and will not train again. The flag clears once the port reset is off.
+  always_ff @(posedge clk) begin
+    if (!port_reset_sampled) begin
+      port_reset_carried <= 1'b0;
+    end else if (link_up_previous && !link_up) begin
+      port_reset_carried <= 1'b1;
+    end
+  end
+
+  // retrain requests are held from a core reset until the hub's release, and
+  // from a failure with the link up until the link drops
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mac_link_reset <= 1'b1;
       mac_port_reset <= 1'b1;
+    end else if (mac_port_reset) begin
+      if (release_input) begin
+        mac_link_reset <= 1'b0;
+        mac_port_reset <= 1'b0;
+      end
     end else begin
       if (!link_up) begin
         mac_link_reset <= 1'b0;
-        mac_port_reset <= 1'b0;
       end else if (failure) begin
         mac_link_reset <= 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!live || !mac_port_reset);
+      assert (!release_input || mac_port_reset);
+      assert (!mac_port_reset || mac_link_reset);
     end
   end
 

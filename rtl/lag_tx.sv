@@ -63,6 +63,7 @@ module lag_tx #(
   logic [7:0]                   hub_respray_address;
   logic [MEMBERS-1:0]           hub_respray_done;
   logic [MEMBERS-1:0]           hub_respray_resume;
+  logic                         hub_respray_release;
   logic [MEMBERS-1:0][7:0]      hub_peer_credit;
 
   // corridor to hub
@@ -71,6 +72,8 @@ module lag_tx #(
   logic                         return_error;
   logic [MEMBERS-1:0]           return_live;
   logic [MEMBERS-1:0]           return_ready;
+  logic [MEMBERS-1:0]           return_seen_down;
+  logic [MEMBERS-1:0]           return_reset_carried;
   logic [MEMBERS-1:0]           return_credit_valid;
   logic [MEMBERS-1:0][2:0]      return_credit_channel;
   logic [MEMBERS-1:0][15:0]     return_credit_count;
@@ -86,6 +89,7 @@ module lag_tx #(
   logic [MEMBERS-1:0][7:0]      respray_req_address;
   logic [MEMBERS-1:0]           respray_req_done;
   logic [MEMBERS-1:0]           respray_req_resume;
+  logic [MEMBERS-1:0]           respray_req_release;
 
   // members to corridor
   logic [MEMBERS-1:0]           respray_valid;
@@ -93,6 +97,8 @@ module lag_tx #(
   logic [MEMBERS-1:0]           respray_error;
   logic [MEMBERS-1:0]           status_live;
   logic [MEMBERS-1:0]           status_ready;
+  logic [MEMBERS-1:0]           status_seen_down;
+  logic [MEMBERS-1:0]           status_reset_carried;
   logic [MEMBERS-1:0]           status_credit_valid;
   logic [MEMBERS-1:0][2:0]      status_credit_channel;
   logic [MEMBERS-1:0][15:0]     status_credit_count;
@@ -131,12 +137,15 @@ module lag_tx #(
     .respray_address      (hub_respray_address),
     .respray_done         (hub_respray_done),
     .respray_resume       (hub_respray_resume),
+    .respray_release      (hub_respray_release),
     .peer_credit          (hub_peer_credit),
     .return_valid         (return_valid),
     .return_flit          (return_flit),
     .return_error         (return_error),
     .return_live          (return_live),
     .return_ready         (return_ready),
+    .return_seen_down     (return_seen_down),
+    .return_reset_carried (return_reset_carried),
     .return_credit_valid  (return_credit_valid),
     .return_credit_channel(return_credit_channel),
     .return_credit_count  (return_credit_count),
@@ -161,12 +170,15 @@ module lag_tx #(
     .hub_respray_address  (hub_respray_address),
     .hub_respray_done     (hub_respray_done),
     .hub_respray_resume   (hub_respray_resume),
+    .hub_respray_release  (hub_respray_release),
     .hub_peer_credit      (hub_peer_credit),
     .return_valid         (return_valid),
     .return_flit          (return_flit),
     .return_error         (return_error),
     .return_live          (return_live),
     .return_ready         (return_ready),
+    .return_seen_down     (return_seen_down),
+    .return_reset_carried (return_reset_carried),
     .return_credit_valid  (return_credit_valid),
     .return_credit_channel(return_credit_channel),
     .return_credit_count  (return_credit_count),
@@ -180,11 +192,14 @@ module lag_tx #(
     .respray_req_address  (respray_req_address),
     .respray_req_done     (respray_req_done),
     .respray_req_resume   (respray_req_resume),
+    .respray_req_release  (respray_req_release),
     .respray_valid        (respray_valid),
     .respray_flit         (respray_flit),
     .respray_error        (respray_error),
     .status_live          (status_live),
     .status_ready         (status_ready),
+    .status_seen_down     (status_seen_down),
+    .status_reset_carried (status_reset_carried),
     .status_credit_valid  (status_credit_valid),
     .status_credit_channel(status_credit_channel),
     .status_credit_count  (status_credit_count),
@@ -231,6 +246,7 @@ module lag_tx #(
       .respray_req_address  (respray_req_address[m]),
       .respray_req_done     (respray_req_done[m]),
       .respray_req_resume   (respray_req_resume[m]),
+      .respray_req_release  (respray_req_release[m]),
       .respray_valid        (respray_valid[m]),
       .respray_data         (respray_flit[m][538:27]),
       .respray_channel      (respray_flit[m][26:24]),
@@ -241,6 +257,8 @@ module lag_tx #(
       .respray_error        (respray_error[m]),
       .status_live          (status_live[m]),
       .status_ready         (status_ready[m]),
+      .status_seen_down     (status_seen_down[m]),
+      .status_reset_carried (status_reset_carried[m]),
       .status_credit_valid  (status_credit_valid[m]),
       .status_credit_channel(status_credit_channel[m]),
       .status_credit_count  (status_credit_count[m]),
@@ -274,5 +292,12 @@ module lag_tx #(
 
   assign ring_out_valid = member_ring_valid[MEMBERS-1];
   assign ring_out_data = member_ring_data[MEMBERS-1];
+
+  // members leave the port reset together
+  always_ff @(posedge clk) begin
+    if (member_rst_n) begin
+      assert (mac_port_reset == '0 || mac_port_reset == '1);
+    end
+  end
 
 endmodule
