@@ -372,6 +372,11 @@ spine edge.
      - 1
      - pulse: go live with no member live, resending own unacknowledged
        entries
+   * - ``respray_req_release``
+     - in
+     - 1
+     - pulse: the port reset has ended, drop ``mac_link_reset`` and
+       ``mac_port_reset``
    * - ``respray_valid``
      - out
      - 1
@@ -401,6 +406,14 @@ spine edge.
      - out
      - 1
      - failed, retrained and enabled, waiting only for its re-spray to end
+   * - ``status_seen_down``
+     - out
+     - 1
+     - the link has been seen down since the core reset
+   * - ``status_reset_carried``
+     - out
+     - 1
+     - the link has gone down while carrying ``mac_port_reset``
    * - ``status_credit_valid``
      - out
      - 1

@@ -615,7 +615,10 @@ the link up it is driven alone until the link drops.
 During a core reset both ``mac_link_reset`` and ``mac_port_reset`` are 1 on
 every member. After the core reset ends, every member keeps both at 1 until
 every link has been seen down and at least one link has gone down while
-carrying ``mac_port_reset``. All members then drop both in the same cycle.
+carrying ``mac_port_reset``. Each member reports both conditions to the hub
+(``status_seen_down``, ``status_reset_carried``), and the hub then sends one
+``respray_req_release`` to every member, so all members drop both in the same
+cycle.
 No member goes live before that, so no flit or report from before the reset
 reaches the far end or the pools after the far end's last clear.
 ``mac_port_reset`` is 1 only in this case. If every link stays dead after a
