@@ -27,3 +27,17 @@ sdc = ["constraints/lag_tx.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/lag_tx.sdc"]
+
+# drivers and loads of every port, and the shift mode's budgets: the
+# specification's budgets bind in func, and shift holds every port to the
+# tightest of them
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
