@@ -131,6 +131,16 @@ package lag_tx_model_pkg;
     int granted[CHANNELS];
     int poisoned_seen;
 
+    // port reset: flits accepted before the core reset ended are old, and one that reaches
+    // the far end between two of its clears is held there until the next clear
+    bit in_port_reset;
+    bit in_core_reset;
+    bit old[int];
+    bit kept_old[int];
+    int base_sequence[CHANNELS];
+    int clears;
+    longint old_kept_between_clears;
+
     function new(int members);
       this.members = members;
       clear_port();
@@ -170,6 +180,8 @@ package lag_tx_model_pkg;
       expected_tail[k] = {last, length};
       if (stale.exists(k))
         stale.delete(k);
+      if (in_core_reset)
+        old[k] = 1;
       if (sequence_number > top_sequence[channel])
         top_sequence[channel] = sequence_number;
       accepted[stream]++;
@@ -201,37 +213,86 @@ package lag_tx_model_pkg;
       return count;
     endfunction
 
-    // flits accepted and not delivered when a port reset starts may be lost
+    // flits accepted and not delivered when a core reset starts may be lost, and the
+    // hub's credits are gone
     function void begin_port_reset();
       foreach (expected_data[k])
-        if (!delivered.exists(k))
+        if (!delivered.exists(k)) begin
           may_lose[k] = 1;
+          old[k] = 1;
+        end
+      foreach (delivered[k])
+        old[k] = 1;
+      for (int c = 0; c < CHANNELS; c++)
+        granted[c] = 0;
+      in_port_reset = 1;
+      in_core_reset = 1;
+      clears = 0;
     endfunction
 
-    // once the far end has cleared, old flits still undelivered are stale and the
-    // delivery order restarts at base for each channel
-    function void far_end_cleared(int base[CHANNELS]);
+    // base is the first sequence of each channel accepted after the core reset
+    function void end_core_reset(int base[CHANNELS]);
+      in_core_reset = 0;
+      base_sequence = base;
+    endfunction
+
+    function bit resetting();
+      return in_port_reset;
+    endfunction
+
+    // at every clear old flits still undelivered become stale, and a flit accepted after the
+    // core reset must not have reached the far end yet, or the clear has lost it
+    function void far_end_cleared();
       int pending[$];
       foreach (expected_data[k])
-        if (!delivered.exists(k))
+        if (!delivered.exists(k) && old.exists(k))
           pending.push_back(k);
+        else if (!old.exists(k) && (delivered.exists(k) || held_data.exists(k)))
+          error($sformatf("channel %0d sequence %0d, accepted after the core reset, was lost to a far-end clear",
+                          k >> 16, k & 16'hFFFF));
+      foreach (delivered[k])
+        if (!old.exists(k) && !expected_data.exists(k))
+          error($sformatf("channel %0d sequence %0d, accepted after the core reset, was lost to a far-end clear",
+                          k >> 16, k & 16'hFFFF));
       foreach (pending[i]) begin
         stale[pending[i]] = 1;
         stale_total++;
         expected_data.delete(pending[i]);
         expected_tail.delete(pending[i]);
+        may_lose.delete(pending[i]);
       end
+      if (clears > 0)
+        old_kept_between_clears += kept_old.size();
+      clears++;
+      kept_old.delete();
       held_data.delete();
       held_tail.delete();
       held_poison.delete();
       delivered.delete();
       delivered_data.delete();
-      may_lose.delete();
       for (int c = 0; c < CHANNELS; c++) begin
-        granted[c] = 0;
-        next_sequence[c] = base[c];
-        top_sequence[c] = base[c] - 1;
+        next_sequence[c] = base_sequence[c];
+        if (top_sequence[c] < base_sequence[c] - 1)
+          top_sequence[c] = base_sequence[c] - 1;
       end
+    endfunction
+
+    // every member dropped mac_port_reset: nothing from before the core reset may be left
+    // at the far end
+    function void port_reset_ended();
+      in_port_reset = 0;
+      if (kept_old.size() > 0)
+        error($sformatf("the far end still holds %0d flits from before the core reset after the port reset",
+                        kept_old.size()));
+      foreach (old[k])
+        if (expected_data.exists(k)) begin
+          stale[k] = 1;
+          stale_total++;
+          expected_data.delete(k);
+          expected_tail.delete(k);
+          may_lose.delete(k);
+        end
+      old.delete();
     endfunction
 
     // far end side: the first copy of a channel and sequence
@@ -239,7 +300,11 @@ package lag_tx_model_pkg;
     function void arrive(int link, int channel, int sequence_number, logic [511:0] data, logic last,
                          logic [5:0] length, logic poison);
       int k = key(channel, sequence_number);
-      if (stale.exists(k)) begin
+      if (in_port_reset && (stale.exists(k) || old.exists(k))) begin
+        kept_old[k] = 1;
+        return;
+      end
+      if (stale.exists(k) || old.exists(k)) begin
         error($sformatf("link %0d: channel %0d sequence %0d, accepted before the far end last cleared, was delivered after it",
                         link, channel, sequence_number));
         return;

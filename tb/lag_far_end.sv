@@ -25,6 +25,22 @@ package lag_far_end_pkg;
     bit down_at_port_reset[LINKS];
     bit trained_in_port_reset[LINKS];
 
+    // beats on their way along each link, lost when the link goes down
+    typedef struct packed {
+      longint due;
+      logic [1:0] number;
+      logic [127:0] data;
+      logic [2:0] channel;
+      logic [15:0] sequence_number;
+      logic last;
+      logic [5:0] length;
+      logic poison;
+      logic sideband_error;
+    } beat_record;
+    int link_delay[LINKS];
+    longint current_cycle;
+    beat_record in_flight[LINKS][$];
+
     // receive side of each link
     int next_beat[LINKS];
     logic [511:0] rx_data[LINKS];
@@ -113,6 +129,7 @@ package lag_far_end_pkg;
     endfunction
 
     function void clear_link(int m);
+      in_flight[m].delete();
       next_beat[m] = 0;
       rx_count[m] = 0;
       ack_sent[m] = 0;
@@ -127,6 +144,27 @@ package lag_far_end_pkg;
         model.error($sformatf("link %0d: beat accepted while the link is down, cycle %0d", m, now));
         return;
       end
+      if (link_delay[m] > 0)
+        in_flight[m].push_back('{now + link_delay[m], number, data, channel, sequence_number, last, length, poison,
+                                 sideband_error});
+      else
+        arrive_beat(m, now, number, data, channel, sequence_number, last, length, poison, sideband_error);
+    endfunction
+
+    function void arrivals(longint now);
+      beat_record b;
+      current_cycle = now;
+      for (int m = 0; m < members; m++)
+        while (in_flight[m].size() > 0 && in_flight[m][0].due <= now) begin
+          b = in_flight[m].pop_front();
+          arrive_beat(m, now, b.number, b.data, b.channel, b.sequence_number, b.last, b.length, b.poison,
+                      b.sideband_error);
+        end
+    endfunction
+
+    function void arrive_beat(int m, longint now, logic [1:0] number, logic [127:0] data, logic [2:0] channel,
+                              logic [15:0] sequence_number, logic last, logic [5:0] length, logic poison,
+                              logic sideband_error);
       beats[m]++;
       if ($isunknown({number, channel, sequence_number, last, length, poison, sideband_error})) begin
         model.error($sformatf("link %0d: beat with unknown sideband at cycle %0d", m, now));
@@ -175,15 +213,15 @@ package lag_far_end_pkg;
       occupancy[c]++;
       if (occupancy[c] > peak_occupancy[c])
         peak_occupancy[c] = occupancy[c];
-      if (occupancy[c] > model.granted[c])
+      if (!port_reset_active && !model.resetting() && occupancy[c] > model.granted[c])
         model.error($sformatf("channel %0d: far end holds %0d flits against a grant of %0d, cycle %0d",
                               c, occupancy[c], model.granted[c], now));
       free_time[c].push_back(now + hold_cycles);
       model.arrive(m, c, rx_sequence[m], rx_data[m], rx_last[m], rx_length[m], rx_poison[m]);
     endfunction
 
-    // a link that is down when a port reset begins may train once with it while no link
-    // has carried it yet, and the far end clears whenever a link goes down carrying it
+    // a link that is down when a port reset begins may train once with it until some link
+    // has gone down carrying it, and the far end clears whenever a link goes down carrying it
     function void links_cycle(logic [LINKS-1:0] link_reset, logic [LINKS-1:0] port_reset);
       bit any_port_reset;
       bit all_clear;
@@ -206,8 +244,6 @@ package lag_far_end_pkg;
 
       for (int m = 0; m < members; m++) begin
         if (link_up[m]) begin
-          if (port_reset[m] === 1'b1)
-            port_reset_carried = 1;
           if (link_reset[m] === 1'b1)
             reset_cycles[m]++;
           else
@@ -218,7 +254,9 @@ package lag_far_end_pkg;
             retrains[m]++;
             clear_link(m);
             if (port_reset[m] === 1'b1) begin
+              port_reset_carried = 1;
               port_resets++;
+              $display("link %0d goes down with the port reset and the far end clears, cycle %0d", m, current_cycle);
               clear_port();
             end
           end
@@ -233,6 +271,7 @@ package lag_far_end_pkg;
               link_up[m] = 1;
               reset_cycles[m] = 0;
               trained_in_port_reset[m] = 1;
+              $display("link %0d trains with the port reset, cycle %0d", m, current_cycle);
             end
           end
         end
@@ -258,6 +297,10 @@ package lag_far_end_pkg;
     // class field's old value across the call that changed it
     function int port_reset_count();
       return port_resets;
+    endfunction
+
+    function int held(int channel);
+      return occupancy[channel];
     endfunction
 
     function bit report_injected(output longint cycle);

@@ -61,7 +61,7 @@ module lag_tx_env #(
   localparam int RESET_SETTLE = 8;
   localparam int RING_SETTLE = 7;
   localparam int RING_TIMEOUT = 200;
-  localparam int PORT_RESET_LIMIT = 400;
+  localparam int PORT_RESET_END_LIMIT = 64;
 
   lag_tx_model model;
   lag_far_end far;
@@ -128,6 +128,11 @@ module lag_tx_env #(
   int port_resets_seen;
   bit port_reset_dropped;
   bit port_reset_split;
+  bit [MEMBERS-1:0] previous_port_reset;
+  bit [MEMBERS-1:0] link_seen_down;
+  int port_resets_at_reset;
+  longint port_reset_due;
+  longint first_accept[2];
 
   bit window_active;
   longint window_cycles;
@@ -206,7 +211,7 @@ module lag_tx_env #(
           model.error($sformatf("mac_link_reset %b mac_port_reset %b in core reset, cycle %0d",
                                 sampled_link_reset, sampled_port_reset, cycle));
       end
-      if (sampled_rst_n && cycle - reset_rise_cycle > RESET_SETTLE) begin
+      if (sampled_rst_n && reset_rise_cycle > reset_fall_cycle && cycle - reset_rise_cycle > RESET_SETTLE) begin
         if ($isunknown({sampled_ready[0], sampled_ready[1], sampled_valid, sampled_link_reset, sampled_port_reset}))
           model.error($sformatf("unknown control output after reset, cycle %0d", cycle));
         if ((sampled_port_reset & ~sampled_link_reset) != '0)
@@ -217,13 +222,16 @@ module lag_tx_env #(
           model.error($sformatf("members dropped mac_port_reset in different cycles (%b), cycle %0d",
                                 sampled_port_reset, cycle));
         end
-        if (sampled_port_reset == '0)
+        if (sampled_port_reset == '0) begin
+          if (!port_reset_dropped)
+            port_reset_end();
           port_reset_dropped = 1;
-        else if (port_reset_dropped)
+        end else if (port_reset_dropped) begin
           model.error($sformatf("mac_port_reset %b after it was dropped, cycle %0d", sampled_port_reset, cycle));
-        else if (cycle - reset_rise_cycle == PORT_RESET_LIMIT)
-          model.error($sformatf("mac_port_reset %b still 1 %0d cycles after the core reset", sampled_port_reset,
-                                PORT_RESET_LIMIT));
+        end else if (port_reset_due >= 0 && cycle - port_reset_due == PORT_RESET_END_LIMIT) begin
+          model.error($sformatf("mac_port_reset %b still 1 %0d cycles after every link was seen down and one went down with it",
+                                sampled_port_reset, PORT_RESET_END_LIMIT));
+        end
       end
 
       // ingress handshakes
@@ -232,6 +240,8 @@ module lag_tx_env #(
           if (!sampled_rst_n && cycle - reset_fall_cycle > RESET_SETTLE)
             model.error($sformatf("in%0d accepted a flit in core reset, cycle %0d", s, cycle));
           model.accept(s, stream_channel[s], stream_sequence[s], stream_data[s], stream_last[s], stream_length[s]);
+          if (first_accept[s] < 0 && sampled_rst_n)
+            first_accept[s] = cycle;
           if (!sampled_rst_n)
             model.allow_loss(stream_channel[s], stream_sequence[s]);
           stream_valid[s] = 0;
@@ -265,11 +275,13 @@ module lag_tx_env #(
         end
         if (after_reset && sampled_valid[m] === 1'b1 && previous_link_reset[m] && link_reset)
           model.error($sformatf("member %0d: sends while it drives mac_link_reset, cycle %0d", m, cycle));
+        if (after_reset && sampled_valid[m] === 1'b1 && sampled_port_reset != '0)
+          model.error($sformatf("member %0d: sends while mac_port_reset is %b, cycle %0d", m, sampled_port_reset, cycle));
         if (after_reset && link_reset && !previous_link_reset[m] && cycle - reset_rise_cycle > RESET_SETTLE + 16) begin
           if (!failure_allowed[m])
             model.error($sformatf("member %0d failed unexpectedly (mac_link_reset), cycle %0d", m, cycle));
         end
-        if (after_reset && previous_link_reset[m] && !link_reset && mac_link_up[m])
+        if (after_reset && previous_link_reset[m] && !link_reset && mac_link_up[m] && !previous_port_reset[m])
           model.error($sformatf("member %0d: mac_link_reset fell while the link was up, cycle %0d", m, cycle));
         if (capture_armed[m] && sampled_valid[m] === 1'b1 && sampled_beat[2*m +: 2] == 0) begin
           capture_armed[m] = 0;
@@ -299,23 +311,22 @@ module lag_tx_env #(
         previous_ready[m] = driven_ready[m] === 1'b1;
         previous_beat[m] = sampled_fields(m);
         previous_link_reset[m] = link_reset;
+        previous_port_reset[m] = sampled_port_reset[m] === 1'b1;
+        if (!mac_link_up[m])
+          link_seen_down[m] = 1;
       end
       if (window_active)
         window_cycles++;
 
       // links and the far end
+      far.arrivals(cycle);
       far.links_cycle(8'(sampled_link_reset), 8'(sampled_port_reset));
       if (far.port_reset_count() != port_resets_seen) begin
-        int base[CHANNELS];
         port_resets_seen = far.port_reset_count();
-        for (int c = 0; c < CHANNELS; c++) begin
-          base[c] = next_sequence[c];
-          for (int s = 0; s < 2; s++)
-            if (stream_valid[s] && stream_channel[s] == c && int'(stream_sequence[s]) < base[c])
-              base[c] = stream_sequence[s];
-        end
-        model.far_end_cleared(base);
+        model.far_end_cleared();
       end
+      if (!port_reset_dropped && port_reset_due < 0 && link_seen_down == '1 && port_resets_seen != port_resets_at_reset)
+        port_reset_due = cycle;
       far.advance(cycle);
 
       // credit latency: the first cycle with in0_ready high after the report's cycle
@@ -561,19 +572,59 @@ module lag_tx_env #(
     ring_write(-1, HUB_GRANT, (32'(count) << 16) | 32'(channel));
   endtask
 
-  task automatic start_resets();
+  // the port reset ends when every member drops mac_port_reset: by then every link must have
+  // been seen down and one must have gone down with it, and the far end holds nothing older
+  function automatic void port_reset_end();
+    if (link_seen_down != '1 || port_resets_seen == port_resets_at_reset)
+      model.error($sformatf("mac_port_reset dropped at cycle %0d with links seen down %b and %0d far-end clears",
+                            cycle, link_seen_down, port_resets_seen - port_resets_at_reset));
+    model.port_reset_ended();
+    for (int c = 0; c < CHANNELS; c++)
+      if (far.held(c) > model.granted[c])
+        model.error($sformatf("channel %0d: far end holds %0d flits against a grant of %0d after the port reset, cycle %0d",
+                              c, far.held(c), model.granted[c], cycle));
+    $display("port reset ended at cycle %0d, %0d cycles after rst_n rose, after %0d far-end clears", cycle,
+             cycle - reset_rise_cycle, port_resets_seen - port_resets_at_reset);
+  endfunction
+
+  task automatic assert_core_reset();
     wait_cycles(1);
     rst_n = 0;
-    ring_rst_n = 0;
     reset_fall_cycle = cycle;
+    model.begin_port_reset();
+    link_seen_down = '0;
+    port_resets_at_reset = port_resets_seen;
+    port_reset_due = -1;
+    port_reset_dropped = 0;
+  endtask
+
+  // rst_n rises a quarter period after an edge, so the next edge is the synchronizer's capture;
+  // base is the first sequence of each channel after the reset, the offered flits included
+  task automatic release_core_reset();
+    int base[CHANNELS];
+    wait_cycles(1);
+    rst_n = 1;
+    port_reset_split = 0;
+    reset_rise_cycle = cycle;
+    first_accept[0] = -1;
+    first_accept[1] = -1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      base[c] = next_sequence[c];
+      for (int s = 0; s < 2; s++)
+        if (stream_valid[s] && stream_channel[s] == c && int'(stream_sequence[s]) < base[c])
+          base[c] = stream_sequence[s];
+    end
+    model.end_core_reset(base);
+  endtask
+
+  task automatic start_resets();
+    assert_core_reset();
+    ring_rst_n = 0;
     wait_cycles(60);
     @(negedge ring_clk);
     ring_rst_n = 1;
     wait_cycles(1);
-    rst_n = 1;
-    port_reset_dropped = 0;
-    port_reset_split = 0;
-    reset_rise_cycle = cycle;
+    release_core_reset();
     repeat (6) @(posedge ring_clk);
   endtask
 
@@ -775,9 +826,10 @@ module lag_tx_env #(
   task automatic test_credit_timeout();
     int member = 3;
     int waited;
+    longint start;
     logic [31:0] value;
-    $display("credit_timeout: the far end stops credit reports on member %0d's link alone under full traffic", member);
-    $display("checks: that member fails by credit timeout within three tick periods, no other member fails, delivery once, pool totals at rest");
+    $display("credit_timeout: the far end stops credit reports on member %0d's link alone under full traffic, then sends reports on link 0 alone, then on every link", member);
+    $display("checks: that member fails by credit timeout within three tick periods, no other member fails, every other member times out with reports on one link, none with reports on every link, delivery once, pool totals at rest");
     bring_up(96, TICK_FAST);
     set_traffic(1);
     wait_cycles(500);
@@ -797,11 +849,44 @@ module lag_tx_env #(
     drain(4000);
     check_pool_totals(1);
     check_pool_totals(6);
+    ring_write(-1, HUB_CONTROL, 1);
+    rejoin(member);
+
+    // every count on link 0 alone: each other member still sees its peers' reports and times out
+    $display("reports on link 0 only, then on every link again");
+    failure_allowed = ALL_MEMBERS & ~8'h01;
+    for (int m = 1; m < MEMBERS; m++)
+      far.report_enable[m] = 0;
+    set_traffic(1);
+    start = cycle;
+    do
+      hub_status(value);
+    while (value[7:0] != 8'h01 && cycle - start < 3000);
+    $display("hub live mask %b %0d cycles after reports went to link 0 alone", value[7:0], cycle - start);
+    if (value[7:0] != 8'h01)
+      model.error($sformatf("hub live mask %b with reports on link 0 alone, expected only member 0 live", value[7:0]));
+    ring_expect(1, MEMBER_STATUS, 32'h22, 32'h33);
+
+    // with every count repeated on every live link, no healthy member times out
+    for (int m = 1; m < MEMBERS; m++)
+      far.report_enable[m] = 1;
+    for (int m = 1; m < MEMBERS; m++)
+      rejoin(m);
+    failure_allowed = '0;
+    wait_cycles(16 * (TICK_FAST + 1));
+    hub_status(value);
+    if (value[7:0] != ALL_MEMBERS)
+      model.error($sformatf("hub live mask %b with reports on every link", value[7:0]));
+    drain(4000);
+    check_pool_totals(2);
   endtask
 
   task automatic test_all_fail();
     bit live;
-    $display("all_fail: every link drops under full traffic, then the links retrain and the ring enables every member");
+    longint beats;
+    longint start;
+    logic [31:0] value;
+    $display("all_fail: every link drops under full traffic, member 0 resumes alone and fails again before the re-spray queue drains, resumes again, then every member returns");
     $display("checks: the port recovers and every unacknowledged flit is delivered once");
     far.ack_delay = 24;
     bring_up(96, TICK_FAST);
@@ -811,14 +896,38 @@ module lag_tx_env #(
     for (int m = 0; m < MEMBERS; m++)
       far.force_down[m] = 1;
     wait_cycles(300);
-    for (int m = 0; m < MEMBERS; m++)
+
+    // member 0 goes live on its own link and the hub starts the others' re-spray through it
+    far.force_down[0] = 0;
+    wait_links_up(8'h01, 400);
+    beats = far.beats[0];
+    ring_write(0, MEMBER_CONTROL, 1);
+    start = cycle;
+    while (far.beats[0] == beats && cycle - start < 3000)
+      wait_cycles(1);
+    if (far.beats[0] == beats)
+      model.error("member 0 did not resume on its own link while no member was live");
+    wait_cycles(24);
+    far.force_down[0] = 1;
+    wait_cycles(40);
+    hub_status(value);
+    $display("member 0 failed again 24 cycles after its first beat on resuming: hub status %h", value);
+    if (value[7:0] != 0 || value[15:8] == 0)
+      model.error($sformatf("member 0 did not fail again with re-spray still pending, hub status %h", value));
+
+    // member 0 resumes a second time, then every other member returns
+    far.force_down[0] = 0;
+    wait_links_up(8'h01, 400);
+    ring_write(0, MEMBER_CONTROL, 1);
+    wait_live(8'h01, 4000, live);
+    for (int m = 1; m < MEMBERS; m++)
       far.force_down[m] = 0;
     wait_links_up(ALL_MEMBERS, 400);
-    for (int m = 0; m < MEMBERS; m++)
+    for (int m = 1; m < MEMBERS; m++)
       ring_write(m, MEMBER_CONTROL, 1);
     wait_live(ALL_MEMBERS, 6000, live);
     if (!live) begin
-      model.error("the port hangs after every member failed: no member went live again");
+      model.error("the port hangs after every member failed: not every member went live again");
       finish_run();
     end
     failure_allowed = '0;
@@ -912,9 +1021,12 @@ module lag_tx_env #(
     logic [31:0] value;
     longint accepted;
     int waited = 0;
-    $display("rebalance: two credits per channel spread by rebalancing under full traffic, then a large grant with one live member");
+    $display("rebalance: two credits per channel and one on channel 7 spread by rebalancing under full traffic, then a large grant with one live member");
     $display("checks: far-end occupancy never above the grant, progress, member pool at most 1023, pool totals at rest");
-    bring_up(2, TICK_FAST);
+    start_resets();
+    configure(0, TICK_FAST);
+    for (int c = 0; c < CHANNELS; c++)
+      grant(c, c == 7 ? 1 : 2);
     set_traffic(1);
     accepted = model.accepted_total;
     wait_cycles(2500);
@@ -925,6 +1037,9 @@ module lag_tx_env #(
     if (accepted < 100)
       model.error("traffic did not move with near-empty pools");
     drain(4000);
+    check_pool_totals(7);
+    check_pool_totals(0);
+    ring_write(-1, HUB_CONTROL, 1);
 
     for (int m = 1; m < MEMBERS; m++) begin
       failure_allowed[m] = 1;
@@ -951,14 +1066,18 @@ module lag_tx_env #(
     if (value != MEMBER_POOL_LIMIT)
       model.error($sformatf("member 0 pool of channel 0 reached %0d, not its cap", value));
 
-    // reports on a full pool spill into the free pool while the channel keeps moving
+    // reports on a full pool spill into the free pool while the channel keeps moving, and
+    // rebalancing steps into a pool one below its cap meet reports in the same cycle
     set_traffic(1, 8'h01);
     progress_check = 1;
-    wait_cycles(1500);
+    waited = 0;
+    for (longint start = cycle; cycle - start < 1500; waited++) begin
+      ring_read(-1, pool_address(0, 0), value);
+      if (value > MEMBER_POOL_LIMIT)
+        model.error($sformatf("member 0 pool of channel 0 holds %0d under traffic", value));
+    end
     progress_check = 0;
-    ring_read(-1, pool_address(0, 0), value);
-    if (value > MEMBER_POOL_LIMIT)
-      model.error($sformatf("member 0 pool of channel 0 holds %0d", value));
+    $display("member 0 pool of channel 0 read %0d times under traffic, last %0d", waited, value);
     drain(4000);
     check_pool_totals(0);
   endtask
@@ -1017,8 +1136,8 @@ module lag_tx_env #(
 
   task automatic test_errors();
     logic [31:0] value;
-    $display("errors: single, double and sideband errors injected over the ring, and a poisoned flit re-sprayed");
-    $display("checks: correction and counters, poison delivered, mac_error discarded, poison kept through re-spray");
+    $display("errors: single, double and sideband errors injected over the ring, a poisoned flit re-sprayed, and a flit with a sideband error re-sprayed");
+    $display("checks: correction and counters, poison delivered, mac_error discarded, poison kept through re-spray, re-spray drop counted");
     bring_up(64, TICK_FAST);
     set_traffic(1);
     wait_cycles(300);
@@ -1084,27 +1203,56 @@ module lag_tx_env #(
     $display("%0d flits re-sprayed from member 0", value);
     if (value == 0)
       model.error("nothing was re-sprayed from member 0");
+
+    // double sideband error in an entry held at the MAC, then re-sprayed: the hub drops it
+    quiesce();
+    model.allow_unknown_loss();
+    far.ready_mode[4] = 1;
+    ring_write(4, MEMBER_INJECT, 32'h2 | (1 << 11) | (20 << 5));
+    arm_capture(4, 0);
+    set_traffic(1);
+    wait_capture(4, 1000);
+    wait_cycles(100);
+    if (captured_error[4] !== 1'b1)
+      model.error("the flit held at member 4 does not carry mac_error");
+    failure_allowed[4] = 1;
+    far.force_down[4] = 1;
+    far.ready_mode[4] = 0;
+    wait_respray_idle(8'h10, 3000);
+    wait_cycles(200);
+    far.force_down[4] = 0;
+    rejoin(4);
+    drain(4000);
+    ring_read(-1, HUB_RESPRAY_DROPS, value);
+    $display("%0d re-spray entries dropped for a sideband error", value);
+    if (value != 1)
+      model.error($sformatf("RESPRAY_DROPS reads %0d after one re-sprayed sideband error, expected 1", value));
+    if (far.error_flits[4] != 0)
+      model.error($sformatf("%0d flits with mac_error reached link 4, which never took a beat", far.error_flits[4]));
     expected_poisoned = 2;
   endtask
 
   task automatic test_core_reset();
     longint accepted_at_release[2];
     longint beats;
+    longint kept_before;
     int ready_edges[2];
-    $display("core_reset: rst_n alone under full traffic, ring reads while the core is in reset, an ingress flit from the first cycle after it");
-    $display("checks: no transfer in reset, mac_link_reset and mac_port_reset, status not ready, no flit before a grant, delivery once after the reset");
+    bit live;
+    logic [31:0] value;
+    $display("core_reset: rst_n alone under full traffic with flits in flight on a link, ring reads while the core is in reset, an ingress flit from the first cycle after it");
+    $display("then a second core reset with one link down, flits in flight on another and one link held up long after the reset");
+    $display("checks: no transfer in reset, ready timing, port-reset barrier, no member live in the port reset, far-end occupancy against the grant, delivery once after each reset");
     bring_up(64, TICK_FAST);
+    far.link_delay[0] = 40;
     set_traffic(1);
     wait_cycles(600);
 
-    // the links take the retrain request at different speeds, and the last one only
-    // after the core reset has ended
+    // link 0 stays up with flits in flight after the first far-end clear, and the last link
+    // takes the retrain request only after the core reset has ended
     for (int m = 0; m < MEMBERS; m++)
-      far.link_reset_delay[m] = m == MEMBERS - 1 ? 700 : 2 + 5 * m;
-    wait_cycles(1);
-    rst_n = 0;
-    reset_fall_cycle = cycle;
-    model.begin_port_reset();
+      far.link_reset_delay[m] = m == 0 ? 300 : m == MEMBERS - 1 ? 700 : 2 + 5 * m;
+    kept_before = model.old_kept_between_clears;
+    assert_core_reset();
     failure_allowed = '1;
     wait_cycles(20);
     ring_expect_status(0, 0, HUB_ID, STATUS_NOT_READY);
@@ -1113,18 +1261,15 @@ module lag_tx_env #(
     while (cycle - reset_fall_cycle < 600)
       wait_cycles(1);
 
-    rst_n = 1;
-    port_reset_dropped = 0;
-    port_reset_split = 0;
-    reset_rise_cycle = cycle;
+    release_core_reset();
     accepted_at_release[0] = model.accepted[0];
     accepted_at_release[1] = model.accepted[1];
-    if (!stream_valid[0])
-      model.error("in0 offers no flit in the first cycle after the core reset");
+    if (!stream_valid[0] || !stream_valid[1])
+      model.error("ingress offers no flit in the first cycle after the core reset");
     $display("in0 offers channel %0d sequence %0d from the first cycle after the reset", stream_channel[0],
              stream_sequence[0]);
 
-    // rising edges from the release of rst_n to the one that raises each ready
+    // counted from the release, ready rises on the sixth edge and the first transfer is on the seventh
     ready_edges[0] = -1;
     ready_edges[1] = -1;
     for (int edges = 1; edges <= 40; edges++) begin
@@ -1134,11 +1279,23 @@ module lag_tx_env #(
       if (in1_ready === 1'b1 && ready_edges[1] < 0)
         ready_edges[1] = edges;
     end
+    $display("in0_ready rose on rising edge %0d and in1_ready on edge %0d after rst_n, first transfers on edges %0d and %0d",
+             ready_edges[0], ready_edges[1], first_accept[0] - reset_rise_cycle, first_accept[1] - reset_rise_cycle);
+    for (int s = 0; s < 2; s++) begin
+      if (ready_edges[s] != 6)
+        model.error($sformatf("in%0d_ready rose on edge %0d after rst_n, the interface gives 6", s, ready_edges[s]));
+      if (first_accept[s] != reset_rise_cycle + 7)
+        model.error($sformatf("in%0d took its first flit on edge %0d after rst_n, the interface gives 7", s,
+                              first_accept[s] - reset_rise_cycle));
+    end
+
+    while (!port_reset_dropped && cycle - reset_rise_cycle < 2000)
+      wait_cycles(1);
     failure_allowed = '0;
-    $display("in0_ready rose on rising edge %0d and in1_ready on edge %0d after rst_n", ready_edges[0], ready_edges[1]);
-    for (int s = 0; s < 2; s++)
-      if (ready_edges[s] != 7)
-        model.error($sformatf("in%0d_ready rose on edge %0d after rst_n, the specification gives 7", s, ready_edges[s]));
+    $display("%0d flits from before the reset reached the far end between two of its clears",
+             model.old_kept_between_clears - kept_before);
+    if (model.old_kept_between_clears == kept_before)
+      model.error("no flit from before the reset was in flight across a far-end clear");
 
     beats = total_beats;
     configure(0, TICK_FAST);
@@ -1151,6 +1308,58 @@ module lag_tx_env #(
     drain(4000);
     ring_expect(-1, HUB_IN0_FLITS, 32'(model.accepted[0] - accepted_at_release[0]));
     ring_expect(-1, HUB_IN1_FLITS, 32'(model.accepted[1] - accepted_at_release[1]));
+
+    // second reset: link 0 is down when it starts and trains once with the port reset, link 1
+    // has flits in flight, and link 7 holds the port reset long after the core reset, while
+    // every member is enabled and every channel granted
+    far.link_delay[1] = 40;
+    set_traffic(1);
+    wait_cycles(300);
+    failure_allowed[0] = 1;
+    far.force_down[0] = 1;
+    wait_cycles(60);
+    for (int m = 0; m < MEMBERS; m++)
+      far.link_reset_delay[m] = m == 0 ? 2 : m == 1 ? 100 : m == MEMBERS - 1 ? 6000 : 150 + 10 * m;
+    kept_before = model.old_kept_between_clears;
+    assert_core_reset();
+    failure_allowed = '1;
+    while (mac_port_reset[0] !== 1'b1 && cycle - reset_fall_cycle < 20)
+      wait_cycles(1);
+    wait_cycles(2);
+    far.force_down[0] = 0;
+    while (cycle - reset_fall_cycle < 600)
+      wait_cycles(1);
+    release_core_reset();
+    accepted_at_release[0] = model.accepted[0];
+    accepted_at_release[1] = model.accepted[1];
+    wait_cycles(40);
+    ring_write(-1, HUB_CONTROL, 1);
+    for (int m = 0; m < MEMBERS; m++)
+      ring_write(m, MEMBER_CONTROL, 1);
+    for (int c = 0; c < CHANNELS; c++)
+      grant(c, 64);
+    hub_status(value);
+    if (value[7:0] != 0)
+      model.error($sformatf("hub live mask %b while the port reset is held", value[7:0]));
+    ring_expect(0, MEMBER_STATUS, 32'h2);
+    ring_expect(MEMBERS - 1, MEMBER_STATUS, 32'h6);
+    $display("link 0 trained %0s with the port reset, %0d flits from before the reset reached the far end between two of its clears",
+             far.trained_in_port_reset[0] ? "once" : "never", model.old_kept_between_clears - kept_before);
+    if (!far.trained_in_port_reset[0])
+      model.error("link 0, down at the second reset, did not train with the port reset");
+    if (model.old_kept_between_clears == kept_before)
+      model.error("no flit from before the second reset was in flight across a far-end clear");
+    if (port_reset_dropped)
+      model.error($sformatf("the port reset ended before link %0d went down", MEMBERS - 1));
+    while (!port_reset_dropped && cycle - reset_rise_cycle < 8000)
+      wait_cycles(1);
+    wait_live(ALL_MEMBERS, 2000, live);
+    failure_allowed = '0;
+    wait_cycles(1500);
+    drain(4000);
+    ring_expect(-1, HUB_IN0_FLITS, 32'(model.accepted[0] - accepted_at_release[0]));
+    ring_expect(-1, HUB_IN1_FLITS, 32'(model.accepted[1] - accepted_at_release[1]));
+    check_pool_totals(2);
   endtask
 
   task automatic test_ring_reset();
@@ -1280,7 +1489,7 @@ module lag_tx_env #(
           expected = member_reset_value(address, defined);
           ring_expect(m, address, expected);
         end
-      ring_expect(m, MEMBER_STATUS, 32'h4);
+      ring_expect(m, MEMBER_STATUS, 32'h6);
       ring_expect_status(node_of(m), 0, 8'h09, STATUS_NO_REGISTER);
     end
 
