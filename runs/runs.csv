@@ -11,3 +11,4 @@ top_place_hub_region,lag_tx,place,-371.5,-12688.1,19.0,,,,
 top_place_scan_stitch,lag_tx,place,19.5,0.0,24.4,,,10197.0,80510
 top_place_02,lag_tx,place,29.1,0.0,23.1,,,10355.1,82925
 top_place_03,lag_tx,place,35.2,0.0,24.4,,,10353.0,82865
+top_place_04,lag_tx,place,27.8,0.0,22.4,,,10184.4,80401
