@@ -14,5 +14,9 @@ repair_timing -setup
 detailed_placement
 check_placement -verbose
 
+# every supply shape joined, so no cell or macro is left unpowered
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 source $scripts/report.tcl
 write_stage 3_place

@@ -21,6 +21,10 @@ repair_timing -setup
 detailed_placement
 check_placement -verbose
 
+# every supply shape joined, so no cell or macro is left unpowered
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $::env(TOP_BUILD)/3_place_setup.rpt
 report_worst_slack -max
