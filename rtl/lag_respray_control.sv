@@ -146,7 +146,11 @@ module lag_respray_control #(
   assign move_valid = state == MOVE;
   assign move_member = current;
   assign active = state != IDLE;
-  assign queue_start = state == MOVE;
+
+  // The queue's own-entry count restarts when the next member is chosen, not
+  // at MOVE, because a resume in the settle wait would otherwise cancel copies
+  // left by the member before it, whose re-spray has already ended.
+  assign queue_start = state == IDLE && |waiting && !resume_valid;
   assign queue_cancel = resume_current;
   assign queue_discard = resume_current || state == DISCARD;
 
@@ -281,6 +285,7 @@ module lag_respray_control #(
       assert ((resume_member & (resume_member - 1'b1)) == '0);
       assert ((resuming & waiting) == '0);
       assert (!queue_cancel || !issue);
+      assert (state != IDLE || outstanding == 3'd0);
     end
   end
 
