@@ -17,3 +17,13 @@ PROVE = eqcheck
 
 -include tools/top.mk
 -include tools/simulation.mk
+
+# every tool that the flow, the bench and CI call must be on the path
+REQUIRED_TOOLS = gatesyn laypnr poppy eqcheck openroad verilator signoff python3
+.PHONY: tools-check
+tools-check:
+	@missing=0; \
+	for tool in $(REQUIRED_TOOLS); do \
+	  if command -v $$tool > /dev/null; then echo "found $$tool"; else echo "missing tool: $$tool"; missing=1; fi; \
+	done; \
+	exit $$missing
