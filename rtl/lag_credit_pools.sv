@@ -36,12 +36,17 @@ module lag_credit_pools #(
   logic [7:0][15:0] last;
 
   // Reports are sorted by channel ahead of the hub return register, so that the
-  // pool stage starts from one registered report per channel. The lowest
-  // member wins and the others are dropped.
+  // pool stage starts from one registered report per channel. When several
+  // members report one channel in the same cycle, the winner rotates among
+  // them and the others are dropped, so the credits spread over their pools
+  // even when the far end sends each count on every link.
   logic [7:0][MEMBERS-1:0]      reported_next;
   logic [7:0]                   report_present_next;
+  logic [7:0][MEMBERS-1:0]      report_later;
+  logic [7:0][MEMBERS-1:0]      report_candidate;
   logic [7:0][MEMBERS-1:0]      report_member_next;
   logic [7:0][15:0]             report_value_next;
+  logic [7:0][MEMBERS-1:0]      report_after;
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
@@ -49,10 +54,25 @@ module lag_credit_pools #(
         reported_next[c][m] = report_valid[m] && report_channel[m] == 3'(c);
       end
       report_present_next[c] = |reported_next[c];
+      report_later[c] = reported_next[c] & report_after[c];
+      report_candidate[c] = |report_later[c] ? report_later[c] : reported_next[c];
       report_value_next[c] = '0;
       for (int m = 0; m < MEMBERS; m++) begin
-        report_member_next[c][m] = reported_next[c][m] && (reported_next[c] & ((MEMBERS'(1) << m) - MEMBERS'(1))) == '0;
+        report_member_next[c][m] = report_candidate[c][m] && (report_candidate[c] & ((MEMBERS'(1) << m) - MEMBERS'(1))) == '0;
         report_value_next[c] = report_value_next[c] | (report_member_next[c][m] ? report_count[m] : 16'd0);
+      end
+    end
+  end
+
+  // round-robin pointer per channel: members above the last winner
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      report_after <= '1;
+    end else begin
+      for (int c = 0; c < 8; c++) begin
+        if (report_present_next[c]) begin
+          report_after[c] <= ~(report_member_next[c] | (report_member_next[c] - MEMBERS'(1)));
+        end
       end
     end
   end
@@ -332,6 +352,11 @@ module lag_credit_pools #(
           assert (!(move_valid && move_member[m]) || (!take[c][m] && pool_add[c][m] == 10'd0 && !rebalance_in[c][m]));
         end
         assert (!(rebalance_free_out[c] && free[c] == 13'd0));
+      end
+      for (int c = 0; c < 8; c++) begin
+        assert ((report_member_next[c] & (report_member_next[c] - MEMBERS'(1))) == '0);
+        assert ((report_member_next[c] & ~reported_next[c]) == '0);
+        assert (report_present_next[c] == (report_member_next[c] != '0));
       end
       assert ((move_member & (move_member - 1'b1)) == '0);
       assert ((in0_member & in1_member) == '0);
