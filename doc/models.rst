@@ -17,18 +17,23 @@ Message model
 ``model/messages.m`` has two members, one channel, two flits with their own
 sequence numbers, a far-end buffer of two slots granted by the ring, replay
 buffers of two entries, links that carry one message each way, and one core
-reset. The hub keeps the member pools, the free pool, the last seen count and
-the re-spray order and queue (one entry). Every member keeps its replay entries,
-its drain position, its link state and the flags that gate rejoin. The far end
-keeps the sequence history, its held flits, the running freed count, and one
-acknowledgment count per link.
+reset. The core reset has a start and an end, and links may drop and train
+between them. The hub keeps the member pools, the free pool, the last seen
+count, the re-spray order and queue (one entry), and the port-reset flag that
+a link has gone down carrying ``mac_port_reset`` since the core reset ended.
+Every member keeps its replay entries, its drain position, its link state and
+the flags that gate rejoin and the port-reset release. The far end keeps the
+sequence history, its held flits, the running freed count, one
+acknowledgment count per link, and per link whether it has made its one
+training during the port reset.
 
 The environment may at any time grant a credit, take a link down or up, disable
 a live member from the ring (which stands for every failure with the link still
-up: credit timeout, acknowledgment timeout and ring disable), apply the core
-reset, and free a far-end slot. Reports may be late, because each link carries
-its own copy of the running count, and a lost report is a report that was never
-sent. A message that arrives in a state that does not expect it is an
+up: credit timeout, acknowledgment timeout and ring disable), start and end
+the core reset, and free a far-end slot. A variant lets the core reset find
+the hub's port-reset flag at either value, as power-up or a scan load may
+leave it. Reports may be late, because each link carries its own copy of the
+running count, and a lost report is a report that was never sent. A message that arrives in a state that does not expect it is an
 assertion: an acknowledgment beyond the flits sent, a re-spray end for a member
 that is not waiting, a second failure of a member whose re-spray has not ended,
 or a replay write without space. Acknowledgment counts are kept relative to
@@ -92,21 +97,41 @@ These rules were settled by the model and belong in the specification:
   live.
 * After a core reset every member keeps ``mac_link_reset`` and
   ``mac_port_reset`` asserted, and its link stays in retrain, until every link
-  is down and at least one link has dropped with ``mac_port_reset`` asserted.
-  A link that was already down may train once with ``mac_port_reset`` asserted
-  while no link has carried it, so that a port whose links were all down is
-  still cleared. The far end clears its history, buffer and freed counts
-  whenever a link drops with ``mac_port_reset`` asserted. Only after this do
-  members go live, so no flit or report from before the reset reaches the far
-  end or the pools after its last clear. A far end that clears only once per
-  port reset is not enough, because a flit from before the reset can still
-  arrive on a link that is up after that one clear (second reset
-  counterexample below).
+  is down at the same time and at least one link has dropped with
+  ``mac_port_reset`` asserted since the core reset ended. The far end clears
+  its history, buffer and freed counts whenever a link drops with
+  ``mac_port_reset`` asserted. Only after this do members go live, so no flit
+  or report from before the reset reaches the far end or the pools after its
+  last clear. A far end that clears only once per port reset is not enough,
+  because a flit from before the reset can still arrive on a link that is up
+  after that one clear (second reset counterexample below).
+* Releasing once every link has been seen down since the reset, without
+  every link being down together, is not enough. A link that was down at the
+  end of the reset trains, carries a freed count sent before another link's
+  drop clears the far end, and delivers it to its member once that member
+  goes live (``messages_release_seen_down``). The RTL releases this way at
+  present.
+* The hub's flag for a drop carrying the port reset is held at 0 during the
+  core reset, and only drops after the reset count. A flag that keeps a 1
+  from power-up or a scan load ends the port reset as soon as every link has
+  been seen down, before the far end has been cleared
+  (``messages_reset_flag_kept``).
+* Any link that is down may train once with ``mac_port_reset`` asserted
+  until some link has dropped carrying it since the core reset ended, so
+  that a port whose links were all down, or all dropped inside the reset, is
+  still cleared. The earlier rule, in which only links down when the reset
+  began may train and any drop with ``mac_port_reset`` ends that chance,
+  hangs the port when a link drops inside the reset, because that drop does
+  not count for the hub (``messages_reset_train_narrow``). The one training counts from the end of
+  the core reset. Counted from its start, links that train and drop again
+  inside the reset have no training left, and the port hangs
+  (``messages_reset_train_in_reset``).
 * The far end must repeat every channel's count on every live link within each
   tick. One report per tick on any one link times a healthy member out.
 
 The model assumes that the MAC holds a link down while ``mac_link_reset`` is
-asserted. A port whose every link stays dead after a core reset never
+asserted, apart from the one training above. A port whose every link stays
+dead after a core reset never
 completes the barrier above, and the ring can only see this as members that do
 not go live.
 
@@ -161,14 +186,24 @@ the pool (third pipeline counterexample below).
 What the models leave out
 -------------------------
 
-Both models use one channel, so reports of different channels never meet on a
-link and the lowest-member rule between simultaneous reports is not exercised
-(the running count makes a dropped report equal to one never sent). The message
-model treats the hub-to-member interface as atomic, so the write pipeline, the
-re-spray read latency and the credit return latency do not appear in it. The
-pipeline model has the write pipeline wait, shortened to two cycles. Poison and sideband errors, the ingress streams and the pick are not
-in the message model. The pipeline model leaves out the re-spray reads and the
-ring, and does not check starvation between ``in1`` and the re-spray queue.
+Both models use one channel and let at most one report reach the pools in a
+cycle, so the choice among several members reporting one channel in one
+cycle is not modelled. The running count makes a dropped report equal to one
+never sent, so the models show that the choice cannot lose credits, but not
+where the credits land. The fault in which every returned credit went to
+member 0's pool and throughput fell is therefore outside both models, and
+only the testbench's congestion run covers the rotating choice.
+
+The message model treats the hub-to-member interface as atomic, so the write
+pipeline, the hub's 8-cycle wait before a re-spray, the re-spray read latency
+and the credit return latency do not appear in it. The pipeline model has
+the write pipeline wait, shortened to two cycles, but no re-spray queue.
+Neither model can therefore show a resume during that wait taking back
+copies of a re-spray that has already ended, and only the testbench's
+all-fail run covers it. Poison and sideband errors, the ingress streams and
+the pick are not in the message model. The pipeline model leaves out the
+re-spray reads and the ring, and does not check starvation between ``in1``
+and the re-spray queue.
 
 Three flits with replay buffers of three entries and two messages per link
 direction had not finished the search after five minutes (36 million states).
@@ -187,7 +222,9 @@ Counterexamples
 
 Each variant below is the rule as first written, kept as a constant that
 ``make model-bad`` switches. Every one fails, and each trace is a testbench
-case.
+case. The cases of ``messages_reset_train_narrow``,
+``messages_reset_train_in_reset`` and ``messages_release_seen_down`` are not
+yet in the testbench, and the last of them fails on the present RTL.
 
 .. list-table::
    :header-rows: 1
@@ -236,6 +273,47 @@ case.
      - Core reset with a flit in flight on one link while another link drops
        first, then check the far-end occupancy against the grant after the
        links return
+   * - ``messages_reset_flag_kept``
+     - The hub's port-reset flag has no reset and also counts drops during
+       the core reset, and only a link that was down when the reset began may
+       train once
+     - Member 1's flit is kept at the far end and both links go down. The
+       core reset finds the flag at 1, as a scan load may leave it, so the
+       port reset ends in the first cycle after the reset with no link having
+       carried it. The far end still holds the flit that no grant accounts
+       for (credits not conserved)
+     - Load the flag with 1 through scan, apply a core reset with every link
+       down and a flit held at the far end, and check that the port reset
+       holds until a link has carried it
+   * - ``messages_reset_train_narrow``
+     - Only a link that was down when the port reset began may train once,
+       and a drop during the core reset ends that chance for every link
+     - Both links are down at the core reset. Link 0 trains and drops again
+       inside the reset, which the hub's flag does not count. No link may
+       train again, no link can carry the port reset, and the port hangs
+       (liveness violated)
+     - Core reset in which a link trains and drops before the reset ends,
+       then check that the port reset still ends and a member goes live
+   * - ``messages_reset_train_in_reset``
+     - Any down link may train once, counted from the start of the core
+       reset
+     - Both links train and drop again inside the core reset. Neither has a
+       training left after it, so no link carries the port reset and the port
+       hangs (liveness violated)
+     - Core reset in which every link trains and drops before the reset ends,
+       then check that the port reset still ends and a member goes live
+   * - ``messages_release_seen_down``
+     - The port reset ends once every link has been seen down since the core
+       reset and one has carried it, as the RTL does now
+     - Member 0 sends a flit before the core reset. Link 1 drops inside the
+       reset and trains after it. The far end keeps and frees member 0's flit
+       and sends the freed count on link 1. Link 0 then drops carrying the
+       port reset and the far end clears. The port reset ends with link 1 up,
+       member 1 goes live and adds the stale count to its pool (hub holds
+       more credits than granted)
+     - Core reset with one link training after the reset and a report on it,
+       then another link dropping, and a check that no credit appears before
+       a grant
    * - ``messages_one_link_report``
      - The far end sends one report per tick on any one live link
      - Member 0 sends a flit. Reports arrive only on link 1, each one pulsing
@@ -278,9 +356,9 @@ Last run
      - Time (s)
    * - ``messages``
      - pass
-     - 3,343,908
-     - 20,245,806
-     - 84
+     - 3,347,285
+     - 20,260,270
+     - 80
    * - ``messages_aging``
      - pass
      - 1,247,298
@@ -290,49 +368,71 @@ Last run
      - pass
      - 1,777,072
      - 41,583,824
-     - 110
+     - 113
    * - ``messages_plan_rejoin``
      - counterexample
-     - 509,789
-     - 2,948,127
+     - 512,864
+     - 2,961,072
      - 12
    * - ``messages_drop_queued_copies``
      - counterexample
-     - 3,495,226
-     - 21,053,494
-     - 86
+     - 3,498,615
+     - 21,068,036
+     - 83
    * - ``messages_reset_per_link``
      - counterexample
-     - 383
-     - 1,110
+     - 579
+     - 1,661
      - 0
    * - ``messages_reset_clear_once``
      - counterexample
-     - 515
-     - 1,628
+     - 836
+     - 2,406
+     - 0
+   * - ``messages_reset_flag_kept``
+     - counterexample
+     - 1,190
+     - 3,913
+     - 0
+   * - ``messages_reset_train_narrow``
+     - counterexample
+     - 3,345,295
+     - 20,251,867
+     - 80
+   * - ``messages_reset_train_in_reset``
+     - counterexample
+     - 3,348,926
+     - 20,266,566
+     - 78
+   * - ``messages_release_seen_down``
+     - counterexample
+     - 10,784
+     - 36,815
      - 0
    * - ``messages_one_link_report``
      - counterexample
-     - 15,284
-     - 88,937
+     - 15,705
+     - 87,192
      - 0
    * - ``pipeline_rebalance_last_credit``
      - counterexample
-     - 124,747
-     - 1,368,775
-     - 4
+     - 112,675
+     - 1,199,518
+     - 3
    * - ``pipeline_alternate_order``
      - counterexample
-     - 21,917
-     - 189,905
-     - 0
+     - 20,686
+     - 177,505
+     - 1
    * - ``pipeline_cap_per_writer``
      - counterexample
-     - 2,946
-     - 22,051
+     - 2,431
+     - 18,900
      - 0
 
-Each checker ran on four threads with 48 GB available. A refuted run stops at
+Giving the core reset a duration and adding the port-reset flags took the
+message model from 3,343,908 to 3,347,285 states, still about 80 s. Each
+checker ran on four threads of a shared machine. A refuted run stops at
 its first counterexample, so its state count changes with thread timing from
 run to run. Each summary line is also written to ``build/model/good.summary``
 and ``build/model/bad.summary``.

@@ -14,6 +14,10 @@ const
   QUEUED_COPIES: 1;
   RESET_BARRIER: true;
   CLEAR_ONCE: false;
+  FLAG_RESET: true;
+  TRAIN_ANY_DOWN: true;
+  ONCE_AFTER_RESET: true;
+  BARRIER_ALL_DOWN: true;
   REPORT_EVERY_LINK: true;
   AGING: false;
   CHECK_LIVENESS: true;
@@ -51,6 +55,7 @@ type
     seen_down: boolean;
     link_reset: boolean;
     port_reset: boolean;
+    trained: boolean;
 
     replay: array[replay_index] of entry;
     used: replay_fill;
@@ -76,7 +81,9 @@ var
   last: count;
   granted: 0..SLOTS;
   resets: 0..CORE_RESETS;
+  in_reset: boolean;
   told: boolean;
+  carried: boolean;
   armed: boolean;
   order: array[order_index] of member;
   order_used: order_fill;
@@ -220,7 +227,6 @@ begin
     freed := 0;
     armed := false;
   endif;
-  told := true;
 end;
 
 procedure keep_or_discard(f: flit);
@@ -244,6 +250,7 @@ begin
     mem[m].seen_down := true;
     mem[m].link_reset := false;
     mem[m].port_reset := false;
+    mem[m].trained := false;
     clear_replay(m);
     clear_timer(m);
     undefine mem[m].down;
@@ -258,7 +265,9 @@ begin
   last := 0;
   granted := 0;
   resets := 0;
-  told := true;
+  in_reset := false;
+  told := false;
+  carried := false;
   armed := true;
   undefine order;
   order_used := 0;
@@ -279,7 +288,7 @@ end;
 
 -- ring and core reset
 rule "ring grant"
-  granted < SLOTS
+  granted < SLOTS & !in_reset
 ==>
 begin
   granted := granted + 1;
@@ -295,51 +304,72 @@ ruleset m: member do
   end;
 end;
 
-rule "core reset"
-  resets < CORE_RESETS
+-- without its reset the hub's port-reset flag keeps what power-up or a scan load left in it
+ruleset left: boolean do
+  rule "core reset"
+    resets < CORE_RESETS & (!FLAG_RESET | !left)
+  ==>
+  begin
+    resets := resets + 1;
+    in_reset := true;
+    told := false;
+    carried := left;
+
+    for m: member do
+      pool[m] := 0;
+      mem[m].live := false;
+      mem[m].done := true;
+      mem[m].seen_down := false;
+      mem[m].trained := !TRAIN_ANY_DOWN & mem[m].link;
+      if RESET_BARRIER then
+        mem[m].link_reset := true;
+        mem[m].port_reset := true;
+      else
+        mem[m].link_reset := mem[m].link;
+        mem[m].port_reset := mem[m].link;
+      endif;
+      clear_replay(m);
+      clear_timer(m);
+    endfor;
+
+    -- a link that is down sees mac_port_reset during the reset itself
+    if CLEAR_ONCE & exists m: member do !mem[m].link endexists then
+      far_end_port_reset();
+    endif;
+    if settled() then
+      armed := true;
+    endif;
+
+    free := 0;
+    last := 0;
+    granted := 0;
+    undefine order;
+    order_used := 0;
+    respray_pointer := 0;
+    respray_queued := false;
+    undefine respray_queue;
+    undefine respray_owner;
+    respray_current := false;
+
+    for f: flit do
+      if status[f] = ACCEPTED then
+        status[f] := DROPPED;
+      endif;
+    endfor;
+  end;
+end;
+
+-- the link levels seen in the first cycle after the reset count as seen down, and a
+-- training inside the reset does not use up the one that the far end may make after it
+rule "core reset ends"
+  in_reset
 ==>
 begin
-  resets := resets + 1;
-  told := false;
-
+  in_reset := false;
   for m: member do
-    pool[m] := 0;
-    mem[m].live := false;
-    mem[m].done := true;
     mem[m].seen_down := !mem[m].link;
-    if RESET_BARRIER then
-      mem[m].link_reset := true;
-      mem[m].port_reset := true;
-    else
-      mem[m].link_reset := mem[m].link;
-      mem[m].port_reset := mem[m].link;
-    endif;
-    clear_replay(m);
-    clear_timer(m);
-  endfor;
-
-  -- a link that is down sees mac_port_reset during the reset itself
-  if CLEAR_ONCE & exists m: member do !mem[m].link endexists then
-    far_end_port_reset();
-  endif;
-  if settled() then
-    armed := true;
-  endif;
-
-  free := 0;
-  last := 0;
-  granted := 0;
-  undefine order;
-  order_used := 0;
-  respray_pointer := 0;
-  respray_queued := false;
-  undefine respray_queue;
-  undefine respray_owner;
-  respray_current := false;
-
-  for f: flit do
-    if status[f] = ACCEPTED then
-      status[f] := DROPPED;
+    if TRAIN_ANY_DOWN & ONCE_AFTER_RESET then
+      mem[m].trained := false;
     endif;
   endfor;
 end;
@@ -356,14 +386,23 @@ ruleset m: member do
     undefine mem[m].up;
     mem[m].up_fill := 0;
 
+    -- drops during the core reset clear the far end but count for neither the hub nor the MAC
     if mem[m].port_reset then
       far_end_port_reset();
+      if !in_reset | !TRAIN_ANY_DOWN then
+        told := true;
+      endif;
+      if !in_reset | !FLAG_RESET then
+        carried := true;
+      endif;
     endif;
 
     if mem[m].live then
       fail(m);
     endif;
-    mem[m].seen_down := true;
+    if !in_reset then
+      mem[m].seen_down := true;
+    endif;
 
     if RESET_BARRIER then
       if !mem[m].port_reset then
@@ -378,26 +417,35 @@ ruleset m: member do
     endif;
   end;
 
-  -- a link held in retrain by mac_link_reset stays down, except that after a core reset
-  -- a link may train once with mac_port_reset asserted until some link has carried it
+  -- a link held in retrain by mac_link_reset stays down, except that during a port reset
+  -- a link that is down may train once with mac_port_reset asserted until some link has
+  -- gone down carrying it since the core reset ended
   rule "link up"
-    !mem[m].link & (!mem[m].link_reset | (RESET_BARRIER & mem[m].port_reset & !told))
+    !mem[m].link
+    & (!mem[m].link_reset | (RESET_BARRIER & mem[m].port_reset & !told & !mem[m].trained))
   ==>
   begin
     mem[m].link := true;
+    if mem[m].link_reset then
+      mem[m].trained := true;
+    endif;
   end;
 end;
 
--- every link is down and some link dropped with mac_port_reset, so the far end has
--- cleared after the last flit or report from before the core reset
+-- every link is down and some link dropped with mac_port_reset since the core reset ended,
+-- so the far end has cleared after the last flit or report from before it
 rule "port reset barrier"
-  RESET_BARRIER & !settled() & told & forall m: member do !mem[m].link endforall
+  RESET_BARRIER & !in_reset & !settled() & carried
+  & forall m: member do mem[m].seen_down & (!BARRIER_ALL_DOWN | !mem[m].link) endforall
 ==>
 begin
   for m: member do
     mem[m].port_reset := false;
     mem[m].link_reset := false;
+    mem[m].trained := false;
   endfor;
+  told := false;
+  carried := false;
 end;
 
 -- member rejoin

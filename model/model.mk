@@ -17,6 +17,10 @@ MODEL_BAD_CHECKS := \
   messages_drop_queued_copies:messages:QUEUED_COPIES=2 \
   messages_reset_per_link:messages:RESET_BARRIER=false \
   messages_reset_clear_once:messages:RESET_BARRIER=false,CLEAR_ONCE=true \
+  messages_reset_flag_kept:messages:FLAG_RESET=false,TRAIN_ANY_DOWN=false \
+  messages_reset_train_narrow:messages:TRAIN_ANY_DOWN=false \
+  messages_reset_train_in_reset:messages:ONCE_AFTER_RESET=false \
+  messages_release_seen_down:messages:BARRIER_ALL_DOWN=false \
   messages_one_link_report:messages:AGING=true,CORE_RESETS=0,CHECK_LIVENESS=false,FLITS=1,REPORT_EVERY_LINK=false \
   pipeline_rebalance_last_credit:credit_pipeline:REBALANCE_MINIMUM=1,REBALANCE_MARGIN=1 \
   pipeline_alternate_order:credit_pipeline:PRIORITY_BIT=false \
