@@ -114,7 +114,8 @@ Plan review
      - serious
      - The outline is sized from the expected routed area, and 62% is
        measured on the routed partition. After the first synthesis gave 42%
-       of the planned cells, the outline went from 19 to 15 rows (129.6 um).
+       of the planned cells, the outline went from 19 to 15 rows (129.6 um),
+       and then to 16 rows for F4 below.
      - utilization check on the routed partition, from the partition's
        first detailed route on
    * - B2
@@ -227,3 +228,151 @@ A second review of the plan, after the fixes above, found these cases.
      - Fixed. A registered priority bit gives the first pick to a slot that
        waited while the other picked, until it has picked.
      - ``test=starve``, credit pipeline model
+
+Review of the changes to the plan
+=================================
+
+The changes made to the plan during design were reviewed in the same way: the
+resume with no member live, the port-reset barrier, credit reports repeated on
+every link, the pool caps, the pick's priority bit, the shorter partition
+outline and the five-cycle drain lead. The priority bit, the pool caps, the
+repeated reports with ``TICK`` of at least 63 and the drain lead were found
+without fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A re-spray ends and the hub selects the next failed member, which
+       starts its 8-cycle wait. The queue still counts the ended re-spray's
+       copies as those of the current member, because the count was cleared
+       only when the pools moved. A resume during the wait takes those copies
+       back, and the flit they carry is lost.
+     - serious
+     - The queue's count of the current member's copies is cleared when the
+       next member is selected. Neither protocol model has the 8-cycle wait,
+       so neither could find this.
+     - ``test=all_fail``, a resume during the wait after a re-spray with
+       copies still queued
+   * - F2
+     - The member's flag for a link that went down carrying the port reset
+       had no reset. A value of 1 left by power-up or a scan load releases
+       the port-reset barrier before any link has carried it, and the far end
+       is never cleared.
+     - serious
+     - The flag is reset during the core reset and is set only by a link
+       that goes down after the reset ends. The far-end contract is widened
+       to match: a link that is down may train once with ``mac_port_reset``
+       until some link has gone down carrying it since the core reset ended.
+     - ``test=core_reset``, message model (``messages_reset_flag_kept``
+       and ``messages_reset_train_narrow``)
+   * - F3
+     - Several members report one channel in one cycle. If the far end sends
+       each changed count on every live link at once, or on the lowest live
+       link, the lowest member always wins, every returned credit lands in
+       member 0's pool, and throughput falls to about 660 bits per cycle.
+     - serious
+     - The accepted report rotates among the members that report the channel
+       in that cycle. The far end also sends changed counts on the live links
+       in turn, but the hub no longer depends on it.
+     - ``test=congestion``, ``tx_bits_per_cycle`` at least 1022 with both
+       far-end report patterns
+   * - F4
+     - At 15 rows the partition placed at 57.2%, 4.8 points below 62%,
+       against the 5 to 8 points that the clock tree, hold buffers and repair
+       usually add.
+     - serious
+     - The outline is 16 rows (129.168 x 138.24 um), and the same growth
+       lands at about 58 to 61%. The top's row pitch is 146.88 um and its die
+       366.336 x 587.52 um.
+     - floorplan check at placement, utilization check on the routed
+       partition
+   * - M1
+     - The corridor count left out the members' scan wiring (256) and
+       ``wr_peer_credit`` (64), overcounted status, and predates the resume
+       and release signals. A recount from the RTL gives about 2,830
+       vertical wires, about 88 um of the 99.36 um spine.
+     - minor
+     - The specification's floorplan section carries the recount, which
+       leaves about 11 um of the spine for its own cells and supplies. It
+       also describes the hub as placed, spread over rows 0 to 2 rather than
+       beside row 0, and clocked from the tap of each register's own row.
+     - top congestion map at global route
+
+Changes from the protocol models
+================================
+
+The protocol models changed the architecture in these places before the RTL
+was written, and again after the changes to the plan above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - What the design does now
+     - Covered by
+   * - P1
+     - Members drop ``mac_port_reset`` one at a time as their own links go
+       down. A member whose link returns first goes live and sends a flit,
+       and a later link's drop clears that flit and its credit at the far
+       end. A far end that clears only once instead keeps a flit from before
+       the reset that was still on a link that was up.
+     - serious
+     - Fixed. The port-reset barrier holds ``mac_link_reset`` and
+       ``mac_port_reset`` on every member until the hub releases all of
+       them in one cycle, and the far end clears whenever a link goes down
+       carrying ``mac_port_reset``.
+     - message model (``messages_reset_per_link``,
+       ``messages_reset_clear_once``), ``test=core_reset``
+   * - P2
+     - A member goes live on its own link while an ended re-spray of its
+       earlier failure still has a copy in the re-spray queue. Taking back
+       every queued copy of the member loses that flit, because the member's
+       replay buffer was emptied at its rejoin.
+     - serious
+     - Fixed. A resume takes back only the queued copies of the re-spray in
+       progress. Copies of ended re-sprays are written, and the far end
+       discards any duplicate.
+     - message model (``messages_drop_queued_copies``), ``test=all_fail``
+   * - P3
+     - A report and a rebalancing step add to one member pool in one cycle.
+       With the cap judged on each addition alone, a pool one below the cap
+       wraps to zero.
+     - serious
+     - Fixed. The cap of 1023 applies to the sum of every addition of the
+       cycle, and the part above it joins the free pool.
+     - credit pipeline model (``pipeline_cap_per_writer``),
+       ``test=rebalance``
+   * - P4
+     - After F2, every link trains and drops again inside the core
+       reset. If a training inside the reset used up the one training that a
+       down link may make, no link could carry the port reset after the
+       reset, and the port would hang.
+     - serious
+     - Fixed in the far-end contract. A link may make its one training after
+       the core reset ends whatever it did during the reset.
+     - message model (``messages``, deadlock found before the rule was
+       stated)
+   * - P5
+     - The hub releases the port reset once every link has been seen down
+       since the core reset. A link that was down at the end of the reset
+       trains once, the far end repeats a freed count on it, and then another
+       link drops carrying the port reset and the far end clears. The release
+       follows while the first link is still up, its member goes live, and the
+       report sent before the clear adds credits that the far end no longer
+       has.
+     - serious
+     - Open in the RTL. The release must wait until every link is down at
+       the same time, with at least one link having carried the port reset
+       since the core reset ended.
+     - message model (``messages_release_seen_down`` refutes the present
+       release), ``test=core_reset`` once the release is fixed

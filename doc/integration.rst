@@ -45,8 +45,8 @@ One netlist and one abstract of ``lag_member`` serve all eight copies. East
 copies are placed in ``R0`` and west copies in ``MY``, so every copy has its
 spine edge toward the spine. In ``R0`` the spine edge is the west edge of the
 abstract and carries every pin except the MAC pins, on M4 and on the free M6
-tracks. The MAC pins are on the east (outer) edge. The outline is 129.168 um
-wide and 129.6 um tall, and the port is 366.336 um by 552.96 um.
+tracks. The MAC pins are on the east (outer) edge. The sizes of the outline
+and of the port are given in the specification (Floorplan).
 
 The origin of every copy lies on the 8.64 um vertical and 0.432 um horizontal
 grid of the port, and the port's track offsets are zero, so every copy lands
@@ -68,10 +68,10 @@ Power
 
 The port has one supply, ``VDD`` and ``VSS``. The top's mesh on M8 and M9
 connects down to the partitions' M5 straps and minimum-width M6 lines. The
-chip feeds the port from a bump grid at 40 um pitch, about 120 bumps over
-the port. The port's static IR drop is at most 3% per rail, shared as 1.0% in
-the partition and 2.0% at the top, from the M8 and M9 mesh down. The chip's
-own drop above M9 is not part of that budget.
+chip feeds the port from a bump grid at 40 um pitch. The port's static IR
+drop is at most 3% per rail, shared as 1.0% in the partition and 2.0% at the
+top, from the M8 and M9 mesh down. The chip's own drop above M9 is not part
+of that budget.
 
 Clocks, resets and test
 =======================
@@ -94,25 +94,12 @@ at most about 400 flops, each within one clock domain. Chain 31, and chain
 Far-end contract
 ================
 
-The MAC and the far end must keep these rules, or credits and
-acknowledgments go out of step.
-
-* On ``mac_link_reset`` the MAC takes the link down and retrains it.
-* The MAC keeps its link down while ``mac_link_reset`` is 1, except that a
-  link that is down when a port reset begins may train once to carry
-  ``mac_port_reset`` while no link has yet carried it.
-* The far end clears its buffers, sequence history and freed counts whenever
-  a link goes down while carrying ``mac_port_reset``, and on no other
-  retrain.
-* The far end repeats the running freed-slot count of every channel on every
-  live link at least once in every 64 cycles, even when unchanged.
-* It acknowledges every flit received on a link, cumulatively and in order
-  from that link's last retrain, whether kept, duplicate, poisoned or sent
-  with ``mac_error``.
-* It keeps the first copy of each channel and sequence, discards later
-  copies, counts one freed slot for each kept flit, and frees none for a
-  flit sent with ``mac_error``.
-* It discards a flit cut short by a failure.
+The MAC and the far end must keep the rules of the far-end contract
+(Temagami-LAG specification, Far-end contract), or credits and
+acknowledgments go out of step. The port-reset rules seen at the MAC ports
+are in the interface document (Temagami-LAG interface, Link and port reset).
+On ``mac_link_reset`` the MAC takes the link down and retrains it, and the
+far end discards a flit cut short by a failure.
 
 Software must grant each channel its far-end buffer through ``GRANT`` after
 every core reset, at most 8191 credits per channel, and enable each member

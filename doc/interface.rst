@@ -228,10 +228,11 @@ Credit reports
 report carries a channel and that channel's running count of freed slots since
 the last port reset, modulo 2^16. The far end may send it on any live link and
 must repeat the count of every channel on every live link at least once in
-every 64 cycles, even when it has not changed. The hub accepts a report whose
-count differs from the last accepted count of that channel by 1 to 32767
-modulo 2^16, and ignores the rest. A report on a member that is not live is
-ignored by that member.
+every 64 cycles, even when it has not changed. It sends a changed count on
+the live links in turn, although the hub does not depend on that. The hub
+accepts a report whose count differs from the last accepted count of that
+channel by 1 to 32767 modulo 2^16, and ignores the rest. A report on a member
+that is not live is ignored by that member.
 
 Acknowledgments
 ---------------
@@ -257,13 +258,21 @@ drive it.
 
 ``mac_port_reset`` is 1 only with ``mac_link_reset`` after a core reset.
 During a core reset both are 1 on every member. After it every member holds
-both at 1 until every link has been seen down and at least one link has gone
-down while carrying ``mac_port_reset``, and then all members drop both in the
-same cycle. The MAC keeps its link down while ``mac_link_reset`` is 1, except
-that a link that is down when the port reset begins may train once with
-``mac_port_reset`` while no link has yet carried it. The far end clears its
-buffers, sequence history and freed counts whenever a link goes down while
-carrying ``mac_port_reset``, and on no other retrain.
+both at 1 until every link is down at the same time and at least one link
+has gone down while carrying ``mac_port_reset`` since the core reset ended,
+and then all members drop both in the same cycle. A link that goes down
+during the core reset does not count. The MAC keeps its link down while
+``mac_link_reset`` is 1, except that any link that is down may train once
+with ``mac_port_reset`` until some link has gone down carrying it since the
+core reset ended. A training during the core reset does not count as that
+one. The far end clears its buffers, sequence history and freed counts
+whenever a link goes down while carrying ``mac_port_reset``, and on no other
+retrain.
+
+Note that the RTL does not yet wait for every link to be down at the same
+time. It drops both outputs once every link has been seen down since the
+core reset, which the message model refutes (Temagami-LAG design review,
+Changes from the protocol models).
 
 Resets at the ports
 ===================
@@ -413,7 +422,8 @@ spine edge.
    * - ``status_reset_carried``
      - out
      - 1
-     - the link has gone down while carrying ``mac_port_reset``
+     - the link has gone down while carrying ``mac_port_reset`` since the core
+       reset ended, 0 during the core reset
    * - ``status_credit_valid``
      - out
      - 1
@@ -736,10 +746,12 @@ follows.
        the free pool. The rebalancing guard (source at least 2 and at least 2
        above the destination) keeps the pool from going below zero, and a step
        is dropped in a cycle in which a report of its channel arrives.
-   * - two reports of one channel in one cycle
-     - The lowest-numbered member's report is accepted and the other is
-       dropped. It costs nothing, because a later report carries the running
-       count.
+   * - two or more reports of one channel in one cycle
+     - One is accepted and the others are dropped. The accepted member
+       rotates among those that report the channel in that cycle, by the
+       round-robin rule of the specification (Temagami-LAG specification,
+       Credits). A dropped report costs nothing, because a later report
+       carries the running count.
    * - credit report on a member that is not live
      - Ignored by the member. A report already on its way to the hub when the
        hub sees the member not live joins the free pool.
@@ -765,6 +777,10 @@ follows.
      - The re-spray ends, its queued copies are taken back and its reads in
        flight are discarded, because the member resends those entries.
        Copies left by earlier re-sprays are still written.
+   * - resume during the 8-cycle wait that starts a member's re-spray
+     - No copy is taken back, because none of that re-spray has been read.
+       Copies still queued from the re-spray that ended before the wait are
+       written.
    * - several members ready while no member is live
      - The oldest in failure order resumes, and the next resume waits until
        that member shows live.

@@ -404,8 +404,14 @@ member ``m`` forms ``d = n - last[c]`` modulo 2^16.
 
 A lost or late report costs nothing, because the next report on any link
 carries the whole count. At most one report per channel is accepted in a
-cycle. When several members deliver a report of one channel in one cycle, the
-lowest-numbered member's report is accepted and the others are dropped.
+cycle. When several members deliver a report of one channel in one cycle,
+a round-robin pointer per channel chooses among them. The report taken is
+that of the lowest-numbered reporting member above the member taken last for
+that channel, or of the lowest-numbered reporting member if none is above it,
+and the others are dropped before their counts are compared. The pointer
+starts below member 0 after a core reset. So a far end that sends each
+changed count on every live link at once still spreads the returned credits
+over the members' pools.
 
 In each cycle every member pool is updated once, from its registered value,
 in this order: the accepted report is added, the pick's credit is taken, and
@@ -586,7 +592,10 @@ its unacknowledged count. If the member was being re-sprayed, the hub ends
 that re-spray, takes back the queued copies of it and discards its reads
 still in flight, because the member resends those entries itself. Copies left
 in the queue by earlier re-sprays are still written, and the far end discards
-any duplicate.
+any duplicate. The queue counts the copies of the re-spray in progress, and
+the count is cleared when the hub selects the next failed member, so a resume
+during that member's 8-cycle wait takes back no copy of the re-spray that has
+ended.
 
 A failed member with no unacknowledged entry gets ``respray_req_done`` when it
 reaches the head of the failure order, even while no member is live.
@@ -614,16 +623,27 @@ the link up it is driven alone until the link drops.
 
 During a core reset both ``mac_link_reset`` and ``mac_port_reset`` are 1 on
 every member. After the core reset ends, every member keeps both at 1 until
-every link has been seen down and at least one link has gone down while
-carrying ``mac_port_reset``. Each member reports both conditions to the hub
-(``status_seen_down``, ``status_reset_carried``), and the hub then sends one
-``respray_req_release`` to every member, so all members drop both in the same
-cycle.
-No member goes live before that, so no flit or report from before the reset
-reaches the far end or the pools after the far end's last clear.
-``mac_port_reset`` is 1 only in this case. If every link stays dead after a
-core reset, no link carries the port reset, so it does not end and the ring
-sees every member stay failed.
+every link is down at the same time and at least one link has gone down while
+carrying ``mac_port_reset`` since the core reset ended. The hub then sends
+one ``respray_req_release`` to every member, so all members drop both in the
+same cycle. No member goes live before that, so no flit or report from before
+the reset reaches the far end or the pools after the far end's last clear.
+``mac_port_reset`` is 1 only in this case.
+
+Each member reports to the hub a flag that its link has gone down while
+carrying ``mac_port_reset`` since the core reset ended
+(``status_reset_carried``). The flag is held at 0 during the core reset, so a
+value left by power-up or a scan load cannot end the port reset, and a link
+that drops during the reset does not set it. Such a link may train again
+after the reset (see Far-end contract). If every link stays dead after a core
+reset, no link carries the port reset, so it does not end and the ring sees
+every member stay failed.
+
+Note that the RTL does not yet meet the first condition. Each member also
+reports that its link has been seen down since the core reset
+(``status_seen_down``), and the hub releases when that is 1 on every member
+and ``status_reset_carried`` on any, whether or not every link is still down
+(Temagami-LAG design review, Changes from the protocol models).
 
 Configuration ring
 ==================
@@ -650,12 +670,14 @@ model keeps them.
 * On a retrain without a port reset it keeps its buffers, its sequence history
   and its freed counts. It clears them whenever a link goes down while
   carrying ``mac_port_reset``.
-* The MAC keeps its link down while ``mac_link_reset`` is 1. A link that is
-  down when a port reset begins may train once with ``mac_port_reset`` while
-  no link has yet carried it, so that a port whose links were all down is
-  still cleared.
+* The MAC keeps its link down while ``mac_link_reset`` is 1, except that
+  any link that is down may train once with ``mac_port_reset`` until some
+  link has gone down carrying it since the core reset ended. A training
+  during the core reset does not count as that one. This lets a port whose
+  links were all down, or all dropped during the reset, still be cleared.
 * It repeats the running count of every channel on every live link at least
-  once in every 64 cycles, even when unchanged.
+  once in every 64 cycles, even when unchanged, and sends a changed count on
+  the live links in turn. The hub does not depend on the order.
 * It acknowledges and discards a flit sent with ``mac_error`` and frees no
   slot for it.
 
@@ -692,6 +714,14 @@ specification.
   end that clears only once lets a flit from before the reset, still on a
   link that is up, be kept after the clear. Holding the port reset on every
   member until every link is down closes both.
+* Every link must be down at the same time when the port reset ends. A
+  release once every link has merely been seen down since the reset lets a
+  link that trained during the port reset carry a report sent before the far
+  end's last clear to a member that has just gone live.
+* The one training that a down link may make during the port reset counts
+  from the end of the core reset. If a training inside the reset counted,
+  links that all train and drop again inside it leave no link to carry the
+  port reset, and the port hangs.
 * When a report and a rebalancing step add to one member pool in one cycle,
   the cap of 1023 applies to their sum, and the part above it joins the free
   pool.
@@ -748,7 +778,10 @@ The outline is sized from the routed area, because 62% utilization is
 measured on the routed partition (cells with scan, hold buffers, clock tree
 and taps, and the macros, over the core). The core fills the outline. The
 plan sized it for 33,000 cells. The first synthesis gave 13,765 cells, so the
-outline was cut from 19 to 15 rows of 8.64 um before RTL freeze.
+outline was cut from 19 to 15 rows of 8.64 um. The partition then placed at
+57.2% in 15 rows, only 4.8 points below 62%, while the clock tree, hold
+buffers and repair usually add 5 to 8 points, so the outline was set to 16
+rows before RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -762,24 +795,24 @@ outline was cut from 19 to 15 rows of 8.64 um before RTL freeze.
      - 2,282
    * - standard cells placed, with scan and taps
      -
-     - about 2,860
+     - about 2,900
    * - standard cells routed, with clock tree and hold buffers
      - about 6,500
-     - about 3,700 (estimate)
+     - about 3,740 to 4,240 (estimate)
    * - macros (9 x 16.72 x 42 + 8.36 x 42)
      - 6,671
      - 6,671
    * - core at 62%
      - about 21,240
-     - about 16,740
+     - about 16,800 to 17,600
    * - outline
      - 129.168 x 164.16 = 21,204
-     - 129.168 x 129.6 = 16,740
+     - 129.168 x 138.24 = 17,856
 
-The outline is 129.168 um wide (299 x 0.432 um) and 129.6 um tall (15 x
-8.64 um), with its long side on the spine. It holds 480 rows of 2,392 sites.
-The partition placed at 56.9% utilization in this outline, and the clock
-tree, hold buffers and repair are expected to bring it near 62% when routed.
+The outline is 129.168 um wide (299 x 0.432 um) and 138.24 um tall (16 x
+8.64 um), with its long side on the spine. It holds 512 rows of 2,392 sites.
+The cells placed in 15 rows take 53.6% of this outline, and the usual growth
+to the routed partition brings it to about 58 to 61%.
 
 Heights, row pitches and channels are multiples of 8.64 um and widths are
 multiples of 0.432 um, at both levels. 8.64 um is the least common multiple of
@@ -794,13 +827,13 @@ The ten macros stand in two rows of five at the north and south ends of the
 partition, set back about 20 um from the spine edge. A 256x64 macro is 16.72
 um wide and 42 um tall with its pins on one 42 um edge. Macros in each row are
 mirrored in pairs so that two pin edges share one pin channel, which opens
-onto the logic band between the rows (45.6 um tall).
+onto the logic band between the rows (54.24 um tall).
 
 The spine-edge pins (about 1,200: write, re-spray request, re-spray data,
 status, ring, clocks, resets and scan) use M4 and the free two thirds of M6
 over the full edge. M4 has 20.8 tracks per um and the free M6 10.4, so at
 half of those tracks the edge holds about 15 pins per um, and the pins need
-about 77 um of the 129.6 um edge. They reach past the logic band into the
+about 77 um of the 138.24 um edge. They reach past the logic band into the
 setback beside the macro rows. The MAC pins (about 190) sit on the outer edge
 opposite the logic band.
 
@@ -808,19 +841,48 @@ Top
 ---
 
 The four pairs stack north from an 8.64 um channel at the south edge, with
-8.64 um channels between rows, so the row pitch is 138.24 um (16 x 8.64 um)
-and the die is 552.96 um tall. The die is 366.336 um wide: two partitions of
+8.64 um channels between rows, so the row pitch is 146.88 um (17 x 8.64 um)
+and the die is 587.52 um tall. The die is 366.336 um wide: two partitions of
 129.168 um, a spine of 99.36 um and a strip of 4.32 um at each die edge for
 the top's MAC port buffers. West copies use the ``MY`` orientation of the one
 abstract, so their spine edge faces east.
 
-The spine width is set by its vertical wires. The corridor carries about
-2,650 of them: three north-bound source buses of about 540, the south-bound
-re-spray bus of about 540, status (8 x 40), re-spray requests (8 x 10), and
-about 90 for hub control, ring, resets and scan. On M3, M5 and M7 at half
-their tracks (13.9, 10.4 and 7.8 wires per um) they need about 83 um, which
-leaves about 17 um of the spine for its own cells and supplies. The hub
-occupies the spine beside row 0.
+The spine width is set by its vertical wires. Counted from the RTL at the
+south end of the corridor, where every group passes, there are about 2,830.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Group
+     - Wires
+   * - source buses ``in0``, ``in1`` and re-spray (3 x 539 with poison, and
+       their valid bits)
+     - 1,620
+   * - row selects (8 x 2)
+     - 16
+   * - returned re-spray bus (539 with valid and error)
+     - 541
+   * - status (8 x 26)
+     - 208
+   * - re-spray requests, shared address, done, resume and release
+     - 33
+   * - ``wr_peer_credit`` (8 x 8)
+     - 64
+   * - members' scan chains (8 x 16, in and out)
+     - 256
+   * - ring, resets and test control
+     - about 90
+
+On M3, M5 and M7 at half their tracks (13.9, 10.4 and 7.8 wires per um) they
+need about 88 um, which leaves about 11 um of the spine for its own cells and
+supplies.
+
+The hub is not bound to a region of the spine. In the top's placement, made
+in the 15-row outline, its cells spread along the spine from about 50 um to
+350 um above the south edge, over rows 0 to 2, with half of them above about
+215 um, close to the corridor registers and partition pins that they drive.
+The corridor's cells lie mostly between 170 um and 350 um.
 
 Power
 =====
@@ -849,7 +911,7 @@ so the partition's M6 supply wires are minimum-width lines on free tracks, or
 its supply pins are on M5. IR analysis takes 3 mW for each
 ``fakeram_256x64`` and 1.5 mW for each ``fakeram7_256x32`` (28.5 mW per
 partition) with the workload run's activity for the logic, and feeds the top
-from a bump grid at 40 um pitch, about 120 bumps over the die.
+from a bump grid at 40 um pitch, about 130 bumps over the die.
 
 Clock tree
 ==========
@@ -857,12 +919,15 @@ Clock tree
 ``clk`` enters at the south end and runs up the spine to the root of the top's
 tree at the spine's centre, between rows 1 and 2. From the root the tree
 branches to a point between rows 0 and 1 and a point between rows 2 and 3,
-one row pitch (138.24 um) away, and from each of these to the taps of its two
+one row pitch (146.88 um) away, and from each of these to the taps of its two
 rows, half a row pitch further, so every tap has the same wire from the root.
 Wire delay does not scale between corners as buffer delay does, so equal wire
 keeps the taps balanced at both corners. Each tap drives its row's corridor
-registers and the clock pins of its two partitions. The hub's registers are
-driven from the row 0 tap.
+registers and the clock pins of its two partitions. Because the hub spreads
+over rows 0 to 2, its registers are driven from the tap of the row beside
+which each is placed, not from the row 0 tap alone. The top's clock tree has
+not been built yet, so this assignment and its skew against the partitions
+are not yet checked.
 
 The top's tree is balanced at each corner against the insertion delay of the
 routed partition, taken from the partition's timing views. Those views are
