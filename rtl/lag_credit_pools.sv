@@ -42,11 +42,25 @@ module lag_credit_pools #(
   // even when the far end sends each count on every link.
   logic [7:0][MEMBERS-1:0]      reported_next;
   logic [7:0]                   report_present_next;
-  logic [7:0][MEMBERS-1:0]      report_later;
-  logic [7:0][MEMBERS-1:0]      report_candidate;
   logic [7:0][MEMBERS-1:0]      report_member_next;
   logic [7:0][15:0]             report_value_next;
   logic [7:0][MEMBERS-1:0]      report_after;
+  logic [7:0][MEMBERS-1:0]      report_after_next;
+
+  // Precedence comes from the registered pointer alone, so the reports pass
+  // the same depth of logic as with a fixed order: members above the last
+  // winner first, then the rest, each in member order.
+  logic [7:0][MEMBERS-1:0][MEMBERS-1:0] ahead;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      for (int m = 0; m < MEMBERS; m++) begin
+        for (int j = 0; j < MEMBERS; j++) begin
+          ahead[c][m][j] = j != m && ((report_after[c][j] && !report_after[c][m]) || (report_after[c][j] == report_after[c][m] && j < m));
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
@@ -54,12 +68,16 @@ module lag_credit_pools #(
         reported_next[c][m] = report_valid[m] && report_channel[m] == 3'(c);
       end
       report_present_next[c] = |reported_next[c];
-      report_later[c] = reported_next[c] & report_after[c];
-      report_candidate[c] = |report_later[c] ? report_later[c] : reported_next[c];
       report_value_next[c] = '0;
       for (int m = 0; m < MEMBERS; m++) begin
-        report_member_next[c][m] = report_candidate[c][m] && (report_candidate[c] & ((MEMBERS'(1) << m) - MEMBERS'(1))) == '0;
+        report_member_next[c][m] = reported_next[c][m] && (reported_next[c] & ahead[c][m]) == '0;
         report_value_next[c] = report_value_next[c] | (report_member_next[c][m] ? report_count[m] : 16'd0);
+      end
+      for (int m = 0; m < MEMBERS; m++) begin
+        report_after_next[c][m] = 1'b0;
+        for (int j = 0; j < m; j++) begin
+          report_after_next[c][m] = report_after_next[c][m] | report_member_next[c][j];
+        end
       end
     end
   end
@@ -71,7 +89,7 @@ module lag_credit_pools #(
     end else begin
       for (int c = 0; c < 8; c++) begin
         if (report_present_next[c]) begin
-          report_after[c] <= ~(report_member_next[c] | (report_member_next[c] - MEMBERS'(1)));
+          report_after[c] <= report_after_next[c];
         end
       end
     end
