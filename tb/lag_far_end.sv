@@ -4,6 +4,11 @@ package lag_far_end_pkg;
 
   localparam int LINKS = 8;
 
+  // which live links carry a changed count
+  localparam int REPORT_IN_TURN = 0;
+  localparam int REPORT_EVERY_LINK = 1;
+  localparam int REPORT_LOWEST_LINK = 2;
+
   class lag_far_end;
 
     int members;
@@ -22,8 +27,10 @@ package lag_far_end_pkg;
     int port_resets;
     bit port_reset_active;
     bit port_reset_carried;
+    bit core_reset_over;
     bit down_at_port_reset[LINKS];
     bit trained_in_port_reset[LINKS];
+    longint trained_after_reset[LINKS];
 
     // beats on their way along each link, lost when the link goes down
     typedef struct packed {
@@ -79,6 +86,7 @@ package lag_far_end_pkg;
     logic [15:0] reported[CHANNELS];
     int report_link[CHANNELS];
     int repeat_period = 48;
+    int report_mode = REPORT_IN_TURN;
     int repeat_channel[LINKS];
     int inject_link = -1;
     int inject_channel;
@@ -220,6 +228,15 @@ package lag_far_end_pkg;
       model.arrive(m, c, rx_sequence[m], rx_data[m], rx_last[m], rx_length[m], rx_poison[m]);
     endfunction
 
+    // Drops in the core reset do not count towards the end of the port reset, so once the
+    // core logic is out of reset every link that is down may train once more with it.
+    function void core_reset_ended();
+      core_reset_over = 1;
+      port_reset_carried = 0;
+      for (int m = 0; m < members; m++)
+        trained_in_port_reset[m] = 0;
+    endfunction
+
     // a link that is down when a port reset begins may train once with it until some link
     // has gone down carrying it, and the far end clears whenever a link goes down carrying it
     function void links_cycle(logic [LINKS-1:0] link_reset, logic [LINKS-1:0] port_reset);
@@ -234,6 +251,7 @@ package lag_far_end_pkg;
       if (!port_reset_active && any_port_reset) begin
         port_reset_active = 1;
         port_reset_carried = 0;
+        core_reset_over = 0;
         for (int m = 0; m < members; m++) begin
           down_at_port_reset[m] = !link_up[m];
           trained_in_port_reset[m] = 0;
@@ -266,12 +284,17 @@ package lag_far_end_pkg;
             if (link_reset[m] === 1'b0) begin
               link_up[m] = 1;
               reset_cycles[m] = 0;
-            end else if (port_reset_active && port_reset[m] === 1'b1 && !port_reset_carried && down_at_port_reset[m]
-                         && !trained_in_port_reset[m]) begin
+            end else if (port_reset_active && port_reset[m] === 1'b1 && !port_reset_carried
+                         && (down_at_port_reset[m] || core_reset_over) && !trained_in_port_reset[m]) begin
               link_up[m] = 1;
               reset_cycles[m] = 0;
               trained_in_port_reset[m] = 1;
-              $display("link %0d trains with the port reset, cycle %0d", m, current_cycle);
+              if (core_reset_over) begin
+                trained_after_reset[m]++;
+                $display("link %0d trains with the port reset after the core reset, cycle %0d", m, current_cycle);
+              end else begin
+                $display("link %0d trains with the port reset, cycle %0d", m, current_cycle);
+              end
             end
           end
         end
@@ -284,7 +307,7 @@ package lag_far_end_pkg;
     function int next_report_link();
       for (int i = 0; i < LINKS; i++) begin
         int m;
-        m = (report_turn + i) % members;
+        m = report_mode == REPORT_LOWEST_LINK ? i % members : (report_turn + i) % members;
         if (link_up[m] && report_enable[m]) begin
           report_turn = (m + 1) % members;
           return m;
@@ -325,6 +348,7 @@ package lag_far_end_pkg;
       int chosen;
       bit allowed;
       logic [15:0] delayed;
+      bit sent[CHANNELS];
 
       for (int channel = 0; channel < CHANNELS; channel++) begin
         allowed = !frozen;
@@ -345,6 +369,8 @@ package lag_far_end_pkg;
           reported[channel] = freed[channel];
       end
 
+      for (int channel = 0; channel < CHANNELS; channel++)
+        sent[channel] = 0;
       for (int m = 0; m < members; m++) begin
         ack_history[m][now & 63] = rx_count[m];
         delayed = ack_history[m][(now - ack_delay) & 63];
@@ -366,16 +392,22 @@ package lag_far_end_pkg;
             repeat_channel[m] = (repeat_channel[m] + 1) % CHANNELS;
           end
           for (int channel = 0; channel < CHANNELS; channel++)
-            if (chosen < 0 && report_pending[channel] && report_link[channel] == m && channel_report_enable[channel])
+            if (chosen < 0 && report_pending[channel] && channel_report_enable[channel]
+                && (report_link[channel] == m || report_mode == REPORT_EVERY_LINK))
               chosen = channel;
-          if (chosen >= 0 && report_link[chosen] == m)
-            report_pending[chosen] = 0;
+          if (chosen >= 0 && report_pending[chosen] && (report_link[chosen] == m || report_mode == REPORT_EVERY_LINK))
+            sent[chosen] = 1;
         end
         credit_valid[m] = chosen >= 0;
         if (chosen >= 0) begin
           credit_channel[m] = 3'(chosen);
           credit_count[m] = freed[chosen];
         end
+
+        if (m == members - 1)
+          for (int channel = 0; channel < CHANNELS; channel++)
+            if (sent[channel])
+              report_pending[channel] = 0;
 
         case (ready_mode[m])
           0: ready[m] = link_up[m];

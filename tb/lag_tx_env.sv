@@ -152,6 +152,14 @@ module lag_tx_env #(
   longint latency_result;
   longint report_cycle;
 
+  // link and cycle of the last beat of every flit at the MAC pins
+  bit track_flits;
+  int sent_link[int];
+  longint sent_cycle[int];
+  longint last_beat[MEMBERS];
+  longint flits_sent[MEMBERS];
+  int accepted_keys[$];
+
   function automatic void new_flit(int s);
     int c;
     do
@@ -240,6 +248,8 @@ module lag_tx_env #(
           if (!sampled_rst_n && cycle - reset_fall_cycle > RESET_SETTLE)
             model.error($sformatf("in%0d accepted a flit in core reset, cycle %0d", s, cycle));
           model.accept(s, stream_channel[s], stream_sequence[s], stream_data[s], stream_last[s], stream_length[s]);
+          if (track_flits)
+            accepted_keys.push_back(model.key(stream_channel[s], stream_sequence[s]));
           if (first_accept[s] < 0 && sampled_rst_n)
             first_accept[s] = cycle;
           if (!sampled_rst_n)
@@ -300,8 +310,17 @@ module lag_tx_env #(
                    sampled_sequence[16*m +: 16], sampled_last[m], sampled_length[6*m +: 6], sampled_poison[m],
                    sampled_error[m]);
           total_beats++;
+          last_beat[m] = cycle;
           if (window_active)
             window_beats[m]++;
+          if (sampled_beat[2*m +: 2] == 2'd3)
+            flits_sent[m]++;
+          if (track_flits && sampled_beat[2*m +: 2] == 2'd3) begin
+            int k;
+            k = model.key(sampled_channel[3*m +: 3], sampled_sequence[16*m +: 16]);
+            sent_link[k] = m;
+            sent_cycle[k] = cycle;
+          end
         end else if (sampled_valid[m] !== 1'b0 && sampled_valid[m] !== 1'b1 && after_reset) begin
           model.error($sformatf("member %0d: mac_valid unknown, cycle %0d", m, cycle));
         end else if (window_active) begin
@@ -318,14 +337,20 @@ module lag_tx_env #(
       if (window_active)
         window_cycles++;
 
-      // links and the far end
+      // links and the far end, with drops counted once the core logic is surely out of reset
+      if (sampled_rst_n && reset_rise_cycle > reset_fall_cycle && cycle - reset_rise_cycle == RESET_SETTLE) begin
+        far.core_reset_ended();
+        port_resets_at_reset = port_resets_seen;
+        port_reset_due = -1;
+      end
       far.arrivals(cycle);
       far.links_cycle(8'(sampled_link_reset), 8'(sampled_port_reset));
       if (far.port_reset_count() != port_resets_seen) begin
         port_resets_seen = far.port_reset_count();
         model.far_end_cleared();
       end
-      if (!port_reset_dropped && port_reset_due < 0 && link_seen_down == '1 && port_resets_seen != port_resets_at_reset)
+      if (!port_reset_dropped && port_reset_due < 0 && link_seen_down == '1 && port_resets_seen != port_resets_at_reset
+          && sampled_rst_n && cycle - reset_rise_cycle > RESET_SETTLE)
         port_reset_due = cycle;
       far.advance(cycle);
 
@@ -573,17 +598,18 @@ module lag_tx_env #(
   endtask
 
   // the port reset ends when every member drops mac_port_reset: by then every link must have
-  // been seen down and one must have gone down with it, and the far end holds nothing older
+  // been seen down and one must have gone down with it after the core reset, and the far end
+  // holds nothing older
   function automatic void port_reset_end();
     if (link_seen_down != '1 || port_resets_seen == port_resets_at_reset)
-      model.error($sformatf("mac_port_reset dropped at cycle %0d with links seen down %b and %0d far-end clears",
+      model.error($sformatf("mac_port_reset dropped at cycle %0d with links seen down %b and %0d far-end clears after the core reset",
                             cycle, link_seen_down, port_resets_seen - port_resets_at_reset));
     model.port_reset_ended();
     for (int c = 0; c < CHANNELS; c++)
       if (far.held(c) > model.granted[c])
         model.error($sformatf("channel %0d: far end holds %0d flits against a grant of %0d after the port reset, cycle %0d",
                               c, far.held(c), model.granted[c], cycle));
-    $display("port reset ended at cycle %0d, %0d cycles after rst_n rose, after %0d far-end clears", cycle,
+    $display("port reset ended at cycle %0d, %0d cycles after rst_n rose, after %0d far-end clears after the core reset", cycle,
              cycle - reset_rise_cycle, port_resets_seen - port_resets_at_reset);
   endfunction
 
@@ -756,10 +782,20 @@ module lag_tx_env #(
     failure_allowed[member] = 0;
   endtask
 
+  function automatic real window_bits();
+    longint beats = 0;
+    for (int m = 0; m < MEMBERS; m++) begin
+      beats += window_beats[m];
+      $display("member %0d mac_idle_cycles %0d of %0d", m, window_idle[m], window_cycles);
+    end
+    $display("steady state: %0d cycles, %0d flits accepted on in0, %0d on in1", window_cycles, accepted_in_window[0],
+             accepted_in_window[1]);
+    return real'(beats) * 128.0 / real'(window_cycles);
+  endfunction
+
   task automatic test_workload();
     real bits;
     real threshold = MEMBERS * 128 - 2;
-    longint beats = 0;
     $display("workload: full load on in0 and in1 over all channels with ample credits");
     $display("checks: delivery once per channel and sequence with its data, beat order, far-end occupancy, throughput");
     bring_up(128, TICK_RESET);
@@ -769,13 +805,7 @@ module lag_tx_env #(
     wait_cycles(3000);
     window_active = 0;
     drain(3000);
-    for (int m = 0; m < MEMBERS; m++) begin
-      beats += window_beats[m];
-      $display("member %0d mac_idle_cycles %0d of %0d", m, window_idle[m], window_cycles);
-    end
-    bits = real'(beats) * 128.0 / real'(window_cycles);
-    $display("steady state: %0d cycles, %0d flits accepted on in0, %0d on in1", window_cycles, accepted_in_window[0],
-             accepted_in_window[1]);
+    bits = window_bits();
     $display("FIGURE tx_bits_per_cycle %.2f", bits);
     if (bits < threshold)
       model.error($sformatf("%.2f bits per cycle leave the MACs, the specification asks for %.0f", bits, threshold));
@@ -932,7 +962,156 @@ module lag_tx_env #(
     end
     failure_allowed = '0;
     wait_cycles(800);
+
+    settle_window_search();
     drain(4000);
+  endtask
+
+  // Member 0 is the last live member, 1 the older and 2 the younger waiting member. Member 0's
+  // MAC is held not ready until its 256 entries fill, so re-spray copies stay in the queue, and
+  // member 1 holds flits that no link has carried. Member 1's re-spray stops with four copies
+  // queued, member 2 is enabled again, and then member 0 sends just enough flits for the
+  // acknowledgments to let the last read through. Member 0's link drops at a swept delay after
+  // the last of those acknowledgments, aiming inside the settle wait that follows.
+  //
+  // The re-spray ends 18 cycles after that acknowledgment at the pins, and a link drop reaches
+  // the hub 6 cycles after the pins show it, so drops 13 to 20 cycles after the acknowledgment
+  // reach the hub in the 8 cycles after the re-spray's end.
+  localparam int OLDER = 1;
+  localparam int YOUNGER = 2;
+  localparam int SETTLE_DELAYS[4] = '{14, 17, 20, 11};
+  localparam int SETTLE_FIRST = 13;
+  localparam int SETTLE_LAST = 20;
+  int settle_lost;
+
+  task automatic settle_window_search();
+    int hits = 0;
+    int hit;
+    $display("re-spray settle window: member 0 fails last while member %0d waits, just after member %0d's re-spray",
+             YOUNGER, OLDER);
+    failure_allowed = ALL_MEMBERS;
+    for (int m = 3; m < MEMBERS; m++)
+      far.force_down[m] = 1;
+    wait_respray_idle(ALL_MEMBERS & ~8'h07, 4000);
+    for (int c = 0; c < CHANNELS; c++)
+      grant(c, 256);
+    track_flits = 1;
+    foreach (SETTLE_DELAYS[i]) begin
+      settle_window_attempt(SETTLE_DELAYS[i], hit);
+      hits += hit;
+    end
+    track_flits = 0;
+    $display("the last live member failed inside the settle window in %0d of %0d attempts", hits, $size(SETTLE_DELAYS));
+    if (hits == 0)
+      model.error("no attempt dropped the last live link in the settle wait with copies still queued");
+    for (int m = 3; m < MEMBERS; m++)
+      far.force_down[m] = 0;
+    for (int m = 3; m < MEMBERS; m++)
+      rejoin(m);
+    failure_allowed = '0;
+  endtask
+
+  task automatic settle_window_attempt(int delay, output int hit);
+    int held[$];
+    longint start;
+    longint older_drop;
+    longint younger_drop;
+    longint last_drop;
+    longint ack_cycle;
+    longint accepted;
+    logic [15:0] ack_base;
+    longint sent_base;
+    bit quiet;
+    bit live;
+    int late;
+    string verdict;
+
+    // fill member 0, then let the other two drain and be acknowledged
+    wait_live(8'h07, 2000, live);
+    far.ready_mode[0] = 1;
+    set_traffic(1);
+    wait_cycles(1200);
+    traffic[0] = 0;
+    traffic[1] = 0;
+    start = cycle;
+    while ((far.rx_count[OLDER] != far.ack_sent[OLDER] || far.rx_count[YOUNGER] != far.ack_sent[YOUNGER]
+            || stream_valid[0] || stream_valid[1] || cycle - last_beat[OLDER] < 16 || cycle - last_beat[YOUNGER] < 16)
+           && cycle - start < 3000)
+      wait_cycles(1);
+
+    // a short burst with member 1's MAC not ready: what member 2 does not send is held in member 1
+    far.ready_mode[OLDER] = 1;
+    accepted = accepted_keys.size();
+    set_traffic(1);
+    wait_cycles(40);
+    traffic[0] = 0;
+    traffic[1] = 0;
+    while ((stream_valid[0] || stream_valid[1] || cycle - last_beat[YOUNGER] < 16) && cycle - start < 4000)
+      wait_cycles(1);
+    wait_cycles(far.ack_delay + 8);
+    foreach (accepted_keys[i])
+      if (i >= accepted && !sent_link.exists(accepted_keys[i]))
+        held.push_back(accepted_keys[i]);
+
+    // member 1 fails, member 2 fails two cycles later, retrains and is enabled again
+    far.retrain_cycles = 4;
+    older_drop = cycle;
+    far.force_down[OLDER] = 1;
+    far.ready_mode[OLDER] = 0;
+    wait_cycles(2);
+    younger_drop = cycle;
+    far.force_down[YOUNGER] = 1;
+    wait_cycles(1);
+    far.force_down[YOUNGER] = 0;
+    wait_links_up(8'(1 << YOUNGER), 100);
+    ring_write(YOUNGER, MEMBER_CONTROL, 1);
+    far.retrain_cycles = 24;
+
+    // member 0 sends one flit more than the copies still to be read, and each acknowledgment lets one copy in
+    ack_base = far.ack_sent[0];
+    sent_base = flits_sent[0];
+    far.ready_mode[0] = 0;
+    while (flits_sent[0] - sent_base < held.size() - 3 && cycle - older_drop < 3000)
+      wait_cycles(1);
+    far.ready_mode[0] = 1;
+    while (int'(16'(far.ack_sent[0] - ack_base)) < held.size() - 4 && cycle - older_drop < 3000)
+      wait_cycles(1);
+    ack_cycle = cycle;
+    while (cycle - ack_cycle < delay)
+      wait_cycles(1);
+    last_drop = cycle;
+    quiet = last_beat[YOUNGER] <= younger_drop;
+    far.force_down[0] = 1;
+    far.ready_mode[0] = 0;
+    wait_cycles(300);
+
+    // member 2 waited and member 1's re-spray had just ended, so member 2 resumes in the settle
+    // wait, and the copies still queued must leave through it
+    late = 0;
+    foreach (held[i])
+      if (sent_link.exists(held[i]) && sent_link[held[i]] == YOUNGER && sent_cycle[held[i]] > last_drop)
+        late++;
+    hit = held.size() > 4 && quiet && last_drop - ack_cycle >= SETTLE_FIRST && last_drop - ack_cycle <= SETTLE_LAST;
+    verdict = hit ? "resumed in the settle wait" : "outside the window";
+    $display("delay %0d: member %0d dropped at cycle %0d holding %0d unsent flits, acknowledgment at %0d, last drop at %0d, %0d of them sent by member %0d after it, %s",
+             delay, OLDER, older_drop, held.size(), ack_cycle, last_drop, late, YOUNGER, verdict);
+    if (hit && late == 0)
+      model.error($sformatf("member %0d resumed in the settle wait, but none of member %0d's queued copies left through it",
+                            YOUNGER, OLDER));
+
+    wait_respray_idle(8'h03, 4000);
+    far.force_down[0] = 0;
+    far.force_down[OLDER] = 0;
+    rejoin(0);
+    rejoin(OLDER);
+    failure_allowed = ALL_MEMBERS;
+
+    // member 0 held 256 entries, and with traffic stopped every flit must have reached the far end by now
+    wait_cycles(400);
+    if (model.missing() > settle_lost)
+      model.error($sformatf("%0d flits not delivered after member 0 failed with its replay buffer full",
+                            model.missing() - settle_lost));
+    settle_lost = model.missing();
   endtask
 
   task automatic test_rejoin();
@@ -1014,7 +1193,29 @@ module lag_tx_env #(
     hub_status(value);
     if (value[7:0] != ALL_MEMBERS)
       model.error($sformatf("hub live mask %b after congestion", value[7:0]));
+
+    // throughput with every changed count on every live link at once, then on the lowest live link alone
+    for (int c = 0; c < CHANNELS; c++)
+      grant(c, 64);
+    report_window("every_link", REPORT_EVERY_LINK);
+    report_window("lowest_link", REPORT_LOWEST_LINK);
+    far.report_mode = REPORT_IN_TURN;
     drain(4000);
+  endtask
+
+  task automatic report_window(string name, int mode);
+    real bits;
+    real threshold = MEMBERS * 128 - 2;
+    far.report_mode = mode;
+    wait_cycles(600);
+    open_window();
+    wait_cycles(2000);
+    window_active = 0;
+    bits = window_bits();
+    $display("changed counts on %s: %.2f bits per cycle", name, bits);
+    if (bits < threshold)
+      model.error($sformatf("%.2f bits per cycle leave the MACs with changed counts on %s, the specification asks for %.0f",
+                            bits, name, threshold));
   endtask
 
   task automatic test_rebalance();
@@ -1234,6 +1435,9 @@ module lag_tx_env #(
 
   task automatic test_core_reset();
     longint accepted_at_release[2];
+    longint trained[MEMBERS];
+    int retrained;
+    bit any_up;
     longint beats;
     longint kept_before;
     int ready_edges[2];
@@ -1241,6 +1445,7 @@ module lag_tx_env #(
     logic [31:0] value;
     $display("core_reset: rst_n alone under full traffic with flits in flight on a link, ring reads while the core is in reset, an ingress flit from the first cycle after it");
     $display("then a second core reset with one link down, flits in flight on another and one link held up long after the reset");
+    $display("then a third core reset in which every link goes down early and stays down until well after the reset");
     $display("checks: no transfer in reset, ready timing, port-reset barrier, no member live in the port reset, far-end occupancy against the grant, delivery once after each reset");
     bring_up(64, TICK_FAST);
     far.link_delay[0] = 40;
@@ -1360,6 +1565,50 @@ module lag_tx_env #(
     ring_expect(-1, HUB_IN0_FLITS, 32'(model.accepted[0] - accepted_at_release[0]));
     ring_expect(-1, HUB_IN1_FLITS, 32'(model.accepted[1] - accepted_at_release[1]));
     check_pool_totals(2);
+
+    // third reset: every link carries the port reset down inside the core reset and is held
+    // down until 200 cycles after it, so only a link that trains again can end the port reset
+    ring_write(-1, HUB_CONTROL, 1);
+    set_traffic(1);
+    wait_cycles(300);
+    for (int m = 0; m < MEMBERS; m++) begin
+      far.link_reset_delay[m] = 2;
+      trained[m] = far.trained_after_reset[m];
+    end
+    assert_core_reset();
+    failure_allowed = '1;
+    do begin
+      wait_cycles(1);
+      any_up = 0;
+      for (int m = 0; m < MEMBERS; m++)
+        any_up |= far.link_up[m];
+    end while (any_up && cycle - reset_fall_cycle < 100);
+    for (int m = 0; m < MEMBERS; m++)
+      far.force_down[m] = 1;
+    while (cycle - reset_fall_cycle < 600)
+      wait_cycles(1);
+    release_core_reset();
+    wait_cycles(200);
+    $display("every link down for 200 cycles after the core reset: mac_port_reset %b, %0d far-end clears after the reset",
+             mac_port_reset, port_resets_seen - port_resets_at_reset);
+    if (port_reset_dropped)
+      model.error("the port reset ended while every link stayed down after the core reset");
+    for (int m = 0; m < MEMBERS; m++)
+      far.force_down[m] = 0;
+    while (!port_reset_dropped && cycle - reset_rise_cycle < 2000)
+      wait_cycles(1);
+    retrained = 0;
+    for (int m = 0; m < MEMBERS; m++)
+      retrained += int'(far.trained_after_reset[m] - trained[m]);
+    $display("%0d links trained with the port reset after the core reset before it ended", retrained);
+    if (retrained == 0)
+      model.error("the port reset ended with no link trained with it after the core reset");
+    failure_allowed = '0;
+    configure(0, TICK_FAST);
+    for (int c = 0; c < CHANNELS; c++)
+      grant(c, 64);
+    wait_cycles(800);
+    drain(4000);
   endtask
 
   task automatic test_ring_reset();
