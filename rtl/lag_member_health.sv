@@ -127,8 +127,13 @@ module lag_member_health (
   logic port_reset_sampled;
 
   always_ff @(posedge clk) begin
-    link_up_previous <= link_up;
-    port_reset_sampled <= mac_port_reset;
+    if (!rst_n) begin
+      link_up_previous <= 1'b0;
+      port_reset_sampled <= 1'b1;
+    end else begin
+      link_up_previous <= link_up;
+      port_reset_sampled <= mac_port_reset;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -140,11 +145,12 @@ module lag_member_health (
   end
 
   // A link drop is judged against the port reset that was on the pin in the
-  // cycle the drop was sampled, and is recorded through the core reset as
-  // well, because links dropped during the reset have already cleared the far
-  // end and will not train again. The flag clears once the port reset is off.
+  // cycle the drop was sampled. Drops during the core reset are not counted,
+  // so a flag left by power-up or scan cannot release the barrier. A link that
+  // is down may train once with the port reset, so some link still carries it
+  // after the reset.
   always_ff @(posedge clk) begin
-    if (!port_reset_sampled) begin
+    if (!rst_n || !port_reset_sampled) begin
       port_reset_carried <= 1'b0;
     end else if (link_up_previous && !link_up) begin
       port_reset_carried <= 1'b1;
@@ -176,6 +182,7 @@ module lag_member_health (
       assert (!live || !mac_port_reset);
       assert (!release_input || mac_port_reset);
       assert (!mac_port_reset || mac_link_reset);
+      assert (!port_reset_carried || down_since_reset);
     end
   end
 
