@@ -9,6 +9,3 @@ simulate = $(SIMULATE) sim -f $(1) --top $(2) --seed $(SIM_SEED) --threads $(SIM
 
 # top-level parameter override
 sim_parameter = -G $(1)=$(2)
-
-# random two-state start of one module's registers
-sim_random_start = --two-state=random:$(1) --two-state-module $(2)
