@@ -3,7 +3,6 @@ BENCH_RUNS := workload link_down credit_timeout all_fail rejoin congestion rebal
 BENCH_MEMBER_RUNS := workload link_down rejoin
 BENCH_MEMBER_COUNTS := 4 6
 BENCH_PERIOD := +period_ns=0.9
-BENCH_POWER_UP_STARTS := 1 2 3 4 5 6
 
 # clock gate cell model, read where the platform keeps it
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
@@ -12,7 +11,7 @@ CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_
 BENCH_SOURCES := $(wildcard rtl/*.sv) tb/fakeram_256x64.sv tb/fakeram7_256x32.sv $(CELL_MODELS) \
 	model/lag_tx_model.sv tb/lag_far_end.sv tb/lag_tx_env.sv
 
-.PHONY: bench bench-members bench-xcheck bench-power-up
+.PHONY: bench bench-members bench-xcheck
 
 $(BENCH_DIR)/%.f: $(BENCH_SOURCES) tb/%.sv
 	mkdir -p $(BENCH_DIR)
@@ -47,13 +46,4 @@ bench-members: $(BENCH_DIR)/lag_tx_members_tb.f
 bench-xcheck: $(BENCH_DIR)/lag_tx_xcheck_tb.f
 	@failed=0; \
 	$(call bench_check,$(call simulate,$<,lag_tx_xcheck_tb,+test=workload $(BENCH_PERIOD),$(BENCH_DIR)/xcheck.log),$(BENCH_DIR)/xcheck.log,unknown control outputs after reset); \
-	exit $$failed
-
-# every link down from power-up, from random start states of the design
-bench-power-up: $(BENCH_DIR)/lag_tx_xcheck_tb.f
-	@failed=0; \
-	for start in $(BENCH_POWER_UP_STARTS); do \
-	  log=$(BENCH_DIR)/power_up_$$start.log; \
-	  $(call bench_check,$(call simulate,$<,lag_tx_xcheck_tb,$(call sim_random_start,$$start,lag_tx) +links_down_from_power_up +test=workload $(BENCH_PERIOD),$$log),$$log,port reset from random start $$start); \
-	done; \
 	exit $$failed

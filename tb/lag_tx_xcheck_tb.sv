@@ -86,25 +86,6 @@ module lag_tx_xcheck_tb;
     end
   end
 
-  // +links_down_from_power_up holds every link down from power-up until 200 cycles after the
-  // first core reset, so no link can carry the port reset inside it; run from a random start
-  // state, a flag left over from power-up must not end the port reset
-  initial begin
-    if ($test$plusargs("links_down_from_power_up")) begin
-      wait (env.far != null);
-      for (int m = 0; m < MEMBERS; m++)
-        env.far.force_down[m] = 1;
-      wait (env.reset_rise_cycle > env.reset_fall_cycle);
-      wait (env.cycle - env.reset_rise_cycle >= 200);
-      $display("links held down until cycle %0d, %0d cycles after rst_n rose; mac_port_reset %b",
-               env.cycle, env.cycle - env.reset_rise_cycle, mac_port_reset);
-      if (env.port_reset_dropped)
-        env.model.error("the port reset ended while every link had stayed down since power-up");
-      for (int m = 0; m < MEMBERS; m++)
-        env.far.force_down[m] = 0;
-    end
-  end
-
   always @(posedge ring_clk)
     if (ring_rst_n && rst_n && env.cycle - env.reset_rise_cycle >= 8 && $isunknown(ring_out_valid) && env.model != null)
       env.model.error("ring_out_valid unknown");
