@@ -152,8 +152,8 @@ module lag_hub #(
   logic [MEMBERS-1:0]       live;
   logic [MEMBERS-1:0]       rejoin;
   logic [MEMBERS-1:0]       resumed;
-  logic [MEMBERS-1:0][7:0]  write_pointer;
-  logic [MEMBERS-1:0][7:0]  ack_pointer;
+  logic [MEMBERS-1:0][8:0]  write_pointer;
+  logic [MEMBERS-1:0][8:0]  ack_pointer;
   logic                     move_valid;
   logic [MEMBERS-1:0]       move_member;
   logic                     captured;

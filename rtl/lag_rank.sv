@@ -12,8 +12,8 @@ module lag_rank #(
 
   output logic [MEMBERS-1:0][MEMBERS-1:0] ahead,
   output logic [MEMBERS-1:0]              space,
-  output logic [MEMBERS-1:0][7:0]         write_pointer,
-  output logic [MEMBERS-1:0][7:0]         ack_pointer
+  output logic [MEMBERS-1:0][8:0]         write_pointer,
+  output logic [MEMBERS-1:0][8:0]         ack_pointer
 );
 
   // mirrors of each member's queue and replay buffer
@@ -67,8 +67,8 @@ module lag_rank #(
   end
 
   for (genvar m = 0; m < MEMBERS; m++) begin : g_pointer
-    assign write_pointer[m] = written[m][7:0];
-    assign ack_pointer[m] = acknowledged[m][7:0];
+    assign write_pointer[m] = written[m];
+    assign ack_pointer[m] = acknowledged[m];
   end
 
   always_ff @(posedge clk) begin

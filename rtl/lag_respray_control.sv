@@ -10,8 +10,8 @@ module lag_respray_control #(
   output logic [MEMBERS-1:0]      rejoin,
   output logic [MEMBERS-1:0]      resumed,
 
-  input  logic [MEMBERS-1:0][7:0] write_pointer,
-  input  logic [MEMBERS-1:0][7:0] ack_pointer,
+  input  logic [MEMBERS-1:0][8:0] write_pointer,
+  input  logic [MEMBERS-1:0][8:0] ack_pointer,
   output logic                    move_valid,
   output logic [MEMBERS-1:0]      move_member,
 
@@ -135,8 +135,8 @@ module lag_respray_control #(
 
   // one member at a time: settle, move pools, read unacknowledged entries
   logic [2:0] settle_count;
-  logic [7:0] read_pointer;
-  logic [7:0] end_pointer;
+  logic [8:0] read_pointer;
+  logic [8:0] end_pointer;
   logic [2:0] outstanding;
   logic       issue;
   logic       any_live;
@@ -212,15 +212,15 @@ module lag_respray_control #(
   end
 
   // read range from the mirrors, which stay still while the member is failed
-  logic [7:0] selected_write;
-  logic [7:0] selected_ack;
+  logic [8:0] selected_write;
+  logic [8:0] selected_ack;
 
   always_comb begin
     selected_write = '0;
     selected_ack = '0;
     for (int m = 0; m < MEMBERS; m++) begin
-      selected_write = selected_write | (current[m] ? write_pointer[m] : 8'd0);
-      selected_ack = selected_ack | (current[m] ? ack_pointer[m] : 8'd0);
+      selected_write = selected_write | (current[m] ? write_pointer[m] : 9'd0);
+      selected_ack = selected_ack | (current[m] ? ack_pointer[m] : 9'd0);
     end
   end
 
@@ -229,13 +229,13 @@ module lag_respray_control #(
       read_pointer <= selected_ack;
       end_pointer <= selected_write;
     end else if (issue) begin
-      read_pointer <= read_pointer + 8'd1;
+      read_pointer <= read_pointer + 9'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      address <= read_pointer;
+      address <= read_pointer[7:0];
     end
   end
 
@@ -286,6 +286,7 @@ module lag_respray_control #(
       assert ((resuming & waiting) == '0);
       assert (!queue_cancel || !issue);
       assert (state != IDLE || outstanding == 3'd0);
+      assert (state != READ || 9'(end_pointer - read_pointer) <= 9'd256);
     end
   end
 
