@@ -12,3 +12,5 @@ top_place_scan_stitch,lag_tx,place,19.5,0.0,24.4,,,10197.0,80510
 top_place_02,lag_tx,place,29.1,0.0,23.1,,,10355.1,82925
 top_place_03,lag_tx,place,35.2,0.0,24.4,,,10353.0,82865
 top_place_04,lag_tx,place,27.8,0.0,22.4,,,10184.4,80401
+member_place_16rows,lag_member,place,46.0,0.0,-13.0,,,2897.9,15954
+top_place_16rows,lag_tx,place,40.6,0.0,23.8,,,9948.9,83105
