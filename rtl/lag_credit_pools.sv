@@ -164,27 +164,27 @@ module lag_credit_pools #(
     end
   end
 
-  // rebalancing: snapshot one channel, plan from it, apply after a fresh check
-  logic [7:0]                 interval_count;
-  logic [2:0]                 rebalance_channel;
-  logic                       snapshot_valid;
-  logic [2:0]                 snapshot_channel;
-  logic [MEMBERS-1:0][9:0]    snapshot_pool;
-  logic [MEMBERS-1:0]         snapshot_live;
-  logic                       snapshot_free;
-  logic                       plan_valid;
-  logic [2:0]                 plan_channel;
-  logic                       plan_from_free;
-  logic [MEMBERS-1:0]         plan_source;
-  logic [MEMBERS-1:0]         plan_destination;
-  logic                       step;
+  // One rebalancing mover per channel, all stepping together. A far end that
+  // reports on one link alone puts every returned credit into that member's
+  // pool, and a single mover visiting the channels in turn cannot empty it as
+  // fast as the other members spend. Each mover snapshots its pools, plans
+  // from them and applies after a fresh check.
+  logic [7:0]                    interval_count;
+  logic                          step;
+  logic                          snapshot_valid;
+  logic [7:0][MEMBERS-1:0][9:0]  snapshot_pool;
+  logic [MEMBERS-1:0]            snapshot_live;
+  logic [7:0]                    snapshot_free;
+  logic [7:0]                    plan_valid;
+  logic [7:0]                    plan_from_free;
+  logic [7:0][MEMBERS-1:0]       plan_source;
+  logic [7:0][MEMBERS-1:0]       plan_destination;
 
   assign step = rebalance_enable && interval_count == rebalance_interval;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       interval_count <= '0;
-      rebalance_channel <= '0;
       snapshot_valid <= 1'b0;
     end else begin
       snapshot_valid <= step;
@@ -193,40 +193,40 @@ module lag_credit_pools #(
       end else begin
         interval_count <= interval_count + 8'd1;
       end
-      if (step) begin
-        rebalance_channel <= rebalance_channel + 3'd1;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (step) begin
-      snapshot_channel <= rebalance_channel;
-      snapshot_pool <= pool[rebalance_channel];
+      snapshot_pool <= pool;
       snapshot_live <= live;
-      snapshot_free <= free[rebalance_channel] != 13'd0;
+      for (int c = 0; c < 8; c++) begin
+        snapshot_free[c] <= free[c] != 13'd0;
+      end
     end
   end
 
-  // largest and smallest live pools, ties to the lower member
-  logic [MEMBERS-1:0] largest;
-  logic [MEMBERS-1:0] smallest;
-  logic [MEMBERS-1:0] open_destination;
+  // largest and smallest live pools per channel, ties to the lower member
+  logic [7:0][MEMBERS-1:0] largest;
+  logic [7:0][MEMBERS-1:0] smallest;
+  logic [7:0][MEMBERS-1:0] open_destination;
 
   always_comb begin
-    for (int i = 0; i < MEMBERS; i++) begin
-      open_destination[i] = snapshot_live[i] && snapshot_pool[i] != POOL_FULL;
-    end
-    for (int i = 0; i < MEMBERS; i++) begin
-      largest[i] = snapshot_live[i];
-      smallest[i] = open_destination[i];
-      for (int j = 0; j < MEMBERS; j++) begin
-        if (j < i) begin
-          largest[i] = largest[i] && !(snapshot_live[j] && snapshot_pool[j] >= snapshot_pool[i]);
-          smallest[i] = smallest[i] && !(open_destination[j] && snapshot_pool[j] <= snapshot_pool[i]);
-        end else if (j > i) begin
-          largest[i] = largest[i] && !(snapshot_live[j] && snapshot_pool[j] > snapshot_pool[i]);
-          smallest[i] = smallest[i] && !(open_destination[j] && snapshot_pool[j] < snapshot_pool[i]);
+    for (int c = 0; c < 8; c++) begin
+      for (int i = 0; i < MEMBERS; i++) begin
+        open_destination[c][i] = snapshot_live[i] && snapshot_pool[c][i] != POOL_FULL;
+      end
+      for (int i = 0; i < MEMBERS; i++) begin
+        largest[c][i] = snapshot_live[i];
+        smallest[c][i] = open_destination[c][i];
+        for (int j = 0; j < MEMBERS; j++) begin
+          if (j < i) begin
+            largest[c][i] = largest[c][i] && !(snapshot_live[j] && snapshot_pool[c][j] >= snapshot_pool[c][i]);
+            smallest[c][i] = smallest[c][i] && !(open_destination[c][j] && snapshot_pool[c][j] <= snapshot_pool[c][i]);
+          end else if (j > i) begin
+            largest[c][i] = largest[c][i] && !(snapshot_live[j] && snapshot_pool[c][j] > snapshot_pool[c][i]);
+            smallest[c][i] = smallest[c][i] && !(open_destination[c][j] && snapshot_pool[c][j] < snapshot_pool[c][i]);
+          end
         end
       end
     end
@@ -234,54 +234,49 @@ module lag_credit_pools #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      plan_valid <= 1'b0;
+      plan_valid <= '0;
     end else begin
-      plan_valid <= snapshot_valid && (|smallest) && (snapshot_free || (|largest));
+      for (int c = 0; c < 8; c++) begin
+        plan_valid[c] <= snapshot_valid && (|smallest[c]) && (snapshot_free[c] || (|largest[c]));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (snapshot_valid) begin
-      plan_channel <= snapshot_channel;
       plan_from_free <= snapshot_free;
       plan_source <= largest;
       plan_destination <= smallest;
     end
   end
 
-  // The move is checked again against this cycle's registered counts, and it is
-  // dropped when a report lands on the channel, so that neither pool can pass
-  // its limit or go below zero with a pick in the same cycle.
-  logic [9:0]  source_count;
-  logic [9:0]  destination_count;
-  logic        move_allowed;
+  // Each move is checked again against this cycle's registered counts, and it
+  // is dropped when a report lands on its channel, so that neither pool can
+  // pass its limit or go below zero with a pick in the same cycle.
+  logic [7:0][9:0]         source_count;
+  logic [7:0][9:0]         destination_count;
+  logic [7:0]              move_allowed;
   logic [7:0][MEMBERS-1:0] rebalance_in;
   logic [7:0][MEMBERS-1:0] rebalance_out;
   logic [7:0]              rebalance_free_out;
 
   always_comb begin
-    source_count = '0;
-    destination_count = '0;
-    for (int m = 0; m < MEMBERS; m++) begin
-      source_count = source_count | (plan_source[m] ? pool[plan_channel][m] : 10'd0);
-      destination_count = destination_count | (plan_destination[m] ? pool[plan_channel][m] : 10'd0);
-    end
-    move_allowed = plan_valid && !report_present[plan_channel] && (|(plan_destination & live)) && destination_count != POOL_FULL;
-    if (plan_from_free) begin
-      move_allowed = move_allowed && free[plan_channel] != 13'd0;
-    end else begin
-      move_allowed = move_allowed && (|(plan_source & live)) && plan_source != plan_destination && source_count >= 10'd2 && {1'b0, source_count} >= {1'b0, destination_count} + 11'd2;
-    end
-    rebalance_in = '0;
-    rebalance_out = '0;
-    rebalance_free_out = '0;
-    if (move_allowed) begin
-      rebalance_in[plan_channel] = plan_destination;
-      if (plan_from_free) begin
-        rebalance_free_out[plan_channel] = 1'b1;
-      end else begin
-        rebalance_out[plan_channel] = plan_source;
+    for (int c = 0; c < 8; c++) begin
+      source_count[c] = '0;
+      destination_count[c] = '0;
+      for (int m = 0; m < MEMBERS; m++) begin
+        source_count[c] = source_count[c] | (plan_source[c][m] ? pool[c][m] : 10'd0);
+        destination_count[c] = destination_count[c] | (plan_destination[c][m] ? pool[c][m] : 10'd0);
       end
+      move_allowed[c] = plan_valid[c] && !report_present[c] && (|(plan_destination[c] & live)) && destination_count[c] != POOL_FULL;
+      if (plan_from_free[c]) begin
+        move_allowed[c] = move_allowed[c] && free[c] != 13'd0;
+      end else begin
+        move_allowed[c] = move_allowed[c] && (|(plan_source[c] & live)) && plan_source[c] != plan_destination[c] && source_count[c] >= 10'd2 && {1'b0, source_count[c]} >= {1'b0, destination_count[c]} + 11'd2;
+      end
+      rebalance_in[c] = move_allowed[c] ? plan_destination[c] : '0;
+      rebalance_out[c] = move_allowed[c] && !plan_from_free[c] ? plan_source[c] : '0;
+      rebalance_free_out[c] = move_allowed[c] && plan_from_free[c];
     end
   end
 
@@ -370,6 +365,8 @@ module lag_credit_pools #(
           assert (!(move_valid && move_member[m]) || (!take[c][m] && pool_add[c][m] == 10'd0 && !rebalance_in[c][m]));
         end
         assert (!(rebalance_free_out[c] && free[c] == 13'd0));
+        assert ((rebalance_in[c] & (rebalance_in[c] - MEMBERS'(1))) == '0);
+        assert ((rebalance_in[c] & rebalance_out[c]) == '0);
       end
       for (int c = 0; c < 8; c++) begin
         assert ((report_member_next[c] & (report_member_next[c] - MEMBERS'(1))) == '0);
