@@ -12,6 +12,12 @@ ASAP7_SLOW_LIBS ?= $(foreach vt,$(ASAP7_VTS),\
 	$(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
 	$(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
 	$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+ASAP7_CORNER_LIBS = $(foreach vt,$(ASAP7_VTS),\
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 ASAP7_SRAM_LIBS ?= $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(ASAP7_LIB_DIR)/fakeram7_256x32.lib
 ASAP7_TECH_LEF ?= $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef
 ASAP7_CELL_LEFS ?= $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -48,7 +54,7 @@ place: member-place member-abstract
 member-synth: $(MEMBER_BUILD)/1_synth.v
 member-floorplan: $(MEMBER_BUILD)/2_floorplan.odb
 member-place: $(MEMBER_BUILD)/3_place.odb
-member-abstract: $(MEMBER_BUILD)/lag_member.lef
+member-abstract: $(MEMBER_BUILD)/lag_member.lef $(MEMBER_BUILD)/lag_member_typical.lib $(MEMBER_BUILD)/lag_member_fast.lib
 member-picture: doc/images/lag_member_placed.png
 
 # a stage runs again when the content of its inputs or settings changes: its
@@ -93,3 +99,18 @@ doc/images/lag_member_placed.png: $(MEMBER_BUILD)/3_place.odb $(MEMBER_SCRIPTS)/
 	MEMBER_BUILD=$(MEMBER_BUILD) TECH_LEF='$(ASAP7_TECH_LEF)' CELL_LEFS='$(ASAP7_CELL_LEFS)' SRAM_LEFS='$(ASAP7_SRAM_LEFS)' \
 	PICTURE=$(MEMBER_BUILD)/placed.png $(DRAW) $(MEMBER_SCRIPTS)/picture.tcl > $(MEMBER_BUILD)/picture.log 2>&1
 	convert $(MEMBER_BUILD)/placed.png -strip -colors 32 PNG8:$@
+
+# timing views at the typical and fast corners, one corner per session; the
+# SRAMs have a typical view only, which serves every corner
+$(MEMBER_BUILD)/view.inputs: $(MEMBER_BUILD)/$(MEMBER_ABSTRACT_FROM).odb member-inputs
+	$(call member_stamp,$< $(MEMBER_SDC) $(MEMBER_SETUP) $(MEMBER_SCRIPTS)/view.tcl,$(call ASAP7_CORNER_LIBS,TT) $(call ASAP7_CORNER_LIBS,FF))
+
+$(MEMBER_BUILD)/lag_member_typical.lib: $(MEMBER_BUILD)/view.inputs
+	$(MEMBER_ENV) MEMBER_ABSTRACT_FROM=$(MEMBER_ABSTRACT_FROM) VIEW_NAME=typical \
+	VIEW_LIBS='$(call ASAP7_CORNER_LIBS,TT) $(ASAP7_SRAM_LIBS)' \
+	$(PLACE_AND_ROUTE) $(MEMBER_SCRIPTS)/view.tcl > $(MEMBER_BUILD)/view_typical.log 2>&1
+
+$(MEMBER_BUILD)/lag_member_fast.lib: $(MEMBER_BUILD)/view.inputs
+	$(MEMBER_ENV) MEMBER_ABSTRACT_FROM=$(MEMBER_ABSTRACT_FROM) VIEW_NAME=fast \
+	VIEW_LIBS='$(call ASAP7_CORNER_LIBS,FF) $(ASAP7_SRAM_LIBS)' \
+	$(PLACE_AND_ROUTE) $(MEMBER_SCRIPTS)/view.tcl > $(MEMBER_BUILD)/view_fast.log 2>&1

@@ -10,7 +10,7 @@ gds = "build/lag_tx/6_final.gds"
 name = "lag_member"
 lef = "build/lag_member/lag_member.lef"
 gds = "build/lag_member/6_final.gds"
-lib = { slow = "build/lag_member/lag_member_slow.lib" }
+lib = { slow = "build/lag_member/lag_member_slow.lib", typical = "build/lag_member/lag_member_typical.lib", fast = "build/lag_member/lag_member_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

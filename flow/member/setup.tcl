@@ -4,7 +4,12 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(SRAM_LEFS)] {
   read_lef $lef
 }
-foreach lib $::env(SLOW_LIBS) {
+# one corner per session: the slow libraries, or a view's own corner
+set corner_libs $::env(SLOW_LIBS)
+if {[info exists ::env(VIEW_LIBS)]} {
+  set corner_libs $::env(VIEW_LIBS)
+}
+foreach lib $corner_libs {
   read_liberty $lib
 }
 
