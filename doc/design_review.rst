@@ -237,7 +237,8 @@ resume with no member live, the port-reset barrier, credit reports repeated on
 every link, the pool caps, the pick's priority bit, the shorter partition
 outline and the five-cycle drain lead. The priority bit, the pool caps, the
 repeated reports with ``TICK`` of at least 63 and the drain lead were found
-without fault.
+without fault. F5 and F6 were found later by testbench runs on the RTL, and
+F6 changed the rebalancing of the plan.
 
 .. list-table::
    :header-rows: 1
@@ -293,6 +294,32 @@ without fault.
        366.336 x 587.52 um.
      - floorplan check at placement, utilization check on the routed
        partition
+   * - F5
+     - A member fails with all 256 replay entries unacknowledged. The hub's
+       8-bit mirrors of its write and acknowledgment pointers are then equal,
+       so the re-spray reads the buffer as empty and sprays none of the 256
+       flits. Found by ``test=all_fail``.
+     - serious
+     - The mirrors are 9 bits. The hub reads from the acknowledgment mirror
+       up to the write mirror, so equal mirrors mean no entry, a difference
+       of 256 is a full buffer, and every count from 0 to 256 is re-sprayed.
+       A resume sets the queue depth to the same difference, and the member
+       rewinds its 9-bit drain pointer to its acknowledgment pointer.
+     - ``test=all_fail``, which fills a member to 256 entries before it
+       fails
+   * - F6
+     - The far end sends every changed count on its lowest live link, which
+       reports on any live link allow, so every returned credit lands in one
+       member's pools and the rotation of F3 has nothing to choose from. One
+       rebalancing step per interval, for one channel at a time, moves too
+       few credits to the other members, which run dry. The lowest-link
+       window of ``test=congestion`` gave 890.62 bits per cycle.
+     - serious
+     - Every channel has its own mover, and the eight movers step together
+       every ``CONTROL.interval + 1`` cycles with the rules of O1 and R4
+       unchanged. The window gives 1024.00 bits per cycle. The movers cost
+       about 6,000 cells at the top (52,112 in synthesis, against 46,101).
+     - ``test=congestion`` (lowest-link window), ``test=rebalance``
    * - M1
      - The corridor count left out the members' scan wiring (256) and
        ``wr_peer_credit`` (64), overcounted status, and predates the resume

@@ -690,8 +690,11 @@ Writes under traffic
      - Effect of a write under traffic
    * - hub ``CONTROL``
      - Setting ``[0]`` starts rebalancing at the next step and clearing it
-       stops it before the next step. A new interval applies from the step
-       after the current one.
+       stops it before the next step. A new interval applies at once, and
+       the next step of every channel comes when the cycles since the last
+       step reach the new interval plus one. If they have already passed it,
+       the 8-bit cycle count wraps first, so that step comes up to 256 cycles
+       later than the old interval would give.
    * - ``GRANT``
      - The write takes effect in the cycle after the core side sees the
        request, and the count reaches the free pool two cycles later, with any

@@ -194,6 +194,18 @@ where the credits land. The fault in which every returned credit went to
 member 0's pool and throughput fell is therefore outside both models, and
 only the testbench's congestion run covers the rotating choice.
 
+The pipeline model has one rebalancing writer. It models one channel, whose
+mover keeps the rules that the model checks, but the RTL now has a mover per
+channel, all eight stepping in the same cycle, and the model has not been
+run again for eight movers. A rate of rebalancing too low to keep up with
+reports on one link is a throughput fault, which neither model can show, and
+only the congestion run covers it.
+
+The message model holds each replay buffer as a count of entries rather than
+as a pair of pointers, so the hub's 8-bit pointer mirrors, which read a full
+buffer of 256 entries as empty, were outside it. Only the testbench's
+all-fail run covers a full buffer.
+
 The message model treats the hub-to-member interface as atomic, so the write
 pipeline, the hub's 8-cycle wait before a re-spray, the re-spray read latency
 and the credit return latency do not appear in it. The pipeline model has

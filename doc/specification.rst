@@ -433,10 +433,10 @@ by acknowledgment).
 Rebalancing
 ===========
 
-When ``CONTROL.rebalance`` is 1, the hub makes one rebalancing step every
-``CONTROL.interval + 1`` cycles, visiting the channels in round-robin order.
-A step on channel ``c`` chooses a source and a destination from the
-registered counts.
+Each channel has its own rebalancing mover. When ``CONTROL.rebalance`` is 1,
+the eight movers step together every ``CONTROL.interval + 1`` cycles. The
+step of channel ``c`` chooses a source and a destination from the registered
+counts of that channel.
 
 * The source is ``free[c]`` if it is nonzero, otherwise the largest pool of a
   live member.
@@ -452,7 +452,21 @@ registered two cycles before it applies, and is checked again against the
 registered counts in the cycle in which it applies. It is dropped when that
 check fails, when the destination has since reached 1023, or when a report of
 its channel arrives in that cycle, so a report and a move never meet on one
-pool.
+pool. The movers of different channels write different pools and never
+interact.
+
+A mover per channel is needed because the far end may send every changed
+count on one link, for example its lowest live link. Every returned credit
+then lands in that member's pools, and the other members get credits only
+from rebalancing. At full load ingress offers two flits per cycle, so with
+traffic spread evenly over the channels each channel spends 0.25 credits per
+cycle, and about 0.22 of them must be moved to the other seven members. One
+mover visiting the channels in turn gives each channel at most 0.125 credits
+per cycle, while a mover per channel gives it one credit per step, which keeps
+up for any interval up to 3. Note that a single channel carrying more than
+five eighths of the traffic needs more than one credit per cycle moved when
+the far end reports on one link, which no interval gives. This limit is
+derived and has no testbench case.
 
 Ranking and pick
 ================
@@ -554,11 +568,17 @@ Hub actions and re-spray
 The hub stops picking the member in the cycle in which it sees
 ``status_live`` low. It then waits 8 cycles for the member's write pipeline to
 empty, moves every ``pool[c][m]`` into ``free[c]``, and reads the member's
-unacknowledged entries, from its mirror of the acknowledgment pointer to its
-mirror of the write pointer less one, in order into a four-entry re-spray
-queue. A read request is issued only with a queue entry reserved for its data.
-When the last entry has been read, or after the wait when none was
-unacknowledged, the hub pulses ``respray_req_done`` to the member.
+unacknowledged entries in order into a four-entry re-spray queue. A read
+request is issued only with a queue entry reserved for its data. When the last
+entry has been read, or after the wait when none was unacknowledged, the hub
+pulses ``respray_req_done`` to the member.
+
+The hub's mirrors of a member's write and acknowledgment pointers are 9 bits,
+one more than the replay address, and they stay still while the member is
+failed. The re-spray reads from the acknowledgment mirror up to the write
+mirror, and each read addresses the entry given by the low 8 bits. Equal
+mirrors mean no unacknowledged entry and a difference of 256 means a full
+buffer, so every count from 0 to 256 is re-sprayed.
 
 Each re-sprayed flit is written to a live member with ``wr_respray`` set and
 with ``wr_poison`` equal to the returned ``respray_poison``. It takes no pool
@@ -584,13 +604,14 @@ ended. When the hub sees no member live and no resume in progress, it pulses
 resume waits until the first member shows live.
 
 The resumed member goes live with its replay contents and write pointer kept.
-Its drain restarts at its frozen acknowledgment pointer, so it resends its
-own unacknowledged entries from the first one, and its sent and acknowledged
-counts restart at 0 with the far end's count after the retrain. The hub takes
-the member out of the failure order, keeps its mirrors and sets its depth to
-its unacknowledged count. If the member was being re-sprayed, the hub ends
-that re-spray, takes back the queued copies of it and discards its reads
-still in flight, because the member resends those entries itself. Copies left
+It rewinds its 9-bit drain pointer to its frozen acknowledgment pointer, so
+it resends its own unacknowledged entries from the first one, and its sent
+and acknowledged counts restart at 0 with the far end's count after the
+retrain. The hub takes the member out of the failure order, keeps its mirrors
+and sets its queue depth to the difference of its 9-bit mirrors, which is 256
+for a full buffer. If the member was being re-sprayed, the hub ends that
+re-spray, takes back the queued copies of it and discards its reads still in
+flight, because the member resends those entries itself. Copies left
 in the queue by earlier re-sprays are still written, and the far end discards
 any duplicate. The queue counts the copies of the re-spray in progress, and
 the count is cleared when the hub selects the next failed member, so a resume
