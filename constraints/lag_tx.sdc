@@ -78,15 +78,15 @@ set_output_delay {*}$ring_clock -max 4000 [get_ports ring_out_*]
 set_output_delay {*}$ring_clock -min 0 [get_ports ring_out_*]
 
 # scan ports
-# Chain 31 of the top and chain 15 of every member shift on ring_clk, the rest
+# Chain 39 of the top and chain 15 of every member shift on ring_clk, the rest
 # on clk. A fifth of the clock period is left to the tester on each side.
-set members [expr {([llength [get_ports scan_in*]] - 32) / 16}]
-set ring_chains [list 31]
+set members [expr {([llength [get_ports scan_in*]] - 40) / 16}]
+set ring_chains [list 39]
 for {set member 0} {$member < $members} {incr member} {
-  lappend ring_chains [expr {32 + 16 * $member + 15}]
+  lappend ring_chains [expr {40 + 16 * $member + 15}]
 }
 set core_chains {}
-for {set chain 0} {$chain < 32 + 16 * $members} {incr chain} {
+for {set chain 0} {$chain < 40 + 16 * $members} {incr chain} {
   if {$chain ni $ring_chains} {
     lappend core_chains $chain
   }

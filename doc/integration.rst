@@ -86,9 +86,9 @@ asynchronous and synchronized inside the port. Each must be held low for at
 least 40 ns.
 
 In ``shift`` mode the tester holds ``scan_en`` and ``test_mode`` at 1 and
-drives 100 MHz on both clocks. The port has ``32 + 16 x 8 = 160`` chains of
-at most about 400 flops, each within one clock domain. Chain 31, and chain
-``32 + 16m + 15`` of member ``m``, shift on ``ring_clk``, and the rest on
+drives 100 MHz on both clocks. The port has ``40 + 16 x 8 = 168`` chains of
+at most about 400 flops, each within one clock domain. Chain 39, and chain
+``40 + 16m + 15`` of member ``m``, shift on ``ring_clk``, and the rest on
 ``clk``.
 
 Far-end contract

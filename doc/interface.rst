@@ -45,8 +45,8 @@ buses carry member ``m`` in slice ``m`` (for example
      - 0 in ``func`` mode, 1 in ``shift`` mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 32 + 16 x ``MEMBERS``
-     - scan chains, bits 0 to 31 the top's, ``32 + 16m`` up member ``m``'s
+     - 40 + 16 x ``MEMBERS``
+     - scan chains, bits 0 to 39 the top's, ``40 + 16m`` up member ``m``'s
    * - ``in0_valid``
      - in
      - 1

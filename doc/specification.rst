@@ -979,11 +979,11 @@ holds at most about 400 flops, so a load takes 4 us at 100 MHz.
      - 0 to 14, up to 6,000 flops
      - 15
    * - ``lag_tx`` own
-     - 32
-     - 0 to 30, up to 12,400 flops
-     - 31
+     - 40
+     - 0 to 38, up to 15,600 flops
+     - 39
 
-The top's ``scan_in`` and ``scan_out`` are ``32 + 16 x MEMBERS`` bits wide.
-Bits 0 to 31 are the top's own chains, and bits ``32 + 16m`` to
-``32 + 16m + 15`` are member ``m``'s chains, wired straight to its scan ports.
+The top's ``scan_in`` and ``scan_out`` are ``40 + 16 x MEMBERS`` bits wide.
+Bits 0 to 39 are the top's own chains, and bits ``40 + 16m`` to
+``40 + 16m + 15`` are member ``m``'s chains, wired straight to its scan ports.
 The chains are stitched in the layout flow, and the RTL ties ``scan_out`` low.

@@ -7,8 +7,8 @@ module lag_tx #(
   input  logic                      ring_rst_n,
   input  logic                      scan_en,
   input  logic                      test_mode,
-  input  logic [32+16*MEMBERS-1:0]  scan_in,
-  output logic [32+16*MEMBERS-1:0]  scan_out,
+  input  logic [40+16*MEMBERS-1:0]  scan_in,
+  output logic [40+16*MEMBERS-1:0]  scan_out,
 
   input  logic                      in0_valid,
   output logic                      in0_ready,
@@ -112,7 +112,7 @@ module lag_tx #(
   logic [MEMBERS-1:0][15:0]     member_ring_data;
 
   // the top's own chains are stitched in the layout flow
-  assign scan_out[31:0] = '0;
+  assign scan_out[39:0] = '0;
 
   lag_hub #(
     .MEMBERS(MEMBERS)
@@ -231,8 +231,8 @@ module lag_tx #(
       .ring_rst_n           (member_ring_rst_n),
       .scan_en              (scan_en),
       .test_mode            (test_mode),
-      .scan_in              (scan_in[32+16*m +: 16]),
-      .scan_out             (scan_out[32+16*m +: 16]),
+      .scan_in              (scan_in[40+16*m +: 16]),
+      .scan_out             (scan_out[40+16*m +: 16]),
       .wr_valid             (wr_valid[m]),
       .wr_data              (wr_flit[m][538:27]),
       .wr_channel           (wr_flit[m][26:24]),

@@ -11,8 +11,8 @@ module lag_tx_members_tb #(
   logic                      ring_rst_n;
   logic                      scan_en;
   logic                      test_mode;
-  logic [32+16*MEMBERS-1:0]  scan_in;
-  logic [32+16*MEMBERS-1:0]  scan_out;
+  logic [40+16*MEMBERS-1:0]  scan_in;
+  logic [40+16*MEMBERS-1:0]  scan_out;
   logic                      in0_valid;
   logic                      in0_ready;
   logic [511:0]              in0_data;

@@ -1,9 +1,9 @@
-# The top's own chains 0 to 30 take the clk flops and chain 31 the ring_clk
+# The top's own chains 0 to 38 take the clk flops and chain 39 the ring_clk
 # flops, each a run of one snake over 4.32 um bands of the first placement.
-# Scan flops have only QN, so every link inverts. Chains 32 and up belong to
+# Scan flops have only QN, so every link inverts. Chains 40 and up belong to
 # the partitions and are wired in the RTL.
-set core_chains 31
-set ring_chain 31
+set core_chains 39
+set ring_chain 39
 set longest 400
 set band_height 4.32
 
