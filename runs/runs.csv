@@ -14,3 +14,4 @@ top_place_03,lag_tx,place,35.2,0.0,24.4,,,10353.0,82865
 top_place_04,lag_tx,place,27.8,0.0,22.4,,,10184.4,80401
 member_place_16rows,lag_member,place,46.0,0.0,-13.0,,,2897.9,15954
 top_place_16rows,lag_tx,place,40.6,0.0,23.8,,,9948.9,83105
+top_place_40chains,lag_tx,place,22.0,0.0,22.5,,,10730.1,88573
