@@ -62,6 +62,7 @@
   "files": [
    "model/lag_tx_model.sv",
    "tb/lag_far_end.sv",
+   "tb/lag_tx_probes.sv",
    "tb/lag_tx_env.sv",
    "tb/lag_tx_tb.sv"
   ],

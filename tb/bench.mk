@@ -9,7 +9,7 @@ CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_
 	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 
 BENCH_SOURCES := $(wildcard rtl/*.sv) tb/fakeram_256x64.sv tb/fakeram7_256x32.sv $(CELL_MODELS) \
-	model/lag_tx_model.sv tb/lag_far_end.sv tb/lag_tx_env.sv
+	model/lag_tx_model.sv tb/lag_far_end.sv tb/lag_tx_probes.sv tb/lag_tx_env.sv
 
 .PHONY: bench bench-members bench-xcheck
 

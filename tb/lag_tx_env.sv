@@ -7,8 +7,8 @@ module lag_tx_env #(
   output logic                      ring_rst_n,
   output logic                      scan_en,
   output logic                      test_mode,
-  output logic [32+16*MEMBERS-1:0]  scan_in,
-  input  logic [32+16*MEMBERS-1:0]  scan_out,
+  output logic [40+16*MEMBERS-1:0]  scan_in,
+  input  logic [40+16*MEMBERS-1:0]  scan_out,
 
   output logic                      in0_valid,
   input  logic                      in0_ready,
@@ -65,6 +65,7 @@ module lag_tx_env #(
 
   lag_tx_model model;
   lag_far_end far;
+  lag_tx_probes #(.MEMBERS(MEMBERS)) probes ();
   longint watchdog_limit = 80000;
 
   string test_name;
@@ -306,6 +307,8 @@ module lag_tx_env #(
         if (sampled_valid[m] === 1'b1 && driven_ready[m] === 1'b1) begin
           if (!sampled_rst_n && cycle - reset_fall_cycle > RESET_SETTLE)
             model.error($sformatf("member %0d: beat accepted in core reset, cycle %0d", m, cycle));
+          probes.mac_beat(m, sampled_beat[2*m +: 2], sampled_channel[3*m +: 3], sampled_sequence[16*m +: 16],
+                          sampled_poison[m]);
           far.beat(m, cycle, sampled_beat[2*m +: 2], sampled_data[128*m +: 128], sampled_channel[3*m +: 3],
                    sampled_sequence[16*m +: 16], sampled_last[m], sampled_length[6*m +: 6], sampled_poison[m],
                    sampled_error[m]);
@@ -375,6 +378,7 @@ module lag_tx_env #(
         logic [15:0] ack_count_pin;
         far.pins(m, ready_pin, link_up_pin, credit_valid_pin, credit_channel_pin, credit_count_pin, ack_valid_pin,
                  ack_count_pin);
+        probes.hold_back(m, credit_valid_pin, credit_channel_pin, ack_valid_pin);
         driven_ready[m] = ready_pin;
         next_link_up[m] = link_up_pin;
         next_credit_valid[m] = credit_valid_pin;
@@ -909,6 +913,11 @@ module lag_tx_env #(
       model.error($sformatf("hub live mask %b with reports on every link", value[7:0]));
     drain(4000);
     check_pool_totals(2);
+    probes.silent_channel_sweep();
+    probes.silent_acks_sweep();
+    probes.respray_without_aging();
+    probes.single_backpressure();
+    drain(4000);
   endtask
 
   task automatic test_all_fail();
@@ -1316,6 +1325,9 @@ module lag_tx_env #(
              model.accepted[0] - accepted_before[0], model.accepted[1] - accepted_before[1], longest_stall[0], longest_stall[1]);
     progress_check = 0;
     drain(4000);
+    probes.expect_clean_reads();
+    probes.fill_replay_buffers();
+    probes.pair_pick();
   endtask
 
   task automatic arm_capture(int member, bit poison);
@@ -1431,6 +1443,7 @@ module lag_tx_env #(
     if (far.error_flits[4] != 0)
       model.error($sformatf("%0d flits with mac_error reached link 4, which never took a beat", far.error_flits[4]));
     expected_poisoned = 2;
+    probes.error_sweep();
   endtask
 
   task automatic test_core_reset();

@@ -1,0 +1,361 @@
+module lag_tx_probes #(
+  parameter int MEMBERS = 8
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import lag_tx_model_pkg::*;
+
+  localparam logic [7:0] ALL_MEMBERS = 8'((1 << MEMBERS) - 1);
+
+  // reports held back at the pins
+  bit [CHANNELS-1:0] silent_channels[MEMBERS];
+  bit [MEMBERS-1:0] silent_acks;
+
+  function automatic void hold_back(int member, inout bit credit_valid, input logic [2:0] credit_channel,
+                                    inout bit ack_valid);
+    if (credit_valid && silent_channels[member][credit_channel])
+      credit_valid = 0;
+    if (silent_acks[member])
+      ack_valid = 0;
+  endfunction
+
+  // poison expected from double errors
+  int poison_pending[MEMBERS];
+
+  function automatic void mac_beat(int member, logic [1:0] number, logic [2:0] channel, logic [15:0] sequence_number,
+                                   logic poison);
+    if (number == 0 && poison === 1'b1 && poison_pending[member] > 0) begin
+      poison_pending[member]--;
+      lag_tx_env.model.expect_poison(channel, sequence_number);
+    end
+  endfunction
+
+  task automatic wait_cycles(int count);
+    lag_tx_env.wait_cycles(count);
+  endtask
+
+  task automatic read_counters(int member, output logic [31:0] corrected, output logic [31:0] uncorrected,
+                               output logic [31:0] sideband);
+    lag_tx_env.ring_read(member, MEMBER_CORRECTED, corrected);
+    lag_tx_env.ring_read(member, MEMBER_UNCORRECTED, uncorrected);
+    lag_tx_env.ring_read(member, MEMBER_SIDEBAND_ERRORS, sideband);
+  endtask
+
+  function automatic logic [31:0] injection(bit double, bit sideband, int word, int position);
+    return (double ? 32'h2 : 32'h1) | (32'(sideband) << 11) | (32'(word) << 2) | (32'(position) << 5);
+  endfunction
+
+  // member 0 takes every data and sideband bit, the others doubles from bits 0, 1 and 63, the
+  // last wrapping to bit 0. Traffic runs throughout, so each write of INJECT lands on the next
+  // flit written and no quiet period is needed between injections.
+  task automatic error_sweep();
+    logic [31:0] corrected_before;
+    logic [31:0] uncorrected_before;
+    logic [31:0] sideband_before;
+    logic [31:0] corrected;
+    logic [31:0] uncorrected;
+    logic [31:0] sideband;
+    int singles = 0;
+    int doubles = 0;
+    int low_positions[3] = '{0, 1, 63};
+    $display("error sweep: single and double errors at every data and sideband bit of member 0 under full traffic");
+    read_counters(0, corrected_before, uncorrected_before, sideband_before);
+    lag_tx_env.set_traffic(1);
+    wait_cycles(200);
+
+    for (int position = 0; position < 64; position++) begin
+      lag_tx_env.ring_write(0, MEMBER_INJECT, injection(0, 0, position % 8, position));
+      singles++;
+    end
+    for (int position = 0; position < 32; position++) begin
+      lag_tx_env.ring_write(0, MEMBER_INJECT, injection(0, 1, 0, position));
+      singles++;
+    end
+    for (int position = 0; position < 64; position++) begin
+      poison_pending[0]++;
+      lag_tx_env.ring_write(0, MEMBER_INJECT, injection(1, 0, position / 8, position));
+      doubles++;
+    end
+    for (int m = 1; m < MEMBERS; m++)
+      foreach (low_positions[i]) begin
+        poison_pending[m]++;
+        lag_tx_env.ring_write(m, MEMBER_INJECT, injection(1, 0, m, low_positions[i]));
+        doubles++;
+      end
+
+    lag_tx_env.drain(4000);
+    read_counters(0, corrected, uncorrected, sideband);
+    $display("member 0 after the sweep: %0d corrected, %0d uncorrected, %0d sideband errors", corrected - corrected_before,
+             uncorrected - uncorrected_before, sideband - sideband_before);
+    if (corrected - corrected_before != singles || uncorrected - uncorrected_before != 64 || sideband != sideband_before)
+      lag_tx_env.model.error($sformatf("member 0: %0d single and 64 double errors injected, counters rose by %0d, %0d and %0d",
+                                       singles, corrected - corrected_before, uncorrected - uncorrected_before,
+                                       sideband - sideband_before));
+    for (int m = 0; m < MEMBERS; m++)
+      if (poison_pending[m] != 0)
+        lag_tx_env.model.error($sformatf("member %0d: %0d double errors left the MAC without poison", m,
+                                         poison_pending[m]));
+    if (lag_tx_env.expected_poisoned >= 0)
+      lag_tx_env.expected_poisoned += doubles;
+  endtask
+
+  // error counters at rest
+  task automatic expect_clean_reads();
+    logic [31:0] corrected;
+    logic [31:0] uncorrected;
+    logic [31:0] sideband;
+    for (int m = 0; m < MEMBERS; m++) begin
+      read_counters(m, corrected, uncorrected, sideband);
+      if (corrected != 0 || uncorrected != 0 || sideband != 0)
+        lag_tx_env.model.error($sformatf("member %0d counted %0d corrected, %0d uncorrected and %0d sideband errors with none injected",
+                                         m, corrected, uncorrected, sideband));
+    end
+  endtask
+
+  task automatic wait_failed(bit [7:0] members, int limit, output int waited);
+    bit [7:0] failed;
+    longint start = lag_tx_env.cycle;
+    do begin
+      wait_cycles(1);
+      for (int m = 0; m < MEMBERS; m++)
+        if (lag_tx_env.mac_link_reset[m] === 1'b1)
+          failed[m] = 1;
+    end while ((failed & members) != members && lag_tx_env.cycle - start < limit);
+    waited = int'(lag_tx_env.cycle - start);
+    if ((failed & members) != members)
+      lag_tx_env.model.error($sformatf("members %b of %b failed within %0d cycles", failed & members, members, limit));
+  endtask
+
+  task automatic rejoin_all(bit [7:0] members);
+    bit live;
+    lag_tx_env.wait_links_up(members, 400);
+    for (int m = 0; m < MEMBERS; m++)
+      if (members[m])
+        lag_tx_env.ring_write(m, MEMBER_CONTROL, 1);
+    lag_tx_env.wait_live(members, 3000, live);
+    lag_tx_env.failure_allowed &= ~members[MEMBERS-1:0];
+  endtask
+
+  // one channel silent on one link at a time, every pair of member and channel once
+  //
+  // half the members fail in each round, so the others carry the re-spray. Rebalancing is turned
+  // on, because without it a member's pool of its silent channel is never refilled and the
+  // member rightly never times out.
+  task automatic silent_channel_sweep();
+    int limit = 5 * (lag_tx_env.TICK_FAST + 1) + 32;
+    int waited;
+    $display("silent channels: each member times out on one channel withheld from its link alone");
+    lag_tx_env.ring_write(-1, HUB_CONTROL, 1);
+    lag_tx_env.set_traffic(1);
+    wait_cycles(200);
+    for (int round = 0; round < 2 * CHANNELS; round++) begin
+      bit [7:0] members = 0;
+      for (int m = 0; m < MEMBERS; m++)
+        if (m % 2 == round % 2) begin
+          members[m] = 1;
+          silent_channels[m] = CHANNELS'(1) << ((m + round / 2) % CHANNELS);
+        end
+      lag_tx_env.failure_allowed |= members[MEMBERS-1:0];
+      wait_failed(members, limit, waited);
+      for (int m = 0; m < MEMBERS; m++)
+        silent_channels[m] = 0;
+      $display("round %0d: members %b timed out within %0d cycles", round, members, waited);
+      if (round == 0)
+        for (int m = 0; m < MEMBERS; m++)
+          if (members[m])
+            lag_tx_env.ring_expect(m, MEMBER_STATUS, 32'h2 | (CAUSE_CREDIT_TIMEOUT << 4), 32'h33);
+      rejoin_all(members);
+    end
+  endtask
+
+  // re-sprayed copies arm no credit timer
+  //
+  // ingress is stopped and every link but one drops its reports while the copies travel, so any
+  // member that aged a copy would time out.
+  task automatic respray_without_aging();
+    int failing = MEMBERS - 3;
+    int reporting = 0;
+    logic [31:0] value;
+    $display("re-spray copies: member %0d's unsent flits re-sprayed while only link %0d reports credits", failing,
+             reporting);
+    lag_tx_env.far.ready_mode[failing] = 1;
+    lag_tx_env.set_traffic(1);
+    wait_cycles(600);
+    lag_tx_env.traffic[0] = 0;
+    lag_tx_env.traffic[1] = 0;
+    wait_cycles(400);
+    for (int m = 0; m < MEMBERS; m++)
+      if (m != reporting)
+        silent_channels[m] = '1;
+    lag_tx_env.failure_allowed[failing] = 1;
+    lag_tx_env.far.force_down[failing] = 1;
+    lag_tx_env.far.ready_mode[failing] = 0;
+    lag_tx_env.wait_respray_idle(8'(1 << failing), 4000);
+    wait_cycles(6 * (lag_tx_env.TICK_FAST + 1));
+    lag_tx_env.hub_status(value);
+    if (value[7:0] != (ALL_MEMBERS & ~8'(1 << failing)))
+      lag_tx_env.model.error($sformatf("hub live mask %b after the re-spray with reports on link %0d alone", value[7:0],
+                                       reporting));
+    for (int m = 0; m < MEMBERS; m++)
+      silent_channels[m] = 0;
+    lag_tx_env.far.force_down[failing] = 0;
+    rejoin_all(8'(1 << failing));
+  endtask
+
+  // backpressure on one link at a time
+  task automatic single_backpressure();
+    logic [31:0] value;
+    $display("backpressure on one link: each member's MAC in turn held not ready for eight tick periods");
+    lag_tx_env.set_traffic(1);
+    for (int m = 0; m < MEMBERS; m++) begin
+      lag_tx_env.far.ready_mode[m] = 1;
+      wait_cycles(8 * (lag_tx_env.TICK_FAST + 1));
+      lag_tx_env.far.ready_mode[m] = 0;
+    end
+    wait_cycles(100);
+    lag_tx_env.hub_status(value);
+    if (value[7:0] != ALL_MEMBERS)
+      lag_tx_env.model.error($sformatf("hub live mask %b after backpressure on one link at a time", value[7:0]));
+  endtask
+
+  // acknowledgment timeout, half the members at a time
+  task automatic silent_acks_sweep();
+    int limit = 4 * (lag_tx_env.TICK_FAST + 1) + 64;
+    int waited;
+    $display("withheld acknowledgments: half the members at a time time out on acknowledgments");
+    lag_tx_env.set_traffic(1);
+    for (int half = 0; half < 2; half++) begin
+      bit [7:0] members = 0;
+      for (int m = 0; m < MEMBERS; m++)
+        if (m % 2 == half)
+          members[m] = 1;
+      lag_tx_env.failure_allowed |= members[MEMBERS-1:0];
+      silent_acks = members[MEMBERS-1:0];
+      wait_failed(members, limit, waited);
+      silent_acks = 0;
+      $display("members %b timed out on acknowledgments within %0d cycles", members, waited);
+      for (int m = 0; m < MEMBERS; m++)
+        if (members[m])
+          lag_tx_env.ring_expect(m, MEMBER_STATUS, 32'h2 | (CAUSE_ACK_TIMEOUT << 4), 32'h33);
+      lag_tx_env.wait_respray_idle(members, 4000);
+      rejoin_all(members);
+    end
+  endtask
+
+  // full replay buffers
+  //
+  // every MAC is held not ready, so the hub must stop picking at 256 flits per member. The two
+  // skid buffers hold four more, so ingress takes 2052 flits at eight members.
+  task automatic fill_replay_buffers();
+    longint accepted;
+    longint start;
+    longint taken;
+    int still;
+    $display("full replay buffers: every MAC held not ready until ingress stops");
+    lag_tx_env.favoured_channel = -1;
+    for (int c = 0; c < CHANNELS; c++)
+      lag_tx_env.grant(c, 400);
+    wait_cycles(400);
+    accepted = lag_tx_env.model.accepted_total;
+    for (int m = 0; m < MEMBERS; m++)
+      lag_tx_env.far.ready_mode[m] = 1;
+    lag_tx_env.set_traffic(1);
+    start = lag_tx_env.cycle;
+    still = 0;
+    while (still < 200 && lag_tx_env.cycle - start < 4000) begin
+      taken = lag_tx_env.model.accepted_total;
+      wait_cycles(1);
+      still = lag_tx_env.model.accepted_total == taken ? still + 1 : 0;
+    end
+    taken = lag_tx_env.model.accepted_total - accepted;
+    $display("ingress took %0d flits into %0d replay buffers of 256 before it stopped", taken, MEMBERS);
+    if (taken != 256 * MEMBERS + 4)
+      lag_tx_env.model.error($sformatf("ingress took %0d flits with every MAC held, expected %0d", taken,
+                                       256 * MEMBERS + 4));
+    for (int m = 0; m < MEMBERS; m++)
+      lag_tx_env.far.ready_mode[m] = 0;
+    start = lag_tx_env.cycle;
+    taken = lag_tx_env.model.accepted_total;
+    while (lag_tx_env.model.accepted_total == taken && lag_tx_env.cycle - start < 200)
+      wait_cycles(1);
+    if (lag_tx_env.model.accepted_total == taken)
+      lag_tx_env.model.error("ingress did not resume after the MACs were released");
+    lag_tx_env.drain(6000);
+  endtask
+
+  // flits taken per cycle
+  bit recording;
+  int taken_per_cycle[$];
+  longint last_accepted;
+
+  always @(posedge lag_tx_env.clk)
+    if (recording) begin
+      taken_per_cycle.push_back(int'(lag_tx_env.model.accepted_total - last_accepted));
+      last_accepted = lag_tx_env.model.accepted_total;
+    end
+
+  // the six are full once ingress falls to the pair's drain rate of a flit in two cycles
+  task automatic wait_filled(int limit);
+    longint start = lag_tx_env.cycle;
+    longint taken;
+    do begin
+      taken = lag_tx_env.model.accepted_total;
+      wait_cycles(64);
+    end while (lag_tx_env.model.accepted_total - taken > 40 && lag_tx_env.cycle - start < limit);
+    if (lag_tx_env.model.accepted_total - taken > 40)
+      lag_tx_env.model.error($sformatf("ingress still above the drain rate %0d cycles after six MACs were held", limit));
+  endtask
+
+  // pick history with two members eligible
+  //
+  // the other six are full behind held MACs. Two full streams then get four flits in every three
+  // cycles, because the two slots never share a member and neither member may be picked three
+  // cycles running.
+  task automatic pair_pick();
+    localparam int WINDOW = 150;
+    $display("pick pattern: each pair of members alone with free replay space");
+    for (int pair = 0; pair < MEMBERS / 2; pair++) begin
+      bit [7:0] members = 8'(3 << (2 * pair));
+      int first = -1;
+      int count = 0;
+      longint start;
+
+      // the pair drains and its pools refill from reports and rebalancing
+      for (int m = 0; m < MEMBERS; m++)
+        lag_tx_env.far.ready_mode[m] = !members[m];
+      lag_tx_env.set_traffic(1);
+      wait_filled(4000);
+      lag_tx_env.traffic[0] = 0;
+      lag_tx_env.traffic[1] = 0;
+      wait_cycles(4 * 256 + 200);
+
+      taken_per_cycle.delete();
+      last_accepted = lag_tx_env.model.accepted_total;
+      recording = 1;
+      lag_tx_env.set_traffic(1);
+      start = lag_tx_env.cycle;
+      do begin
+        wait_cycles(1);
+        if (first < 0)
+          foreach (taken_per_cycle[i])
+            if (first < 0 && taken_per_cycle[i] != 0)
+              first = i;
+      end while ((first < 0 || taken_per_cycle.size() < first + WINDOW) && lag_tx_env.cycle - start < 1000);
+      recording = 0;
+      if (first >= 0)
+        for (int i = first; i < first + WINDOW && i < taken_per_cycle.size(); i++)
+          count += taken_per_cycle[i];
+      $display("members %b alone: %0d flits taken in %0d cycles", members, count, WINDOW);
+      if (count > 4 * WINDOW / 3 + 2 || count < 4 * WINDOW / 3 - 8)
+        lag_tx_env.model.error($sformatf("members %b alone took %0d flits in %0d cycles, the pick allows %0d",
+                                         members, count, WINDOW, 4 * WINDOW / 3));
+
+      for (int m = 0; m < MEMBERS; m++)
+        lag_tx_env.far.ready_mode[m] = 0;
+      lag_tx_env.drain(6000);
+    end
+  endtask
+
+endmodule
