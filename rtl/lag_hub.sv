@@ -66,7 +66,7 @@ module lag_hub #(
   // hub return registers; credit reports are registered in the pools
   logic [MEMBERS-1:0]       status_live;
   logic [MEMBERS-1:0]       status_ready;
-  logic [MEMBERS-1:0]       seen_down;
+  logic [MEMBERS-1:0]       link_down;
   logic [MEMBERS-1:0]       reset_carried;
   logic [MEMBERS-1:0]       freed;
   logic [MEMBERS-1:0]       drained;
@@ -75,28 +75,31 @@ module lag_hub #(
     if (!core_rst_n) begin
       status_live <= '0;
       status_ready <= '0;
-      seen_down <= '0;
+      link_down <= '0;
       reset_carried <= '0;
       freed <= '0;
       drained <= '0;
     end else begin
       status_live <= return_live;
       status_ready <= return_ready;
-      seen_down <= return_seen_down;
+      link_down <= return_seen_down;
       reset_carried <= return_reset_carried;
       freed <= return_freed;
       drained <= return_drained;
     end
   end
 
-  // port reset release, once per core reset
+  // The port reset ends once per core reset, with every link down in the
+  // same cycle and one drop that carried it. A link that has merely been down
+  // since the reset may have trained again with reports from before the far
+  // end's last clear.
   logic released;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       released <= 1'b0;
       respray_release <= 1'b0;
-    end else if (!released && &seen_down && |reset_carried) begin
+    end else if (!released && &link_down && |reset_carried) begin
       released <= 1'b1;
       respray_release <= 1'b1;
     end else begin

@@ -117,7 +117,7 @@ module lag_member (
     .failed(failed),
     .cause(cause),
     .link_up(link_up),
-    .down_since_reset(status_seen_down),
+    .link_down(status_seen_down),
     .port_reset_carried(status_reset_carried),
     .mac_link_reset(mac_link_reset),
     .mac_port_reset(mac_port_reset)

@@ -19,7 +19,7 @@ module lag_member_health (
   output logic       failed,
   output logic [1:0] cause,
   output logic       link_up,
-  output logic       down_since_reset,
+  output logic       link_down,
   output logic       port_reset_carried,
   output logic       mac_link_reset,
   output logic       mac_port_reset
@@ -136,11 +136,14 @@ module lag_member_health (
     end
   end
 
+  // The hub ends the port reset only with every link down in one cycle, so
+  // it is sent the link state as it is now. This register keeps it in step
+  // with the carried flag below.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      down_since_reset <= 1'b0;
-    end else if (!link_up) begin
-      down_since_reset <= 1'b1;
+      link_down <= 1'b0;
+    end else begin
+      link_down <= !link_up;
     end
   end
 
@@ -182,7 +185,6 @@ module lag_member_health (
       assert (!live || !mac_port_reset);
       assert (!release_input || mac_port_reset);
       assert (!mac_port_reset || mac_link_reset);
-      assert (!port_reset_carried || down_since_reset);
     end
   end
 
