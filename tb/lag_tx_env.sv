@@ -352,7 +352,7 @@ module lag_tx_env #(
         port_resets_seen = far.port_reset_count();
         model.far_end_cleared();
       end
-      if (!port_reset_dropped && port_reset_due < 0 && link_seen_down == '1 && port_resets_seen != port_resets_at_reset
+      if (!port_reset_dropped && port_reset_due < 0 && mac_link_up == '0 && port_resets_seen != port_resets_at_reset
           && sampled_rst_n && cycle - reset_rise_cycle > RESET_SETTLE)
         port_reset_due = cycle;
       far.advance(cycle);
@@ -605,7 +605,7 @@ module lag_tx_env #(
   // been seen down and one must have gone down with it after the core reset, and the far end
   // holds nothing older
   function automatic void port_reset_end();
-    if (link_seen_down != '1 || port_resets_seen == port_resets_at_reset)
+    if (mac_link_up != '0 || port_resets_seen == port_resets_at_reset)
       model.error($sformatf("mac_port_reset dropped at cycle %0d with links seen down %b and %0d far-end clears after the core reset",
                             cycle, link_seen_down, port_resets_seen - port_resets_at_reset));
     model.port_reset_ended();
