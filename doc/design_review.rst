@@ -201,8 +201,8 @@ A second review of the plan, after the fixes above, found these cases.
      - serious
      - Fixed. Each member has a ``mac_port_reset`` output, asserted with
        ``mac_link_reset`` during a core reset and held on every member until
-       every link has been seen down. Only a port reset clears the far end's
-       history.
+       every link is down at the same time (P5). Only a port reset clears the
+       far end's history.
      - ``test=core_reset``, ``test=all_fail``, message model
    * - R3
      - Credit reports may use any link, so a healthy member whose own link
@@ -390,7 +390,7 @@ was written, and again after the changes to the plan above.
      - message model (``messages``, deadlock found before the rule was
        stated)
    * - P5
-     - The hub releases the port reset once every link has been seen down
+     - The hub released the port reset once every link had been seen down
        since the core reset. A link that was down at the end of the reset
        trains once, the far end repeats a freed count on it, and then another
        link drops carrying the port reset and the far end clears. The release
@@ -398,8 +398,10 @@ was written, and again after the changes to the plan above.
        report sent before the clear adds credits that the far end no longer
        has.
      - serious
-     - Open in the RTL. The release must wait until every link is down at
-       the same time, with at least one link having carried the port reset
-       since the core reset ended.
-     - message model (``messages_release_seen_down`` refutes the present
-       release), ``test=core_reset`` once the release is fixed
+     - Fixed. Each member reports whether its link is down now, in step with
+       its flag that a link has carried the port reset. The hub releases once
+       per core reset, in the first cycle in which every member reports its
+       link down and any reports the flag, judging every link at one sampled
+       cycle.
+     - ``test=core_reset``, message model (``messages_release_seen_down``
+       refutes the earlier release)

@@ -269,11 +269,6 @@ one. The far end clears its buffers, sequence history and freed counts
 whenever a link goes down while carrying ``mac_port_reset``, and on no other
 retrain.
 
-Note that the RTL does not yet wait for every link to be down at the same
-time. It drops both outputs once every link has been seen down since the
-core reset, which the message model refutes (Temagami-LAG design review,
-Changes from the protocol models).
-
 Resets at the ports
 ===================
 
@@ -418,7 +413,8 @@ spine edge.
    * - ``status_seen_down``
      - out
      - 1
-     - the link has been seen down since the core reset
+     - the link is down now, registered in step with
+       ``status_reset_carried``, 0 during the core reset
    * - ``status_reset_carried``
      - out
      - 1

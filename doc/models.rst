@@ -109,8 +109,9 @@ These rules were settled by the model and belong in the specification:
   every link being down together, is not enough. A link that was down at the
   end of the reset trains, carries a freed count sent before another link's
   drop clears the far end, and delivers it to its member once that member
-  goes live (``messages_release_seen_down``). The RTL releases this way at
-  present.
+  goes live (``messages_release_seen_down``). The RTL releases in the first
+  cycle in which every member reports its link down and any member reports a
+  drop that carried the port reset, with both flags sampled in one cycle.
 * The hub's flag for a drop carrying the port reset is held at 0 during the
   core reset, and only drops after the reset count. A flag that keeps a 1
   from power-up or a scan load ends the port reset as soon as every link has
@@ -234,9 +235,11 @@ Counterexamples
 
 Each variant below is the rule as first written, kept as a constant that
 ``make model-bad`` switches. Every one fails, and each trace is a testbench
-case. The cases of ``messages_reset_train_narrow``,
-``messages_reset_train_in_reset`` and ``messages_release_seen_down`` are not
-yet in the testbench, and the last of them fails on the present RTL.
+case. The cases of ``messages_reset_train_narrow`` and
+``messages_reset_train_in_reset`` are not yet in the testbench. For
+``messages_release_seen_down`` the core reset run checks that every
+``mac_link_up`` is low in the cycle in which the port reset ends, which the
+earlier release fails.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +319,7 @@ yet in the testbench, and the last of them fails on the present RTL.
        then check that the port reset still ends and a member goes live
    * - ``messages_release_seen_down``
      - The port reset ends once every link has been seen down since the core
-       reset and one has carried it, as the RTL does now
+       reset and one has carried it, as the RTL first did
      - Member 0 sends a flit before the core reset. Link 1 drops inside the
        reset and trains after it. The far end keeps and frees member 0's flit
        and sends the freed count on link 1. Link 0 then drops carrying the

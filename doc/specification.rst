@@ -660,11 +660,13 @@ after the reset (see Far-end contract). If every link stays dead after a core
 reset, no link carries the port reset, so it does not end and the ring sees
 every member stay failed.
 
-Note that the RTL does not yet meet the first condition. Each member also
-reports that its link has been seen down since the core reset
-(``status_seen_down``), and the hub releases when that is 1 on every member
-and ``status_reset_carried`` on any, whether or not every link is still down
-(Temagami-LAG design review, Changes from the protocol models).
+Each member also reports whether its link is down now
+(``status_seen_down``). The two flags are registered in step, both are 0
+during the core reset, and they reach the hub with the same latency from
+every row, so the hub judges every link at one sampled cycle. The hub sends
+``respray_req_release`` once per core reset, in the first cycle in which
+``status_seen_down`` is 1 on every member and ``status_reset_carried`` is 1
+on any.
 
 Configuration ring
 ==================
