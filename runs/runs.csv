@@ -15,3 +15,5 @@ top_place_04,lag_tx,place,27.8,0.0,22.4,,,10184.4,80401
 member_place_16rows,lag_member,place,46.0,0.0,-13.0,,,2897.9,15954
 top_place_16rows,lag_tx,place,40.6,0.0,23.8,,,9948.9,83105
 top_place_40chains,lag_tx,place,22.0,0.0,22.5,,,10730.1,88573
+member_place_9b3ce6b,lag_member,place,56.9,0.0,-13.0,,,2947.4,16455
+top_place_9b3ce6b,lag_tx,place,7.4,0.0,24.2,,,10620.2,87970
