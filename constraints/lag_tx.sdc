@@ -48,7 +48,15 @@ if {![info exists ::lag_tx_test_free] || !$::lag_tx_test_free} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views are written without the clock driver, which
+# would otherwise be counted into every arc of the view.
+set clock_ports [get_ports {clk ring_clk}]
+if {[info exists ::lag_tx_no_clock_driver] && $::lag_tx_no_clock_driver} {
+  set driven_inputs [remove_from_collection [all_inputs] $clock_ports]
+} else {
+  set driven_inputs [all_inputs]
+}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven_inputs
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
