@@ -50,9 +50,8 @@ if {![info exists ::lag_tx_test_free] || !$::lag_tx_test_free} {
 # drivers and loads
 # The hand-off timing views are written without the clock driver, which
 # would otherwise be counted into every arc of the view.
-set clock_ports [get_ports {clk ring_clk}]
 if {[info exists ::lag_tx_no_clock_driver] && $::lag_tx_no_clock_driver} {
-  set driven_inputs [remove_from_collection [all_inputs] $clock_ports]
+  set driven_inputs [all_inputs -no_clocks]
 } else {
   set driven_inputs [all_inputs]
 }
