@@ -9,6 +9,9 @@ include tools/tools.mk
 -include flow/top.mk
 -include model/model.mk
 -include tb/bench.mk
+-include flow/handoff.mk
+-include scripts/checks.mk
+-include scripts/scan_shift/scan.mk
 
 clean:
 	rm -rf $(BUILD)/*
