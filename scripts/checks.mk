@@ -62,6 +62,22 @@ flat-timing: $(if $(filter placed,$(FLAT_SOURCE)),flat-placed)
 	tclsh scripts/flat/tables.tcl $(FLAT_BUILD) $(FLAT_SOURCE) > $(FLAT_BUILD)/tables.rst || failed=1; \
 	exit $$failed
 
-# the tables that doc/timing.rst includes, from the last flat timing run
+# targets that sign-off does not judge, on the routed levels, the flat run's
+# clock arrivals and the bench logs of make bench
+TARGET_MEMBER_DEF ?= $(BUILD)/lag_member/6_final.def
+TARGET_TOP_DEF ?= $(BUILD)/lag_tx/6_final.def
+TARGET_SIGNOFF ?= $(BUILD)/signoff
+TARGET_BENCH_LOGS ?= $(BUILD)/bench/link_down.log $(BUILD)/bench/registers.log
+
+check-targets:
+	$(PYTHON) scripts/check_targets.py \
+	  --lef $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(ASAP7_SRAM_LEFS) $(MEMBER_LEF) \
+	  --member-def $(TARGET_MEMBER_DEF) --top-def $(TARGET_TOP_DEF) \
+	  --member-report $(TARGET_SIGNOFF)/lag_member/report.json --top-report $(TARGET_SIGNOFF)/lag_tx/report.json \
+	  --arrivals $(FLAT_BUILD)/func_ss/clock_arrival.txt $(FLAT_BUILD)/func_ff/clock_arrival.txt \
+	  --bench-log $(TARGET_BENCH_LOGS) --latency-table $(FLAT_BUILD)/latency.rst
+
+# the tables that doc/timing.rst includes, from the last runs of both targets
 flat-timing-doc:
 	tclsh scripts/flat/tables.tcl $(FLAT_BUILD) $(FLAT_SOURCE) > doc/timing_tables.rst
+	cp $(FLAT_BUILD)/latency.rst doc/timing_latency.rst

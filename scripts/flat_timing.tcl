@@ -236,6 +236,7 @@ if {$mode eq "func"} {
 # clock arrival at every register, macros and clock gates aside
 if {$mode eq "func"} {
   set arrivals [open $out/clock_arrival.txt w]
+  puts $arrivals "# clocks $::env(FLAT_CLOCKS)"
   puts $arrivals "# register clock pin, early and late arrival of the rising clk edge in ps"
   foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
