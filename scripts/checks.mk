@@ -43,7 +43,15 @@ flat-placed:
 
 # one session for each mode and corner, as sign-off times them; every
 # session runs, and the target fails if any of them did
+# The partition instances are renamed from g_member[N].u_member to
+# g_member_N.u_member in copies of the top's netlist and SPEF, because the
+# timer's read_spef -path finds no instance whose name holds brackets.
+FLAT_RENAME = s/g_member\\?\[([0-9]+)\\?\](\\?\.)u_member/g_member_\1\2u_member/g
+
 flat-timing: $(if $(filter placed,$(FLAT_SOURCE)),flat-placed)
+	@mkdir -p $(FLAT_BUILD)
+	sed -E '$(FLAT_RENAME)' $(FLAT_TOP_NETLIST) > $(FLAT_BUILD)/lag_tx_flat.v
+	$(if $(FLAT_TOP_SPEF),sed -E '$(FLAT_RENAME)' $(FLAT_TOP_SPEF) > $(FLAT_BUILD)/lag_tx_flat.spef)
 	@failed=0; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
@@ -52,8 +60,8 @@ flat-timing: $(if $(filter placed,$(FLAT_SOURCE)),flat-placed)
 	    if [ $$corner = ss ]; then libs='$(FLAT_LIBS_ss)'; else libs='$(FLAT_LIBS_ff)'; fi; \
 	    if FLAT_THREADS=$(FLAT_THREADS) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$$run \
 	      FLAT_LEFS='$(FLAT_LEFS)' FLAT_LIBS="$$libs" FLAT_SDC=$(FLAT_SDC) FLAT_ACCEPTED=$(FLAT_ACCEPTED) \
-	      FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_MEMBER_NETLIST=$(FLAT_MEMBER_NETLIST) \
-	      FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_MEMBER_SPEF=$(FLAT_MEMBER_SPEF) FLAT_TOP_DEF=$(FLAT_TOP_DEF) FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	      FLAT_TOP_NETLIST=$(FLAT_BUILD)/lag_tx_flat.v FLAT_MEMBER_NETLIST=$(FLAT_MEMBER_NETLIST) \
+	      FLAT_TOP_SPEF=$(if $(FLAT_TOP_SPEF),$(FLAT_BUILD)/lag_tx_flat.spef) FLAT_MEMBER_SPEF=$(FLAT_MEMBER_SPEF) FLAT_TOP_DEF=$(FLAT_TOP_DEF) FLAT_CLOCKS=$(FLAT_CLOCKS) \
 	      $(PLACE_AND_ROUTE) scripts/flat_timing.tcl > $$run/timing.log 2>&1; \
 	    then echo "PASS flat timing $$mode $$corner"; \
 	    else echo "FAIL flat timing $$mode $$corner: $$(tail -n 1 $$run/timing.log)"; failed=1; fi; \

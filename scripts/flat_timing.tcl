@@ -15,8 +15,11 @@ read_verilog $::env(FLAT_MEMBER_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design -hier lag_tx
 
-# the top's constraints set globals of their own, members among them
-set partitions [lsort -dictionary [lmap cell [get_cells {g_member*.u_member}] { get_full_name $cell }]]
+# The partition instances come renamed from g_member[N].u_member to
+# g_member_N.u_member, because read_spef -path finds no instance whose name
+# holds brackets. Reports give the netlist's names again.
+# The top's constraints set globals of their own, members among them.
+set partitions [lsort -dictionary [lmap cell [get_cells {g_member_*.u_member}] { get_full_name $cell }]]
 if {[llength $partitions] != 8} {
   error "flat timing: [llength $partitions] partition instances, 8 expected"
 }
@@ -28,6 +31,16 @@ if {$parasitics eq "extracted"} {
   read_spef $::env(FLAT_TOP_SPEF)
   foreach partition $partitions {
     read_spef -path $partition $::env(FLAT_MEMBER_SPEF)
+  }
+  report_parasitic_annotation -report_unannotated > $out/annotation.rpt
+}
+set unannotated 0
+if {$parasitics eq "extracted"} {
+  set file [open $out/annotation.rpt]
+  set text [read $file]
+  close $file
+  foreach {-> count} [regexp -all -inline {Found (\d+) (?:unannotated|partially annotated) drivers} $text] {
+    incr unannotated $count
   }
 }
 
@@ -55,6 +68,10 @@ proc worst {delay args} {
   return $worst
 }
 
+proc netlist_name {name} {
+  regsub {^g_member_(\d+)\.u_member} $name {g_member[\1].u_member}
+}
+
 proc named {cells} {
   set found {}
   foreach cell $cells {
@@ -71,6 +88,7 @@ puts $summary "corner $corner"
 puts $summary "top_netlist $::env(FLAT_TOP_NETLIST)"
 puts $summary "parasitics $parasitics"
 puts $summary "clocks $::env(FLAT_CLOCKS)"
+puts $summary "unannotated_drivers $unannotated"
 
 # accepted misses: check, mode, corner and endpoint, each may be *, then the reason
 set accepted {}
@@ -116,7 +134,7 @@ foreach {check delay} {setup max hold min} {
     if {$slack >= 0} {
       continue
     }
-    set endpoint [get_full_name [get_property $path endpoint]]
+    set endpoint [netlist_name [get_full_name [get_property $path endpoint]]]
     incr failing
     set total [expr {$total + $slack}]
     if {[is_accepted $check $endpoint]} {
@@ -176,7 +194,7 @@ set groups {}
 set unplaced {}
 foreach cell [all_registers -cells] {
   set name [get_full_name $cell]
-  if {[regexp {^g_member\[(\d+)\]\.u_member/} $name -> index]} {
+  if {[regexp {^g_member_(\d+)\.u_member/} $name -> index]} {
     dict lappend groups "member $index" $name
   } elseif {[dict exists $cell_y $name]} {
     dict lappend groups "spine [row_of [dict get $cell_y $name]]" $name
@@ -203,7 +221,7 @@ for {set row 0} {$row < 4} {incr row} {
 # re-spray read, stage by stage for each member
 if {$mode eq "func"} {
   foreach partition $partitions {
-    regexp {\[(\d+)\]} $partition -> index
+    regexp {^g_member_(\d+)} $partition -> index
     set requests [get_pins $partition/respray_req_*]
     set returns [get_pins -filter "direction == output" $partition/respray_*]
     set srams [get_cells $partition/*u_macro]
@@ -247,14 +265,19 @@ if {$mode eq "func"} {
     if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
       error "flat timing: no clk arrival at [get_full_name $pin]"
     }
-    puts $arrivals "[get_full_name $pin] $early $late"
+    puts $arrivals "[netlist_name [get_full_name $pin]] $early $late"
   }
   close $arrivals
 }
 
 puts $summary complete
 close $summary
+if {$unannotated} {
+  puts "flat timing: $unannotated drivers without full parasitics ($mode, $corner)"
+}
 if {$open_misses} {
   puts "flat timing: $open_misses endpoints with negative slack that no accepted miss lists ($mode, $corner)"
+}
+if {$unannotated || $open_misses} {
   exit 1
 }

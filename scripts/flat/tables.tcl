@@ -76,8 +76,18 @@ if {$source eq "placed"} {
   puts "Placed data: netlists written from each level's placed database, clocks"
   puts "[dict get $first clocks], parasitics [dict get $first parasitics]."
 } else {
+  set unannotated 0
+  foreach mode $modes {
+    foreach corner $corners {
+      incr unannotated [dict get $results $mode $corner unannotated_drivers]
+    }
+  }
   puts "Final data: each level's final netlist and extracted parasitics, clocks"
-  puts "[dict get $first clocks]."
+  if {$unannotated} {
+    puts "[dict get $first clocks]. Drivers without full parasitics, summed over the runs: $unannotated."
+  } else {
+    puts "[dict get $first clocks]. Every driver has parasitics."
+  }
 }
 puts "Slack is in ps. SRAM paths rest on the typical-only SRAM view with a 10%"
 puts "derate, so their figures are estimates."
