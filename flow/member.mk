@@ -40,22 +40,25 @@ MEMBER_SCRIPTS = flow/member
 MEMBER_SETUP = $(MEMBER_SCRIPTS)/setup.tcl $(wildcard $(PNR_HOOKS)/member_*.tcl)
 
 # the database that the abstract is written from
-MEMBER_ABSTRACT_FROM = 3_place
+MEMBER_ABSTRACT_FROM = 6_final
 
 MEMBER_ENV = MEMBER_BUILD=$(MEMBER_BUILD) MEMBER_THREADS=$(MEMBER_THREADS) \
 	MEMBER_SDC=$(MEMBER_SDC) MEMBER_SCRIPTS=$(MEMBER_SCRIPTS) PNR_HOOKS=$(PNR_HOOKS) SET_RC=$(ASAP7_DIR)/setRC.tcl \
 	TECH_LEF='$(ASAP7_TECH_LEF)' CELL_LEFS='$(ASAP7_CELL_LEFS)' SRAM_LEFS='$(ASAP7_SRAM_LEFS)' \
 	SLOW_LIBS='$(ASAP7_SLOW_LIBS) $(ASAP7_SRAM_LIBS)' DONT_USE='$(MEMBER_DONT_USE)'
 
-.PHONY: member-synth member-floorplan member-place member-abstract member-picture member-inputs
+.PHONY: member-synth member-floorplan member-place member-cts member-route member-final member-abstract member-picture member-inputs
 synth: member-synth
 place: member-place member-abstract
 
 member-synth: $(MEMBER_BUILD)/1_synth.v
 member-floorplan: $(MEMBER_BUILD)/2_floorplan.odb
 member-place: $(MEMBER_BUILD)/3_place.odb
+member-cts: $(MEMBER_BUILD)/4_cts.odb
+member-route: $(MEMBER_BUILD)/5_route.odb
+member-final: $(MEMBER_BUILD)/6_final.gds $(MEMBER_BUILD)/6_final.spef
 member-abstract: $(MEMBER_BUILD)/lag_member.lef $(MEMBER_BUILD)/lag_member_typical.lib $(MEMBER_BUILD)/lag_member_fast.lib
-member-picture: doc/images/lag_member_placed.png
+member-picture: doc/images/lag_member_placed.png doc/images/lag_member_routed.png
 
 # a stage runs again when the content of its inputs or settings changes: its
 # stamp of their hashes is rewritten only when it differs
@@ -88,22 +91,106 @@ $(MEMBER_BUILD)/3_place.inputs: $(MEMBER_BUILD)/2_floorplan.odb member-inputs
 $(MEMBER_BUILD)/3_place.odb: $(MEMBER_BUILD)/3_place.inputs
 	$(MEMBER_ENV) $(PLACE_AND_ROUTE) $(MEMBER_SCRIPTS)/place.tcl > $(MEMBER_BUILD)/3_place.log 2>&1
 
+# clock tree, then repair at the slow and fast corners together; the SRAMs'
+# typical view serves both
+MEMBER_FAST_LIBS = $(call ASAP7_CORNER_LIBS,FF) $(ASAP7_SRAM_LIBS)
+MEMBER_CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+MEMBER_SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_SL
+MEMBER_CLOCK_MAX_SKEW = 20
+MEMBER_CLOCK_MAX_SLEW = 60
+MEMBER_HOLD_MARGIN = 5
+MEMBER_REPAIR_ENV = FAST_LIBS='$(MEMBER_FAST_LIBS)' HOLD_MARGIN=$(MEMBER_HOLD_MARGIN)
+MEMBER_CTS_SETTINGS = $(MEMBER_FAST_LIBS) $(MEMBER_CLOCK_BUFFERS) $(MEMBER_SRAM_CLOCK_BUFFER) \
+	$(MEMBER_CLOCK_MAX_SKEW) $(MEMBER_CLOCK_MAX_SLEW) $(MEMBER_HOLD_MARGIN)
+
+$(MEMBER_BUILD)/4_cts.inputs: $(MEMBER_BUILD)/3_place.odb member-inputs
+	$(call member_stamp,$< $(MEMBER_SDC) $(MEMBER_SETUP) $(addprefix $(MEMBER_SCRIPTS)/,cts.tcl tree.tcl report.tcl),$(ASAP7_SLOW_LIBS) $(MEMBER_DONT_USE) $(MEMBER_CTS_SETTINGS))
+
+$(MEMBER_BUILD)/4_cts.odb: $(MEMBER_BUILD)/4_cts.inputs
+	$(MEMBER_ENV) $(MEMBER_REPAIR_ENV) CLOCK_BUFFERS='$(MEMBER_CLOCK_BUFFERS)' SRAM_CLOCK_BUFFER=$(MEMBER_SRAM_CLOCK_BUFFER) \
+	CLOCK_MAX_SKEW=$(MEMBER_CLOCK_MAX_SKEW) CLOCK_MAX_SLEW=$(MEMBER_CLOCK_MAX_SLEW) \
+	$(PLACE_AND_ROUTE) $(MEMBER_SCRIPTS)/cts.tcl > $(MEMBER_BUILD)/4_cts.log 2>&1
+
+# global and detailed routing on M2 to M6, then fill
+MEMBER_FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+MEMBER_RCX_RULES = $(ASAP7_DIR)/rcx_patterns.rules
+MEMBER_ROUTE_SETTINGS = $(MEMBER_FAST_LIBS) $(MEMBER_HOLD_MARGIN) $(MEMBER_FILL_CELLS) $(MEMBER_RCX_RULES)
+
+$(MEMBER_BUILD)/5_route.inputs: $(MEMBER_BUILD)/4_cts.odb member-inputs
+	$(call member_stamp,$< $(MEMBER_SDC) $(MEMBER_SETUP) $(addprefix $(MEMBER_SCRIPTS)/,route.tcl routed_report.tcl),$(ASAP7_SLOW_LIBS) $(MEMBER_DONT_USE) $(MEMBER_ROUTE_SETTINGS))
+
+$(MEMBER_BUILD)/5_route.odb: $(MEMBER_BUILD)/5_route.inputs
+	$(MEMBER_ENV) $(MEMBER_REPAIR_ENV) FILL_CELLS='$(MEMBER_FILL_CELLS)' RCX_RULES=$(MEMBER_RCX_RULES) \
+	$(PLACE_AND_ROUTE) $(MEMBER_SCRIPTS)/route.tcl > $(MEMBER_BUILD)/5_route.log 2>&1
+
+# final database, netlist and parasitics
+$(MEMBER_BUILD)/6_final.inputs: $(MEMBER_BUILD)/5_route.odb member-inputs
+	$(call member_stamp,$< $(MEMBER_SDC) $(MEMBER_SETUP) $(addprefix $(MEMBER_SCRIPTS)/,final.tcl routed_report.tcl),$(ASAP7_SLOW_LIBS) $(MEMBER_FAST_LIBS) $(MEMBER_RCX_RULES))
+
+$(MEMBER_BUILD)/6_final.spef: $(MEMBER_BUILD)/6_final.odb
+$(MEMBER_BUILD)/6_final.odb: $(MEMBER_BUILD)/6_final.inputs
+	$(MEMBER_ENV) FAST_LIBS='$(MEMBER_FAST_LIBS)' RCX_RULES=$(MEMBER_RCX_RULES) \
+	$(PLACE_AND_ROUTE) $(MEMBER_SCRIPTS)/final.tcl > $(MEMBER_BUILD)/6_final.log 2>&1
+
+# GDS streamed from the final DEF with the kit's cell layouts. The kit ships
+# no layout for the fakeram macros, which stay empty cells as black boxes. The
+# KLayout technology lists its LEFs relative to the DEF's folder, or the GDS
+# loses its vias, so a run-time copy is made for this folder.
+PYTHON_EXE ?= python3
+MEMBER_GDS_CELLS = $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(MEMBER_BUILD)/klayout.lyt: $(ASAP7_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(ASAP7_SRAM_LEFS) --reference-dir $(MEMBER_BUILD)
+
+$(MEMBER_BUILD)/6_final.gds: $(MEMBER_BUILD)/6_final.odb $(MEMBER_BUILD)/klayout.lyt
+	cd $(MEMBER_BUILD) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=lag_member -rd in_def=6_final.def \
+	  -rd in_files='$(MEMBER_GDS_CELLS)' -rd seal_file= -rd layer_map= -rd out_file=6_final.new.gds \
+	  -rd tech_file=klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1
+	$(PYTHON_EXE) -c "$$MEMBER_VIA_CHECK" $(MEMBER_BUILD)/6_final.new.gds $(MEMBER_BUILD)/6_final.def >> $(MEMBER_BUILD)/gds.log
+	mv $(MEMBER_BUILD)/6_final.new.gds $@
+
+# every via of the DEF's signal routing must reach the GDS, layer by layer
+define MEMBER_VIA_CHECK
+import re, sys, klayout.db as db
+layout = db.Layout()
+layout.read(sys.argv[1])
+top = layout.top_cell()
+text = open(sys.argv[2]).read()
+nets = text[text.index("\nNETS "):]
+failed = False
+for via, number in (("VIA12", 21), ("VIA23", 25), ("VIA34", 35), ("VIA45", 45), ("VIA56", 55)):
+    routed = len(re.findall(r"\b%s\b" % via, nets))
+    layer = layout.find_layer(number, 0)
+    drawn = 0 if layer is None else sum(1 for _ in top.begin_shapes_rec(layer))
+    print(f"{via}: {routed} in the DEF's nets, {drawn} cuts in the GDS")
+    failed = failed or drawn < routed
+if failed:
+    sys.exit("the GDS lacks vias of the DEF")
+endef
+export MEMBER_VIA_CHECK
+
 $(MEMBER_BUILD)/abstract.inputs: $(MEMBER_BUILD)/$(MEMBER_ABSTRACT_FROM).odb member-inputs
-	$(call member_stamp,$< $(MEMBER_SDC) $(MEMBER_SETUP) $(MEMBER_SCRIPTS)/abstract.tcl,$(ASAP7_SLOW_LIBS))
+	$(call member_stamp,$< $(MEMBER_SDC) $(MEMBER_SETUP) $(addprefix $(MEMBER_SCRIPTS)/,abstract.tcl abstract_source.tcl),$(ASAP7_SLOW_LIBS))
 
 $(MEMBER_BUILD)/lag_member.lef: $(MEMBER_BUILD)/abstract.inputs
 	$(MEMBER_ENV) MEMBER_ABSTRACT_FROM=$(MEMBER_ABSTRACT_FROM) \
 	$(PLACE_AND_ROUTE) $(MEMBER_SCRIPTS)/abstract.tcl > $(MEMBER_BUILD)/abstract.log 2>&1
 
 doc/images/lag_member_placed.png: $(MEMBER_BUILD)/3_place.odb $(MEMBER_SCRIPTS)/picture.tcl
-	MEMBER_BUILD=$(MEMBER_BUILD) TECH_LEF='$(ASAP7_TECH_LEF)' CELL_LEFS='$(ASAP7_CELL_LEFS)' SRAM_LEFS='$(ASAP7_SRAM_LEFS)' \
+	PICTURE_DEF=$(MEMBER_BUILD)/3_place.def TECH_LEF='$(ASAP7_TECH_LEF)' CELL_LEFS='$(ASAP7_CELL_LEFS)' SRAM_LEFS='$(ASAP7_SRAM_LEFS)' \
 	PICTURE=$(MEMBER_BUILD)/placed.png $(DRAW) $(MEMBER_SCRIPTS)/picture.tcl > $(MEMBER_BUILD)/picture.log 2>&1
 	convert $(MEMBER_BUILD)/placed.png -strip -colors 32 PNG8:$@
+
+doc/images/lag_member_routed.png: $(MEMBER_BUILD)/6_final.odb $(MEMBER_SCRIPTS)/picture.tcl
+	PICTURE_DEF=$(MEMBER_BUILD)/6_final.def TECH_LEF='$(ASAP7_TECH_LEF)' CELL_LEFS='$(ASAP7_CELL_LEFS)' SRAM_LEFS='$(ASAP7_SRAM_LEFS)' \
+	PICTURE=$(MEMBER_BUILD)/routed.png $(DRAW) $(MEMBER_SCRIPTS)/picture.tcl > $(MEMBER_BUILD)/picture_routed.log 2>&1
+	convert $(MEMBER_BUILD)/routed.png -strip -colors 32 PNG8:$@
 
 # timing views at the typical and fast corners, one corner per session; the
 # SRAMs have a typical view only, which serves every corner
 $(MEMBER_BUILD)/view.inputs: $(MEMBER_BUILD)/$(MEMBER_ABSTRACT_FROM).odb member-inputs
-	$(call member_stamp,$< $(MEMBER_SDC) $(MEMBER_SETUP) $(MEMBER_SCRIPTS)/view.tcl,$(call ASAP7_CORNER_LIBS,TT) $(call ASAP7_CORNER_LIBS,FF))
+	$(call member_stamp,$< $(MEMBER_SDC) $(MEMBER_SETUP) $(addprefix $(MEMBER_SCRIPTS)/,view.tcl abstract_source.tcl),$(call ASAP7_CORNER_LIBS,TT) $(call ASAP7_CORNER_LIBS,FF))
 
 $(MEMBER_BUILD)/lag_member_typical.lib: $(MEMBER_BUILD)/view.inputs
 	$(MEMBER_ENV) MEMBER_ABSTRACT_FROM=$(MEMBER_ABSTRACT_FROM) VIEW_NAME=typical \

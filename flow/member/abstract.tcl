@@ -2,18 +2,7 @@ source $::env(MEMBER_SCRIPTS)/setup.tcl
 
 # the views count no driver on the clock, since the top's tree drives it
 set lag_member_no_clock_driver 1
-read_stage $::env(MEMBER_ABSTRACT_FROM)
-
-set placed 1
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![$inst isPlaced]} {
-    set placed 0
-    break
-  }
-}
-if {$placed} {
-  estimate_parasitics -placement
-}
+source $scripts/abstract_source.tcl
 
 # clock pins
 foreach name {clk ring_clk} {

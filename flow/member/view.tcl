@@ -2,8 +2,7 @@ source $::env(MEMBER_SCRIPTS)/setup.tcl
 
 # the view counts no driver on the clock, since the top's tree drives it
 set lag_member_no_clock_driver 1
-read_stage $::env(MEMBER_ABSTRACT_FROM)
-estimate_parasitics -placement
+source $scripts/abstract_source.tcl
 
 foreach name {clk ring_clk} {
   [[ord::get_db_block] findBTerm $name] setSigType CLOCK
