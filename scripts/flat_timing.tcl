@@ -32,16 +32,32 @@ if {$parasitics eq "extracted"} {
   foreach partition $partitions {
     read_spef -path $partition $::env(FLAT_MEMBER_SPEF)
   }
-  report_parasitic_annotation -report_unannotated > $out/annotation.rpt
 }
+
+# Drivers with no load (such as an adder's unused carry) have nothing to
+# annotate, so only loaded ones count.
 set unannotated 0
 if {$parasitics eq "extracted"} {
+  report_parasitic_annotation -report_unannotated > $out/annotation.rpt
   set file [open $out/annotation.rpt]
-  set text [read $file]
-  close $file
-  foreach {-> count} [regexp -all -inline {Found (\d+) (?:unannotated|partially annotated) drivers} $text] {
-    incr unannotated $count
+  set kind ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^Found \d+ (partially )?unannotated drivers} $line -> partial]} {
+      set kind [expr {$partial eq "" ? "none" : "partial"}]
+    } elseif {[string index $line 0] eq " " && $kind ne ""} {
+      set driver [get_pins -quiet [string trim $line]]
+      set loads -1
+      if {![llength $driver]} {
+        set driver [get_ports -quiet [string trim $line]]
+        set loads 0
+      }
+      incr loads [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $driver]]]
+      if {$kind eq "partial" || $loads > 0} {
+        incr unannotated
+      }
+    }
   }
+  close $file
 }
 
 # constraints of the top in this mode
