@@ -40,8 +40,15 @@ clocks propagated.
    * - Threads
      - 2
 
-A session fails on any endpoint with negative setup or hold slack that the
-list of accepted misses (``signoff/flat_timing.accepted``) does not name.
+The timer's ``read_spef -path`` finds no instance whose name contains
+brackets, so the run renames the eight partition instances from
+``g_member[N].u_member`` to ``g_member_N.u_member`` in copies of the top's
+netlist and SPEF under ``build/flat/``. The reports give the netlist's names
+again.
+
+A session fails when a loaded driver has no parasitics, or parasitics that
+do not reach all of its loads. It also fails on any endpoint with negative
+setup or hold slack that the list of accepted misses (``signoff/flat_timing.accepted``) does not name.
 Without the file, no miss is accepted. Each line of the list gives the check
 (``setup``, ``hold`` or ``*``), the mode, the corner, the endpoint pin and a
 reason, in that order. Only ``*`` is a wildcard, because names contain
@@ -65,6 +72,8 @@ Each session writes its figures to ``build/flat/MODE_CORNER/``.
    * - ``clock_arrival.txt``
      - early and late ``clk`` arrival at every register of both levels
        (``func`` only)
+   * - ``annotation.rpt``
+     - drivers without parasitics or with parasitics in part
    * - ``timing.log``
      - the session's log
 
