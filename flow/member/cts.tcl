@@ -2,6 +2,10 @@ source $::env(MEMBER_SCRIPTS)/setup.tcl
 read_stage 3_place
 set_routing_layers -signal M2-M6 -clock M4-M6
 
+# every port that switches gets a buffer of its own, beside its pin
+buffer_ports -inputs -outputs
+detailed_placement
+
 # clock wires are estimated on M5, which has well under half the platform's
 # default resistance for clock nets
 set_wire_rc -clock -layer M5

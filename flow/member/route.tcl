@@ -23,8 +23,11 @@ repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_route.congestion.rpt
 
-detailed_route -output_drc $build/5_route.drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -droute_end_iter 64 -verbose 1
 run_hook detailed_route
+
+# the router's own check, after any repair that routed again
+drt::check_drc -output_file $build/5_route.drc.rpt
 if {[file size $build/5_route.drc.rpt] > 0} {
   error "the router left violations, listed in $build/5_route.drc.rpt"
 }
