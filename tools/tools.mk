@@ -17,6 +17,7 @@ PROVE = eqcheck
 
 -include tools/top.mk
 -include tools/simulation.mk
+-include tools/equivalence.mk
 
 # every tool that the flow, the bench and CI call must be on the path
 REQUIRED_TOOLS = gatesyn laypnr poppy eqcheck openroad verilator signoff python3
