@@ -1,0 +1,109 @@
+#!/usr/bin/env python3
+"""Hold a level's routed flow to zero router violations and non-negative
+slack at both corners, except where signoff/pending lists the miss."""
+
+import argparse
+import fnmatch
+import re
+import sys
+
+CORNERS = ("slow", "fast")
+
+
+def read_figures(path):
+    figures = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) != 2:
+                raise ValueError(f"{path}:{number}: unparsed line: {line.rstrip()}")
+            figures[fields[0]] = float(fields[1])
+    return figures
+
+
+def read_pending(path):
+    keys = []
+    try:
+        handle = open(path)
+    except FileNotFoundError:
+        return keys
+    with handle:
+        for line in handle:
+            if line.strip() and not line.startswith("#"):
+                keys.append(line.split()[0])
+    return keys
+
+
+def read_violations(path):
+    violations = []
+    kind = None
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*violation type:\s*(\S+)", line)
+            if match:
+                kind = match.group(1)
+                continue
+            match = re.search(r"on Layer (\S+)", line)
+            if match and kind:
+                violations.append((kind, match.group(1)))
+                kind = None
+    if kind:
+        raise ValueError(f"{path}: violation {kind} without a layer")
+    with open(path) as handle:
+        if handle.read().strip() and not violations:
+            raise ValueError(f"{path}: report not empty, but no violation read from it")
+    return violations
+
+
+def listed(candidate, pending):
+    return any(fnmatch.fnmatchcase(candidate, key) for key in pending)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--figures", required=True)
+    parser.add_argument("--drc", required=True)
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+
+    failures = []
+    figures = read_figures(args.figures)
+    pending = read_pending(args.pending)
+
+    for check in ("setup", "hold"):
+        for corner in CORNERS:
+            name = f"{check}_wns_{corner}_ps"
+            if name not in figures:
+                failures.append(f"{name} missing from {args.figures}")
+                continue
+            slack = figures[name]
+            candidate = f"{args.level}:slack:{check}/func/{corner}"
+            state = "ok"
+            if slack < 0:
+                state = "listed" if listed(candidate, pending) else "FAIL"
+                if state == "FAIL":
+                    failures.append(f"{candidate}: {slack} ps, not in {args.pending}")
+            print(f"{candidate:40s} {slack:9.1f} ps  {state}")
+
+    violations = read_violations(args.drc)
+    unlisted = [v for v in violations
+                if not listed(f"{args.level}:routing:rules/{v[0]}/{v[1]}", pending)]
+    print(f"{args.level}:routing {len(violations)} router violations, {len(unlisted)} not listed")
+    for kind, layer in sorted(set(unlisted)):
+        failures.append(f"{args.level}:routing:rules/{kind}/{layer}: router violation, not in {args.pending}")
+
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print("PASS" if not failures else f"{len(failures)} failures")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (OSError, ValueError) as error:
+        print(f"FAIL {error}")
+        sys.exit(1)
