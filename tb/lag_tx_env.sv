@@ -1459,7 +1459,7 @@ module lag_tx_env #(
     $display("core_reset: rst_n alone under full traffic with flits in flight on a link, ring reads while the core is in reset, an ingress flit from the first cycle after it");
     $display("then a second core reset with one link down, flits in flight on another and one link held up long after the reset");
     $display("then a third core reset in which every link goes down early and stays down until well after the reset");
-    $display("checks: no transfer in reset, ready timing, port-reset barrier, no member live in the port reset, far-end occupancy against the grant, delivery once after each reset");
+    $display("checks: no transfer in reset, ready timing, port-reset barrier, no member live in the port reset, far-end occupancy against the grant, delivery once after each reset, the re-spray of a member that fails after a reset");
     bring_up(64, TICK_FAST);
     far.link_delay[0] = 40;
     set_traffic(1);
@@ -1523,6 +1523,7 @@ module lag_tx_env #(
     for (int c = 0; c < CHANNELS; c++)
       grant(c, 64);
     wait_cycles(1500);
+    fail_after_reset(3);
     drain(4000);
     ring_expect(-1, HUB_IN0_FLITS, 32'(model.accepted[0] - accepted_at_release[0]));
     ring_expect(-1, HUB_IN1_FLITS, 32'(model.accepted[1] - accepted_at_release[1]));
@@ -1622,6 +1623,35 @@ module lag_tx_env #(
       grant(c, 64);
     wait_cycles(800);
     drain(4000);
+  endtask
+
+  // The member's MAC is held for a while before its link drops, so it fails with flits both
+  // unsent and unacknowledged. The hub must re-spray exactly the entries between the member's
+  // own pointers, which restarted at the core reset.
+  task automatic fail_after_reset(int member);
+    logic [31:0] count_start;
+    logic [31:0] count_end;
+    logic [31:0] status;
+    int unacknowledged;
+    ring_read(-1, HUB_RESPRAY_FLITS, count_start);
+    far.ready_mode[member] = 1;
+    wait_cycles(60);
+    failure_allowed[member] = 1;
+    far.force_down[member] = 1;
+    far.ready_mode[member] = 0;
+    wait_respray_idle(8'(1 << member), 3000);
+    ring_read(member, MEMBER_STATUS, status);
+    ring_read(-1, HUB_RESPRAY_FLITS, count_end);
+    unacknowledged = int'(8'(status[15:8] - status[23:16]));
+    $display("member %0d failed after the core reset with %0d unacknowledged entries, %0d flits re-sprayed", member,
+             unacknowledged, count_end - count_start);
+    if (unacknowledged == 0)
+      model.error($sformatf("member %0d failed after the core reset with no unacknowledged entry", member));
+    if (count_end - count_start != 32'(unacknowledged))
+      model.error($sformatf("member %0d failed after the core reset with %0d unacknowledged entries, the hub re-sprayed %0d",
+                            member, unacknowledged, count_end - count_start));
+    far.force_down[member] = 0;
+    rejoin(member);
   endtask
 
   task automatic test_ring_reset();
