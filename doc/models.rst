@@ -235,8 +235,9 @@ Counterexamples
 
 Each variant below is the rule as first written, kept as a constant that
 ``make model-bad`` switches. Every one fails, and each trace is a testbench
-case. The cases of ``messages_reset_train_narrow`` and
-``messages_reset_train_in_reset`` are not yet in the testbench. For
+case. The core reset run covers ``messages_reset_train_narrow`` with a
+reset in which link 0 alone trains and drops again, and
+``messages_reset_train_in_reset`` with one in which every link does. For
 ``messages_release_seen_down`` the core reset run checks that every
 ``mac_link_up`` is low in the cycle in which the port reset ends, which the
 earlier release fails.

@@ -1459,7 +1459,8 @@ module lag_tx_env #(
     $display("core_reset: rst_n alone under full traffic with flits in flight on a link, ring reads while the core is in reset, an ingress flit from the first cycle after it");
     $display("then a second core reset with one link down, flits in flight on another and one link held up long after the reset");
     $display("then a third core reset in which every link goes down early and stays down until well after the reset");
-    $display("checks: no transfer in reset, ready timing, port-reset barrier, no member live in the port reset, far-end occupancy against the grant, delivery once after each reset, the re-spray of a member that fails after a reset");
+    $display("then two core resets that start with every link down, in which link 0 alone and then every link trains with the port reset and drops again");
+    $display("checks: no transfer in reset, ready timing, port-reset barrier, no member live in the port reset, far-end occupancy against the grant, delivery once after each reset, the re-spray of a member that fails after a reset, no port hang after links trained inside a reset");
     bring_up(64, TICK_FAST);
     far.link_delay[0] = 40;
     set_traffic(1);
@@ -1622,6 +1623,65 @@ module lag_tx_env #(
     for (int c = 0; c < CHANNELS; c++)
       grant(c, 64);
     wait_cycles(800);
+    drain(4000);
+
+    // a fourth reset in which link 0 alone trains and drops, and a fifth in which every link does
+    train_inside_reset(8'h01);
+    train_inside_reset(ALL_MEMBERS);
+  endtask
+
+  // Every link is down when the core reset starts. The links in training are let up inside
+  // the reset, train once with the port reset and drop again carrying it, which clears the far
+  // end but must not end the port reset. After the core reset some link must still be able to
+  // train and carry it, or the port hangs.
+  task automatic train_inside_reset(bit [7:0] training);
+    longint drops[MEMBERS];
+    int clears;
+    bit any_up;
+    $display("core reset with every link down, in which links %b train with the port reset and drop again", training);
+    set_traffic(1);
+    wait_cycles(300);
+    failure_allowed = '1;
+    for (int m = 0; m < MEMBERS; m++)
+      far.force_down[m] = 1;
+    wait_cycles(100);
+    assert_core_reset();
+    while (mac_port_reset !== ALL_MEMBERS[MEMBERS-1:0] && cycle - reset_fall_cycle < 40)
+      wait_cycles(1);
+    wait_cycles(8);
+    clears = port_resets_seen;
+    for (int m = 0; m < MEMBERS; m++) begin
+      drops[m] = far.retrains[m];
+      if (training[m])
+        far.force_down[m] = 0;
+    end
+    wait_cycles(40);
+    any_up = 0;
+    for (int m = 0; m < MEMBERS; m++) begin
+      any_up |= far.link_up[m];
+      if (training[m] && far.retrains[m] == drops[m])
+        model.error($sformatf("link %0d did not train and drop again inside the core reset", m));
+    end
+    if (any_up || port_resets_seen == clears)
+      model.error($sformatf("links %b did not all carry the port reset down inside the core reset, %0d far-end clears",
+                            training, port_resets_seen - clears));
+    for (int m = 0; m < MEMBERS; m++)
+      far.force_down[m] = 0;
+    while (cycle - reset_fall_cycle < 600)
+      wait_cycles(1);
+    release_core_reset();
+    while (!port_reset_dropped && cycle - reset_rise_cycle < 2000)
+      wait_cycles(1);
+    if (!port_reset_dropped) begin
+      model.error($sformatf("the port reset still holds 2000 cycles after a core reset in which links %b trained and dropped",
+                            training));
+      finish_run();
+    end
+    failure_allowed = '0;
+    configure(0, TICK_FAST);
+    for (int c = 0; c < CHANNELS; c++)
+      grant(c, 64);
+    wait_cycles(600);
     drain(4000);
   endtask
 
