@@ -1295,12 +1295,13 @@ module lag_tx_env #(
   task automatic test_starve();
     longint accepted_before[2];
     longint taken[2];
-    $display("starve: channel 3 gets one freed slot every four cycles and heads both streams");
-    $display("checks: each stream progresses (no stall beyond 256 cycles), share between streams, delivery once");
+    $display("starve: each stream alone over every channel but 3, then channel 3 gets one freed slot every four cycles and heads both streams");
+    $display("checks: each stream alone reaches every member, each stream progresses (no stall beyond 256 cycles), share between streams, delivery once");
     start_resets();
     configure(0, TICK_FAST);
     for (int c = 0; c < CHANNELS; c++)
       grant(c, c == 3 ? 6 : 64);
+    single_stream_spread();
     far.free_interval[3] = 4;
     progress_limit = 256;
     progress_check = 1;
@@ -1328,6 +1329,36 @@ module lag_tx_env #(
     probes.expect_clean_reads();
     probes.fill_replay_buffers();
     probes.pair_pick();
+  endtask
+
+  // Each stream alone must reach every member. in1 goes first, while the slot order is still
+  // as the core reset left it, because the order only changes while both streams wait.
+  task automatic single_stream_spread();
+    longint start_count[MEMBERS];
+    longint taken[MEMBERS];
+    longint total;
+    string shares;
+    for (int s = 1; s >= 0; s--) begin
+      for (int m = 0; m < MEMBERS; m++)
+        start_count[m] = flits_sent[m];
+      channel_mask[s] = 8'hF7;
+      load_percent[s] = 100;
+      traffic[s] = 1;
+      wait_cycles(400);
+      traffic[s] = 0;
+      wait_cycles(100);
+      total = 0;
+      shares = "";
+      for (int m = 0; m < MEMBERS; m++) begin
+        taken[m] = flits_sent[m] - start_count[m];
+        total += taken[m];
+        shares = {shares, $sformatf(" %0d", taken[m])};
+      end
+      $display("in%0d alone: flits per member%s", s, shares);
+      for (int m = 0; m < MEMBERS; m++)
+        if (taken[m] * MEMBERS * 4 < total)
+          model.error($sformatf("member %0d took %0d of %0d flits from in%0d alone", m, taken[m], total, s));
+    end
   endtask
 
   task automatic arm_capture(int member, bit poison);
