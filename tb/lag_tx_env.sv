@@ -1133,7 +1133,7 @@ module lag_tx_env #(
     members_used = '{1, 2, MEMBERS - 1};
     causes = '{CAUSE_LINK_DOWN, CAUSE_CREDIT_TIMEOUT, CAUSE_RING_DISABLE};
     $display("rejoin: members fail by link down, credit timeout and ring disable under traffic, then rejoin");
-    $display("checks: failure cause, rejoin after re-spray and retrain, first flit after rejoin acknowledged, delivery once");
+    $display("checks: failure cause, rejoin after re-spray and retrain, first flit after rejoin acknowledged, no credit age carried across a rejoin, delivery once");
     bring_up(96, TICK_FAST);
     set_traffic(1);
     wait_cycles(400);
@@ -1172,6 +1172,7 @@ module lag_tx_env #(
         model.error($sformatf("member %0d: no flit acknowledged after rejoin, status %h", member, value));
       ring_expect(member, MEMBER_ACK_ERRORS, 0);
     end
+    probes.rejoin_peer_flags();
     drain(4000);
   endtask
 

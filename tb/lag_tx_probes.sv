@@ -24,8 +24,13 @@ module lag_tx_probes #(
   // poison expected from double errors
   int poison_pending[MEMBERS];
 
+  // cycle of each member's last flit of each channel at the MAC
+  longint channel_sent[MEMBERS][CHANNELS];
+
   function automatic void mac_beat(int member, logic [1:0] number, logic [2:0] channel, logic [15:0] sequence_number,
                                    logic poison);
+    if (number == 0)
+      channel_sent[member][channel] = lag_tx_env.cycle;
     if (number == 0 && poison === 1'b1 && poison_pending[member] > 0) begin
       poison_pending[member]--;
       lag_tx_env.model.expect_poison(channel, sequence_number);
@@ -242,6 +247,71 @@ module lag_tx_probes #(
       lag_tx_env.wait_respray_idle(members, 4000);
       rejoin_all(members);
     end
+  endtask
+
+  task automatic wait_until(longint target);
+    while (lag_tx_env.cycle < target)
+      wait_cycles(1);
+  endtask
+
+  // peer flags start clear at a rejoin
+  //
+  // Member 0 runs on a tick of 256 cycles and times out with its link's reports held back, which
+  // gives its tick phase. It rejoins early in a tick period with reports held back on every link,
+  // so no peer credit reaches it before the next tick. Its own reports stay held back for two
+  // more ticks and return before a third, so it ages twice and must not time out. A peer flag
+  // left from before the rejoin would age it once more.
+  task automatic rejoin_peer_flags();
+    localparam int PERIOD = 256;
+    int waited;
+    int channels_sent;
+    longint base;
+    logic [31:0] value;
+    $display("peer flags at rejoin: member 0 rejoins while no link reports credits, then ages for two ticks");
+    lag_tx_env.ring_write(0, MEMBER_TICK, PERIOD - 1);
+    lag_tx_env.set_traffic(1);
+    lag_tx_env.load_percent = '{50, 50};
+    wait_cycles(2 * (lag_tx_env.TICK_FAST + 1));
+    lag_tx_env.failure_allowed[0] = 1;
+    silent_channels[0] = '1;
+    wait_failed(8'h01, 5 * PERIOD, waited);
+    base = lag_tx_env.cycle;
+    lag_tx_env.far.force_down[0] = 1;
+    silent_channels[0] = 0;
+    lag_tx_env.wait_respray_idle(8'h01, 4 * PERIOD);
+    lag_tx_env.ring_write(0, MEMBER_CONTROL, 1);
+    while (base < lag_tx_env.cycle)
+      base += PERIOD;
+
+    // rejoin with every report held back until just after the next tick
+    wait_until(base + 30);
+    for (int m = 0; m < MEMBERS; m++)
+      silent_channels[m] = '1;
+    wait_until(base + 80);
+    lag_tx_env.far.force_down[0] = 0;
+    wait_until(base + PERIOD - 30);
+    lag_tx_env.failure_allowed[0] = 0;
+    channels_sent = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      if (channel_sent[0][c] > base + 80)
+        channels_sent++;
+    $display("member 0 timed out %0d cycles after its reports stopped and sent flits of %0d channels before its first tick after rejoining",
+             waited, channels_sent);
+    if (channels_sent < CHANNELS)
+      lag_tx_env.model.error($sformatf("member 0 sent flits of only %0d channels before its first tick after rejoining",
+                                       channels_sent));
+    wait_until(base + PERIOD + 20);
+    for (int m = 1; m < MEMBERS; m++)
+      silent_channels[m] = 0;
+
+    // two ticks of age, then its reports return
+    wait_until(base + 3 * PERIOD + 40);
+    silent_channels[0] = 0;
+    wait_until(base + 4 * PERIOD + 40);
+    lag_tx_env.hub_status(value);
+    if (value[7:0] != ALL_MEMBERS)
+      lag_tx_env.model.error($sformatf("hub live mask %b after member 0 aged two ticks from its rejoin", value[7:0]));
+    lag_tx_env.ring_write(0, MEMBER_TICK, lag_tx_env.TICK_FAST);
   endtask
 
   // full replay buffers
