@@ -1932,6 +1932,8 @@ module lag_tx_env #(
   task automatic run_test();
     if (test_name == "registers" && !$test$plusargs("max_cycles"))
       watchdog_limit = 250000;
+    if (test_name == "errors" && !$test$plusargs("max_cycles"))
+      watchdog_limit = 120000;
     case (test_name)
       "workload": test_workload();
       "link_down": test_link_down();

@@ -52,9 +52,13 @@ module lag_tx_probes #(
     return (double ? 32'h2 : 32'h1) | (32'(sideband) << 11) | (32'(word) << 2) | (32'(position) << 5);
   endfunction
 
-  // member 0 takes every data and sideband bit, the others doubles from bits 0, 1 and 63, the
-  // last wrapping to bit 0. Traffic runs throughout, so each write of INJECT lands on the next
-  // flit written and no quiet period is needed between injections.
+  // member 0 takes every data and sideband bit, member 3 every bit of data word 1, and the others
+  // doubles from bits 0, 1 and 63, the last wrapping to bit 0. Traffic runs throughout, so each
+  // write of INJECT lands on the next flit written and no quiet period is needed between
+  // injections.
+  localparam int WORD_MEMBER = 3;
+  localparam int WORD_SWEPT = 1;
+
   task automatic error_sweep();
     logic [31:0] corrected_before;
     logic [31:0] uncorrected_before;
@@ -62,11 +66,15 @@ module lag_tx_probes #(
     logic [31:0] corrected;
     logic [31:0] uncorrected;
     logic [31:0] sideband;
+    logic [31:0] word_corrected_before;
+    logic [31:0] word_uncorrected_before;
+    logic [31:0] word_sideband_before;
     int singles = 0;
     int doubles = 0;
     int low_positions[3] = '{0, 1, 63};
     $display("error sweep: single and double errors at every data and sideband bit of member 0 under full traffic");
     read_counters(0, corrected_before, uncorrected_before, sideband_before);
+    read_counters(WORD_MEMBER, word_corrected_before, word_uncorrected_before, word_sideband_before);
     lag_tx_env.set_traffic(1);
     wait_cycles(200);
 
@@ -83,6 +91,8 @@ module lag_tx_probes #(
       lag_tx_env.ring_write(0, MEMBER_INJECT, injection(1, 0, position / 8, position));
       doubles++;
     end
+    for (int position = 0; position < 64; position++)
+      lag_tx_env.ring_write(WORD_MEMBER, MEMBER_INJECT, injection(0, 0, WORD_SWEPT, position));
     for (int m = 1; m < MEMBERS; m++)
       foreach (low_positions[i]) begin
         poison_pending[m]++;
@@ -98,6 +108,14 @@ module lag_tx_probes #(
       lag_tx_env.model.error($sformatf("member 0: %0d single and 64 double errors injected, counters rose by %0d, %0d and %0d",
                                        singles, corrected - corrected_before, uncorrected - uncorrected_before,
                                        sideband - sideband_before));
+    read_counters(WORD_MEMBER, corrected, uncorrected, sideband);
+    $display("member %0d after the sweep of data word %0d: %0d corrected, %0d uncorrected", WORD_MEMBER, WORD_SWEPT,
+             corrected - word_corrected_before, uncorrected - word_uncorrected_before);
+    if (corrected - word_corrected_before != 64 || uncorrected - word_uncorrected_before != 3
+        || sideband != word_sideband_before)
+      lag_tx_env.model.error($sformatf("member %0d: 64 single and 3 double errors injected, counters rose by %0d, %0d and %0d",
+                                       WORD_MEMBER, corrected - word_corrected_before,
+                                       uncorrected - word_uncorrected_before, sideband - word_sideband_before));
     for (int m = 0; m < MEMBERS; m++)
       if (poison_pending[m] != 0)
         lag_tx_env.model.error($sformatf("member %0d: %0d double errors left the MAC without poison", m,
