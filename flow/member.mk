@@ -104,7 +104,7 @@ MEMBER_CTS_SETTINGS = $(MEMBER_FAST_LIBS) $(MEMBER_CLOCK_BUFFERS) $(MEMBER_SRAM_
 	$(MEMBER_CLOCK_MAX_SKEW) $(MEMBER_CLOCK_MAX_SLEW) $(MEMBER_HOLD_MARGIN)
 
 $(MEMBER_BUILD)/4_cts.inputs: $(MEMBER_BUILD)/3_place.odb member-inputs
-	$(call member_stamp,$< $(MEMBER_SDC) $(MEMBER_SETUP) $(addprefix $(MEMBER_SCRIPTS)/,cts.tcl tree.tcl report.tcl),$(ASAP7_SLOW_LIBS) $(MEMBER_DONT_USE) $(MEMBER_CTS_SETTINGS))
+	$(call member_stamp,$< $(MEMBER_SDC) $(MEMBER_SETUP) $(addprefix $(MEMBER_SCRIPTS)/,cts.tcl tree.tcl corner_report.tcl),$(ASAP7_SLOW_LIBS) $(MEMBER_DONT_USE) $(MEMBER_CTS_SETTINGS))
 
 $(MEMBER_BUILD)/4_cts.odb: $(MEMBER_BUILD)/4_cts.inputs
 	$(MEMBER_ENV) $(MEMBER_REPAIR_ENV) CLOCK_BUFFERS='$(MEMBER_CLOCK_BUFFERS)' SRAM_CLOCK_BUFFER=$(MEMBER_SRAM_CLOCK_BUFFER) \
@@ -117,7 +117,7 @@ MEMBER_RCX_RULES = $(ASAP7_DIR)/rcx_patterns.rules
 MEMBER_ROUTE_SETTINGS = $(MEMBER_FAST_LIBS) $(MEMBER_HOLD_MARGIN) $(MEMBER_FILL_CELLS) $(MEMBER_RCX_RULES)
 
 $(MEMBER_BUILD)/5_route.inputs: $(MEMBER_BUILD)/4_cts.odb member-inputs
-	$(call member_stamp,$< $(MEMBER_SDC) $(MEMBER_SETUP) $(addprefix $(MEMBER_SCRIPTS)/,route.tcl routed_report.tcl),$(ASAP7_SLOW_LIBS) $(MEMBER_DONT_USE) $(MEMBER_ROUTE_SETTINGS))
+	$(call member_stamp,$< $(MEMBER_SDC) $(MEMBER_SETUP) $(addprefix $(MEMBER_SCRIPTS)/,route.tcl corner_report.tcl),$(ASAP7_SLOW_LIBS) $(MEMBER_DONT_USE) $(MEMBER_ROUTE_SETTINGS))
 
 $(MEMBER_BUILD)/5_route.odb: $(MEMBER_BUILD)/5_route.inputs
 	$(MEMBER_ENV) $(MEMBER_REPAIR_ENV) FILL_CELLS='$(MEMBER_FILL_CELLS)' RCX_RULES=$(MEMBER_RCX_RULES) \
@@ -125,7 +125,7 @@ $(MEMBER_BUILD)/5_route.odb: $(MEMBER_BUILD)/5_route.inputs
 
 # final database, netlist and parasitics
 $(MEMBER_BUILD)/6_final.inputs: $(MEMBER_BUILD)/5_route.odb member-inputs
-	$(call member_stamp,$< $(MEMBER_SDC) $(MEMBER_SETUP) $(addprefix $(MEMBER_SCRIPTS)/,final.tcl routed_report.tcl),$(ASAP7_SLOW_LIBS) $(MEMBER_FAST_LIBS) $(MEMBER_RCX_RULES))
+	$(call member_stamp,$< $(MEMBER_SDC) $(MEMBER_SETUP) $(addprefix $(MEMBER_SCRIPTS)/,final.tcl corner_report.tcl),$(ASAP7_SLOW_LIBS) $(MEMBER_FAST_LIBS) $(MEMBER_RCX_RULES))
 
 $(MEMBER_BUILD)/6_final.spef: $(MEMBER_BUILD)/6_final.odb
 $(MEMBER_BUILD)/6_final.odb: $(MEMBER_BUILD)/6_final.inputs

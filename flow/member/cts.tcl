@@ -38,5 +38,6 @@ detailed_placement
 check_placement -verbose
 
 set report_stage 4_cts
-source $scripts/report.tcl
+source $scripts/corner_report.tcl
+run_hook report
 write_stage 4_cts

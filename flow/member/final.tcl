@@ -19,4 +19,4 @@ write_spef $build/6_final.spef
 load_parasitics $build/6_final.spef
 
 set report_stage 6_final
-source $scripts/routed_report.tcl
+source $scripts/corner_report.tcl

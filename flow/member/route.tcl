@@ -53,4 +53,4 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/5_route.spef
 load_parasitics $build/5_route.spef
 set report_stage 5_route
-source $scripts/routed_report.tcl
+source $scripts/corner_report.tcl
