@@ -13,6 +13,7 @@ TOP_SLOW_LIBS = $(foreach vt,$(TOP_VTS),\
 	$(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
 	$(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
 	$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+TOP_FAST_LIBS = $(subst _SS_,_FF_,$(TOP_SLOW_LIBS))
 TOP_TECH_LEF = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef
 TOP_CELL_LEFS = $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
@@ -27,6 +28,7 @@ TOP_SYNTH_DONT_USE = $(TOP_DONT_USE) SDF* ICG*
 # the partition's RTL stops synthesis at the port mismatch.
 MEMBER_LEF ?= $(BUILD)/lag_member/lag_member.lef
 MEMBER_LIB ?= $(BUILD)/lag_member/lag_member_slow.lib
+MEMBER_FAST_LIB ?= $(BUILD)/lag_member/lag_member_fast.lib
 
 TOP_RTL = $(sort $(wildcard rtl/*.sv))
 TOP_SDC = constraints/lag_tx.sdc
@@ -37,16 +39,21 @@ TOP_PLACE_TCL = $(addprefix $(TOP_SCRIPTS)/,libraries.tcl geometry.tcl pins.tcl 
 TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS) TOP_SDC=$(TOP_SDC) \
 	TECH_LEF='$(TOP_TECH_LEF)' CELL_LEFS='$(TOP_CELL_LEFS)' MEMBER_LEF='$(MEMBER_LEF)' \
 	SLOW_LIBS='$(TOP_SLOW_LIBS)' MEMBER_LIB='$(MEMBER_LIB)' DONT_USE='$(TOP_DONT_USE)' \
-	PLATFORM_DIR=$(ASAP7_DIR)
+	PLATFORM_DIR=$(ASAP7_DIR) PNR_HOOKS=$(PNR_HOOKS) \
+	FAST_LIBS='$(TOP_FAST_LIBS)' MEMBER_FAST_LIB='$(MEMBER_FAST_LIB)'
 
-.PHONY: top-synth top-floorplan top-place top-picture top-check top-inputs
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-gds top-picture top-check top-inputs
 synth: top-synth
 place: top-place
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-place: $(TOP_BUILD)/3_place.odb
-top-picture: doc/images/lag_tx_placed.png
+top-cts: $(TOP_BUILD)/4_cts.odb
+top-route: $(TOP_BUILD)/5_route.odb
+top-final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
+top-gds: $(TOP_BUILD)/6_final.gds
+top-picture: doc/images/lag_tx_placed.png doc/images/lag_tx_routed.png
 
 # A stage runs again when the content of its inputs or settings changes. Each
 # stage has a stamp of their hashes that is rewritten only when it differs.
@@ -75,6 +82,51 @@ $(TOP_BUILD)/3_place.inputs: $(TOP_BUILD)/2_floorplan.odb top-inputs
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.inputs
 	$(TOP_ENV) $(TOP_PLACE_AND_ROUTE) $(TOP_SCRIPTS)/place.tcl > $(TOP_BUILD)/3_place.log 2>&1
+
+# From the clock tree on, both corners and both of the partition's corner
+# views are loaded. A new view of the routed partition reruns the tree.
+TOP_STAGE_TCL = $(addprefix $(TOP_SCRIPTS)/,corners.tcl geometry.tcl figures.tcl) $(wildcard $(PNR_HOOKS)/top_*.tcl)
+TOP_CLOCK_TCL = $(addprefix $(TOP_SCRIPTS)/,clock_groups.tcl clock_report.tcl report.tcl)
+TOP_PARTITION_VIEWS = $(MEMBER_LEF) $(MEMBER_LIB) $(MEMBER_FAST_LIB)
+TOP_STAGE_LIBS = $(TOP_SLOW_LIBS) $(TOP_FAST_LIBS) $(TOP_DONT_USE)
+
+$(TOP_BUILD)/4_cts.inputs: $(TOP_BUILD)/3_place.odb top-inputs
+	$(call top_stamp,$< $(TOP_SDC) $(TOP_PARTITION_VIEWS) $(TOP_STAGE_TCL) $(TOP_CLOCK_TCL) $(addprefix $(TOP_SCRIPTS)/,cts.tcl clock_trunk.tcl clock_balance.tcl),$(TOP_STAGE_LIBS))
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.inputs
+	$(TOP_ENV) $(TOP_PLACE_AND_ROUTE) $(TOP_SCRIPTS)/cts.tcl > $(TOP_BUILD)/4_cts.log 2>&1
+
+$(TOP_BUILD)/5_route.inputs: $(TOP_BUILD)/4_cts.odb top-inputs
+	$(call top_stamp,$< $(TOP_SDC) $(TOP_PARTITION_VIEWS) $(TOP_STAGE_TCL) $(TOP_SCRIPTS)/route.tcl,$(TOP_STAGE_LIBS))
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_route.inputs
+	$(TOP_ENV) $(TOP_PLACE_AND_ROUTE) $(TOP_SCRIPTS)/route.tcl > $(TOP_BUILD)/5_route.log 2>&1
+
+$(TOP_BUILD)/6_final.inputs: $(TOP_BUILD)/5_route.odb top-inputs
+	$(call top_stamp,$< $(TOP_SDC) $(TOP_PARTITION_VIEWS) $(TOP_STAGE_TCL) $(TOP_CLOCK_TCL) $(TOP_SCRIPTS)/final.tcl,$(TOP_STAGE_LIBS))
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.inputs
+	$(TOP_ENV) $(TOP_PLACE_AND_ROUTE) $(TOP_SCRIPTS)/final.tcl > $(TOP_BUILD)/6_final.log 2>&1
+
+# the partition's GDS goes into every instance, and the kit's cells replace
+# their LEF views
+MEMBER_GDS ?= $(BUILD)/lag_member/6_final.gds
+TOP_CELL_GDS = $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(TOP_BUILD)/6_final.gds.inputs: $(TOP_BUILD)/6_final.odb top-inputs
+	$(call top_stamp,$(TOP_BUILD)/6_final.def $(MEMBER_GDS) $(MEMBER_LEF) $(TOP_SCRIPTS)/gds.py,$(TOP_CELL_GDS) $(TOP_CELL_LEFS))
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.gds.inputs
+	KLAYOUT_TECH=$(ASAP7_DIR)/KLayout/asap7.lyt TECH_LEF='$(TOP_TECH_LEF)' CELL_LEFS='$(TOP_CELL_LEFS)' \
+	MEMBER_LEF='$(MEMBER_LEF)' CELL_GDS='$(TOP_CELL_GDS)' \
+	$(KLAYOUT_PYTHON) $(TOP_SCRIPTS)/gds.py $(TOP_BUILD)/6_final.def $(MEMBER_GDS) $@.new > $(TOP_BUILD)/6_final.gds.log 2>&1
+	mv $@.new $@
+
+doc/images/lag_tx_routed.png: $(TOP_BUILD)/6_final.odb $(TOP_SCRIPTS)/picture_routed.tcl
+	PICTURE_DEF=$(TOP_BUILD)/6_final.def TECH_LEF='$(TOP_TECH_LEF)' CELL_LEFS='$(TOP_CELL_LEFS)' MEMBER_LEF='$(MEMBER_LEF)' \
+	PICTURE=$(TOP_BUILD)/routed.png $(DRAW) $(TOP_SCRIPTS)/picture_routed.tcl > $(TOP_BUILD)/picture_routed.log 2>&1
+	convert $(TOP_BUILD)/routed.png -strip -colors 32 PNG8:$@
 
 doc/images/lag_tx_placed.png: $(TOP_BUILD)/3_place.odb $(TOP_SCRIPTS)/picture.tcl
 	PICTURE_DEF=$(TOP_BUILD)/3_place.def TECH_LEF='$(TOP_TECH_LEF)' CELL_LEFS='$(TOP_CELL_LEFS)' MEMBER_LEF='$(MEMBER_LEF)' \

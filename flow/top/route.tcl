@@ -1,0 +1,42 @@
+source flow/top/corners.tcl
+read_stage 4_cts
+source flow/top/geometry.tcl
+
+# global route
+# The reserved M6 tracks stay blocked by the floorplan's obstructions. A few
+# overflowing edges at the partitions' spine edges are left to the detailed
+# route, and the overflow is reported in the congestion report.
+global_route -congestion_report_file $::env(TOP_BUILD)/5_route.congestion.rpt -verbose -allow_congestion
+run_hook global_route
+
+# Setup is repaired on the global routes, but limits and hold are not.
+# repair_design here buffered every corridor net that crosses a partition,
+# which the placement's repair had not asked for, and hold repair added
+# over 10,000 buffers for a few hundred ends.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+set stage 5_global_route
+source flow/top/figures.tcl
+
+# Fillers go in before the detailed route, so that the router sees their
+# rails and no decap lands on a finished wire.
+set fillers {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# detailed route
+detailed_route -output_drc $::env(TOP_BUILD)/5_route.drc.rpt \
+  -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+run_hook detailed_route
+
+write_stage 5_route
