@@ -167,7 +167,7 @@ foreach {check delay} {setup max hold min} {
   puts $summary [format "%s_worst %.1f" $check $slack]
   puts $summary [format "%s_total %.1f" $check $total]
   puts $summary "${check}_failing $failing"
-  report_checks -path_delay $delay -group_path_count 10 -format full_clock_expanded -digits 1 > $out/$check.rpt
+  report_checks -path_delay $delay -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 1 > $out/$check.rpt
 }
 close $misses
 puts $summary "open_misses $open_misses"
