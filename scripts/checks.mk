@@ -41,13 +41,13 @@ flat-placed:
 	  $(PLACE_AND_ROUTE) scripts/flat/placed_netlist.tcl > $(FLAT_BUILD)/$${level}_placed.log 2>&1 || exit 1; \
 	done
 
-# one session for each mode and corner, as sign-off times them; every
-# session runs, and the target fails if any of them did
 # The partition instances are renamed from g_member[N].u_member to
 # g_member_N.u_member in copies of the top's netlist and SPEF, because the
 # timer's read_spef -path finds no instance whose name holds brackets.
 FLAT_RENAME = s/g_member\\?\[([0-9]+)\\?\](\\?\.)u_member/g_member_\1\2u_member/g
 
+# one session for each mode and corner, as sign-off times them; every
+# session runs, and the target fails if any of them did
 flat-timing: $(if $(filter placed,$(FLAT_SOURCE)),flat-placed)
 	@mkdir -p $(FLAT_BUILD)
 	sed -E '$(FLAT_RENAME)' $(FLAT_TOP_NETLIST) > $(FLAT_BUILD)/lag_tx_flat.v
