@@ -91,7 +91,7 @@ TOP_PARTITION_VIEWS = $(MEMBER_LEF) $(MEMBER_LIB) $(MEMBER_FAST_LIB)
 TOP_STAGE_LIBS = $(TOP_SLOW_LIBS) $(TOP_FAST_LIBS) $(TOP_DONT_USE)
 
 $(TOP_BUILD)/4_cts.inputs: $(TOP_BUILD)/3_place.odb top-inputs
-	$(call top_stamp,$< $(TOP_SDC) $(TOP_PARTITION_VIEWS) $(TOP_STAGE_TCL) $(TOP_CLOCK_TCL) $(addprefix $(TOP_SCRIPTS)/,cts.tcl clock_trunk.tcl clock_balance.tcl),$(TOP_STAGE_LIBS))
+	$(call top_stamp,$< $(TOP_SDC) $(TOP_PARTITION_VIEWS) $(TOP_STAGE_TCL) $(TOP_CLOCK_TCL) $(addprefix $(TOP_SCRIPTS)/,cts.tcl clock_trunk.tcl clock_balance.tcl scan_reorder.tcl),$(TOP_STAGE_LIBS))
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.inputs
 	$(TOP_ENV) $(TOP_PLACE_AND_ROUTE) $(TOP_SCRIPTS)/cts.tcl > $(TOP_BUILD)/4_cts.log 2>&1

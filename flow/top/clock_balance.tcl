@@ -5,6 +5,7 @@ source flow/top/clock_groups.tcl
 # tolerance, and the chain is made of the same cells as the trees, so that
 # it scales with them at the fast corner.
 set delay_cell BUFx4_ASAP7_75t_L
+set trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set tolerance 4.0
 set longest_chain 24
 estimate_parasitics -placement
@@ -37,6 +38,26 @@ foreach group $groups arrival $arrivals {
     set later [group_arrival $sinks slow]
     set step [expr {max($tolerance, $later - $arrival)}]
     set arrival $later
+  }
+  # the last buffer of a chain takes the size that ends nearest the target
+  if {$chain} {
+    foreach iterm [[$head getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set last [$iterm getInst]
+      }
+    }
+    set best [list [expr {abs($arrival - $target)}] [[$last getMaster] getName]]
+    foreach size $trim_cells {
+      $last swapMaster [[ord::get_db] findMaster $size]
+      estimate_parasitics -placement
+      set trial [group_arrival $sinks slow]
+      if {abs($trial - $target) < [lindex $best 0]} {
+        set best [list [expr {abs($trial - $target)}] $size]
+      }
+    }
+    $last swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    estimate_parasitics -placement
+    set arrival [group_arrival $sinks slow]
   }
   incr added $chain
   puts [format "clock balance: tap %d %-60s %2d buffers, %+.1f ps" $row [group_name $head $sinks] $chain [expr {$arrival - $target}]]

@@ -56,6 +56,16 @@ for {set pair 0} {$pair < $half_rows} {incr pair} {
   }
 }
 
+# The trunk runs at twice the width and spacing, on M6 and M7 alone (set
+# with the routing layers), so that the branches up and down from the root
+# keep the same delay once routed.
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net [concat [list $clk_net $root_net] [lmap inst [$block getInsts] {
+    expr {[regexp {^clk_(trunk|branch)_} [$inst getName]] ? [[$inst findITerm Y] getNet] : [continue]}
+  }]] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
 # Each tap drives its two partitions through a buffer beside each clock pin,
 # the clock gates of its row band, and one buffer that heads the tree of the
 # band's other registers. The bands split at the middle of each channel. The

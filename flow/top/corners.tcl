@@ -28,7 +28,7 @@ proc read_stage {stage} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
   set_dont_use $::env(DONT_USE)
-  set_routing_layers -signal M2-M7 -clock M5-M7
+  set_routing_layers -signal M2-M7 -clock M6-M7
 }
 
 proc write_stage {stage} {

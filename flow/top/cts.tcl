@@ -15,6 +15,7 @@ set clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 source flow/top/clock_balance.tcl
+source flow/top/scan_reorder.tcl
 
 # port budgets count from the mean arrival, which the balance moved
 read_sdc $::env(TOP_SDC)
