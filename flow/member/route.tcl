@@ -5,7 +5,8 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M6 -clock M4-M6
 set block [ord::get_db_block]
 
-# the M6 tracks as the floorplan laid them, one in three left to the top
+# the M6 tracks as the floorplan laid them, one in three kept free for the
+# buses that are routed over the port
 proc track_pattern {layer_name} {
   set grid [$::block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
   list [$grid getGridX] [$grid getGridY]

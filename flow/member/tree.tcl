@@ -68,8 +68,8 @@ foreach entry $srams {
   lassign [$pin getAvgXY] found pin_x pin_y
   set x [expr {$pin_x / double($dbu)}]
   set y [expr {min(max($pin_y / double($dbu), $band_low), $band_high)}]
-  set buffer [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [list "[$inst getName]/clk"] \
-    -location [list $x $y] -buffer_name sram_clock -net_name sram_clock]
+  insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [list "[$inst getName]/clk"] \
+    -location [list $x $y] -buffer_name sram_clock -net_name sram_clock
   puts [format "sram clock: %s from %s at (%.1f, %.1f)" [$inst getName] [[root_net $port] getName] $x $y]
 }
 
