@@ -115,7 +115,8 @@ Plan review
      - The outline is sized from the expected routed area, and 62% is
        measured on the routed partition. After the first synthesis gave 42%
        of the planned cells, the outline went from 19 to 15 rows (129.6 um),
-       and then to 16 rows for F4 below.
+       then to 16 rows for F4 below, and back to 15 rows once the routed
+       partition was measured.
      - utilization check on the routed partition, from the partition's
        first detailed route on
    * - B2
@@ -289,9 +290,10 @@ F6 changed the rebalancing of the plan.
        against the 5 to 8 points that the clock tree, hold buffers and repair
        usually add.
      - serious
-     - The outline is 16 rows (129.168 x 138.24 um), and the same growth
-       lands at about 58 to 61%. The top's row pitch is 146.88 um and its die
-       366.336 x 587.52 um.
+     - The outline went to 16 rows until the partition first routed. The
+       growth came to 1.5 points (55.4% at 16 rows), so the frozen outline
+       is 15 rows (129.168 x 129.60 um), routed at 58.9%. The top's row
+       pitch is 138.24 um and its die 366.336 x 552.96 um.
      - floorplan check at placement, utilization check on the routed
        partition
    * - F5

@@ -801,10 +801,11 @@ The outline is sized from the routed area, because 62% utilization is
 measured on the routed partition (cells with scan, hold buffers, clock tree
 and taps, and the macros, over the core). The core fills the outline. The
 plan sized it for 33,000 cells. The first synthesis gave 13,765 cells, so the
-outline was cut from 19 to 15 rows of 8.64 um. The partition then placed at
-57.2% in 15 rows, only 4.8 points below 62%, while the clock tree, hold
-buffers and repair usually add 5 to 8 points, so the outline was set to 16
-rows before RTL freeze.
+outline was cut from 19 rows of 8.64 um. At 16 rows the routed partition
+came to 55.4%, because the clock tree, hold buffers and repair added only 1.5
+points to the placed figure (the SRAMs are clocked ahead of the registers, so
+few SRAM inputs need hold buffers). The outline was therefore set to 15 rows
+before RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -821,21 +822,22 @@ rows before RTL freeze.
      - about 2,900
    * - standard cells routed, with clock tree and hold buffers
      - about 6,500
-     - about 3,740 to 4,240 (estimate)
+     - 3,190
    * - macros (9 x 16.72 x 42 + 8.36 x 42)
      - 6,671
      - 6,671
    * - core at 62%
      - about 21,240
-     - about 16,800 to 17,600
+     - about 16,000
    * - outline
      - 129.168 x 164.16 = 21,204
-     - 129.168 x 138.24 = 17,856
+     - 129.168 x 129.60 = 16,740
 
-The outline is 129.168 um wide (299 x 0.432 um) and 138.24 um tall (16 x
-8.64 um), with its long side on the spine. It holds 512 rows of 2,392 sites.
-The cells placed in 15 rows take 53.6% of this outline, and the usual growth
-to the routed partition brings it to about 58 to 61%.
+The outline is 129.168 um wide (299 x 0.432 um) and 129.60 um tall (15 x
+8.64 um), with its long side on the spine. It holds 480 rows of 2,392 sites.
+The routed partition fills 58.9% of it (cells, taps and macros over the
+core). Fourteen rows would fill 63.1% and put the long side across the spine,
+so 15 rows is the shortest outline that keeps the plan's orientation.
 
 Heights, row pitches and channels are multiples of 8.64 um and widths are
 multiples of 0.432 um, at both levels. 8.64 um is the least common multiple of
@@ -856,7 +858,7 @@ The spine-edge pins (about 1,200: write, re-spray request, re-spray data,
 status, ring, clocks, resets and scan) use M4 and the free two thirds of M6
 over the full edge. M4 has 20.8 tracks per um and the free M6 10.4, so at
 half of those tracks the edge holds about 15 pins per um, and the pins need
-about 77 um of the 138.24 um edge. They reach past the logic band into the
+about 77 um of the 129.60 um edge. They reach past the logic band into the
 setback beside the macro rows. The MAC pins (about 190) sit on the outer edge
 opposite the logic band.
 
@@ -864,8 +866,8 @@ Top
 ---
 
 The four pairs stack north from an 8.64 um channel at the south edge, with
-8.64 um channels between rows, so the row pitch is 146.88 um (17 x 8.64 um)
-and the die is 587.52 um tall. The die is 366.336 um wide: two partitions of
+8.64 um channels between rows, so the row pitch is 138.24 um (16 x 8.64 um)
+and the die is 552.96 um tall. The die is 366.336 um wide: two partitions of
 129.168 um, a spine of 99.36 um and a strip of 4.32 um at each die edge for
 the top's MAC port buffers. West copies use the ``MY`` orientation of the one
 abstract, so their spine edge faces east.
@@ -942,7 +944,7 @@ Clock tree
 ``clk`` enters at the south end and runs up the spine to the root of the top's
 tree at the spine's centre, between rows 1 and 2. From the root the tree
 branches to a point between rows 0 and 1 and a point between rows 2 and 3,
-one row pitch (146.88 um) away, and from each of these to the taps of its two
+one row pitch (138.24 um) away, and from each of these to the taps of its two
 rows, half a row pitch further, so every tap has the same wire from the root.
 Wire delay does not scale between corners as buffer delay does, so equal wire
 keeps the taps balanced at both corners. Each tap drives its row's corridor
