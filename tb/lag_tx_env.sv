@@ -68,6 +68,8 @@ module lag_tx_env #(
   lag_tx_probes #(.MEMBERS(MEMBERS)) probes ();
   longint watchdog_limit = 80000;
 
+  localparam int ASSERT_START_CYCLE = 16;
+
   string test_name;
   real period_ns;
   longint cycle;
@@ -1962,6 +1964,15 @@ module lag_tx_env #(
     $display("ERROR watchdog: run still going at cycle %0d", cycle);
     $display("BENCH FAIL");
     $finish;
+  end
+
+  // The design's assertions wait until the reset held from time 0 has reached
+  // every register. A netlist in gate-level simulation starts from random
+  // state, so the synchronized resets and what they guard mean nothing before.
+  initial begin
+    $assertoff;
+    wait (cycle >= ASSERT_START_CYCLE);
+    $asserton;
   end
 
   initial begin
