@@ -12,7 +12,7 @@ import pathlib
 import re
 
 DIE_WIDTH = 366.336
-DIE_HEIGHT = 587.52
+DIE_HEIGHT = 552.96
 PITCH = 40.0
 PAD = 16.0
 
