@@ -57,7 +57,7 @@ eq-stages-top:
 	@if cmp -s $(call eq_dir,top)/1_synth.v $(TOP_BUILD)/1_synth.v; then \
 	  echo "synthesis with stages gave the flow's netlist"; \
 	else \
-	  echo "FAIL: synthesis with stages gave another netlist than $(TOP_BUILD)/1_synth.v"; exit 1; \
+	  echo "FAIL: synthesis with stages gave another netlist than $(TOP_BUILD)/1_synth.v, which is behind its inputs"; exit 1; \
 	fi
 
 # the partition is a macro of its slow view on both sides, compared at its
