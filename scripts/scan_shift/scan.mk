@@ -19,7 +19,7 @@ SCAN_TOP_CHAIN_COUNT = 168
 
 .PHONY: scan-shift scan-prepare-member scan-prepare-top
 
-# both levels run, whichever fails first
+# both levels run, even when the first fails
 scan-shift:
 	@status=0; \
 	$(MAKE) --no-print-directory scan-shift-member || status=1; \
