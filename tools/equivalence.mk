@@ -13,7 +13,7 @@ EQ_LIBERTY = $(ASAP7_SLOW_LIBS) $(ASAP7_SRAM_LIBS)
 
 .PHONY: equivalence equivalence-member equivalence-top eq-stages-top
 
-# both levels run, whichever fails first
+# both levels run, even when the first fails
 equivalence:
 	@status=0; \
 	$(MAKE) --no-print-directory equivalence-member || status=1; \
