@@ -2,9 +2,11 @@ SCAN_BUILD = $(BUILD)/scan_eq
 SCAN_THREADS = 2
 PYTHON ?= python3
 
-# the last netlist of each level's flow: the routed one once it exists, else
-# one written from the placed database into the scan build folder
-scan_netlist = $(or $(wildcard $(BUILD)/$(1)/6_final.v),$(SCAN_BUILD)/$(1)/3_place.v)
+# the last netlist of each level's flow: the routed one where it is newer
+# than the placed database, else one written from that database into the
+# scan build folder, so a final netlist left from an earlier run is never read
+scan_final = $(shell [ $(BUILD)/$(1)/6_final.v -nt $(BUILD)/$(1)/3_place.odb ] && echo yes)
+scan_netlist = $(if $(call scan_final,$(1)),$(BUILD)/$(1)/6_final.v,$(SCAN_BUILD)/$(1)/3_place.v)
 SCAN_MEMBER_NETLIST ?= $(call scan_netlist,lag_member)
 SCAN_TOP_NETLIST ?= $(call scan_netlist,lag_tx)
 
