@@ -28,7 +28,7 @@ scan-cells:
 	    && mv $(SCAN_BUILD)/cells.v.new $(SCAN_BUILD)/cells.v; }
 
 define scan_write_netlist
-	@if [ -f $(BUILD)/$(1)/6_final.v ]; then \
+	@if [ $(BUILD)/$(1)/6_final.v -nt $(BUILD)/$(1)/3_place.odb ]; then \
 	  echo "scan shift on $(BUILD)/$(1)/6_final.v"; \
 	elif [ -f $(BUILD)/$(1)/3_place.odb ]; then \
 	  mkdir -p $(SCAN_BUILD)/$(1); \
