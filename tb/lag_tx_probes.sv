@@ -274,13 +274,13 @@ module lag_tx_probes #(
 
   // peer flags start clear at a rejoin
   //
-  // Member 0 runs on a tick of 256 cycles and times out with its link's reports held back, which
+  // Member 0 runs on a tick of 512 cycles and times out with its link's reports held back, which
   // gives its tick phase. It rejoins early in a tick period with reports held back on every link,
   // so no peer credit reaches it before the next tick. Its own reports stay held back for two
   // more ticks and return before a third, so it ages twice and must not time out. A peer flag
   // left from before the rejoin would age it once more.
   task automatic rejoin_peer_flags();
-    localparam int PERIOD = 256;
+    localparam int PERIOD = 512;
     int waited;
     int channels_sent;
     longint base;
@@ -288,7 +288,9 @@ module lag_tx_probes #(
     $display("peer flags at rejoin: member 0 rejoins while no link reports credits, then ages for two ticks");
     lag_tx_env.ring_write(0, MEMBER_TICK, PERIOD - 1);
     lag_tx_env.set_traffic(1);
-    lag_tx_env.load_percent = '{50, 50};
+
+    // half the drain rate, so the pools still hold credits while reports are held back
+    lag_tx_env.load_percent = '{100 * MEMBERS / 16, 100 * MEMBERS / 16};
     wait_cycles(2 * (lag_tx_env.TICK_FAST + 1));
     lag_tx_env.failure_allowed[0] = 1;
     silent_channels[0] = '1;
