@@ -68,7 +68,7 @@ module lag_tx_env #(
   lag_tx_probes #(.MEMBERS(MEMBERS)) probes ();
   longint watchdog_limit = 80000;
 
-  localparam int ASSERT_START_CYCLE = 16;
+  localparam int RESET_ACTED_CYCLE = 16;
 
   string test_name;
   real period_ns;
@@ -306,7 +306,7 @@ module lag_tx_env #(
           if (capture_expect_poison[m])
             model.expect_poison(captured_channel[m], captured_sequence[m]);
         end
-        if (sampled_valid[m] === 1'b1 && driven_ready[m] === 1'b1) begin
+        if (cycle >= RESET_ACTED_CYCLE && sampled_valid[m] === 1'b1 && driven_ready[m] === 1'b1) begin
           if (!sampled_rst_n && cycle - reset_fall_cycle > RESET_SETTLE)
             model.error($sformatf("member %0d: beat accepted in core reset, cycle %0d", m, cycle));
           probes.mac_beat(m, sampled_beat[2*m +: 2], sampled_channel[3*m +: 3], sampled_sequence[16*m +: 16],
@@ -1966,12 +1966,12 @@ module lag_tx_env #(
     $finish;
   end
 
-  // The design's assertions wait until the reset held from time 0 has reached
-  // every register. A netlist in gate-level simulation starts from random
-  // state, so the synchronized resets and what they guard mean nothing before.
+  // The design's assertions and the pin checks wait until the reset held from
+  // time 0 has reached every register. A netlist in gate-level simulation
+  // starts from random state, so nothing it drives means anything before.
   initial begin
     $assertoff;
-    wait (cycle >= ASSERT_START_CYCLE);
+    wait (cycle >= RESET_ACTED_CYCLE);
     $asserton;
   end
 
