@@ -1,5 +1,5 @@
 TOP_BUILD = $(BUILD)/lag_tx
-TOP_THREADS = 4
+TOP_THREADS = 6
 PYTHON ?= python3
 
 # kit, slow corner
@@ -91,10 +91,11 @@ TOP_PARTITION_VIEWS = $(MEMBER_LEF) $(MEMBER_LIB) $(MEMBER_FAST_LIB)
 TOP_STAGE_LIBS = $(TOP_SLOW_LIBS) $(TOP_FAST_LIBS) $(TOP_DONT_USE)
 
 $(TOP_BUILD)/4_cts.inputs: $(TOP_BUILD)/3_place.odb top-inputs
-	$(call top_stamp,$< $(TOP_SDC) $(TOP_PARTITION_VIEWS) $(TOP_STAGE_TCL) $(TOP_CLOCK_TCL) $(addprefix $(TOP_SCRIPTS)/,cts.tcl clock_trunk.tcl clock_balance.tcl scan_reorder.tcl),$(TOP_STAGE_LIBS))
+	$(call top_stamp,$< $(TOP_SDC) $(TOP_PARTITION_VIEWS) $(TOP_STAGE_TCL) $(TOP_CLOCK_TCL) $(addprefix $(TOP_SCRIPTS)/,cts.tcl clock_trunk.tcl clock_balance.tcl scan_reorder.tcl shift_hold.tcl),$(TOP_STAGE_LIBS))
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.inputs
 	$(TOP_ENV) $(TOP_PLACE_AND_ROUTE) $(TOP_SCRIPTS)/cts.tcl > $(TOP_BUILD)/4_cts.log 2>&1
+	$(TOP_ENV) $(TOP_PLACE_AND_ROUTE) $(TOP_SCRIPTS)/shift_hold.tcl > $(TOP_BUILD)/4_cts_shift.log 2>&1 || { rm -f $@; exit 1; }
 
 $(TOP_BUILD)/5_route.inputs: $(TOP_BUILD)/4_cts.odb top-inputs
 	$(call top_stamp,$< $(TOP_SDC) $(TOP_PARTITION_VIEWS) $(TOP_STAGE_TCL) $(TOP_SCRIPTS)/route.tcl,$(TOP_STAGE_LIBS))

@@ -3,19 +3,24 @@ read_stage 4_cts
 source flow/top/geometry.tcl
 
 # global route
-# The reserved M6 tracks stay blocked by the floorplan's obstructions. A few
-# overflowing edges at the partitions' spine edges are left to the detailed
-# route, and the overflow is reported in the congestion report.
+# The reserved M6 tracks stay blocked by the floorplan's obstructions. With
+# the full capacity, the global route packed the hub beside the west
+# partitions of rows 0 and 1 to 147% of what the detailed route could fill,
+# so every layer keeps 15% in hand. A few overflowing edges at the
+# partitions' spine edges are left to the detailed route, and the overflow
+# is reported in the congestion report.
+set_global_routing_layer_adjustment M2-M7 0.15
 global_route -congestion_report_file $::env(TOP_BUILD)/5_route.congestion.rpt -verbose -allow_congestion
 run_hook global_route
 
-# Setup is repaired on the global routes, but limits and hold are not.
-# repair_design here buffered every corridor net that crosses a partition,
-# which the placement's repair had not asked for, and hold repair added
-# over 10,000 buffers for a few hundred ends.
+# Only setup is repaired on the global routes, and the clock tree stays as
+# built. Limits and hold wait for the extracted parasitics of the detailed
+# route: repair_design here buffered every corridor net that crosses a
+# partition, and hold repair added over 10,000 buffers for a few hundred
+# ends.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -skip_last_gasp
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -38,5 +43,7 @@ check_placement -verbose
 detailed_route -output_drc $::env(TOP_BUILD)/5_route.drc.rpt \
   -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 run_hook detailed_route
+set stage 5_route
+source flow/top/figures.tcl
 
 write_stage 5_route

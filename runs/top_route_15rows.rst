@@ -1,0 +1,58 @@
+top_route_15rows: the top on the 15-row partitions
+==================================================
+
+The partition's outline went from 16 to 15 rows, so the top's row pitch fell
+to 138.24 um and the die to 366.336 x 552.96 um, with the same hub and
+corridor. The tree stage met setup at SS (+7.5 ps, the MAC ready inputs
+now met with the new views) and left -8.9 ps of hold at FF. The global route
+closed with three overflowing edges as before, but the share of the die that
+the detailed route could not fill grew tenfold.
+
+.. code-block:: text
+
+   first route, 16-row partitions:
+   [WARNING GRT-9012] 5% of the die asks for more than detailed routing can fill,
+     up to 122% near (222.3, 153.9) um. With 4928 tracks over 115% ...
+   15-row partitions:
+   [WARNING GRT-9012] 5% of the die asks for more than detailed routing can fill,
+     up to 147% near (148.2, 159.6) um. With 47867 tracks over 115% ...
+
+The detailed route then left 134,653, 73,164, 55,720 and about 50,000
+violations after its first four iterations (the first route had 2,606 after
+its third), mostly shorts on M3, M5 and M7, and it was stopped. Of the
+18,574 markers written, 17,000 lie between x = 120 and 180 um and y = 80
+and 240 um: the west half of the spine beside the west partitions of rows 0
+and 1, where the hub's cells are densest (about 2,000 cells in each 20 x 40
+um bin). The scan chains in clock order are 76.4 mm of links against 55.7 mm
+in placement order, about 1% of the top's wire, which does not explain it.
+
+The global route now keeps 15% of every layer in hand
+(set_global_routing_layer_adjustment M2-M7 0.15), so that it spreads the
+hub's wires before the detailed route sees them.
+
+With the 15% in hand the global route ended with 83 overflowing edges
+(46 on M7), and the detailed route reached no violations in its fifth
+iteration, 17 minutes on 6 threads. The repair on extracted parasitics
+then took hold at FF from -108.4 to -8.3 ps with 2,308 buffers.
+
+==============================  ==================  ==================
+Figure                          full capacity       15% in hand
+==============================  ==================  ==================
+Tracks over 115% of capacity    47,867              18,164
+Worst spot                      147% (148.2, 159.6) 135% (133.4, 145.9)
+Global route overflow           3 edges             83 edges
+Router violations               about 50,000        0
+                                (stopped)
+Setup WNS / TNS at SS (ps)      not reached         -42.3 / -252.5
+Hold WNS / TNS at FF (ps)       not reached         -10.9 / -35.9
+Cells (no taps or fillers)      85,465 at the       87,990
+                                global route
+==============================  ==================  ==================
+
+Slack is on extracted parasitics after the final stage. The setup misses
+are again the MAC ready inputs only: once routed, the taps of rows 0 and 1
+arrive 45 ps after those of rows 2 and 3 at SS (322 and 329 ps against 281
+and 280 ps), because the branch to rows 0 and 1 was routed partly on M2 to
+M5 through the crowded hub, and the groups spread over 82.9 ps at SS. The
+overflow is left for the global route's own count; the specification asks
+for none.
