@@ -3,24 +3,24 @@ function_02: testbench cases for the mutant survivors and port-reset training
 
 Six cases were added to existing runs of the top-level testbench, so the
 bench keeps its twelve runs. The sign-off command's design, bench and mutant
-checks were then run at both levels on commit f2583d7 with two threads, and
-its coverage check at both levels. The top's figures before are from the same
+checks were then run at both levels on commit 2867754 with two threads, and
+its coverage check at both levels on commit 74cba37. The top's figures before are from the same
 command on commit dca04b1, whose testbench is the one recorded in
 ``function_01``, and the partition's are those of ``function_01``.
 
 .. code-block:: text
 
    lag_tx
-   PASS  design       14 of 14 items passed, 68 s
-   PASS  bench        16 of 16 items passed, 265 s
-   PASS  mutants      2 of 2 items passed, 1606 s
+   PASS  design       14 of 14 items passed, 65 s
+   PASS  bench        16 of 16 items passed, 283 s
+   PASS  mutants      2 of 2 items passed, 1735 s
            note: survivor 13 (all): rtl/lag_rank.sv:46: u_hub.u_credit_pools.rst_n stuck at 1 as the
            condition of 'if (!rst_n) begin', in the logic of u_hub.u_rank.written
 
    lag_member
-   PASS  design       14 of 14 items passed, 44 s
-   PASS  bench        16 of 16 items passed, 285 s
-   PASS  mutants      2 of 2 items passed, 998 s
+   PASS  design       14 of 14 items passed, 45 s
+   PASS  bench        16 of 16 items passed, 315 s
+   PASS  mutants      2 of 2 items passed, 1151 s
 
 Cases added
 -----------
@@ -59,10 +59,8 @@ Cases added
        of an even share. With ``in0`` idle the slot order cannot change, so
        the second slot chooses alone.
      - mutant ``lag_tx`` 4: member 6 takes 0 of 399 flits from ``in1``.
-       The command's own run of it stops earlier, in ``rejoin``, where
-       member 0 sends flits of only 7 channels before its first tick.
    * - ``rejoin``
-     - Member 0 on a 256-cycle tick times out with its link's reports held
+     - Member 0 on a 512-cycle tick times out with its link's reports held
        back, which gives its tick phase. It rejoins early in a tick period
        while no link reports credits, and then ages through two ticks with
        its own reports held back. It must stay live.
@@ -89,15 +87,25 @@ lag_member mutants, all (bar 26)   28 of 30        28 of 30
 lag_member mutants, control (14)   19 of 20        20 of 20
 lag_tx mutants, all (bar 26)       27 of 30        29 of 30
 lag_tx mutants, control (14)       17 of 20        17 of 20
-bench cycles, twelve runs          385,978         423,145
-bench run time in the simulator    19.2 s          20.3 s
+bench cycles, twelve runs          385,978         424,945
+bench run time in the simulator    20.7 s          23.4 s
 =================================  ==============  ==============
 
-The run times are the sum of the twelve runs' wall times in the sign-off
-command's own build of the top, both taken on a shared machine. The same
-runs took 21.9 s in the partition's check. The error run grew
-from 57,342 to 73,675 cycles and the core reset run from 35,544 to 52,750.
-The error run's watchdog was raised from 80,000 to 120,000 cycles.
+The run times are the sums of the twelve runs' wall times, one bench after
+the other on the same shared machine at a load of about ten, so they are
+higher than the 17.5 s of ``function_01``. The sign-off command's own bench
+check of the top summed 23.2 s in the same hour. The error run grew from
+57,342 to 73,675 cycles, the core reset run from 35,544 to 52,750 and the
+rejoin run from 12,302 to 16,741. The error run's watchdog was raised from
+80,000 to 120,000 cycles.
+
+The first version of the rejoin case held a 50% load on each stream and a
+256-cycle tick. At four members that load is the whole drain rate, so the
+pools held no credit while reports were held back, and ``make
+bench-members`` failed its rejoin run with member 0 sending flits of only
+7 channels before its first tick. The load is now half the drain rate at
+every member count and the tick 512 cycles, and the runs at 4 and 6 members
+pass.
 
 Survivor lag_tx 13
 ------------------
