@@ -19,7 +19,8 @@ for byte.
 ========================  =====================  =====================
 Figure                    lag_member             lag_tx
 ========================  =====================  =====================
-Netlist                   routed (6_final.v)     routed (6_final.v)
+Netlist                   routed (6_final.v)     routed, before the
+                                                 scan reorder
 Outputs compared          745                    1,307
 Box pins compared         718 (10 SRAMs)         5,144 (8 partitions)
 Registers, RTL / netlist  4,381 / 4,381          12,794 / 12,778
@@ -28,7 +29,9 @@ Checker wall time         15 to 18 s             43 to 46 s
 Target wall time          about 20 s             about 3 min
 ========================  =====================  =====================
 
-The top's target also reruns synthesis for the stages (about 95 s). The 16
+The top's newest routed netlist fails, as the section on the scan reorder
+below explains. The top's target also reruns synthesis for the stages (about
+95 s). The 16
 registers of the top's RTL with no partner are read by nothing, among them
 the diagonal of the re-spray age matrix (``u_hub.u_respray_control.older``).
 
@@ -69,6 +72,31 @@ Registers paired by name were also tried at the partition. That proof ended
 with no answer, because some registers of the netlist carry no name of the
 RTL (``mac_beat[0]``).
 
+The routed top after the scan reorder
+-------------------------------------
+
+The next run of the top orders its chains by clock net after the clock tree
+is built. Its placed netlist still proves equal, but the clock-tree and
+routed netlists do not (exit 1, 381 s):
+
+.. code-block:: text
+
+   Found difference for PO: g_member[0].u_member.wr_data[106] (index 0)
+   Verdict: NOT-EQUIVALENT (exit 1)
+
+The difference is real. The multiplexer gate ``_084316_`` that selects bit
+106 of member 0's write data takes two inputs from
+``u_hub.u_pick.g_source[2].stored[133]`` in the placed netlist and from
+``u_hub.u_respray_queue.g_entry[1].stored[122]`` after the clock tree. The
+first flop was the last of chain 25, and its QN drove a buffer that fed both
+the way to ``scan_out[25]`` and the multiplexer. The reorder moves the input
+of the first buffer behind a chain's last flop to the new last flop, which
+carries that buffer's logic loads along. In the placed top 20 of the 40 own
+chains end on such a shared buffer. The scan shift check passes on this
+netlist, since every chain still shifts at its length. The reorder must
+instead give the new last flop its own way to ``scan_out`` and leave a
+shared buffer where it is. Until that is done ``make equivalence-top`` fails.
+
 Bad inputs
 ----------
 
@@ -91,13 +119,8 @@ top, XOR2 gate ``_081753_`` made an XNOR2         no answer (exit 2) after 19 mi
 Left out
 --------
 
-Scan paths are not compared, since ``scan_en`` is held at 0; the scan shift
-check covers them. Glitches on clocks and resets and the clock-domain
+Scan paths are not compared, since ``scan_en`` is held at 0, and the scan
+shift check covers them. Glitches on clocks and resets and the clock-domain
 crossings are not checked (control_rule off, as with any design of two
 clocks). The SRAMs' insides and, at the top, the partitions' insides are
-compared at their pins only. The proofs were run while the layout of both
-levels was still changing. After the partition was rerouted in 15 rows, its
-new routed netlist proved equal again, but the top's stage synthesis no
-longer gives the flow's top netlist, whose synthesis is older than the
-partition's new slow view, so ``make equivalence-top`` fails at that step
-until the top is synthesized again.
+compared at their pins only.
