@@ -99,6 +99,11 @@ for {set chain 0} {$chain < $own_chains} {incr chain} {
   }
   set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 
+  # The last flop keeps its place. Its path to scan_out can start on a buffer
+  # that also drives logic, and moving that buffer would move the logic too.
+  set order [lsearch -all -inline -not -exact $order $last]
+  lappend order $last
+
   set freed {}
   set net $head
   foreach flop $order {
