@@ -43,3 +43,14 @@ The partition's outline is kept at 16 rows in the flow, since the outline
 also sets the top's rows, and a change belongs with the floorplan of both
 levels. The 15-row run was not judged by the sign-off command, and neither
 shorter outline was run through drc, lvs or IR drop.
+
+Decision
+--------
+
+The outline was then set to 15 rows in the flow (``flow/member/floorplan.tcl``)
+before RTL freeze, and the top's floorplan followed from the partition's
+abstract (row pitch 138.24 um, die 366.336 x 552.96 um). Fourteen rows is
+ruled out twice over: it lands above 62%, and at 120.96 um tall its long side
+would no longer face the spine. The partition rebuilt at 15 rows in the flow
+(run ``member_final_15rows``) gave the figures of the 15-row column above,
+and its whole sign-off run is in ``runs/signoff.csv``.

@@ -17,3 +17,16 @@ top_place_16rows,lag_tx,place,40.6,0.0,23.8,,,9948.9,83105
 top_place_40chains,lag_tx,place,22.0,0.0,22.5,,,10730.1,88573
 member_place_9b3ce6b,lag_member,place,56.9,0.0,-13.0,,,2947.4,16455
 top_place_9b3ce6b,lag_tx,place,7.4,0.0,24.2,,,10620.2,87970
+member_cts_sram_leaf,lag_member,cts,8.9,0.0,-51.5,,,3285.0,20140
+member_cts_sram_clock,lag_member,cts,16.3,0.0,5.7,,,3110.9,18362
+member_route_01,lag_member,final,21.1,0.0,4.0,0,0,3176.7,18793
+member_route_port_buffers,lag_member,final,17.3,0.0,-2.0,0,0,3192.2,19308
+member_final_7d8a554,lag_member,final,17.3,0.0,10.4,0,0,3228.0,19733
+member_route_outline_15rows,lag_member,final,20.3,0.0,5.9,0,0,3189.5,19459
+member_route_outline_14rows,lag_member,final,30.2,0.0,6.0,0,0,3184.6,19076
+member_final_15rows,lag_member,final,20.3,0.0,5.9,0,0,3189.5,19459
+scan_shift_01,lag_member,route,,,,,,,
+scan_shift_01,lag_tx,route,,,,,,,
+equivalence_01,lag_member,route,,,,,,,
+equivalence_01,lag_tx,route,,,,,,,
+function_02,lag_tx,bench,,,,,,,
