@@ -21,7 +21,11 @@ Before hold repair, 3,514 of the 3,600 ends that missed hold at FF were scan
 inputs, where the chain, stitched by place, passes between registers of
 different clock gates and leaves. The tree stage now orders each of the
 top's 40 chains by the clock net at its flops, keeping the placement's order
-within a net. Chains keep their flops and lengths, and the ports stay.
+within a net. Chains keep their flops and lengths, and the ports stay. The
+last flop of each chain keeps its place, because its way to scan_out can
+start on a buffer that also drives logic: the first version moved that
+buffer's input to the new last flop, and the equivalence check found the
+logic moved with it (run ``equivalence_01``).
 
 ==============================  ==============  ==============  ==============
 Figure (placement estimate)     first pass      trunk rule      and chain order
