@@ -7,7 +7,7 @@ import fnmatch
 import re
 import sys
 
-CORNERS = ("slow", "fast")
+CORNERS = {"slow": "SS", "fast": "FF"}
 
 
 def read_figures(path):
@@ -58,7 +58,13 @@ def read_violations(path):
 
 
 def listed(candidate, pending):
-    return any(fnmatch.fnmatchcase(candidate, key) for key in pending)
+    """A row covers its item and every item below it (NAME:CHECK covers all of the check)."""
+    name, check, item = (candidate.split(":", 2) + [""])[:3]
+    prefixes = [f"{name}:{check}"]
+    parts = item.split("/") if item else []
+    for count in range(1, len(parts) + 1):
+        prefixes.append(f"{name}:{check}:" + "/".join(parts[:count]))
+    return any(fnmatch.fnmatchcase(prefix, key) for prefix in prefixes for key in pending)
 
 
 def main():
@@ -80,7 +86,7 @@ def main():
                 failures.append(f"{name} missing from {args.figures}")
                 continue
             slack = figures[name]
-            candidate = f"{args.level}:slack:{check}/func/{corner}"
+            candidate = f"{args.level}:slack:{check}/func/{CORNERS[corner]}"
             state = "ok"
             if slack < 0:
                 state = "listed" if listed(candidate, pending) else "FAIL"
