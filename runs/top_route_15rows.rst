@@ -30,29 +30,33 @@ The global route now keeps 15% of every layer in hand
 (set_global_routing_layer_adjustment M2-M7 0.15), so that it spreads the
 hub's wires before the detailed route sees them.
 
-With the 15% in hand the global route ended with 83 overflowing edges
-(46 on M7), and the detailed route reached no violations in its fifth
-iteration, 17 minutes on 6 threads. The repair on extracted parasitics
-then took hold at FF from -108.4 to -8.3 ps with 2,308 buffers.
+With the 15% in hand the detailed route reached no violations in its fifth
+iteration, 17 minutes on 6 threads, and the repair on extracted parasitics
+took hold at FF from -116.7 ps to met. The figures below are from the run
+after the scan order fix of run ``top_cts_scan_order`` (the run before it
+gave 83 overflowing edges, -42.3 ps and -10.9 ps).
 
 ==============================  ==================  ==================
 Figure                          full capacity       15% in hand
 ==============================  ==================  ==================
-Tracks over 115% of capacity    47,867              18,164
-Worst spot                      147% (148.2, 159.6) 135% (133.4, 145.9)
-Global route overflow           3 edges             83 edges
+Tracks over 115% of capacity    47,867              about 20,000
+Worst spot                      147% (148.2, 159.6) 134% (131.1, 156.2)
+Global route overflow           3 edges             20 edges
 Router violations               about 50,000        0
                                 (stopped)
-Setup WNS / TNS at SS (ps)      not reached         -42.3 / -252.5
-Hold WNS / TNS at FF (ps)       not reached         -10.9 / -35.9
-Cells (no taps or fillers)      85,465 at the       87,990
-                                global route
+Setup WNS / TNS at SS (ps)      not reached         -49.8 / -359.5
+Hold WNS at FF (ps)             not reached         +2.0
+Slew violations (flow report)   not reached         87
+Cells (no taps or fillers)      85,465 at the       88,840
+                                global route        (12,478 um2)
 ==============================  ==================  ==================
 
 Slack is on extracted parasitics after the final stage. The setup misses
-are again the MAC ready inputs only: once routed, the taps of rows 0 and 1
-arrive 45 ps after those of rows 2 and 3 at SS (322 and 329 ps against 281
-and 280 ps), because the branch to rows 0 and 1 was routed partly on M2 to
-M5 through the crowded hub, and the groups spread over 82.9 ps at SS. The
-overflow is left for the global route's own count; the specification asks
-for none.
+are the MAC ready inputs only. Once routed, the taps of rows 0 and 1 arrive
+about 40 ps after those of rows 2 and 3 at SS (299 and 307 ps against 266
+and 264 ps), because the branch to rows 0 and 1 was routed partly on M2 to
+M5 through the crowded hub, and the groups spread over 70.5 ps at SS and
+59.8 ps at FF. The slew misses are long nets of the setup repair on the
+global routes and inputs of the west partitions of rows 0 and 1, in the
+crowded corner. The specification asks for no overflow, and 20 edges
+remain.
