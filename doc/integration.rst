@@ -12,8 +12,14 @@ connect it. Ports and registers are specified in the interface document
 Views
 =====
 
-The Makefile builds the hand-off views for both levels. The tool that runs
-each step is listed in ``tools/README.rst``.
+``make handoff`` builds the hand-off views of both levels into
+``build/handoff/lag_member`` and ``build/handoff/lag_tx``, with a
+``MANIFEST`` of their SHA-256 sums and the commit they were built from. The
+tool that runs each step is listed in ``tools/README.rst``. The SDC sources
+the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the mean clock
+arrival that its port delays count from, so a chip flow without that command
+must set those delays from the figures in the specification's budget
+tables.
 
 .. list-table::
    :header-rows: 1
@@ -26,12 +32,13 @@ each step is listed in ``tools/README.rst``.
    * - LEF
      - abstract of ``lag_tx``, and of ``lag_member`` for the top's own use
    * - Liberty
-     - one timing view per corner (SS, 0.63 V, 100 C and FF), written from
-       the routed design one corner per session
+     - one timing view per corner (SS, TT and FF), written from the routed
+       design one corner per session, without a driving cell on the clock
    * - netlist
      - routed Verilog of ``lag_tx`` and ``lag_member``, with scan stitched
    * - SPEF
-     - extracted parasitics of both levels, per corner
+     - extracted parasitics of both levels, from the kit's one set of
+       extraction rules, which serves every corner
    * - SDC
      - one set per mode, ``func`` and ``shift``
 

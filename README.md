@@ -8,57 +8,70 @@ flits are sprayed again over the survivors. The top level `lag_tx` holds the
 hub and the corridor of the spine, and eight mirrored copies of the hardened
 partition `lag_member`, each with nine 256x64 and one 256x32 SRAM macro.
 
-![Placed top level](doc/images/lag_tx_placed.png)
+![Routed top level](doc/images/lag_tx_routed.png)
 
-The placed top level: four pairs of partitions stacked on the spine, with the
-hub and corridor placed along the spine (run `top_place_40chains`).
+The routed top level (run `top_route_15rows`): four pairs of partitions on the
+spine, west copies mirrored, with the hub and corridor routed between them.
 
 ## Targets and results
 
-Figures are from a clean build of commit `9b3ce6b` by `.ci/run` (layout
-runs `member_place_9b3ce6b` and `top_place_9b3ce6b` in `runs/runs.csv`) and
-from the sign-off command's bench and mutant checks recorded in
-`runs/function_01.rst`. Layout figures are at placement, with ideal clocks
-and the SRAMs' typical-only timing derated by 10%, so they are estimates until
-the clock tree and routing exist.
+Layout figures come from the flows of commit `e012f0b` (partition) and
+`0872f87` (top), the partition's whole sign-off run
+(`runs/signoff_lag_member_01.rst`), the top's routed run
+(`runs/top_route_15rows.rst`), flat timing across both levels
+(`runs/flat_final_03.rst`) and the testbench runs of `runs/function_02.rst`.
+Every SRAM path rests on the kit's typical-only SRAM model with a 10%
+derate, so those figures are estimates.
 
-| Target (the specification's) | Measured | Run |
-|---|---|---|
-| Core clock 900 ps at SS with 5% OCV, 27 ps setup uncertainty | partition +56.9 ps, top +7.4 ps setup slack at placement | `member_place_9b3ce6b`, `top_place_9b3ce6b` |
-| Hold at FF, 8 ps uncertainty | not run (no clock tree yet) | |
-| Throughput at least 1022 bits per cycle | 1024.00 | bench `test=workload` |
-| Re-spray read latency at most 10 cycles, equal for every member | 7 cycles on every member, spread 0 | bench `test=link_down` |
-| Credit return latency at most 7 cycles | 5 cycles on every member | bench `test=registers` |
-| Partition utilization 62% on the routed partition | 53.9% placed; routed not measured | `member_place_9b3ce6b` |
-| Channels between partitions at most 10 um | 8.64 um | floorplan check |
-| Layers: partition M1-M6, top M1-M7, one M6 track in three reserved | held at both levels | floorplan check |
-| SLVT at most 32% of cells | partition 9.5%, top 7.7% at placement | `member_place_9b3ce6b`, `top_place_9b3ce6b` |
-| Static IR drop at most 3% per rail (1.0% partition, 2.0% top) | not run | |
-| Planned size: 33,000 cells per partition, 38,000 in the spine | 14,215 and 52,050 at synthesis | `member_place_9b3ce6b`, `top_place_9b3ce6b` |
-| Mutants: 26 of 30 and 14 of 20 at each level | partition 28 and 19, top 27 and 17 | `function_01` |
+| Target (the specification's) | Partition `lag_member` | Top `lag_tx` and flat | Run |
+|---|---|---|---|
+| 900 ps at SS with 5% OCV, 27 ps setup uncertainty | +23.3 ps, signed off | -49.8 ps top, -13.0 ps flat, all on `mac_ready` | `signoff_lag_member_01`, `top_route_15rows`, `flat_final_03` |
+| Hold at FF, 8 ps uncertainty | +6.2 ps, signed off | +2.0 ps top; flat -8.0 ps (func), -81.0 ps (shift, `scan_in`) | as above |
+| Throughput at least 1022 bits per cycle | 1024.00 | | bench `test=workload` |
+| Re-spray read latency at most 10 cycles, equal for every member | 7 on every member, spread 0 | | bench `test=link_down` |
+| Credit return latency at most 7 cycles | 5 | | bench `test=registers` |
+| Partition utilization 62%, routed | 58.9% (15 rows, the shortest that keeps the long side on the spine) | | `signoff_lag_member_01` |
+| Channels at most 10 um | | 8.64 um | `make check-targets` |
+| Partition M1-M6, top M1-M7, one M6 track in three reserved | held, 0 router violations | held, 0 router violations, 20 overflowing global-route edges | `top_route_15rows` |
+| SLVT at most 32% of cells | 5.1% | 18.4% | `make check-targets` |
+| Static IR drop, 3% per rail (1.0% partition, 2.0% top) | 0.86% VDD, 0.84% VSS | see `runs/signoff_lag_tx_01.rst` | |
+| Clock skew across levels (own bound, 90 ps) | | 252 ps at SS, 191 ps at FF | `flat_final_03` |
+| Mutants, 26 of 30 and 14 of 20 | 28 and 20 | 29 and 17 | `function_02` |
+| Coverage, 90% of lines and branches | 99.6% and 99.0% | 99.6% and 98.8% | `signoff_lag_member_01` |
+| Planned size, 33,000 cells per partition and 38,000 in the spine | 14,205 at synthesis | 52,050 at synthesis | `runs/signoff.csv` |
 
 ## State
 
-The design is not signed off. The RTL of both levels, the testbench, the
-two protocol models, the constraints of both modes and the flow through
-placement at full size are in place. CI runs the sign-off command's lock,
-design, bench and mutant checks at both levels, the flow at full size through
-placement, the command's early checks on each placed level, the project's
-floorplan and scan check, and a four-state simulation. Open items stand in
-`signoff/pending` with their figures.
+The partition is signed off: its whole `signoff run` gave SIGNOFF PASS at
+the targets above. The top is not signed off. Its misses stand in
+`signoff/pending` with their figures, and the main ones are these.
 
-Not yet done: the clock trees, routing, GDS, the partition's timing views at
-the typical and fast corners, a whole `signoff run` at either level, flat
-timing across both levels, IR drop, equivalence of the placed netlists, and
-RTL freeze. The partition synthesizes to 42% of the planned cells, so its
-outline was shortened from 19 to 16 rows of 8.64 um before RTL freeze (run
-records `member_place_outline_129p6` and `member_place_16rows`); the top's
-hub and corridor come to 137% of the planned 38,000 cells. Neither was padded
-or cut.
+* Setup at SS fails on the eight `mac_ready` inputs. `mac_ready` is the one
+  partition input without a boundary register (it enables the drain's beat
+  register), and the top's clock branch toward rows 0 and 1 is about 35 ps
+  slower than the one toward rows 2 and 3 after routing.
+* Flat timing across both levels misses hold on the scan inputs in shift
+  mode and on three `mac_ready` paths at FF, and the clock skew across levels
+  is over its bound, from the same unequal branches.
+* Global routing at the top ends with 20 overflowing edges beside the west
+  partitions of rows 0 and 1, which the detailed route then clears.
 
-`signoff` is the project's sign-off command and a tool that the project
-needs; only its SIGNOFF PASS counts as signed off. The tools that run each
-step, and their versions, are listed in `tools/README.rst`.
+RTL freeze is declared at tag `rtl-freeze` (see below). Both levels have GDS,
+LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC, built by `make handoff`.
+`signoff` is the project's sign-off command and a tool that the project needs;
+only its SIGNOFF PASS counts as signed off. The tools that run each step, and
+their versions, are listed in `tools/README.rst`.
+
+### RTL freeze
+
+The RTL was frozen at the commit tagged `rtl-freeze`, with the RTL files of
+`2216bf4`. From then on an RTL change needs a reason from a report, a review
+or a failing test. The outlines are fixed with it.
+
+| Level | Die and core (um) | Utilization |
+|---|---|---|
+| `lag_member` | 129.168 x 129.60, core equal to the die | 58.9% routed |
+| `lag_tx` | 366.336 x 552.96, core equal to the die | see `runs/signoff_lag_tx_01.rst` |
 
 ## Documents
 
@@ -66,28 +79,30 @@ step, and their versions, are listed in `tools/README.rst`.
 |---|---|
 | `doc/specification.rst` | the specification: function, pipeline, memories, credits, failure, floorplan, clocks, power and budgets |
 | `doc/interface.rst` | ports, handshakes, ring frames and registers, and the outcome wherever requests meet |
+| `doc/timing.rst` | flat timing across both levels, the re-spray read slack and latency of every member |
 | `doc/design_review.rst` | faults found in the plan, their fixes, and the test or run that covers each |
 | `doc/models.rst` | the two protocol models, what they check, leave out and found |
-| `doc/integration.rst` | notes for chip integration |
-| `runs/` | one table of the layout runs (`runs/runs.csv`) and a record of each run that decided something |
+| `doc/integration.rst` | notes for chip integration and the hand-off views |
+| `runs/` | the run table (`runs/runs.csv`), the sign-off figures (`runs/signoff.csv`) and a record of each run that decided something |
 | `tools/README.rst` | which tool runs each step, and their versions |
 
 ## Building and testing
 
-The project needs the sign-off command `signoff`, OpenROAD, Verilator,
+The project needs the sign-off command `signoff`, OpenROAD, KLayout, Verilator,
 Python 3 and the team's synthesis, layout, simulation and equivalence tools
 named in `tools/README.rst`, with the ASAP7 platform under `$FLOW_HOME`. The
 protocol models need `rumur` (Debian package rumur).
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI: sign-off's function checks at both levels, the flow at full size, the early sign-off checks on each placed level, the floorplan check and the four-state simulation |
-| `make place` | synthesis, floorplan and placement of the partition, its abstract, then the top |
-| `make top-check` | the floorplan and scan check of both placed levels |
-| `make bench` | every testbench run in the simulator |
-| `make bench-members` | the runs at 4 and 6 members |
-| `make bench-xcheck` | the four-state check that no control output is unknown after reset |
+| `bash .ci/run` | the CI: sign-off's lock, design, bench, coverage and mutant checks at both levels, the flow at full size through routing and GDS with the routed gate (`scripts/check_flow.py`), the early sign-off checks on each placed level, the floorplan and scan check, equivalence, the scan shift and the four-state simulation |
+| `make member-final member-abstract` | the partition from RTL to GDS, and its LEF and timing views |
+| `make top-final` | the top from RTL to GDS, with the partitions merged |
+| `make handoff` | the hand-off views of both levels under `build/handoff/` |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, and the project's own checks |
+| `make flat-timing`, `make check-targets` | flat timing across both levels, and the targets that the sign-off command does not measure |
+| `make scan-shift`, `make equivalence` | a shift through every scan chain, and equivalence of each routed netlist with its RTL |
+| `make bench`, `make bench-members`, `make bench-xcheck` | the testbench runs, the runs at 4 and 6 members, and the four-state check after reset |
 | `make model` | the two protocol models (outside CI) |
-| `signoff run signoff/lag_tx.toml` | the sign-off command on the top; `signoff/lag_member.toml` for the partition |
 
 `build/` holds every generated file and is never committed.
