@@ -57,6 +57,7 @@ signoff:
 	run $(MAKE) scan-shift; \
 	run $(MAKE) equivalence; \
 	run $(MAKE) flat-timing; \
+	run $(MAKE) bench; \
 	run $(MAKE) check-targets; \
 	run $(MAKE) handoff; \
 	exit $$failed
