@@ -1001,3 +1001,25 @@ The top's ``scan_in`` and ``scan_out`` are ``40 + 16 x MEMBERS`` bits wide.
 Bits 0 to 39 are the top's own chains, and bits ``40 + 16m`` to
 ``40 + 16m + 15`` are member ``m``'s chains, wired straight to its scan ports.
 The chains are stitched in the layout flow, and the RTL ties ``scan_out`` low.
+
+RTL freeze
+==========
+
+The RTL is frozen at the commit tagged ``rtl-freeze``. Its RTL files are
+those of commit ``2216bf4``, and the outlines below are fixed with it. From
+then on an RTL change needs a reason from a report, a review or a failing
+test, and the outlines do not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Level
+     - Die and core (um)
+     - Utilization (cells, taps and macros over the core)
+   * - ``lag_member``
+     - 129.168 x 129.60, core equal to the die
+     - 58.9%, routed
+   * - ``lag_tx``
+     - 366.336 x 552.96, core equal to the die
+     - 72.5%, routed, with the eight partitions as macros

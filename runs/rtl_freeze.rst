@@ -1,0 +1,30 @@
+rtl_freeze: RTL freeze and the frozen outlines
+==============================================
+
+The RTL was frozen at the commit tagged ``rtl-freeze``. No run of this pass
+called for an RTL change, so the RTL files are those of commit ``2216bf4``.
+The outlines were fixed with it.
+
+=============  ===================================  ============================
+Level          Die and core (um)                    Utilization, routed
+=============  ===================================  ============================
+lag_member     129.168 x 129.60 (15 rows)           58.9% (``member_final_15rows``)
+lag_tx         366.336 x 552.96                     72.5% (``top_route_15rows``)
+=============  ===================================  ============================
+
+The partition's utilization counts its cells, taps and the ten SRAMs over the
+core, as its sign-off run does. The top's counts its own cells (12,478 um2),
+taps (454 um2) and the eight partitions (133,921 um2) over the core of
+202,569 um2, computed from the routed DEF with the cells' LEF sizes and
+without fill or decap cells.
+
+Known at freeze, and left for changes with a reason from a report:
+
+* ``mac_ready`` is the one partition input without a boundary register. It
+  enables the drain's beat register in the same cycle, against the
+  specification's rule that every partition port is registered. The top's
+  setup misses at SS are all on this input (``top_route_15rows``,
+  ``flat_final_03``).
+* Mutant survivors of the lag_tx and lag_member RTL are listed in
+  ``runs/function_02.rst``. Mutant lag_tx 13 removes a reset that no port can
+  observe.

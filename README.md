@@ -71,7 +71,7 @@ or a failing test. The outlines are fixed with it.
 | Level | Die and core (um) | Utilization |
 |---|---|---|
 | `lag_member` | 129.168 x 129.60, core equal to the die | 58.9% routed |
-| `lag_tx` | 366.336 x 552.96, core equal to the die | see `runs/signoff_lag_tx_01.rst` |
+| `lag_tx` | 366.336 x 552.96, core equal to the die | 72.5% routed, partitions as macros |
 
 ## Documents
 
