@@ -35,3 +35,4 @@ top_route_01,lag_tx,final,-56.9,-307.8,-14.6,3,0,,90342
 top_cts_scan_order,lag_tx,cts,-12.6,-77.3,5.7,,,,74985
 top_route_15rows,lag_tx,final,-49.8,-359.5,2.0,20,0,12477.9,88840
 ci_44cc24e,both,route,,,,,,,
+signoff_lag_tx_01,lag_tx,signoff,-40.2,-277.8,-2.2,,,,
