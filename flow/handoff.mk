@@ -7,6 +7,12 @@ MEMBER_VIEWS = $(addprefix $(BUILD)/lag_member/,6_final.gds 6_final.v 6_final.sp
 TOP_VIEWS = $(addprefix $(BUILD)/lag_tx/,6_final.gds 6_final.v 6_final.spef lag_tx.lef \
 	lag_tx_slow.lib lag_tx_typical.lib lag_tx_fast.lib)
 
+# the final stage of each level writes its netlist and parasitics beside
+# its database
+$(BUILD)/lag_member/6_final.v $(BUILD)/lag_member/6_final.spef: $(BUILD)/lag_member/6_final.odb
+$(BUILD)/lag_tx/6_final.v $(BUILD)/lag_tx/6_final.spef: $(BUILD)/lag_tx/6_final.odb
+$(BUILD)/lag_member/lag_member_slow.lib: $(BUILD)/lag_member/lag_member.lef
+
 .PHONY: handoff top-views signoff
 top-views: $(BUILD)/lag_tx/lag_tx.lef $(BUILD)/lag_tx/lag_tx_slow.lib $(BUILD)/lag_tx/lag_tx_typical.lib $(BUILD)/lag_tx/lag_tx_fast.lib
 

@@ -6,10 +6,9 @@ at 15:36 on a copy of the top built by the flow of commit ``0872f87`` (run
 ``top_route_15rows``), with the partition of run ``member_final_15rows``
 and its whole run (``signoff_lag_member_01``) under ``build/signoff``. The
 copy keeps the run from reading a layout that a later flow run replaces. The
-run had not finished when this pass closed after 90 minutes: routing, which
-took 90 minutes alone on an earlier top, drc, ir, clocks and the checks that
-follow them were still running. Its figures are therefore not in
-``runs/signoff.csv``, and the top has no IR drop figure yet.
+run had not finished after 2 hours 30 minutes, when this pass closed: drc,
+mutants, levels and the record were still running. Its figures are therefore
+not in ``runs/signoff.csv``.
 
 .. code-block:: text
 
@@ -37,8 +36,11 @@ parasitics, corners                pass
 slack                              fail: setup at SS, hold at FF, hold in
                                    shift mode at every corner
 electrical                         fail: slew at every mode and corner
-routing, drc, ir, clocks,          not finished in this run
-gatesim, mutants, levels, goals,
+routing, gatesim                   pass
+ir                                 fail: 20.7% on VDD, 17.1% on VSS
+sdc, exceptions, constrained,      error: the timing audit at func SS had
+clocks                             not finished after 60 minutes
+drc, mutants, levels, goals,       not finished in this run
 record
 =================================  =====================================
 
@@ -46,6 +48,11 @@ The same commit's CI passed the early sdc, constrained and exceptions checks
 on the placed top, and the mutant check at the top (``ci_44cc24e``). The
 equivalence failure of the first whole run, on a layout from before commit
 ``0872f87``, is gone: the scan reorder no longer moves logic.
+
+The IR drop is far over the top's 2.0%, with the worst points inside the
+partitions of rows 0 and 3 (145 mV on VDD in partition 1). The cause is not
+yet found; the per-segment voltages are in the run's ir/NET.voltage.csv. The
+timing audit's time-out can be given more patience in the configuration.
 
 Every failing item is listed in ``signoff/pending`` with its figure. The
 setup misses are all on ``mac_ready``, which has no boundary register in the

@@ -34,7 +34,7 @@ derate, so those figures are estimates.
 | Channels at most 10 um | | 8.64 um | `make check-targets` |
 | Partition M1-M6, top M1-M7, one M6 track in three reserved | held, 0 router violations | held, 0 router violations, 20 overflowing global-route edges | `top_route_15rows` |
 | SLVT at most 32% of cells | 5.1% | 18.4% | `make check-targets` |
-| Static IR drop, 3% per rail (1.0% partition, 2.0% top) | 0.86% VDD, 0.84% VSS | not measured yet: the top's whole run did not finish | `signoff_lag_member_01`, `signoff_lag_tx_01` |
+| Static IR drop, 3% per rail (1.0% partition, 2.0% top) | 0.86% VDD, 0.84% VSS | 20.7% VDD, 17.1% VSS, far over the top's 2.0% | `signoff_lag_member_01`, `signoff_lag_tx_01` |
 | Clock skew across levels (own bound, 90 ps) | | 252 ps at SS, 191 ps at FF | `flat_final_03` |
 | Mutants, 26 of 30 and 14 of 20 | 28 and 20 | 29 and 17 | `function_02` |
 | Coverage, 90% of lines and branches | 99.6% and 99.0% | 99.6% and 98.8% | `signoff_lag_member_01` |
@@ -44,10 +44,11 @@ derate, so those figures are estimates.
 
 The partition is signed off: its whole `signoff run` gave SIGNOFF PASS at
 the targets above. The top is not signed off. Its whole run
-(`runs/signoff_lag_tx_01.rst`) judged 18 checks and had not finished routing,
-drc, ir, clocks, gatesim and mutants when this pass closed. Setup misses by
--40.2 ps at SS, hold by -2.2 ps at FF and by up to -69.9 ps in shift mode,
-and 75 pins break the slew limit. Every miss stands in `signoff/pending` with
+(`runs/signoff_lag_tx_01.rst`) had not finished drc and mutants when this
+pass closed. Setup misses by -40.2 ps at SS, hold by -2.2 ps at FF and by up
+to -69.9 ps in shift mode, 75 pins break the slew limit, the static IR drop
+is 20.7% on VDD against 2.0%, and the timing audit behind the sdc and clocks
+checks timed out. Every miss stands in `signoff/pending` with
 its figure, and the main causes are these.
 
 * Setup at SS fails on the eight `mac_ready` inputs. `mac_ready` is the one
