@@ -1,10 +1,14 @@
 include = "signoff/lag_member.limits.toml"
 design = "designs/lag_member.json"
 
+# a run may judge a copy of the layout: -D layout=FOLDER
+[vars]
+layout = "build/lag_member"
+
 [files]
-synth = "build/lag_member/1_synth.v"
-def = "build/lag_member/6_final.def"
-gds = "build/lag_member/6_final.gds"
+synth = "$layout/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
