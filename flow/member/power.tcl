@@ -53,11 +53,24 @@ foreach net_name {VDD VSS} {
     if {[$box getDY] < [$die dy] / 2} continue
     lappend straps [expr {([$box xMin] + [$box xMax]) / 2}]
   }
+  set straps [lsort -integer $straps]
   set pin [odb::dbBPin_create [$block findBTerm $net_name]]
   $pin setPlacementStatus FIRM
+
+  # Each line is drawn as one piece per M5 strap, split midway between the
+  # straps. The abstract then has a pin shape wherever the partition draws
+  # its current, so an analysis of the top spreads that current along the
+  # line instead of passing all of it through the line's middle.
+  set cuts [list $line_start]
+  foreach left [lrange $straps 0 end-1] right [lrange $straps 1 end] {
+    lappend cuts [expr {($left + $right) / 2}]
+  }
+  lappend cuts $line_end
   for {set y [dict get $first_line $net_name]} {$y + $line_half <= [$die yMax]} {incr y $line_pitch} {
-    odb::dbSBox_create $wire $m6 $line_start [expr {$y - $line_half}] $line_end [expr {$y + $line_half}] STRIPE
-    odb::dbBox_create $pin $m6 $line_start [expr {$y - $line_half}] $line_end [expr {$y + $line_half}]
+    foreach from [lrange $cuts 0 end-1] to [lrange $cuts 1 end] {
+      odb::dbSBox_create $wire $m6 $from [expr {$y - $line_half}] $to [expr {$y + $line_half}] STRIPE
+      odb::dbBox_create $pin $m6 $from [expr {$y - $line_half}] $to [expr {$y + $line_half}]
+    }
     incr lines
     foreach x $straps {
       odb::dbSBox_create $wire $line_via $x $y STRIPE
