@@ -4,15 +4,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # top cells: rails, M5 straps with a pair in each edge strip, M8 and M9 mesh
-# Straps are centred on their offsets, VSS first. Sign-off is to feed each
-# rail at its M9 straps under a 40 um bump grid per rail: VSS at
-# x = 29.2 + 40i and VDD at x = 19.2 + 40i, both at y = 20 + 40j.
+# Straps are centred on their offsets, VSS first. M9 straps may be at most
+# 2 um wide, so the mesh gets its width from their number: a pair every 6 um
+# puts 30% of M9 on each net, which holds the drop under the bumps of a 40 um
+# grid to about half of the top's 2% share. Sign-off feeds each net at every
+# strap of that net under a bump.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.184 -offset 1.2
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.088 -pitch 17.28 -offset 2.976
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 9.2
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 1.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # M8 repeats every 17.28 um, eight times a partition row, so every channel
