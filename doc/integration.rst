@@ -74,8 +74,10 @@ Power
 =====
 
 The port has one supply, ``VDD`` and ``VSS``. The top's mesh on M8 and M9
-connects down to the partitions' M5 straps and minimum-width M6 lines. The
-chip feeds the port from a bump grid at 40 um pitch. The port's static IR
+connects down through M7 straps to the partitions' minimum-width M6 lines,
+which are the partitions' supply pins. The chip feeds the port from a bump
+grid at 40 um pitch, each bump over two or three of the 1.8 um M9 straps of
+its net, which lie every 6 um per net. The port's static IR
 drop is at most 3% per rail, shared as 1.0% in the partition and 2.0% at the
 top, from the M8 and M9 mesh down. The chip's own drop above M9 is not part
 of that budget.

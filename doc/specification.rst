@@ -938,6 +938,22 @@ its supply pins are on M5. IR analysis takes 3 mW for each
 partition) with the workload run's activity for the logic, and feeds the top
 from a bump grid at 40 um pitch, about 130 bumps over the die.
 
+The partition's grid has 0.12 um M5 straps every 4.032 um per net and
+0.032 um M6 lines every 5.376 um per net, joined by a via at every crossing.
+The M6 lines are its supply pins. Each line is drawn as one piece per M5
+strap, so the abstract shows a pin shape at every via. An IR analysis of the
+top draws a block's current through its pin shapes, and with one shape per
+line it passed each partition's whole current through the middle of its
+thin M6 lines (20.7% drop, run ``signoff_lag_tx_01``).
+
+The top joins the partitions' M6 lines with 0.544 um M7 straps every
+10.752 um per net. Its own cells have M1 and M2 rails and 0.12 um M5 straps
+every 5.184 um per net. M8 carries 1.6 um straps every 17.28 um per net, one
+in each channel, and M9 carries 1.8 um straps every 6 um per net. M9 is
+limited to 2 um of width, so its conductance comes from the number of
+straps. Each bump is taken as a 16 um pad over the two or three M9 straps of
+its net beneath it.
+
 Clock tree
 ==========
 
