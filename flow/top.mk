@@ -42,7 +42,7 @@ TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS) TOP_SDC=$(TOP_SDC) \
 	PLATFORM_DIR=$(ASAP7_DIR) PNR_HOOKS=$(PNR_HOOKS) \
 	FAST_LIBS='$(TOP_FAST_LIBS)' MEMBER_FAST_LIB='$(MEMBER_FAST_LIB)'
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-gds top-picture top-check top-inputs
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-gds top-picture top-check top-inputs
 synth: top-synth
 place: top-place
 
@@ -51,6 +51,7 @@ top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-place: $(TOP_BUILD)/3_place.odb
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-route: $(TOP_BUILD)/5_route.odb
+top-eco: $(TOP_BUILD)/5_eco.odb
 top-final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
 top-gds: $(TOP_BUILD)/6_final.gds
 top-picture: doc/images/lag_tx_placed.png doc/images/lag_tx_routed.png
@@ -103,7 +104,14 @@ $(TOP_BUILD)/5_route.inputs: $(TOP_BUILD)/4_cts.odb top-inputs
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_route.inputs
 	$(TOP_ENV) $(TOP_PLACE_AND_ROUTE) $(TOP_SCRIPTS)/route.tcl > $(TOP_BUILD)/5_route.log 2>&1
 
-$(TOP_BUILD)/6_final.inputs: $(TOP_BUILD)/5_route.odb top-inputs
+# repair of the scan inputs' hold on the routed database, in shift mode
+TOP_ECO_TCL = $(TOP_SCRIPTS)/eco.tcl $(PNR_HOOKS)/eco_top.tcl
+$(TOP_BUILD)/5_eco.inputs: $(TOP_BUILD)/5_route.odb top-inputs
+	$(call top_stamp,$< $(TOP_SDC) $(TOP_PARTITION_VIEWS) $(TOP_STAGE_TCL) $(TOP_ECO_TCL),$(TOP_STAGE_LIBS))
+$(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/5_eco.inputs
+	$(TOP_ENV) $(TOP_PLACE_AND_ROUTE) $(TOP_SCRIPTS)/eco.tcl > $(TOP_BUILD)/5_eco.log 2>&1
+
+$(TOP_BUILD)/6_final.inputs: $(TOP_BUILD)/5_eco.odb top-inputs
 	$(call top_stamp,$< $(TOP_SDC) $(TOP_PARTITION_VIEWS) $(TOP_STAGE_TCL) $(TOP_CLOCK_TCL) $(TOP_SCRIPTS)/final.tcl,$(TOP_STAGE_LIBS))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.inputs

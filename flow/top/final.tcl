@@ -1,5 +1,5 @@
 source flow/top/corners.tcl
-read_stage 5_route
+read_stage 5_eco
 source flow/top/geometry.tcl
 
 # The database and DEF are written ahead of extraction, which drops the

@@ -1,0 +1,43 @@
+source flow/top/corners.tcl
+
+# The route stage repairs func mode alone, and the scan ports are false there,
+# so their hold on the routed wires is repaired here in a session of shift
+# mode. The mac_ready nets are left alone: their hold window is the same in
+# both modes, and a delay on them costs func-mode setup at SS.
+set SIGNOFF_MODE shift
+read_stage 5_route
+source flow/top/geometry.tcl
+set nets [get_nets -of_objects [get_ports mac_ready*]]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    set_dont_touch $net
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell ref_name] eq "lag_member"} continue
+      lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    }
+  }
+  set nets $next
+}
+
+# Only scan inputs are repaired here. Every other data pin keeps the same
+# hold window in both modes, func mode has repaired it already, and a delay
+# added for shift mode could cost func-mode setup, so this session leaves
+# those pins out of its hold checks. Sign-off times them in both modes.
+set others {}
+foreach pin [all_registers -data_pins] {
+  if {![regexp {/(SI|scan_in\[[0-9]+\])$} [get_full_name $pin]]} {
+    lappend others $pin
+  }
+}
+set_false_path -hold -to $others
+source $::env(PNR_HOOKS)/eco_top.tcl
+
+# the router's own check of the repaired routes, for the routed gate
+detailed_route -output_drc $::env(TOP_BUILD)/5_eco.drc.rpt \
+  -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+set stage 5_eco_shift
+source flow/top/figures.tcl
+write_stage 5_eco
