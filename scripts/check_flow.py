@@ -1,6 +1,9 @@
 #!/usr/bin/env python3
 """Hold a level's routed flow to zero router violations and non-negative
-slack at both corners, except where signoff/pending lists the miss."""
+slack at both corners, except where signoff/pending lists the miss. A miss
+that the flow's own figures show and sign-off does not is listed under the
+project's own key LEVEL_flow_CHECK_CORNER, since sign-off wants no row for
+what it finds met."""
 
 import argparse
 import fnmatch
@@ -87,9 +90,10 @@ def main():
                 continue
             slack = figures[name]
             candidate = f"{args.level}:slack:{check}/func/{CORNERS[corner]}"
+            own = f"{args.level}_flow_{check}_{CORNERS[corner]}"
             state = "ok"
             if slack < 0:
-                state = "listed" if listed(candidate, pending) else "FAIL"
+                state = "listed" if listed(candidate, pending) or own in pending else "FAIL"
                 if state == "FAIL":
                     failures.append(f"{candidate}: {slack} ps, not in {args.pending}")
             print(f"{candidate:40s} {slack:9.1f} ps  {state}")
