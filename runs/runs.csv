@@ -36,3 +36,10 @@ top_cts_scan_order,lag_tx,cts,-12.6,-77.3,5.7,,,,74985
 top_route_15rows,lag_tx,final,-49.8,-359.5,2.0,20,0,12477.9,88840
 ci_44cc24e,both,route,,,,,,,
 signoff_lag_tx_01,lag_tx,signoff,-40.2,-277.8,-2.2,,,,
+signoff_lag_member_02,lag_member,signoff,27.1,,7.2,,0,3094.1,19506
+top_ir_grid,lag_tx,final,-37.1,-368.1,-17.0,49,0,,88519
+top_eco_shift_01,lag_tx,eco,-37.1,-368.6,-17.1,,0,,89307
+top_eco_clock_01,lag_tx,eco,-72.9,-429.6,-2.2,,0,,90387
+signoff_lag_tx_02,lag_tx,signoff,-68.6,,,,,,
+flat_final_04,both,flat,-46.1,-660.4,-2.0,,,,
+ci_21ec637,both,route,,,,,,,

@@ -36,5 +36,5 @@ Lines and branches covered              90%          99.6%, 99.0%    99.6%, 99.0
 ======================================  ===========  ==============  ==============
 
 The SRAMs have a typical view only, so every figure on an SRAM path is an
-estimate with a 10% derate. The top's runs ``signoff_lag_tx_02`` and
-``signoff_lag_tx_03`` use this run for their ``levels`` check.
+estimate with a 10% derate. The top's run ``signoff_lag_tx_03`` uses this
+run for its ``levels`` check.
