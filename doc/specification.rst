@@ -969,16 +969,19 @@ over rows 0 to 2, its registers are driven from the tap of the row beside
 which each is placed, not from the row 0 tap alone.
 
 The trunk buffers, branch points and taps are placed by script, and the trunk
-nets are routed at double width and spacing on M6 and M7. Below each tap the
-tree builder drives the row's register groups and clock gates, and a
+nets carry a rule of double width and spacing on M6 and M7. Below each tap
+the tree builder drives the row's register groups and clock gates, and a
 balancing step adds delay buffers so that every group, and every partition
 pin with the partition's own insertion delay added, reaches the latest group
-at SS. In the routed top (run ``top_route_15rows``) the branch toward rows 0
-and 1 is about 35 ps slower than the one toward rows 2 and 3, because part of
-it is routed below M6 through the hub. Rows 2 and 3 are therefore clocked
-early, which the ``mac_ready`` setup misses and the skew across levels show
-(the timing document, section Flat timing). Equal delay on the two branches
-after routing is open.
+at SS. The router does not keep the double-width rule on this kit and routes
+the trunk at the least width, and the wire from the root toward rows 0 and 1
+runs partly on M3 and M5 through the hub. In the routed top the taps of rows
+0 and 1 therefore arrive about 55 ps after those of rows 2 and 3 at SS,
+which the port-path setup misses and the skew across levels show (the timing
+document, section Results). Buffers ahead of the earlier branch closed the
+gap in a trial, but moved the port budgets' reference (run
+``top_eco_clock_01``), so equal delay on the two branches after routing is
+still open.
 
 The top's tree is balanced at each corner against the insertion delay of the
 routed partition, taken from the partition's timing views. Those views are
