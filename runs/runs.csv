@@ -43,3 +43,4 @@ top_eco_clock_01,lag_tx,eco,-72.9,-429.6,-2.2,,0,,90387
 signoff_lag_tx_02,lag_tx,signoff,-68.6,,,,,,
 flat_final_04,both,flat,-46.1,-660.4,-2.0,,,,
 ci_21ec637,both,route,,,,,,,
+signoff_lag_tx_03,lag_tx,signoff,-68.6,-665.5,7.2,,680,12675.7,89307
