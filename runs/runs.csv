@@ -44,3 +44,5 @@ signoff_lag_tx_02,lag_tx,signoff,-68.6,,,,,,
 flat_final_04,both,flat,-46.1,-660.4,-2.0,,,,
 ci_21ec637,both,route,,,,,,,
 signoff_lag_tx_03,lag_tx,signoff,-68.6,-665.5,7.2,,680,12675.7,89307
+signoff_lag_member_03,lag_member,signoff,27.1,,7.2,,0,3094.1,19506
+signoff_lag_tx_03_levels,lag_tx,signoff,,,,,,,
