@@ -29,7 +29,8 @@ lines are also the supply pins, beside the M5 straps.
    supply lines: 62 on M6 with 1984 vias to M5
    [INFO PSM-0040] All shapes on net VDD are connected.
    [INFO PSM-0040] All shapes on net VSS are connected.
-   [INFO DRT-9903] check_drc: 0 violations.
 
-The connection and rule checks above ran on the floorplan alone. Placement
+The router's rule check found no violation (its message is in
+``tools/log_excerpts.rst``). The connection and rule checks ran on the
+floorplan alone. Placement
 timing is unchanged (member_place_01). Static IR drop has not been run.

@@ -12,8 +12,10 @@ gates, 5% derates, 10% on the SRAMs and 27 ps of setup uncertainty.
    setup_wns_ps 38.5   setup_tns_ps 0.0   hold_wns_ps -15.0
    cells 15323   flops 4358   slvt_pct 3.3
    cell_area_um2 2862.0   macro_area_um2 6671.3   utilization_pct 45.0
-   [GRT-9041] The design will route. The tightest area, (30.8, 65.0) (33.1,
-   67.3) um, asks for 106% of what detailed routing fills with ease
+
+The global router's estimate found the design routable, with the tightest
+area at (30.8, 65.0) um asking for 106% of what the detailed route fills
+with ease (its message is in ``tools/log_excerpts.rst``).
 
 The worst setup ends are in the decoder and the error counters, with 38 to
 54 ps to spare (the timing goal of this stage allows -45 ps):

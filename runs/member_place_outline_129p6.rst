@@ -22,11 +22,9 @@ Tightest routing area           106%             122%
 Die area over 100%              0%               1%
 ==============================  ===============  ===============
 
-.. code-block:: text
-
-   [GRT-9041] The design will route. The tightest area, (31.9, 37.6) (34.2,
-   39.9) um, asks for 122% of what detailed routing fills with ease; 1% of
-   the die asks for over 100%, and what passes 115% adds up to 32 tracks.
+The global router's estimate on the shorter outline put the tightest area
+at (31.9, 37.6) um at 122% of what the detailed route fills with ease, with
+1% of the die over 100% (its message is in ``tools/log_excerpts.rst``).
 
 The shorter outline keeps timing and remains routable by the estimate. The
 clock tree, hold buffers and repair usually add 5 to 8 points, so it would

@@ -4,13 +4,9 @@ top_eco_clock_01: clock trunk balance on the routed top (not kept)
 In the routed top of commit 9025064 the taps of rows 0 and 1 arrive about
 55 ps after those of rows 2 and 3 at SS. The tree stage places the trunk
 with equal wire to every tap, but the router does not keep the trunk's
-double-width rule on this kit and writes every trunk wire at the least
-width:
-
-.. code-block:: text
-
-   [WARNING DRT-9973] Wires of wide rules on M2 M3 M4 M5 M6 M7 keep the least
-     width and are written as taper, without the rule's spacing, ...
+double-width rule on this kit. It writes every trunk wire at the least
+width, without the rule's spacing (its warning is in
+``tools/log_excerpts.rst``).
 
 In the extracted parasitics the wire from the root buffer to the branch of
 rows 0 and 1 measures 3,985 ohm along its path, against 1,951 ohm to the

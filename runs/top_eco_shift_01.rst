@@ -4,12 +4,8 @@ top_eco_shift_01: shift-mode hold repair on the routed top
 The top repairs hold in shift mode once, at the clock tree stage. The first
 whole sign-off run of the top (``signoff_lag_tx_01``) then found shift-mode
 hold misses of -57 to -70 ps on ``scan_in[8]``, and in the routed top of
-commit 9025064 the flow's own extraction reads -49.4 ps in shift mode:
-
-.. code-block:: text
-
-   Routed: setup slack 164.530, total 0.000, hold slack -49.357, pins at or over limits 0.
-   Found 40 endpoints with hold violations.
+commit 9025064 the router's own repair reads -49.4 ps in shift mode, on 40
+endpoints (its messages are in ``tools/log_excerpts.rst``).
 
 A stage between the route and the final stage now repairs hold on the
 routed database in a session of shift mode (``flow/top/eco.tcl``), with the

@@ -6,12 +6,9 @@ partition's views of 11:54 (routed, 170 ps of clock insertion at SS). The
 stock sequence of repairs on the global routes added far more cells than
 the placement had needed.
 
-.. code-block:: text
-
-   [INFO RSZ-9972] Found 27488 net(s) into or over blocks that need sharper edges.
-   [INFO RSZ-0038] ... Inserted 28285 buffers
-   [INFO RSZ-0046] Found 629 endpoints with hold violations.
-   [INFO RSZ-0032] Inserted 11069 hold buffers.
+The repair found 27,488 nets into or over the partitions that it took to
+need sharper edges, inserted 28,285 buffers for them, and then 11,069 hold
+buffers for 629 ends (its messages are in ``tools/log_excerpts.rst``).
 
 repair_design on the global routes buffers every net that crosses a
 partition for slew, although no limit was broken at the placement or after

@@ -8,14 +8,11 @@ now met with the new views) and left -8.9 ps of hold at FF. The global route
 closed with three overflowing edges as before, but the share of the die that
 the detailed route could not fill grew tenfold.
 
-.. code-block:: text
-
-   first route, 16-row partitions:
-   [WARNING GRT-9012] 5% of the die asks for more than detailed routing can fill,
-     up to 122% near (222.3, 153.9) um. With 4928 tracks over 115% ...
-   15-row partitions:
-   [WARNING GRT-9012] 5% of the die asks for more than detailed routing can fill,
-     up to 147% near (148.2, 159.6) um. With 47867 tracks over 115% ...
+In the global router's estimate, 5% of the die asked for more than the
+detailed route can fill with both outlines, up to 122% near (222.3, 153.9)
+um with 4,928 tracks over 115% on the 16-row partitions, and up to 147% near
+(148.2, 159.6) um with 47,867 tracks over 115% on the 15-row ones (its
+messages are in ``tools/log_excerpts.rst``).
 
 The detailed route then left 134,653, 73,164, 55,720 and about 50,000
 violations after its first four iterations (the first route had 2,606 after
