@@ -86,7 +86,7 @@ buses carry member ``m`` in slice ``m`` (for example
    * - ``mac_ready``
      - in
      - ``MEMBERS``
-     - beat ready
+     - beat ready, ready latency 2
    * - ``mac_data``
      - out
      - 128 x ``MEMBERS``
@@ -209,13 +209,21 @@ not interleave flits. Beat ``b`` carries flit data ``[128b+127:128b]`` on
 ``mac_error``) is stable over the four beats. A member's flits leave in the
 order in which they were written to it.
 
-``mac_valid`` stays high with stable beat fields until ``mac_ready`` is high,
-with one exception. A member that fails abandons a flit partly sent, so
-``mac_valid`` may fall before ``mac_ready`` when the member fails. On a link
-down this is two cycles after ``mac_link_up`` is first low at the pin, and on
-any other cause it is the cycle in which ``mac_link_reset`` rises. The far
-end discards a partial flit on retrain. The MAC may hold ``mac_ready`` low for
-any time.
+``mac_ready`` has a ready latency of two cycles. The member registers it at
+the partition boundary, and loads a beat only in a cycle after one in which
+``mac_ready`` was high at the pin, so a beat is presented in cycle ``t`` only
+if ``mac_ready`` was high in cycle ``t - 2``. Every cycle with ``mac_valid``
+high transfers one beat, whatever ``mac_ready`` is in that cycle, and the MAC
+must accept it. After ``mac_ready`` falls, at most two beats leave, in the
+first two cycles in which it is low, and from the third cycle on none leaves
+until two cycles after it is high again. With ``mac_ready`` held high a
+member can send a beat in every cycle.
+
+A member that fails abandons a flit partly sent. On a link down its beats
+stop two cycles after ``mac_link_up`` is first low at the pin, and on any
+other cause in the cycle in which ``mac_link_reset`` rises. The far end
+discards a partial flit on retrain. The MAC may hold ``mac_ready`` low for any
+time, including the first cycle after a reset, when no beat leaves.
 
 A flit with ``mac_poison`` has bad data and is delivered as poisoned. A flit
 with ``mac_error`` has an unreadable sideband. Its sideband fields are
@@ -241,7 +249,7 @@ Acknowledgments
 The count is the running number of flits, modulo 2^16, that the far end has
 received on this link since the link's last retrain, cumulative and in
 order, including duplicates, poisoned flits and flits with ``mac_error``. A
-flit counts as sent when its beat 3 is accepted. The member frees its entries
+flit counts as sent when its beat 3 is presented. The member frees its entries
 in order, one per cycle, up to the acknowledged count. An acknowledgment
 whose count is equal to the count already acknowledged changes nothing. One
 that acknowledges more flits than were sent is ignored and counted in
@@ -439,7 +447,7 @@ spine edge.
    * - ``status_drained``
      - out
      - 1
-     - pulse: one flit finished at the MAC (beat 3 accepted)
+     - pulse: one flit finished at the MAC (beat 3 sent)
    * - ``mac_*``
      - both
      - one member's

@@ -181,7 +181,10 @@ order. The drain reads entries in write order into a two-flit buffer and sends
 each flit to the MAC as four 128-bit beats. It counts reads in flight and
 issues the read of the next flit when the flit ahead of it loads its beat 2,
 which gives each read five cycles of lead on the beats. A read that returns
-before its buffer slot is free waits in the raw data register. An entry
+before its buffer slot is free waits in the raw data register. ``mac_ready``
+passes through a register at the partition boundary before it enables the
+beat register, like every other partition input, so the MAC sees a ready
+latency of two cycles (see the interface document, MAC interface). An entry
 stays until the far end acknowledges it. Re-spray reads return corrected
 flits to the hub over a south-bound bus into which each row merges.
 

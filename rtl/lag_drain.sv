@@ -110,7 +110,19 @@ module lag_drain (
     assign slot_respray[slot] = respray;
   end
 
-  assign beat_load = enable && slot_full[head_slot] && (!mac_valid || mac_ready);
+  // mac_ready is taken through a boundary register, so every beat presented
+  // is accepted and up to two beats leave after mac_ready falls
+  logic ready_registered;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_registered <= 1'b0;
+    end else begin
+      ready_registered <= mac_ready;
+    end
+  end
+
+  assign beat_load = enable && slot_full[head_slot] && ready_registered;
   assign flit_retire = beat_load && next_beat == 2'd2;
   assign slot_release = beat_load && next_beat == 2'd3;
 
@@ -162,10 +174,8 @@ module lag_drain (
   always_ff @(posedge clk) begin
     if (!rst_n || !enable) begin
       mac_valid <= 1'b0;
-    end else if (beat_load) begin
-      mac_valid <= 1'b1;
-    end else if (mac_ready) begin
-      mac_valid <= 1'b0;
+    end else begin
+      mac_valid <= beat_load;
     end
   end
 
@@ -182,12 +192,12 @@ module lag_drain (
     end
   end
 
-  // last beat accepted
+  // last beat sent
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drained <= 1'b0;
     end else begin
-      drained <= mac_valid && mac_ready && mac_beat == 2'd3;
+      drained <= mac_valid && mac_beat == 2'd3;
     end
   end
 
