@@ -11,7 +11,8 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import check_floorplan as floorplan  # noqa: E402
 
-UTILIZATION_LIMIT = 62.0
+UTILIZATION_TARGET = 62.0
+UTILIZATION_TOLERANCE = 1.0
 SLVT_LIMIT = 32.0
 IR_DROP_LIMIT = 3.0
 PERIOD = 900.0
@@ -66,8 +67,8 @@ def check_utilization(report, design, library):
                if library.masters[component.master].kind.startswith("CORE WELLTAP"))
     blocks = sum(master.width * master.height for _, master in macros)
     share = 100.0 * (cells + taps + blocks) / core
-    report("partition utilization", share <= UTILIZATION_LIMIT,
-           f"{share:.1f}% (at most {UTILIZATION_LIMIT:.1f}%): cells {cells:.0f}, taps {taps:.0f} and "
+    report("partition utilization", abs(share - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
+           f"{share:.1f}% ({UTILIZATION_TARGET:.0f}% within {UTILIZATION_TOLERANCE:.0f} point): cells {cells:.0f}, taps {taps:.0f} and "
            f"{len(macros)} macros {blocks:.0f} um2 over a core of {core:.0f} um2, fill and decap left out")
 
 

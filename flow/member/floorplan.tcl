@@ -6,11 +6,10 @@ read_sdc $::env(MEMBER_SDC)
 source $::env(SET_RC)
 set_dont_use $::env(DONT_USE)
 
-# outline: core and die alike, 299 times 0.432 um wide and 15 times 8.64 um
-# tall. The synthesized partition is 43% of the planned cells, so the planned
-# 19 rows would route far under 62%. Fifteen rows is the shortest outline that
-# keeps the long side on the spine (129.60 against 129.168 um).
-set die_width [format %.3f [expr {299 * 0.432}]]
+# outline: core and die alike, 285 times 0.432 um wide and 15 times 8.64 um
+# tall. Fifteen rows is the shortest outline that keeps the long side on the
+# spine, and the width brings the routed partition to 62%.
+set die_width [format %.3f [expr {285 * 0.432}]]
 set die_height [format %.3f [expr {15 * 8.64}]]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
