@@ -1,5 +1,6 @@
 BENCH_DIR := $(BUILD)/bench
-BENCH_RUNS := workload link_down credit_timeout all_fail rejoin congestion rebalance starve errors core_reset ring_reset registers
+BENCH_RUNS := workload link_down credit_timeout all_fail rejoin congestion rebalance starve errors core_reset ring_reset registers \
+	ready_drop ready_toggle ready_reset
 BENCH_MEMBER_RUNS := workload link_down rejoin
 BENCH_MEMBER_COUNTS := 4 6
 BENCH_PERIOD := +period_ns=0.9

@@ -9,6 +9,12 @@ package lag_far_end_pkg;
   localparam int REPORT_EVERY_LINK = 1;
   localparam int REPORT_LOWEST_LINK = 2;
 
+  // mac_ready of each link
+  localparam int READY_LINK = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_TOGGLE = 3;
+
   class lag_far_end;
 
     int members;
@@ -23,6 +29,9 @@ package lag_far_end_pkg;
     int link_reset_delay[LINKS];
     int ready_mode[LINKS];
     int ready_percent = 50;
+    longint ready_origin[LINKS];
+    int ready_pulses[LINKS];
+    longint lost_beats[LINKS];
     longint retrains[LINKS];
     int port_resets;
     bit port_reset_active;
@@ -148,8 +157,12 @@ package lag_far_end_pkg;
     // one beat accepted at the pins of link m
     function void beat(int m, longint now, logic [1:0] number, logic [127:0] data, logic [2:0] channel,
                        logic [15:0] sequence_number, logic last, logic [5:0] length, logic poison, logic sideband_error);
+      // the member may send for two cycles after the link goes down, and those beats are lost
       if (!link_up[m]) begin
-        model.error($sformatf("link %0d: beat accepted while the link is down, cycle %0d", m, now));
+        if (down_cycles[m] < 2)
+          lost_beats[m]++;
+        else
+          model.error($sformatf("link %0d: beat accepted while the link is down, cycle %0d", m, now));
         return;
       end
       if (link_delay[m] > 0)
@@ -284,10 +297,12 @@ package lag_far_end_pkg;
             if (link_reset[m] === 1'b0) begin
               link_up[m] = 1;
               reset_cycles[m] = 0;
+              ready_origin[m] = current_cycle + 1;
             end else if (port_reset_active && port_reset[m] === 1'b1 && !port_reset_carried
                          && (down_at_port_reset[m] || core_reset_over) && !trained_in_port_reset[m]) begin
               link_up[m] = 1;
               reset_cycles[m] = 0;
+              ready_origin[m] = current_cycle + 1;
               trained_in_port_reset[m] = 1;
               if (core_reset_over) begin
                 trained_after_reset[m]++;
@@ -341,6 +356,11 @@ package lag_far_end_pkg;
       credit_count_pin = credit_count[m];
       ack_valid_pin = ack_valid[m];
       ack_count_pin = ack_count[m];
+    endfunction
+
+    function void restart_ready(longint origin);
+      for (int m = 0; m < members; m++)
+        ready_origin[m] = origin;
     endfunction
 
     // frees, acknowledgments, credit reports and ready for the next cycle
@@ -409,9 +429,15 @@ package lag_far_end_pkg;
             if (sent[channel])
               report_pending[channel] = 0;
 
+        // a toggling ready is low in its origin cycle, the first after a reset or a link up
         case (ready_mode[m])
-          0: ready[m] = link_up[m];
-          1: ready[m] = 0;
+          READY_LINK: ready[m] = link_up[m];
+          READY_LOW: begin
+            ready[m] = link_up[m] && ready_pulses[m] > 0;
+            if (ready[m])
+              ready_pulses[m]--;
+          end
+          READY_TOGGLE: ready[m] = link_up[m] && (now + 1 - ready_origin[m]) % 2 != 0;
           default: ready[m] = link_up[m] && (random() % 100 < ready_percent);
         endcase
       end

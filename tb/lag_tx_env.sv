@@ -124,10 +124,9 @@ module lag_tx_env #(
   longint reset_rise_cycle;
   bit [MEMBERS-1:0] failure_allowed;
   bit [MEMBERS-1:0] previous_link_reset;
-  bit [MEMBERS-1:0] previous_valid;
-  bit [MEMBERS-1:0] previous_ready;
-  logic [128+2+3+16+1+6+2-1:0] previous_beat[MEMBERS];
-  int link_down_age[MEMBERS];
+  bit [MEMBERS-1:0] ready_one_back;
+  bit [MEMBERS-1:0] ready_two_back;
+  int next_beat_number[MEMBERS];
   int port_resets_seen;
   bit port_reset_dropped;
   bit port_reset_split;
@@ -162,6 +161,14 @@ module lag_tx_env #(
   longint last_beat[MEMBERS];
   longint flits_sent[MEMBERS];
   int accepted_keys[$];
+
+  // mac_ready dropped ahead of a chosen beat
+  bit drop_armed[MEMBERS];
+  int drop_position[MEMBERS];
+  int drop_length[MEMBERS];
+  int drop_left[MEMBERS];
+  longint drop_gap_cycle[MEMBERS];
+  bit [3:0] drop_hits[MEMBERS];
 
   function automatic void new_flit(int s);
     int c;
@@ -202,12 +209,6 @@ module lag_tx_env #(
   logic [MEMBERS-1:0] next_ack_valid;
   logic [16*MEMBERS-1:0] next_ack_count;
   logic sampled_rst_n;
-
-  function automatic logic [128+2+3+16+1+6+2-1:0] sampled_fields(int m);
-    return {sampled_data[128*m +: 128], sampled_beat[2*m +: 2], sampled_channel[3*m +: 3],
-            sampled_sequence[16*m +: 16], sampled_last[m], sampled_length[6*m +: 6], sampled_poison[m],
-            sampled_error[m]};
-  endfunction
 
   always @(negedge clk) begin
     if (far != null) begin
@@ -276,16 +277,6 @@ module lag_tx_env #(
         bit after_reset;
         link_reset = sampled_link_reset[m] === 1'b1;
         after_reset = sampled_rst_n && cycle - reset_rise_cycle > RESET_SETTLE;
-        if (mac_link_up[m])
-          link_down_age[m] = 0;
-        else
-          link_down_age[m]++;
-        if (after_reset && previous_valid[m] && !previous_ready[m] && link_down_age[m] < 2 && !link_reset) begin
-          if (sampled_valid[m] !== 1'b1)
-            model.error($sformatf("member %0d: mac_valid fell before mac_ready, cycle %0d", m, cycle));
-          else if (sampled_fields(m) !== previous_beat[m])
-            model.error($sformatf("member %0d: beat changed under backpressure, cycle %0d", m, cycle));
-        end
         if (after_reset && sampled_valid[m] === 1'b1 && previous_link_reset[m] && link_reset)
           model.error($sformatf("member %0d: sends while it drives mac_link_reset, cycle %0d", m, cycle));
         if (after_reset && sampled_valid[m] === 1'b1 && sampled_port_reset != '0)
@@ -306,9 +297,25 @@ module lag_tx_env #(
           if (capture_expect_poison[m])
             model.expect_poison(captured_channel[m], captured_sequence[m]);
         end
-        if (cycle >= RESET_ACTED_CYCLE && sampled_valid[m] === 1'b1 && driven_ready[m] === 1'b1) begin
+        if (drop_gap_cycle[m] == cycle) begin
+          if (sampled_valid[m] !== 1'b1)
+            drop_hits[m][next_beat_number[m]] = 1;
+          drop_gap_cycle[m] = -1;
+        end
+
+        // every beat presented is taken, and mac_ready two cycles earlier must have been high
+        if (cycle >= RESET_ACTED_CYCLE && sampled_valid[m] === 1'b1) begin
           if (!sampled_rst_n && cycle - reset_fall_cycle > RESET_SETTLE)
             model.error($sformatf("member %0d: beat accepted in core reset, cycle %0d", m, cycle));
+          if (!ready_two_back[m])
+            model.error($sformatf("member %0d: beat %0d sent two cycles after mac_ready was low, cycle %0d", m,
+                                  sampled_beat[2*m +: 2], cycle));
+          next_beat_number[m] = (int'(sampled_beat[2*m +: 2]) + 1) % 4;
+          if (drop_armed[m] && int'(sampled_beat[2*m +: 2]) == (drop_position[m] + 1) % 4) begin
+            drop_armed[m] = 0;
+            drop_left[m] = drop_length[m];
+            drop_gap_cycle[m] = cycle + 3;
+          end
           probes.mac_beat(m, sampled_beat[2*m +: 2], sampled_channel[3*m +: 3], sampled_sequence[16*m +: 16],
                           sampled_poison[m]);
           far.beat(m, cycle, sampled_beat[2*m +: 2], sampled_data[128*m +: 128], sampled_channel[3*m +: 3],
@@ -331,9 +338,8 @@ module lag_tx_env #(
         end else if (window_active) begin
           window_idle[m]++;
         end
-        previous_valid[m] = sampled_valid[m] === 1'b1;
-        previous_ready[m] = driven_ready[m] === 1'b1;
-        previous_beat[m] = sampled_fields(m);
+        ready_two_back[m] = ready_one_back[m];
+        ready_one_back[m] = driven_ready[m] === 1'b1;
         previous_link_reset[m] = link_reset;
         previous_port_reset[m] = sampled_port_reset[m] === 1'b1;
         if (!mac_link_up[m])
@@ -381,6 +387,10 @@ module lag_tx_env #(
         far.pins(m, ready_pin, link_up_pin, credit_valid_pin, credit_channel_pin, credit_count_pin, ack_valid_pin,
                  ack_count_pin);
         probes.hold_back(m, credit_valid_pin, credit_channel_pin, ack_valid_pin);
+        if (drop_left[m] > 0) begin
+          ready_pin = 0;
+          drop_left[m]--;
+        end
         driven_ready[m] = ready_pin;
         next_link_up[m] = link_up_pin;
         next_credit_valid[m] = credit_valid_pin;
@@ -733,11 +743,15 @@ module lag_tx_env #(
   int expected_poisoned = -1;
 
   task automatic finish_run();
+    longint lost = 0;
     model.finish();
     if (expected_poisoned >= 0 && model.poisoned_seen != expected_poisoned)
       model.error($sformatf("%0d poisoned flits delivered, expected %0d", model.poisoned_seen, expected_poisoned));
     $display("flits: %0d accepted on in0, %0d on in1, %0d delivered, %0d duplicate copies discarded, %0d lost to resets",
              model.accepted[0], model.accepted[1], model.delivered_total, far.duplicates, model.stale_total);
+    for (int m = 0; m < MEMBERS; m++)
+      lost += far.lost_beats[m];
+    $display("%0d beats sent after a link went down and lost with it", lost);
     $display("FIGURE cycles %0d", cycle);
     if (model.errors == 0) begin
       $display("BENCH PASS");
@@ -1181,7 +1195,7 @@ module lag_tx_env #(
   task automatic test_congestion();
     logic [31:0] value;
     $display("congestion: far-end congestion with credits withheld on every link, then long and random MAC backpressure");
-    $display("checks: no member fails, beats stable under backpressure, delivery once");
+    $display("checks: no member fails, beats within the ready latency under backpressure, delivery once");
     bring_up(64, TICK_FAST);
     set_traffic(1);
     wait_cycles(400);
@@ -1381,6 +1395,18 @@ module lag_tx_env #(
                captured_channel[member], captured_sequence[member], captured_poison[member], captured_error[member]);
   endtask
 
+  // A member held not ready presents nothing, so single cycles of mac_ready are given until
+  // the head flit's beat 0 leaves. The rest of the flit stays unsent and unacknowledged.
+  task automatic release_one_beat(int member, int limit);
+    longint start = cycle;
+    while (!capture_done[member] && cycle - start < limit) begin
+      far.ready_pulses[member] = 1;
+      wait_cycles(16);
+    end
+    far.ready_pulses[member] = 0;
+    wait_capture(member, 1);
+  endtask
+
   task automatic test_errors();
     logic [31:0] value;
     $display("errors: single, double and sideband errors injected over the ring, a poisoned flit re-sprayed, and a flit with a sideband error re-sprayed");
@@ -1434,7 +1460,7 @@ module lag_tx_env #(
     ring_write(0, MEMBER_INJECT, 32'h2 | (0 << 2) | (3 << 5));
     arm_capture(0, 1);
     set_traffic(1);
-    wait_capture(0, 1000);
+    release_one_beat(0, 1000);
     wait_cycles(100);
     if (captured_poison[0] !== 1'b1)
       model.error("the flit held at member 0 is not poisoned");
@@ -1458,7 +1484,7 @@ module lag_tx_env #(
     ring_write(4, MEMBER_INJECT, 32'h2 | (1 << 11) | (20 << 5));
     arm_capture(4, 0);
     set_traffic(1);
-    wait_capture(4, 1000);
+    release_one_beat(4, 1000);
     wait_cycles(100);
     if (captured_error[4] !== 1'b1)
       model.error("the flit held at member 4 does not carry mac_error");
@@ -1475,7 +1501,7 @@ module lag_tx_env #(
     if (value != 1)
       model.error($sformatf("RESPRAY_DROPS reads %0d after one re-sprayed sideband error, expected 1", value));
     if (far.error_flits[4] != 0)
-      model.error($sformatf("%0d flits with mac_error reached link 4, which never took a beat", far.error_flits[4]));
+      model.error($sformatf("%0d flits with mac_error reached link 4, which took one beat of it", far.error_flits[4]));
     expected_poisoned = 2;
     probes.error_sweep();
   endtask
@@ -1931,6 +1957,123 @@ module lag_tx_env #(
     drain(4000);
   endtask
 
+  // mac_ready is dropped in the cycle after beat p+1 is seen, so that under a steady stream the
+  // beat missing from the gap is beat p. Attempts repeat until each position was hit.
+  localparam int DROP_LENGTHS[3] = '{1, 2, 5};
+  localparam int DROP_ATTEMPTS = 12;
+
+  task automatic test_ready_drop();
+    $display("ready_drop: mac_ready low for 1, 2 and 5 cycles ahead of each beat of a flit on every member under full load");
+    $display("checks: no beat more than two cycles after mac_ready fell, every position hit on every member, delivery once");
+    bring_up(128, TICK_RESET);
+    set_traffic(1);
+    wait_cycles(600);
+    foreach (DROP_LENGTHS[i]) begin
+      for (int m = 0; m < MEMBERS; m++)
+        drop_hits[m] = '0;
+      for (int attempt = 0; attempt < DROP_ATTEMPTS; attempt++)
+        for (int position = 0; position < 4; position++) begin
+          for (int m = 0; m < MEMBERS; m++)
+            if (!drop_hits[m][position]) begin
+              drop_position[m] = position;
+              drop_length[m] = DROP_LENGTHS[i];
+              drop_armed[m] = 1;
+            end
+          wait_cycles(DROP_LENGTHS[i] + 20);
+          for (int m = 0; m < MEMBERS; m++)
+            drop_armed[m] = 0;
+        end
+      for (int m = 0; m < MEMBERS; m++) begin
+        $display("member %0d: mac_ready low for %0d cycles ahead of beats %b", m, DROP_LENGTHS[i], drop_hits[m]);
+        for (int position = 0; position < 4; position++)
+          if (!drop_hits[m][position])
+            model.error($sformatf("member %0d: mac_ready never fell for %0d cycles ahead of beat %0d", m,
+                                  DROP_LENGTHS[i], position));
+      end
+    end
+    drain(4000);
+  endtask
+
+  task automatic test_ready_toggle();
+    real share;
+    $display("ready_toggle: mac_ready toggles every cycle on every member under full load");
+    $display("checks: no beat two cycles after a low mac_ready, beat order, delivery once in sequence, beats in half the cycles");
+    bring_up(128, TICK_RESET);
+    set_traffic(1);
+    wait_cycles(600);
+    far.restart_ready(cycle + 1);
+    for (int m = 0; m < MEMBERS; m++)
+      far.ready_mode[m] = READY_TOGGLE;
+    wait_cycles(200);
+    open_window();
+    wait_cycles(3000);
+    window_active = 0;
+    for (int m = 0; m < MEMBERS; m++) begin
+      share = real'(window_beats[m]) / real'(window_cycles);
+      $display("member %0d: %0d beats in %0d cycles with mac_ready toggling", m, window_beats[m], window_cycles);
+      if (share < 0.45)
+        model.error($sformatf("member %0d sent %0d beats in %0d cycles with mac_ready high in every other cycle", m,
+                              window_beats[m], window_cycles));
+    end
+    for (int m = 0; m < MEMBERS; m++)
+      far.ready_mode[m] = READY_LINK;
+    drain(4000);
+  endtask
+
+  // mac_ready toggles from the first cycle after each reset, in which it is low, while ingress
+  // offers flits throughout
+  task automatic test_ready_reset();
+    $display("ready_reset: mac_ready low in the first cycle after a core reset, a ring reset and each member's rejoin, then toggling, under full load");
+    $display("checks: no beat two cycles after a low mac_ready, flits offered from the first cycle, delivery once");
+    for (int m = 0; m < MEMBERS; m++)
+      far.ready_mode[m] = READY_TOGGLE;
+    set_traffic(1);
+    start_resets();
+    far.restart_ready(cycle + 1);
+    configure(128, TICK_FAST);
+    wait_cycles(600);
+
+    // core reset
+    assert_core_reset();
+    failure_allowed = '1;
+    while (cycle - reset_fall_cycle < 600)
+      wait_cycles(1);
+    release_core_reset();
+    far.restart_ready(cycle + 1);
+    if (!stream_valid[0] || !stream_valid[1])
+      model.error("ingress offers no flit in the first cycle after the core reset");
+    while (!port_reset_dropped && cycle - reset_rise_cycle < 2000)
+      wait_cycles(1);
+    failure_allowed = '0;
+    configure(0, TICK_FAST);
+    for (int c = 0; c < CHANNELS; c++)
+      grant(c, 64);
+    wait_cycles(600);
+
+    // ring reset
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    repeat (40) @(negedge ring_clk);
+    ring_rst_n = 1;
+    far.restart_ready(cycle + 1);
+    wait_cycles(600);
+    ring_expect(0, MEMBER_TICK, TICK_FAST);
+
+    // rejoin after a link down, with mac_ready low in the first cycle of the link
+    for (int k = 0; k < MEMBERS; k++) begin
+      failure_allowed[k] = 1;
+      far.force_down[k] = 1;
+      wait_cycles(40);
+      wait_respray_idle(8'(1 << k), 3000);
+      far.force_down[k] = 0;
+      rejoin(k);
+      wait_cycles(200);
+    end
+    for (int m = 0; m < MEMBERS; m++)
+      far.ready_mode[m] = READY_LINK;
+    drain(4000);
+  endtask
+
   task automatic run_test();
     if (test_name == "registers" && !$test$plusargs("max_cycles"))
       watchdog_limit = 250000;
@@ -1949,6 +2092,9 @@ module lag_tx_env #(
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "registers": test_registers();
+      "ready_drop": test_ready_drop();
+      "ready_toggle": test_ready_toggle();
+      "ready_reset": test_ready_reset();
       default: model.error($sformatf("no run named %s", test_name));
     endcase
     finish_run();
@@ -2003,6 +2149,8 @@ module lag_tx_env #(
       channel_mask[s] = 8'hFF;
       load_percent[s] = 100;
     end
+    for (int m = 0; m < MEMBERS; m++)
+      drop_gap_cycle[m] = -1;
     run_test();
   end
 
