@@ -220,9 +220,13 @@ until two cycles after it is high again. With ``mac_ready`` held high a
 member can send a beat in every cycle.
 
 A member that fails abandons a flit partly sent. On a link down its beats
-stop two cycles after ``mac_link_up`` is first low at the pin, and on any
-other cause in the cycle in which ``mac_link_reset`` rises. The far end
-discards a partial flit on retrain. The MAC may hold ``mac_ready`` low for any
+stop two cycles after ``mac_link_up`` is first low at the pin, so up to two
+beats leave in the first two cycles of the link down, which the MAC cannot
+deliver and drops. A flit whose beat 3 is among them counts as sent but
+stays unacknowledged, so it is sprayed again with the member's other
+unacknowledged flits. On any other cause the beats stop in the cycle in
+which ``mac_link_reset`` rises. The far end discards a partial flit on
+retrain. The MAC may hold ``mac_ready`` low for any
 time, including the first cycle after a reset, when no beat leaves.
 
 A flit with ``mac_poison`` has bad data and is delivered as poisoned. A flit
