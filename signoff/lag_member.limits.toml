@@ -1,7 +1,7 @@
 # Temagami-LAG member partition: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 66000                  # twice the planned 33,000
+cells = 28400                  # twice the corrected estimate of 14,200 (first synthesis)
 
 [limits]
 ir_drop_pct = 1.0              # the partition's share of the 3% per rail
@@ -30,3 +30,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram_256x64 = 3.0, fakeram7_256x32 = 1.5 }
+
+[[goal]]
+figure = "die_area_um2"        # outline fixed at RTL freeze: 62% routed utilization, plus or minus one point
+min = 15650
+max = 16150

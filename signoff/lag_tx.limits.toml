@@ -1,7 +1,7 @@
 # Temagami-LAG port top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 76000                  # twice the planned 38,000 of the spine
+cells = 104600                 # twice the corrected estimate of 52,300 for the spine (first synthesis)
 
 [limits]
 ir_drop_pct = 2.0              # the top's share of the 3% per rail
@@ -71,3 +71,7 @@ max = 0
 [[goal]]
 figure = "bench_max_credit_latency_cycles"
 max = 7
+
+[[goal]]
+figure = "die_area_um2"        # outline fixed at RTL freeze: no larger than the frozen 366.336 x 552.96 um
+max = 202570
