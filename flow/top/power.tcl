@@ -21,8 +21,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 # holds a strap of each net and pdngen adds none of its own. Each strap is
 # centred midway between two reserved M6 tracks, and the M5 to M8 stacks are
 # one cut row high on that centre, so their M6 metal keeps off the reserved
-# tracks.
-add_pdn_connect -grid core -layers {M5 M8} -max_rows 1
+# tracks. The stacks' cuts go at 78 nm, because pdngen's own array puts the
+# V6 cuts closer than the deck's 45 nm spacing.
+add_pdn_connect -grid core -layers {M5 M8} -max_rows 1 -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # partitions: M7 straps over their minimum-width M6 supply lines
