@@ -112,10 +112,23 @@ $(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/5_eco.inputs
 	$(TOP_ENV) $(TOP_PLACE_AND_ROUTE) $(TOP_SCRIPTS)/eco.tcl > $(TOP_BUILD)/5_eco.log 2>&1
 
 $(TOP_BUILD)/6_final.inputs: $(TOP_BUILD)/5_eco.odb top-inputs
-	$(call top_stamp,$< $(TOP_SDC) $(TOP_PARTITION_VIEWS) $(TOP_STAGE_TCL) $(TOP_CLOCK_TCL) $(TOP_SCRIPTS)/final.tcl,$(TOP_STAGE_LIBS))
+	$(call top_stamp,$< $(TOP_SDC) $(TOP_PARTITION_VIEWS) $(TOP_STAGE_TCL) $(TOP_CLOCK_TCL) $(TOP_SCRIPTS)/final.tcl $(TOP_SCRIPTS)/corner_figures.tcl,$(TOP_STAGE_LIBS))
 
+# The slack figures come from one session for each mode and corner, as
+# sign-off times them; the stage's own session gives the cell counts.
+TOP_FIGURE_SESSIONS = func_slow func_fast shift_slow shift_fast
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.inputs
 	$(TOP_ENV) $(TOP_PLACE_AND_ROUTE) $(TOP_SCRIPTS)/final.tcl > $(TOP_BUILD)/6_final.log 2>&1
+	mv $(TOP_BUILD)/6_final.figures $(TOP_BUILD)/6_final_session.figures
+	pids=; for session in $(TOP_FIGURE_SESSIONS); do \
+	  $(TOP_ENV) FIGURE_MODE=$${session%_*} FIGURE_CORNER=$${session#*_} \
+	  $(TOP_PLACE_AND_ROUTE) $(TOP_SCRIPTS)/corner_figures.tcl > $(TOP_BUILD)/6_final_$$session.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	[ $$failed = 0 ] || { rm -f $@; exit 1; }
+	{ grep -E '^(cells|physical_cells) ' $(TOP_BUILD)/6_final_session.figures; \
+	  for session in $(TOP_FIGURE_SESSIONS); do cat $(TOP_BUILD)/6_final_$$session.figures; done; } > $(TOP_BUILD)/6_final.figures
 
 # the partition's GDS goes into every instance, and the kit's cells replace
 # their LEF views
