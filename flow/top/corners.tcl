@@ -29,6 +29,7 @@ proc read_stage {stage} {
   set_wire_rc -clock -layer M5
   set_dont_use $::env(DONT_USE)
   set_routing_layers -signal M2-M7 -clock M6-M7
+  run_hook trunk
 }
 
 proc write_stage {stage} {
