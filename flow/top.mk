@@ -34,7 +34,7 @@ TOP_RTL = $(sort $(wildcard rtl/*.sv))
 TOP_SDC = constraints/lag_tx.sdc
 TOP_SCRIPTS = flow/top
 TOP_FLOORPLAN_TCL = $(addprefix $(TOP_SCRIPTS)/,libraries.tcl geometry.tcl floorplan.tcl pins.tcl power.tcl reserve.tcl scan_swap.tcl)
-TOP_PLACE_TCL = $(addprefix $(TOP_SCRIPTS)/,libraries.tcl geometry.tcl pins.tcl ingress_region.tcl place.tcl scan_stitch.tcl report.tcl)
+TOP_PLACE_TCL = $(addprefix $(TOP_SCRIPTS)/,libraries.tcl geometry.tcl pins.tcl place.tcl scan_stitch.tcl report.tcl)
 
 TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS) TOP_SDC=$(TOP_SDC) \
 	TECH_LEF='$(TOP_TECH_LEF)' CELL_LEFS='$(TOP_CELL_LEFS)' MEMBER_LEF='$(MEMBER_LEF)' \

@@ -7,8 +7,6 @@ set_dont_use $::env(DONT_USE)
 source flow/top/geometry.tcl
 set_routing_layers -signal M2-M7
 
-source flow/top/ingress_region.tcl
-
 # chains and pins follow a first placement of the hub and corridor
 global_placement -skip_io -density 0.6
 source flow/top/scan_stitch.tcl
