@@ -42,7 +42,7 @@ TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS) TOP_SDC=$(TOP_SDC) \
 	PLATFORM_DIR=$(ASAP7_DIR) PNR_HOOKS=$(PNR_HOOKS) \
 	FAST_LIBS='$(TOP_FAST_LIBS)' MEMBER_FAST_LIB='$(MEMBER_FAST_LIB)'
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-gds top-picture top-check top-inputs
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-clock top-eco top-final top-gds top-picture top-check top-inputs
 synth: top-synth
 place: top-place
 
@@ -51,6 +51,7 @@ top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-place: $(TOP_BUILD)/3_place.odb
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-route: $(TOP_BUILD)/5_route.odb
+top-clock: $(TOP_BUILD)/5_clock.odb
 top-eco: $(TOP_BUILD)/5_eco.odb
 top-final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
 top-gds: $(TOP_BUILD)/6_final.gds
@@ -86,27 +87,34 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.inputs
 
 # From the clock tree on, both corners and both of the partition's corner
 # views are loaded. A new view of the routed partition reruns the tree.
-TOP_STAGE_TCL = $(addprefix $(TOP_SCRIPTS)/,corners.tcl geometry.tcl figures.tcl) $(wildcard $(PNR_HOOKS)/top_*.tcl)
+TOP_STAGE_TCL = $(addprefix $(TOP_SCRIPTS)/,corners.tcl geometry.tcl figures.tcl) $(wildcard $(PNR_HOOKS)/top_trunk.tcl)
 TOP_CLOCK_TCL = $(addprefix $(TOP_SCRIPTS)/,clock_groups.tcl clock_report.tcl report.tcl)
 TOP_PARTITION_VIEWS = $(MEMBER_LEF) $(MEMBER_LIB) $(MEMBER_FAST_LIB)
 TOP_STAGE_LIBS = $(TOP_SLOW_LIBS) $(TOP_FAST_LIBS) $(TOP_DONT_USE)
 
 $(TOP_BUILD)/4_cts.inputs: $(TOP_BUILD)/3_place.odb top-inputs
-	$(call top_stamp,$< $(TOP_SDC) $(TOP_PARTITION_VIEWS) $(TOP_STAGE_TCL) $(TOP_CLOCK_TCL) $(addprefix $(TOP_SCRIPTS)/,cts.tcl clock_trunk.tcl clock_balance.tcl scan_reorder.tcl shift_hold.tcl),$(TOP_STAGE_LIBS))
+	$(call top_stamp,$< $(TOP_SDC) $(TOP_PARTITION_VIEWS) $(TOP_STAGE_TCL) $(wildcard $(PNR_HOOKS)/top_cts.tcl) $(TOP_CLOCK_TCL) $(addprefix $(TOP_SCRIPTS)/,cts.tcl clock_trunk.tcl clock_balance.tcl scan_reorder.tcl shift_hold.tcl),$(TOP_STAGE_LIBS))
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.inputs
 	$(TOP_ENV) $(TOP_PLACE_AND_ROUTE) $(TOP_SCRIPTS)/cts.tcl > $(TOP_BUILD)/4_cts.log 2>&1
 	$(TOP_ENV) $(TOP_PLACE_AND_ROUTE) $(TOP_SCRIPTS)/shift_hold.tcl > $(TOP_BUILD)/4_cts_shift.log 2>&1 || { rm -f $@; exit 1; }
 
 $(TOP_BUILD)/5_route.inputs: $(TOP_BUILD)/4_cts.odb top-inputs
-	$(call top_stamp,$< $(TOP_SDC) $(TOP_PARTITION_VIEWS) $(TOP_STAGE_TCL) $(TOP_SCRIPTS)/route.tcl,$(TOP_STAGE_LIBS))
+	$(call top_stamp,$< $(TOP_SDC) $(TOP_PARTITION_VIEWS) $(TOP_STAGE_TCL) $(wildcard $(PNR_HOOKS)/top_global_route.tcl $(PNR_HOOKS)/top_detailed_route.tcl) $(TOP_SCRIPTS)/route.tcl,$(TOP_STAGE_LIBS))
 
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_route.inputs
 	$(TOP_ENV) $(TOP_PLACE_AND_ROUTE) $(TOP_SCRIPTS)/route.tcl > $(TOP_BUILD)/5_route.log 2>&1
 
+# balance of the clock groups on the routed wires
+$(TOP_BUILD)/5_clock.inputs: $(TOP_BUILD)/5_route.odb top-inputs
+	$(call top_stamp,$< $(TOP_SDC) $(TOP_PARTITION_VIEWS) $(TOP_STAGE_TCL) $(wildcard $(PNR_HOOKS)/top_detailed_route.tcl) $(TOP_CLOCK_TCL) $(TOP_SCRIPTS)/eco_clock.tcl,$(TOP_STAGE_LIBS))
+
+$(TOP_BUILD)/5_clock.odb: $(TOP_BUILD)/5_clock.inputs
+	$(TOP_ENV) $(TOP_PLACE_AND_ROUTE) $(TOP_SCRIPTS)/eco_clock.tcl > $(TOP_BUILD)/5_clock.log 2>&1
+
 # repair of the scan inputs' hold on the routed database, in shift mode
 TOP_ECO_TCL = $(TOP_SCRIPTS)/eco.tcl $(PNR_HOOKS)/eco_top.tcl
-$(TOP_BUILD)/5_eco.inputs: $(TOP_BUILD)/5_route.odb top-inputs
+$(TOP_BUILD)/5_eco.inputs: $(TOP_BUILD)/5_clock.odb top-inputs
 	$(call top_stamp,$< $(TOP_SDC) $(TOP_PARTITION_VIEWS) $(TOP_STAGE_TCL) $(TOP_ECO_TCL),$(TOP_STAGE_LIBS))
 $(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/5_eco.inputs
 	$(TOP_ENV) $(TOP_PLACE_AND_ROUTE) $(TOP_SCRIPTS)/eco.tcl > $(TOP_BUILD)/5_eco.log 2>&1

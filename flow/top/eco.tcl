@@ -5,7 +5,7 @@ source flow/top/corners.tcl
 # mode. The mac_ready nets are left alone: their hold window is the same in
 # both modes, and a delay on them costs func-mode setup at SS.
 set SIGNOFF_MODE shift
-read_stage 5_route
+read_stage 5_clock
 source flow/top/geometry.tcl
 set nets [get_nets -of_objects [get_ports mac_ready*]]
 while {[llength $nets]} {

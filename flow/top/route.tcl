@@ -11,16 +11,19 @@ source flow/top/geometry.tcl
 # is reported in the congestion report.
 set_global_routing_layer_adjustment M2-M7 0.15
 global_route -congestion_report_file $::env(TOP_BUILD)/5_route.congestion.rpt -verbose -allow_congestion
+set ::setup_repair_options {}
 run_hook global_route
 
 # Only setup is repaired on the global routes, and the clock tree stays as
 # built. Limits and hold wait for the extracted parasitics of the detailed
 # route: repair_design here buffered every corridor net that crosses a
 # partition, and hold repair added over 10,000 buffers for a few hundred
-# ends.
+# ends. The repair changes only the cells of failing paths: when it sized
+# every cell together, over 18,000 grew and the incremental route ended with
+# an overflow of 2,454 beside the hub. The hook names the options for that.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp {*}$::setup_repair_options
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
