@@ -15,6 +15,11 @@ package lag_far_end_pkg;
   localparam int READY_RANDOM = 2;
   localparam int READY_TOGGLE = 3;
 
+  // training rule of a down link in the port reset
+  localparam int TRAIN_AFTER_RESET = 0;
+  localparam int TRAIN_NARROW = 1;
+  localparam int TRAIN_IN_RESET = 2;
+
   class lag_far_end;
 
     int members;
@@ -40,6 +45,9 @@ package lag_far_end_pkg;
     bit down_at_port_reset[LINKS];
     bit trained_in_port_reset[LINKS];
     longint trained_after_reset[LINKS];
+    int train_rule = TRAIN_AFTER_RESET;
+    int variant_rule = TRAIN_AFTER_RESET;
+    string variant_name = "after_reset";
 
     // beats on their way along each link, lost when the link goes down
     typedef struct packed {
@@ -112,8 +120,18 @@ package lag_far_end_pkg;
     int unsigned random_state = 32'h1234_5678;
 
     function new(int members, lag_tx_model model);
+      string rule_name;
       this.members = members;
       this.model = model;
+      if ($value$plusargs("train_rule=%s", rule_name)) begin
+        variant_name = rule_name;
+        if (rule_name == "narrow")
+          variant_rule = TRAIN_NARROW;
+        else if (rule_name == "in_reset")
+          variant_rule = TRAIN_IN_RESET;
+        else if (rule_name != "after_reset")
+          model.error($sformatf("no training rule named %s", rule_name));
+      end
       for (int m = 0; m < LINKS; m++) begin
         report_enable[m] = 1;
         ready_mode[m] = 0;
@@ -242,12 +260,23 @@ package lag_far_end_pkg;
     endfunction
 
     // Drops in the core reset do not count towards the end of the port reset, so once the
-    // core logic is out of reset every link that is down may train once more with it.
+    // core logic is out of reset every link that is down may train once more with it. The
+    // narrow rule keeps the drops and the one training of the whole reset, and the in-reset
+    // rule keeps the training only.
     function void core_reset_ended();
       core_reset_over = 1;
-      port_reset_carried = 0;
-      for (int m = 0; m < members; m++)
-        trained_in_port_reset[m] = 0;
+      if (train_rule != TRAIN_NARROW)
+        port_reset_carried = 0;
+      if (train_rule == TRAIN_AFTER_RESET)
+        for (int m = 0; m < members; m++)
+          trained_in_port_reset[m] = 0;
+    endfunction
+
+    // the variant named on the command line, for the resets that the bench chooses
+    function void use_variant_rule();
+      if (train_rule != variant_rule)
+        $display("the far end takes the %s training rule from here on", variant_name);
+      train_rule = variant_rule;
     endfunction
 
     // a link that is down when a port reset begins may train once with it until some link
@@ -299,7 +328,8 @@ package lag_far_end_pkg;
               reset_cycles[m] = 0;
               ready_origin[m] = current_cycle + 1;
             end else if (port_reset_active && port_reset[m] === 1'b1 && !port_reset_carried
-                         && (down_at_port_reset[m] || core_reset_over) && !trained_in_port_reset[m]) begin
+                         && (down_at_port_reset[m] || (core_reset_over && train_rule != TRAIN_NARROW))
+                         && !trained_in_port_reset[m]) begin
               link_up[m] = 1;
               reset_cycles[m] = 0;
               ready_origin[m] = current_cycle + 1;

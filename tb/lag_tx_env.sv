@@ -113,6 +113,7 @@ module lag_tx_env #(
   logic [5:0] stream_length[2];
   int next_sequence[CHANNELS];
   longint accepted_in_window[2];
+  longint favoured_in_window;
   bit progress_check;
   int progress_limit = 256;
   int stall_run[2];
@@ -140,6 +141,7 @@ module lag_tx_env #(
   longint window_cycles;
   longint window_beats[MEMBERS];
   longint window_idle[MEMBERS];
+  longint window_favoured_flits[MEMBERS];
   longint total_beats;
 
   bit capture_armed[MEMBERS];
@@ -260,8 +262,11 @@ module lag_tx_env #(
             model.allow_loss(stream_channel[s], stream_sequence[s]);
           stream_valid[s] = 0;
           stall_run[s] = 0;
-          if (window_active)
+          if (window_active) begin
             accepted_in_window[s]++;
+            if (stream_channel[s] == favoured_channel)
+              favoured_in_window++;
+          end
         end else if (stream_valid[s]) begin
           stall_run[s]++;
           if (stall_run[s] > longest_stall[s])
@@ -327,6 +332,8 @@ module lag_tx_env #(
             window_beats[m]++;
           if (sampled_beat[2*m +: 2] == 2'd3)
             flits_sent[m]++;
+          if (window_active && sampled_beat[2*m +: 2] == 2'd3 && sampled_channel[3*m +: 3] == favoured_channel)
+            window_favoured_flits[m]++;
           if (track_flits && sampled_beat[2*m +: 2] == 2'd3) begin
             int k;
             k = model.key(sampled_channel[3*m +: 3], sampled_sequence[16*m +: 16]);
@@ -770,7 +777,9 @@ module lag_tx_env #(
     for (int m = 0; m < MEMBERS; m++) begin
       window_beats[m] = 0;
       window_idle[m] = 0;
+      window_favoured_flits[m] = 0;
     end
+    favoured_in_window = 0;
     accepted_in_window[0] = 0;
     accepted_in_window[1] = 0;
     window_cycles = 0;
@@ -932,6 +941,7 @@ module lag_tx_env #(
     probes.silent_channel_sweep();
     probes.silent_acks_sweep();
     probes.respray_without_aging();
+    probes.copies_in_every_entry();
     probes.single_backpressure();
     drain(4000);
   endtask
@@ -1194,8 +1204,8 @@ module lag_tx_env #(
 
   task automatic test_congestion();
     logic [31:0] value;
-    $display("congestion: far-end congestion with credits withheld on every link, then long and random MAC backpressure");
-    $display("checks: no member fails, beats within the ready latency under backpressure, delivery once");
+    $display("congestion: far-end congestion with credits withheld on every link, then long and random MAC backpressure, then one heavy channel with changed counts on the lowest link");
+    $display("checks: no member fails, beats within the ready latency under backpressure, the heavy channel's share above five eighths, progress on both streams, pool totals at rest, delivery once");
     bring_up(64, TICK_FAST);
     set_traffic(1);
     wait_cycles(400);
@@ -1225,8 +1235,52 @@ module lag_tx_env #(
       grant(c, 64);
     report_window("every_link", REPORT_EVERY_LINK);
     report_window("lowest_link", REPORT_LOWEST_LINK);
+    heavy_channel_lowest_link();
+  endtask
+
+  // The heavy channel takes about three quarters of the flits while every changed count goes to
+  // link 0. Above five eighths no interval moves credits fast enough, so the rate falls and is
+  // not judged, but no member may fail and neither stream may stall. The share is measured,
+  // because the random mix sets it.
+  localparam int HEAVY_CHANNEL = 4;
+  localparam int HEAVY_PERCENT = 72;
+  localparam real HEAVY_SHARE_LIMIT = 62.5;
+
+  task automatic heavy_channel_lowest_link();
+    real bits;
+    real share;
+    logic [31:0] value;
+    $display("channel %0d heads about three quarters of the flits with changed counts on the lowest live link alone",
+             HEAVY_CHANNEL);
+    far.report_mode = REPORT_LOWEST_LINK;
+    favoured_channel = HEAVY_CHANNEL;
+    favoured_percent = HEAVY_PERCENT;
+    set_traffic(1);
+    longest_stall = '{0, 0};
+    progress_limit = 256;
+    progress_check = 1;
+    wait_cycles(400);
+    open_window();
+    wait_cycles(2000);
+    window_active = 0;
+    progress_check = 0;
+    bits = window_bits();
+    share = 100.0 * real'(favoured_in_window) / real'(accepted_in_window[0] + accepted_in_window[1]);
+    $display("channel %0d heavy on the lowest link: %0d of %0d flits accepted (%.1f%%), %.2f bits per cycle, longest stall %0d and %0d cycles",
+             HEAVY_CHANNEL, favoured_in_window, accepted_in_window[0] + accepted_in_window[1], share, bits,
+             longest_stall[0], longest_stall[1]);
+    for (int m = 0; m < MEMBERS; m++)
+      $display("member %0d sent %0d flits of channel %0d", m, window_favoured_flits[m], HEAVY_CHANNEL);
+    if (share <= HEAVY_SHARE_LIMIT)
+      model.error($sformatf("channel %0d took %.1f%% of the flits, not above the specification's %.1f%%", HEAVY_CHANNEL,
+                            share, HEAVY_SHARE_LIMIT));
+    favoured_channel = -1;
     far.report_mode = REPORT_IN_TURN;
+    hub_status(value);
+    if (value[7:0] != ALL_MEMBERS)
+      model.error($sformatf("hub live mask %b with channel %0d heavy on the lowest link", value[7:0], HEAVY_CHANNEL));
     drain(4000);
+    check_pool_totals(HEAVY_CHANNEL);
   endtask
 
   task automatic report_window(string name, int mode);
@@ -1248,8 +1302,8 @@ module lag_tx_env #(
     logic [31:0] value;
     longint accepted;
     int waited = 0;
-    $display("rebalance: two credits per channel and one on channel 7 spread by rebalancing under full traffic, then a large grant with one live member");
-    $display("checks: far-end occupancy never above the grant, progress, member pool at most 1023, pool totals at rest");
+    $display("rebalance: two credits per channel and one on channel 7 spread by rebalancing under full traffic, then the interval lowered from 200 to 3, then a large grant with one live member");
+    $display("checks: far-end occupancy never above the grant, progress, no member fails, steps resume after the lowered interval, member pool at most 1023, pool totals at rest");
     start_resets();
     configure(0, TICK_FAST);
     for (int c = 0; c < CHANNELS; c++)
@@ -1266,6 +1320,7 @@ module lag_tx_env #(
     drain(4000);
     check_pool_totals(7);
     check_pool_totals(0);
+    lowered_interval();
     ring_write(-1, HUB_CONTROL, 1);
 
     for (int m = 1; m < MEMBERS; m++) begin
@@ -1307,6 +1362,56 @@ module lag_tx_env #(
     $display("member 0 pool of channel 0 read %0d times under traffic, last %0d", waited, value);
     drain(4000);
     check_pool_totals(0);
+  endtask
+
+  // A lowered interval applies at once, but when the cycles since the last step have already
+  // passed it, the 8-bit count wraps first, so the next step can come 256 cycles late. After
+  // that a step every 4 cycles moves one credit out of a waiting free pool.
+  localparam logic [31:0] CONTROL_SLOW = 32'h0000_C801;
+  localparam logic [31:0] CONTROL_FAST = 32'h0000_0301;
+  localparam int LOWERED_CHANNEL = 5;
+  localparam int LOWERED_GRANT = 200;
+  localparam int LOWERED_WAIT = 1000;
+  localparam int LOWERED_MOVES = (LOWERED_WAIT - 256) / 4 - 1;
+
+  task automatic lowered_interval();
+    logic [31:0] value;
+    logic [31:0] free_before;
+    int moved;
+    int expected;
+    $display("rebalance interval lowered from 200 to 3 under traffic, then at rest with %0d credits in the free pool of channel %0d",
+             LOWERED_GRANT, LOWERED_CHANNEL);
+    ring_write(-1, HUB_CONTROL, CONTROL_SLOW);
+    set_traffic(1);
+    longest_stall = '{0, 0};
+    progress_limit = 400;
+    progress_check = 1;
+    wait_cycles(700);
+    ring_write(-1, HUB_CONTROL, CONTROL_FAST);
+    wait_cycles(1500);
+    progress_check = 0;
+    $display("interval lowered under traffic: longest stall %0d and %0d cycles", longest_stall[0], longest_stall[1]);
+    hub_status(value);
+    if (value[7:0] != ALL_MEMBERS)
+      model.error($sformatf("hub live mask %b after the interval was lowered", value[7:0]));
+    drain(4000);
+
+    // at rest the free pool empties into the member pools
+    ring_write(-1, HUB_CONTROL, CONTROL_SLOW);
+    grant(LOWERED_CHANNEL, LOWERED_GRANT);
+    wait_cycles(300);
+    ring_read(-1, pool_address(LOWERED_CHANNEL, FREE_POOL), free_before);
+    ring_write(-1, HUB_CONTROL, CONTROL_FAST);
+    wait_cycles(LOWERED_WAIT);
+    ring_read(-1, pool_address(LOWERED_CHANNEL, FREE_POOL), value);
+    moved = int'(free_before) - int'(value);
+    expected = int'(free_before) < LOWERED_MOVES ? int'(free_before) : LOWERED_MOVES;
+    $display("free pool of channel %0d: %0d credits before the interval was lowered, %0d moved in the next %0d cycles",
+             LOWERED_CHANNEL, free_before, moved, LOWERED_WAIT);
+    if (moved < expected)
+      model.error($sformatf("rebalancing moved %0d credits of channel %0d in %0d cycles after the interval was lowered to 3, expected at least %0d",
+                            moved, LOWERED_CHANNEL, LOWERED_WAIT, expected));
+    check_pool_totals(LOWERED_CHANNEL);
   endtask
 
   task automatic test_starve();
@@ -1504,6 +1609,7 @@ module lag_tx_env #(
       model.error($sformatf("%0d flits with mac_error reached link 4, which took one beat of it", far.error_flits[4]));
     expected_poisoned = 2;
     probes.error_sweep();
+    probes.poisoned_copy_error();
   endtask
 
   task automatic test_core_reset();
@@ -1693,12 +1799,14 @@ module lag_tx_env #(
   // Every link is down when the core reset starts. The links in training are let up inside
   // the reset, train once with the port reset and drop again carrying it, which clears the far
   // end but must not end the port reset. After the core reset some link must still be able to
-  // train and carry it, or the port hangs.
+  // train and carry it, or the port hangs. A training rule given on the command line applies
+  // from here on, because the earlier resets of the run would refute it otherwise.
   task automatic train_inside_reset(bit [7:0] training);
     longint drops[MEMBERS];
     int clears;
     bit any_up;
     $display("core reset with every link down, in which links %b train with the port reset and drop again", training);
+    far.use_variant_rule();
     set_traffic(1);
     wait_cycles(300);
     failure_allowed = '1;

@@ -24,13 +24,16 @@ module lag_tx_probes #(
   // poison expected from double errors
   int poison_pending[MEMBERS];
 
-  // cycle of each member's last flit of each channel at the MAC
+  // cycle of each member's last flit of each channel at the MAC, and its count
   longint channel_sent[MEMBERS][CHANNELS];
+  longint channel_flits[MEMBERS][CHANNELS];
 
   function automatic void mac_beat(int member, logic [1:0] number, logic [2:0] channel, logic [15:0] sequence_number,
                                    logic poison);
-    if (number == 0)
+    if (number == 0) begin
       channel_sent[member][channel] = lag_tx_env.cycle;
+      channel_flits[member][channel]++;
+    end
     if (number == 0 && poison === 1'b1 && poison_pending[member] > 0) begin
       poison_pending[member]--;
       lag_tx_env.model.expect_poison(channel, sequence_number);
@@ -225,6 +228,134 @@ module lag_tx_probes #(
       silent_channels[m] = 0;
     lag_tx_env.far.force_down[failing] = 0;
     rejoin_all(8'(1 << failing));
+  endtask
+
+  // re-sprayed copies in every entry of one member
+  //
+  // The holder's 256 unsent flits, all of one channel, are re-sprayed while the member is the
+  // only live one and its MAC is held, so the copies fill every one of its entries. The member
+  // then drains with that channel's reports on its own link held back, and new flits of the
+  // other channels are written into the entries freed behind the copies before the others
+  // rejoin. A copy taken for a new flit in any entry, or a mark that a later write changed, would
+  // time the member out.
+  localparam int COPY_CHANNEL = 3;
+
+  task automatic copies_in_every_entry();
+    int holder = MEMBERS - 3;
+    int target = MEMBERS - 2;
+    bit [7:0] others;
+    longint copies_before;
+    longint copies;
+    longint start;
+    logic [31:0] value;
+    $display("re-spray copies in every entry: member %0d takes all 256 of member %0d's unsent flits of channel %0d",
+             target, holder, COPY_CHANNEL);
+    others = ALL_MEMBERS & ~8'(1 << holder) & ~8'(1 << target);
+    lag_tx_env.failure_allowed |= others[MEMBERS-1:0];
+    for (int m = 0; m < MEMBERS; m++)
+      if (others[m])
+        lag_tx_env.far.force_down[m] = 1;
+    lag_tx_env.wait_respray_idle(others, 4000);
+
+    // the holder fills behind its held MAC, with credits for all of it, and the target drains
+    lag_tx_env.grant(COPY_CHANNEL, 256);
+    lag_tx_env.far.ready_mode[holder] = 1;
+    lag_tx_env.set_traffic(1, 8'(1 << COPY_CHANNEL));
+    wait_cycles(1000);
+    lag_tx_env.traffic[0] = 0;
+    lag_tx_env.traffic[1] = 0;
+    wait_cycles(4 * 256 + 200);
+
+    lag_tx_env.far.ready_mode[target] = 1;
+    copies_before = channel_flits[target][COPY_CHANNEL];
+    lag_tx_env.failure_allowed[holder] = 1;
+    lag_tx_env.far.force_down[holder] = 1;
+    lag_tx_env.far.ready_mode[holder] = 0;
+    lag_tx_env.wait_respray_idle(8'(1 << holder), 4000);
+
+    // new flits follow the copies into the member's freed entries
+    silent_channels[target][COPY_CHANNEL] = 1;
+    lag_tx_env.far.ready_mode[target] = 0;
+    lag_tx_env.set_traffic(1, ~8'(1 << COPY_CHANNEL));
+    wait_cycles(100);
+    for (int m = 0; m < MEMBERS; m++)
+      if (others[m])
+        lag_tx_env.far.force_down[m] = 0;
+    rejoin_all(others);
+    start = lag_tx_env.cycle;
+    while (channel_flits[target][COPY_CHANNEL] - copies_before < 256 && lag_tx_env.cycle - start < 2000)
+      wait_cycles(16);
+    wait_cycles(6 * (lag_tx_env.TICK_FAST + 1));
+    lag_tx_env.traffic[0] = 0;
+    lag_tx_env.traffic[1] = 0;
+
+    copies = channel_flits[target][COPY_CHANNEL] - copies_before;
+    $display("member %0d sent %0d copies of channel %0d with that channel's reports on its link held back", target,
+             copies, COPY_CHANNEL);
+    if (copies != 256)
+      lag_tx_env.model.error($sformatf("member %0d sent %0d re-sprayed copies, expected one in each of its 256 entries",
+                                       target, copies));
+    lag_tx_env.hub_status(value);
+    if (value[7:0] != (ALL_MEMBERS & ~8'(1 << holder)))
+      lag_tx_env.model.error($sformatf("hub live mask %b after member %0d drained copies in every entry", value[7:0],
+                                       target));
+    silent_channels[target] = 0;
+    lag_tx_env.far.force_down[holder] = 0;
+    rejoin_all(8'(1 << holder));
+  endtask
+
+  // A poisoned copy written with a single error on data bit 5 of word 7, whose column holds
+  // both poison bits and check bit 7, decodes with check bit 7 alone in error. That word is
+  // corrected and the copy stays poisoned by the other seven words.
+  task automatic poisoned_copy_error();
+    logic [31:0] corrected_before[MEMBERS];
+    logic [31:0] uncorrected_before[MEMBERS];
+    logic [31:0] corrected;
+    logic [31:0] uncorrected;
+    int corrected_sum = 0;
+    int uncorrected_sum = 0;
+    $display("poisoned copy with a single error: member 0's poisoned flit re-sprayed onto members with an injection pending");
+    lag_tx_env.quiesce();
+    lag_tx_env.far.ready_mode[0] = 1;
+    lag_tx_env.ring_write(0, MEMBER_INJECT, injection(1, 0, 0, 3));
+    lag_tx_env.arm_capture(0, 1);
+    lag_tx_env.set_traffic(1);
+    lag_tx_env.release_one_beat(0, 1000);
+    lag_tx_env.traffic[0] = 0;
+    lag_tx_env.traffic[1] = 0;
+    while (lag_tx_env.stream_valid[0] || lag_tx_env.stream_valid[1])
+      wait_cycles(8);
+    wait_cycles(400);
+
+    for (int m = 1; m < MEMBERS; m++) begin
+      lag_tx_env.ring_read(m, MEMBER_CORRECTED, corrected_before[m]);
+      lag_tx_env.ring_read(m, MEMBER_UNCORRECTED, uncorrected_before[m]);
+      lag_tx_env.ring_write(m, MEMBER_INJECT, injection(0, 0, 7, 5));
+    end
+    lag_tx_env.failure_allowed[0] = 1;
+    lag_tx_env.far.force_down[0] = 1;
+    lag_tx_env.far.ready_mode[0] = 0;
+    lag_tx_env.wait_respray_idle(8'h1, 3000);
+    wait_cycles(200);
+    lag_tx_env.far.force_down[0] = 0;
+    lag_tx_env.rejoin(0);
+    lag_tx_env.set_traffic(1);
+    wait_cycles(200);
+    lag_tx_env.drain(4000);
+
+    for (int m = 1; m < MEMBERS; m++) begin
+      lag_tx_env.ring_read(m, MEMBER_CORRECTED, corrected);
+      lag_tx_env.ring_read(m, MEMBER_UNCORRECTED, uncorrected);
+      corrected_sum += int'(corrected - corrected_before[m]);
+      uncorrected_sum += int'(uncorrected - uncorrected_before[m]);
+    end
+    $display("members 1 to %0d after %0d single errors, one on the poisoned copy: %0d corrected, %0d uncorrected",
+             MEMBERS - 1, MEMBERS - 1, corrected_sum, uncorrected_sum);
+    if (corrected_sum != MEMBERS - 1 || uncorrected_sum != 0)
+      lag_tx_env.model.error($sformatf("%0d single errors on members 1 to %0d, one on a poisoned copy, counted %0d corrected and %0d uncorrected",
+                                       MEMBERS - 1, MEMBERS - 1, corrected_sum, uncorrected_sum));
+    if (lag_tx_env.expected_poisoned >= 0)
+      lag_tx_env.expected_poisoned++;
   endtask
 
   // backpressure on one link at a time
