@@ -143,21 +143,84 @@ Credit pipeline model
 at 2 (standing for 1023), a free pool capped at 3 (standing for 8191), three
 granted credits, one replay entry per member, a write pipeline of two cycles
 before a failed member's pools move, and running counts modulo 8 (standing for
-16 bits, with the acceptance window at half the modulus). The tables are the
-member pools and the free pool, the registered nonzero flags, the last seen
-count, the registered precedence matrix built from the previous cycle's depths
-with ties to the lower member, the pick history of the last two cycles, the
-replay space and depth of each member, the registered priority bit and the
-turn between ``in1`` and the re-spray queue.
+16 bits, with the acceptance window at half the modulus). The channel count is
+a constant, and every channel table is kept per channel. The grant is in the
+free pool at the start, and no later grant is made. Its state stands for these
+registers:
 
-One rule is one clock edge. In it the two-slot pick, one credit report for the
-channel (current or one count late), one rebalancing step, and a member
-failing or rejoining all write the pools together, each reading the registered
-values, and the results are summed before the caps apply. Head arrivals,
-drains, acknowledgments and far-end frees fall between edges. No stall or
-bypass other than those of the specification is modelled: a pick reads the
-registered nonzero flags, rebalancing reads the registered counts, and a report
-is usable from the next edge.
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - RTL
+     - Note
+   * - ``pool``, ``nonzero``
+     - ``pool``, ``nonzero``
+     - per channel and member
+   * - ``free``, ``excess_held``, ``move_held``
+     - ``free``, ``excess_held``, ``move_held``
+     - ``grant_held`` is always 0
+   * - ``last``, ``freed``
+     - ``last`` and the far end's running count
+     - kept relative to ``last``, which stays 0
+   * - ``interval_count``
+     - ``interval_count``
+     -
+   * - ``snapshot_valid``, ``snapshot_from_free``, ``snapshot_source``,
+       ``snapshot_destination``
+     - ``snapshot_valid``, ``snapshot_pool``, ``snapshot_live``,
+       ``snapshot_free``
+     - held as the plan that the snapshot yields
+   * - ``plan_valid``, ``plan_from_free``, ``plan_source``,
+       ``plan_destination``
+     - the same names
+     - members held as numbers
+   * - ``state``, ``wait``
+     - ``live`` and the re-spray control's settle count
+     -
+   * - ``precedence``, ``depth``, ``space``
+     - ``ahead``, ``depth``, ``space``
+     -
+   * - ``picked_last``, ``picked_before``, ``priority``, ``respray_turn``
+     - ``picked_last``, ``picked_before``, ``b_first``, ``respray_turn``
+     -
+   * - ``head_valid``, ``head_channel``
+     - heads of ``in0``, ``in1`` and the re-spray queue
+     -
+   * - ``spent``
+     - flits held at the far end
+     -
+
+One rule is one clock edge. In it the two-slot pick, one credit report per
+channel, the planned move of every channel, and a member failing or rejoining
+all write the pools together, each reading the registered values, as in the
+RTL. A report adds at most the room left in its pool, and the rest goes to the
+free pool. The free pool takes the excess and a failed member's balance one
+edge late, from its held registers, and gives a credit to a move in the edge
+of the move. Head arrivals, drains, acknowledgments and far-end frees fall
+between edges. No stall or bypass other than those of the specification is
+modelled. A pick reads the registered nonzero flags, and a report is usable
+from the next edge.
+
+Every channel's mover steps in the same edge. A step snapshots the registered
+pools, live flags and free pools. The next edge turns the snapshot into a plan,
+with the free pool as source when it is nonzero and otherwise the largest live
+pool, and the smallest live pool below the cap as destination, ties going to
+the lower member. The edge after that applies the plan if it passes the guard
+on the counts then registered and no report of its channel is in the hub
+return register. The run steps on every edge, which is the interval after
+reset, so a new plan enters the pipeline on every edge and two are in flight
+at once. A stale report drops a move and changes nothing else, so a longer
+interval, or rebalancing turned off, gives a subset of these moves.
+
+The model keeps of a snapshot only the source and destination it yields,
+which is all the plan reads of it. A plan whose source is its destination is
+not kept, and a plan that will fail its guard is cleared as soon as the counts
+it will be checked against are registered. Neither changes what the pools see,
+and both keep the state count down. Reports always carry the current count.
+A report one count late leads to the state that a current report reaches when
+the last free falls after the edge, so the run leaves late reports off. With
+them it reached the same states and fired more rules (see Last run).
 
 The checks are:
 
@@ -168,8 +231,13 @@ The checks are:
      - Form
    * - No pool below zero or above its cap, and the free pool within its cap
      - assertion on every edge
-   * - Pools, free pool, credits at the far end and freed but uncounted credits
-       add up to the grant
+   * - No pool is written in the edge in which its balance moves to the free
+       pool
+     - assertion on every edge
+   * - Pools, free pool, held excess and balance, credits at the far end and
+       freed but uncounted credits add up to the grant
+     - invariant
+   * - The far end never holds more flits than its buffer has slots
      - invariant
    * - The two slots never take one member
      - assertion
@@ -179,28 +247,55 @@ The checks are:
        loses at most once before it picks
      - invariant
 
-Decision: when a report and a rebalancing step add to the same pool in one
-cycle, the cap applies to the sum of every addition of that cycle, and the part
-above the cap goes to the free pool. A cap applied to the report alone wraps
-the pool (third pipeline counterexample below).
+The last property is the model's check of progress. Every edge is always
+enabled, so deadlock detection is off, and a pick that is starved by the other
+slot shows up as a slot that loses twice.
+
+The assertion on a moving pool and the far-end invariant were each seen to
+fail on a copy of the model with a fault put in. The first fails when a move
+ignores its destination's live flag (50 states), the second when picks take no
+credit and frees go uncounted, with the conservation invariant taken out
+(652,512 states).
+
+Decision: a move is dropped in any cycle in which a report of its channel is
+in the hub return register, so a report and a move never add to one pool in
+one cycle, and the report's cap on the room left is the cap on the cycle's
+additions. A move that still applies in the cycle of a report takes the pool
+above its cap (``pipeline_cap_per_writer`` below). The second check of a plan
+is needed as well, because with a new plan on every edge a move can find its
+destination filled or the free pool emptied by the move of the edge before
+(``pipeline_move_unchecked``).
+
+The model follows the RTL's free pool timing, in which the excess of a report
+and a failed member's balance reach ``free`` one cycle after the member pools
+would, through ``excess_held`` and ``move_held``. The specification's Credits
+section gives two cycles for this.
 
 What the models leave out
 -------------------------
 
-Both models use one channel and let at most one report reach the pools in a
-cycle, so the choice among several members reporting one channel in one
-cycle is not modelled. The running count makes a dropped report equal to one
-never sent, so the models show that the choice cannot lose credits, but not
-where the credits land. The fault in which every returned credit went to
-member 0's pool and throughput fell is therefore outside both models, and
-only the testbench's congestion run covers the rotating choice.
+Both models run with one channel and let at most one report of a channel reach
+the pools in a cycle, so the choice among several members reporting one
+channel in one cycle is not modelled. The running count makes a dropped report
+equal to one never sent, so the models show that the choice cannot lose
+credits, but not where the credits land. The fault in which every returned
+credit went to member 0's pool and throughput fell is therefore outside both
+models, and only the testbench's congestion run covers the rotating choice.
 
-The pipeline model has one rebalancing writer. It models one channel, whose
-mover keeps the rules that the model checks, but the RTL now has a mover per
-channel, all eight stepping in the same cycle, and the model has not been
-run again for eight movers. A rate of rebalancing too low to keep up with
-reports on one link is a throughput fault, which neither model can show, and
-only the congestion run covers it.
+The pipeline model gives every channel its own mover and steps them all in one
+edge, as the RTL does, but it runs with one channel. Two channels did not
+finish within five minutes, even with the sizes cut to one or two credits
+(see Last run). The run therefore leaves out a failed member's pools of
+several channels moving in one edge beside the moves of those channels, and
+the two slots taking credits of different channels in one edge. The movers of
+different channels share only the step, the live flags and the move of a
+failed member, and write different pools. A rate of rebalancing too low to
+keep up with reports on one link is a throughput fault, which neither model
+can show, and only the congestion run covers it.
+
+In the pipeline model a member stops being picked and stops taking reports in
+the same edge. In the RTL the pick drops it one cycle earlier, on its status,
+while the pools still take its reports for that cycle.
 
 The message model holds each replay buffer as a count of entries rather than
 as a pair of pointers, so the hub's 8-bit pointer mirrors, which read a full
@@ -213,7 +308,9 @@ and the credit return latency do not appear in it. The pipeline model has
 the write pipeline wait, shortened to two cycles, but no re-spray queue.
 Neither model can therefore show a resume during that wait taking back
 copies of a re-spray that has already ended, and only the testbench's
-all-fail run covers it. Poison and sideband errors, the ingress streams and
+all-fail run covers it. Nor does the pipeline model let a member resume
+during that wait and keep its pools, because a member there rejoins only after
+its pools have moved. Poison and sideband errors, the ingress streams and
 the pick are not in the message model. The pipeline model leaves out the
 re-spray reads and the ring, and does not check starvation between ``in1``
 and the re-spray queue.
@@ -233,10 +330,11 @@ slot choosing between two members other than the first slot's pick.
 Counterexamples
 ---------------
 
-Each variant below is the rule as first written, kept as a constant that
-``make model-bad`` switches. Every one fails, and each trace is a testbench
-case. The core reset run covers ``messages_reset_train_narrow`` with a
-reset in which link 0 alone trains and drops again, and
+Each variant below is the rule as first written, or a check of the RTL taken
+away (``pipeline_cap_per_writer`` and ``pipeline_move_unchecked``), kept as a
+constant that ``make model-bad`` switches. Every one fails, and each trace is
+a testbench case. The core reset run covers ``messages_reset_train_narrow``
+with a reset in which link 0 alone trains and drops again, and
 ``messages_reset_train_in_reset`` with one in which every link does. For
 ``messages_release_seen_down`` the core reset run checks that every
 ``mac_link_up`` is low in the cycle in which the port reset ends, which the
@@ -338,9 +436,9 @@ earlier release fails.
        check that no member times out when reports go to every link
    * - ``pipeline_rebalance_last_credit``
      - Rebalance when the source exceeds the destination by 1
-     - Member 0 holds the last credit and member 1 none. In one edge the pick
-       takes member 0's credit and rebalancing moves it to member 1, so member
-       0's pool goes below zero
+     - One member holds the last credit and the other none. In one edge the
+       pick takes that credit and rebalancing moves it to the other member,
+       so the first member's pool goes below zero
      - Rebalancing enabled with one credit left in the channel and traffic on
        it, with the far-end occupancy assertion
    * - ``pipeline_alternate_order``
@@ -351,16 +449,31 @@ earlier release fails.
      - Both streams on one starved channel with a periodic credit, with a
        progress check on each stream
    * - ``pipeline_cap_per_writer``
-     - A report's overflow is judged on the registered pool alone
-     - Member 1's pool is 1 under a cap of 2. A report adds 1 and a
-       rebalancing step from the free pool adds 1 in the same edge, and the
-       pool wraps to 0 (credits not conserved)
+     - A report's overflow is judged on the registered pool alone, and a
+       planned move still applies in the cycle of a report
+     - A member's pool is 1 under a cap of 2. A report for it adds 1 and the
+       planned move from the free pool adds 1 in the same edge, and the pool
+       goes above its cap
      - Rebalancing enabled with a member pool one below its cap and a credit
        report for that member in the same cycle, with the pool totals read
        back at quiescence
+   * - ``pipeline_move_unchecked``
+     - A planned move applies without the second check, with only the live
+       flags of its members tested
+     - Moves from the free pool are planned on every edge, and two in flight
+       target one member. The first fills that member's pool to its cap, or
+       takes the free pool's last credit, and the second then takes the pool
+       above its cap or the free pool below zero (both traces were seen)
+     - Rebalancing on every cycle with one credit granted on a channel under
+       full traffic, with the hub's assertions that a move never fills a
+       full pool or takes from an empty free pool (first part of the
+       rebalance run)
 
 Last run
 --------
+
+The figures below come from ``make model`` and ``make model-bad`` on this
+model.
 
 .. list-table::
    :header-rows: 1
@@ -374,81 +487,131 @@ Last run
      - pass
      - 3,347,285
      - 20,260,270
-     - 80
+     - 61
    * - ``messages_aging``
      - pass
      - 1,247,298
      - 10,668,210
-     - 12
+     - 10
    * - ``credit_pipeline``
      - pass
-     - 1,777,072
-     - 41,583,824
-     - 113
+     - 5,967,356
+     - 57,750,630
+     - 154
    * - ``messages_plan_rejoin``
      - counterexample
      - 512,864
      - 2,961,072
-     - 12
+     - 10
    * - ``messages_drop_queued_copies``
      - counterexample
      - 3,498,615
      - 21,068,036
-     - 83
+     - 68
    * - ``messages_reset_per_link``
      - counterexample
-     - 579
-     - 1,661
+     - 560
+     - 1,449
      - 0
    * - ``messages_reset_clear_once``
      - counterexample
-     - 836
-     - 2,406
+     - 1,465
+     - 4,342
      - 0
    * - ``messages_reset_flag_kept``
      - counterexample
-     - 1,190
-     - 3,913
+     - 2,225
+     - 7,089
      - 0
    * - ``messages_reset_train_narrow``
      - counterexample
      - 3,345,295
      - 20,251,867
-     - 80
+     - 61
    * - ``messages_reset_train_in_reset``
      - counterexample
      - 3,348,926
      - 20,266,566
-     - 78
+     - 59
    * - ``messages_release_seen_down``
      - counterexample
-     - 10,784
-     - 36,815
+     - 16,204
+     - 56,801
      - 0
    * - ``messages_one_link_report``
      - counterexample
-     - 15,705
-     - 87,192
+     - 14,757
+     - 81,649
      - 0
    * - ``pipeline_rebalance_last_credit``
      - counterexample
-     - 112,675
-     - 1,199,518
-     - 3
+     - 249,338
+     - 1,091,941
+     - 2
    * - ``pipeline_alternate_order``
      - counterexample
-     - 20,686
-     - 177,505
-     - 1
+     - 30,100
+     - 101,288
+     - 0
    * - ``pipeline_cap_per_writer``
      - counterexample
-     - 2,431
-     - 18,900
+     - 1,239
+     - 4,163
+     - 0
+   * - ``pipeline_move_unchecked``
+     - counterexample
+     - 1,676
+     - 4,767
      - 0
 
 Giving the core reset a duration and adding the port-reset flags took the
-message model from 3,343,908 to 3,347,285 states, still about 80 s. Each
+message model from 3,343,908 to 3,347,285 states. Each
 checker ran on four threads of a shared machine. A refuted run stops at
 its first counterexample, so its state count changes with thread timing from
 run to run. Each summary line is also written to ``build/model/good.summary``
 and ``build/model/bad.summary``.
+
+The per-channel movers took the pipeline model from the single mover's
+1,777,072 states to 5,967,356. Its sizes were chosen with ``make model`` run on
+that one check, with the constants below changed from the sizes given above.
+A run that times out prints no total, so its states are the sum of the four
+threads' last progress lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constants changed
+     - Result
+     - States
+     - Rules fired
+     - Time (s)
+   * - ``LATE=1``
+     - pass
+     - 5,967,356
+     - 84,069,046
+     - 263
+   * - none
+     - pass
+     - 5,967,356
+     - 57,750,630
+     - 198
+   * - ``CHANNELS=2``, ``GRANT=2``, ``FREE_CAP=2``, ``WAIT_CYCLES=1``
+     - timeout
+     - 17,540,000 explored, over 1,700,000 queued
+     - not printed
+     - 300
+   * - ``CHANNELS=2``, ``GRANT=1``, ``POOL_CAP=1``, ``FREE_CAP=1``,
+       ``WAIT_CYCLES=1``
+     - timeout
+     - 12,840,000 explored, about 930,000 queued
+     - not printed
+     - 300
+
+The second row's run shared the machine with the first two-channel run. The
+same sizes took 157 s and 154 s in two full runs of ``make model``, the later
+being the last run above. With late reports, ``make model-bad`` on the four
+pipeline variants refuted them at 998,433, 9,826, 1,012 and 1,209 states, in
+23 s and under 1 s for the others. Without them, two earlier full runs of
+``make model-bad`` gave the same results as the last run, with the pipeline
+variants refuted at 751,183, 14,997, 786 and 673 states (14, 1, 0 and 0 s) and
+at 450,628, 13,250, 305 and 1,594 states (5, 0, 0 and 0 s).

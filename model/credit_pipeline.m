@@ -8,14 +8,23 @@ const
   SPACE: 1;
   WAIT_CYCLES: 2;
   COUNT_MODULUS: 8;
-  LATE: 1;
+  -- a report one count late reaches no state that a free falling after the
+  -- edge does not also reach, so late reports are left off to shorten the run
+  LATE: 0;
+  REBALANCE_INTERVAL: 0;
 
 -- rule variants, switched by make model-bad
 const
   REBALANCE_MINIMUM: 2;
   REBALANCE_MARGIN: 2;
+  MOVE_RECHECK: true;
+  MOVE_ON_REPORT: false;
   PRIORITY_BIT: true;
-  CAP_ON_SUM: true;
+
+-- report choices of one edge, for at most two channels
+const
+  REPORT_CHOICES: MEMBERS * (LATE + 1) + 1;
+  REPORT_SETS: REPORT_CHOICES * REPORT_CHOICES;
 
 type
   member: 0..MEMBERS-1;
@@ -27,6 +36,7 @@ type
   credit_count: 0..GRANT;
   running_count: 0..COUNT_MODULUS-1;
   lateness: 0..LATE;
+  report_set: 0..REPORT_SETS-1;
   health: enum { LIVE, DRAINING, FAILED };
   source: enum { INGRESS0, INGRESS1, RESPRAY };
 
@@ -35,7 +45,18 @@ var
   nonzero: array[channel] of array[member] of boolean;
   free: array[channel] of free_count;
   last: array[channel] of running_count;
-  rebalance_channel: channel;
+  excess_held: array[channel] of credit_count;
+  move_held: array[channel] of pool_count;
+
+  interval_count: 0..REBALANCE_INTERVAL;
+  snapshot_valid: array[channel] of boolean;
+  snapshot_from_free: array[channel] of boolean;
+  snapshot_source: array[channel] of member;
+  snapshot_destination: array[channel] of member;
+  plan_valid: array[channel] of boolean;
+  plan_from_free: array[channel] of boolean;
+  plan_source: array[channel] of member;
+  plan_destination: array[channel] of member;
 
   state: array[member] of health;
   wait: array[member] of 0..WAIT_CYCLES;
@@ -51,7 +72,7 @@ var
   respray_turn: boolean;
   losses: array[slot] of 0..3;
 
-  spent: array[channel] of credit_count;
+  spent: array[channel] of 0..GRANT+2;
   freed: array[channel] of running_count;
 
 -- helpers
@@ -60,10 +81,10 @@ begin
   return (freed[c] - last[c] + COUNT_MODULUS) % COUNT_MODULUS;
 end;
 
-function total(c: channel): 0..2*GRANT+MEMBERS*POOL_CAP+FREE_CAP;
-var sum: 0..2*GRANT+MEMBERS*POOL_CAP+FREE_CAP;
+function total(c: channel): 0..3*GRANT+2+MEMBERS*POOL_CAP+FREE_CAP+POOL_CAP;
+var sum: 0..3*GRANT+2+MEMBERS*POOL_CAP+FREE_CAP+POOL_CAP;
 begin
-  sum := free[c] + spent[c] + unreported(c);
+  sum := free[c] + excess_held[c] + move_held[c] + spent[c] + unreported(c);
   for m: member do
     sum := sum + pool[c][m];
   endfor;
@@ -98,8 +119,58 @@ begin
   return best;
 end;
 
+function report_sets(): report_set;
+var sets: 1..REPORT_SETS;
+begin
+  sets := 1;
+  for c: channel do
+    sets := sets * REPORT_CHOICES;
+  endfor;
+  return sets - 1;
+end;
+
+-- report choice of one channel, 0 for none, else member and lateness
+function report_code(reports: report_set; c: channel): 0..REPORT_CHOICES-1;
+var place: 1..REPORT_SETS;
+begin
+  place := 1;
+  for k: channel do
+    if k < c then
+      place := place * REPORT_CHOICES;
+    endif;
+  endfor;
+  return (reports / place) % REPORT_CHOICES;
+end;
+
+-- mover guard on the registered counts
+function move_guard(c: channel; from_free: boolean; source_member: member; destination: member): boolean;
+begin
+  if state[destination] != LIVE | pool[c][destination] = POOL_CAP then
+    return false;
+  endif;
+  if from_free then
+    return free[c] >= 1;
+  endif;
+  return state[source_member] = LIVE & source_member != destination
+         & pool[c][source_member] >= REBALANCE_MINIMUM
+         & pool[c][source_member] >= pool[c][destination] + REBALANCE_MARGIN;
+end;
+
+-- check of a planned move against the registered counts
+function plan_passes(c: channel): boolean;
+begin
+  if !MOVE_RECHECK then
+    return state[plan_destination[c]] = LIVE & (plan_from_free[c] | state[plan_source[c]] = LIVE);
+  endif;
+  if plan_from_free[c] then
+    return move_guard(c, true, plan_destination[c], plan_destination[c]);
+  endif;
+  return move_guard(c, false, plan_source[c], plan_destination[c]);
+end;
+
 startstate
 begin
+  assert CHANNELS <= 2 "report choices are sized for two channels";
   for c: channel do
     for m: member do
       pool[c][m] := 0;
@@ -107,10 +178,20 @@ begin
     endfor;
     free[c] := GRANT;
     last[c] := 0;
+    excess_held[c] := 0;
+    move_held[c] := 0;
     spent[c] := 0;
     freed[c] := 0;
+    snapshot_valid[c] := false;
+    plan_valid[c] := false;
   endfor;
-  rebalance_channel := 0;
+  interval_count := 0;
+  undefine snapshot_from_free;
+  undefine snapshot_source;
+  undefine snapshot_destination;
+  undefine plan_from_free;
+  undefine plan_source;
+  undefine plan_destination;
 
   for m: member do
     state[m] := LIVE;
@@ -175,9 +256,9 @@ ruleset c: channel do
 end;
 
 -- one clock edge, with every writer of the pools
-ruleset reporter: member_or_none; late: lateness; rebalance: boolean; change: member_or_none do
+ruleset reports: report_set; change: member_or_none do
   rule "cycle"
-    (reporter < MEMBERS | late = 0)
+    reports <= report_sets()
     & (change = MEMBERS | state[change] != DRAINING)
   ==>
   var slot_source: array[slot] of source;
@@ -187,17 +268,33 @@ ruleset reporter: member_or_none; late: lateness; rebalance: boolean; change: me
   var other: slot;
   var could: array[slot] of boolean;
   var b_both: boolean;
-  var delta: array[channel] of array[member] of -4..8;
-  var free_delta: array[channel] of -4..16;
+  var take: array[channel] of array[member] of 0..2;
+  var add: array[channel] of array[member] of credit_count;
+  var move_in: array[channel] of array[member] of 0..1;
+  var move_out: array[channel] of array[member] of 0..1;
+  var free_out: array[channel] of 0..1;
+  var present: array[channel] of boolean;
+  var excess: array[channel] of credit_count;
+  var moved: array[channel] of pool_count;
+  var moving: array[member] of boolean;
+  var code: 0..REPORT_CHOICES-1;
+  var reporter: member;
+  var late: lateness;
   var count: running_count;
   var difference: running_count;
-  var add: 0..COUNT_MODULUS;
-  var excess: 0..COUNT_MODULUS;
-  var c: channel;
+  var room: pool_count;
+  var allowed: boolean;
   var largest: member_or_none;
   var smallest: member_or_none;
-  var next: -4..16;
+  var base: 0..POOL_CAP+GRANT+1;
+  var next: -2..POOL_CAP+GRANT+1;
+  var sum: 0..FREE_CAP+GRANT+POOL_CAP;
   var ranking: array[member] of array[member] of boolean;
+  var step: boolean;
+  var step_valid: array[channel] of boolean;
+  var step_from_free: array[channel] of boolean;
+  var step_source: array[channel] of member;
+  var step_destination: array[channel] of member;
   begin
     for m: member do
       for n: member do
@@ -205,10 +302,67 @@ ruleset reporter: member_or_none; late: lateness; rebalance: boolean; change: me
       endfor;
     endfor;
 
+    -- snapshot of the registered pools on a step, held as the source and destination it yields
+    step := interval_count = REBALANCE_INTERVAL;
+    if step then
+      interval_count := 0;
+    else
+      interval_count := interval_count + 1;
+    endif;
     for ch: channel do
-      free_delta[ch] := 0;
+      step_valid[ch] := false;
+      undefine step_from_free[ch];
+      undefine step_source[ch];
+      undefine step_destination[ch];
+      if step then
+        largest := MEMBERS;
+        smallest := MEMBERS;
+        for m: member do
+          if state[m] = LIVE then
+            if largest = MEMBERS then
+              largest := m;
+            elsif pool[ch][m] > pool[ch][largest] then
+              largest := m;
+            endif;
+            if pool[ch][m] != POOL_CAP then
+              if smallest = MEMBERS then
+                smallest := m;
+              elsif pool[ch][m] < pool[ch][smallest] then
+                smallest := m;
+              endif;
+            endif;
+          endif;
+        endfor;
+        -- a plan whose source is its destination never passes the check, so it is not kept
+        if smallest < MEMBERS & (free[ch] >= 1 | (largest < MEMBERS & largest != smallest)) then
+          step_valid[ch] := true;
+          step_from_free[ch] := free[ch] >= 1;
+          step_destination[ch] := smallest;
+          if !step_from_free[ch] then
+            step_source[ch] := largest;
+          endif;
+        endif;
+        if !MOVE_RECHECK & step_valid[ch] then
+          if !move_guard(ch, step_from_free[ch], step_from_free[ch] ? smallest : largest, smallest) then
+            step_valid[ch] := false;
+            undefine step_from_free[ch];
+            undefine step_source[ch];
+            undefine step_destination[ch];
+          endif;
+        endif;
+      endif;
+    endfor;
+
+    for ch: channel do
+      present[ch] := false;
+      excess[ch] := 0;
+      moved[ch] := 0;
+      free_out[ch] := 0;
       for m: member do
-        delta[ch][m] := 0;
+        take[ch][m] := 0;
+        add[ch][m] := 0;
+        move_in[ch][m] := 0;
+        move_out[ch][m] := 0;
       endfor;
     endfor;
 
@@ -248,7 +402,7 @@ ruleset reporter: member_or_none; late: lateness; rebalance: boolean; change: me
     for x: slot do
       if slot_pick[x] < MEMBERS then
         if slot_source[x] != RESPRAY then
-          delta[head_channel[slot_source[x]]][slot_pick[x]] := delta[head_channel[slot_source[x]]][slot_pick[x]] - 1;
+          take[head_channel[slot_source[x]]][slot_pick[x]] := take[head_channel[slot_source[x]]][slot_pick[x]] + 1;
           spent[head_channel[slot_source[x]]] := spent[head_channel[slot_source[x]]] + 1;
         endif;
         space[slot_pick[x]] := space[slot_pick[x]] - 1;
@@ -256,69 +410,54 @@ ruleset reporter: member_or_none; late: lateness; rebalance: boolean; change: me
       endif;
     endfor;
 
-    -- credit report at the hub return register
-    if reporter < MEMBERS then
-      c := 0;
-      count := (freed[c] - late + COUNT_MODULUS) % COUNT_MODULUS;
-      difference := (count - last[c] + COUNT_MODULUS) % COUNT_MODULUS;
-      if difference > 0 & difference < COUNT_MODULUS / 2 then
-        last[c] := count;
-        if state[reporter] = LIVE then
-          add := difference;
-          excess := 0;
-          if !CAP_ON_SUM & pool[c][reporter] + add > POOL_CAP then
-            excess := pool[c][reporter] + add - POOL_CAP;
+    -- reports in the hub return register, one per channel
+    for ch: channel do
+      code := report_code(reports, ch);
+      if code > 0 then
+        present[ch] := true;
+        reporter := (code - 1) % MEMBERS;
+        late := (code - 1) / MEMBERS;
+        count := (freed[ch] - late + COUNT_MODULUS) % COUNT_MODULUS;
+        difference := (count - last[ch] + COUNT_MODULUS) % COUNT_MODULUS;
+        if difference > 0 & difference < COUNT_MODULUS / 2 then
+          last[ch] := count;
+          if state[reporter] = LIVE then
+            room := POOL_CAP - pool[ch][reporter];
+            if difference > room then
+              add[ch][reporter] := room;
+            else
+              add[ch][reporter] := difference;
+            endif;
           endif;
-          delta[c][reporter] := delta[c][reporter] + add - excess;
-          free_delta[c] := free_delta[c] + excess;
-        else
-          free_delta[c] := free_delta[c] + difference;
+          excess[ch] := difference - add[ch][reporter];
         endif;
       endif;
-    endif;
+    endfor;
 
-    -- rebalancing step on the registered counts
-    if rebalance then
-      c := rebalance_channel;
-      smallest := MEMBERS;
-      largest := MEMBERS;
-      for m: member do
-        if state[m] = LIVE & pool[c][m] < POOL_CAP then
-          if smallest = MEMBERS then
-            smallest := m;
-          elsif pool[c][m] < pool[c][smallest] then
-            smallest := m;
-          endif;
+    -- planned moves, checked again on the registered counts
+    for ch: channel do
+      if plan_valid[ch] then
+        allowed := plan_passes(ch);
+        if present[ch] & !MOVE_ON_REPORT then
+          allowed := false;
         endif;
-        if state[m] = LIVE then
-          if largest = MEMBERS then
-            largest := m;
-          elsif pool[c][m] > pool[c][largest] then
-            largest := m;
+        if allowed then
+          move_in[ch][plan_destination[ch]] := 1;
+          if plan_from_free[ch] then
+            free_out[ch] := 1;
+          else
+            move_out[ch][plan_source[ch]] := 1;
           endif;
-        endif;
-      endfor;
-      if smallest < MEMBERS then
-        if free[c] >= 1 then
-          free_delta[c] := free_delta[c] - 1;
-          delta[c][smallest] := delta[c][smallest] + 1;
-        elsif largest != smallest & pool[c][largest] >= REBALANCE_MINIMUM
-              & pool[c][largest] >= pool[c][smallest] + REBALANCE_MARGIN then
-          delta[c][largest] := delta[c][largest] - 1;
-          delta[c][smallest] := delta[c][smallest] + 1;
         endif;
       endif;
-      rebalance_channel := (rebalance_channel + 1) % CHANNELS;
-    endif;
+    endfor;
 
-    -- failure moves pools to the free pool once the write pipeline is empty
+    -- a failed member's pools go to the free pool once its write pipeline is empty
     for m: member do
+      moving[m] := false;
       if state[m] = DRAINING then
         if wait[m] = 0 then
-          for ch: channel do
-            free_delta[ch] := free_delta[ch] + pool[ch][m] + delta[ch][m];
-            delta[ch][m] := - pool[ch][m];
-          endfor;
+          moving[m] := true;
           state[m] := FAILED;
         else
           wait[m] := wait[m] - 1;
@@ -326,27 +465,59 @@ ruleset reporter: member_or_none; late: lateness; rebalance: boolean; change: me
       endif;
     endfor;
 
-    -- new pool and free values
+    -- new pool values
     for ch: channel do
       for m: member do
-        next := pool[ch][m] + delta[ch][m];
-        assert next >= 0 "pool taken below zero";
-        if next > POOL_CAP then
-          if CAP_ON_SUM then
-            free_delta[ch] := free_delta[ch] + next - POOL_CAP;
-            next := POOL_CAP;
-          else
-            next := next - (POOL_CAP + 1);
-          endif;
+        if moving[m] then
+          assert take[ch][m] = 0 & add[ch][m] = 0 & move_in[ch][m] = 0 & move_out[ch][m] = 0
+                 "pool written while its balance moves";
+          moved[ch] := moved[ch] + pool[ch][m];
+          pool[ch][m] := 0;
+        else
+          base := pool[ch][m] + add[ch][m] + move_in[ch][m];
+          assert base <= POOL_CAP + move_out[ch][m] "pool above its cap";
+          next := base - move_out[ch][m] - take[ch][m];
+          assert next >= 0 "pool taken below zero";
+          pool[ch][m] := next;
         endif;
-        assert next <= POOL_CAP "pool above its cap";
-        pool[ch][m] := next;
-        nonzero[ch][m] := next > 0;
+        nonzero[ch][m] := pool[ch][m] > 0;
       endfor;
-      next := free[ch] + free_delta[ch];
-      assert next >= 0 "free pool taken below zero";
-      assert next <= FREE_CAP "free pool above its cap";
-      free[ch] := next;
+    endfor;
+
+    -- free pools take the excess and moved balances one edge late
+    for ch: channel do
+      assert free_out[ch] = 0 | free[ch] >= 1 "free pool taken below zero";
+      sum := free[ch] + excess_held[ch] + move_held[ch] - free_out[ch];
+      assert sum <= FREE_CAP "free pool above its cap";
+      free[ch] := sum;
+      excess_held[ch] := excess[ch];
+      move_held[ch] := moved[ch];
+    endfor;
+
+    -- plan from the snapshot, snapshot on a step
+    for ch: channel do
+      plan_valid[ch] := snapshot_valid[ch];
+      undefine plan_from_free[ch];
+      undefine plan_source[ch];
+      undefine plan_destination[ch];
+      if snapshot_valid[ch] then
+        plan_from_free[ch] := snapshot_from_free[ch];
+        plan_destination[ch] := snapshot_destination[ch];
+        if !snapshot_from_free[ch] then
+          plan_source[ch] := snapshot_source[ch];
+        endif;
+      endif;
+      snapshot_valid[ch] := step_valid[ch];
+      undefine snapshot_from_free[ch];
+      undefine snapshot_source[ch];
+      undefine snapshot_destination[ch];
+      if step_valid[ch] then
+        snapshot_from_free[ch] := step_from_free[ch];
+        snapshot_destination[ch] := step_destination[ch];
+        if !step_from_free[ch] then
+          snapshot_source[ch] := step_source[ch];
+        endif;
+      endif;
     endfor;
 
     -- member health
@@ -405,12 +576,27 @@ ruleset reporter: member_or_none; late: lateness; rebalance: boolean; change: me
       picked_before[m] := picked_last[m];
       picked_last[m] := slot_pick[0] = m | slot_pick[1] = m;
     endfor;
+
+    -- the counts that a plan is checked against are registered by now, so a plan that will fail is cleared
+    for ch: channel do
+      if plan_valid[ch] then
+        if !plan_passes(ch) then
+          plan_valid[ch] := false;
+          undefine plan_from_free[ch];
+          undefine plan_source[ch];
+          undefine plan_destination[ch];
+        endif;
+      endif;
+    endfor;
   end;
 end;
 
 -- properties
 invariant "no credit lost or created"
   forall c: channel do total(c) = GRANT endforall;
+
+invariant "far end holds no more than its buffer"
+  forall c: channel do spent[c] <= GRANT endforall;
 
 invariant "nonzero flags match the pools"
   forall c: channel do forall m: member do nonzero[c][m] = (pool[c][m] > 0) endforall endforall;

@@ -24,7 +24,8 @@ MODEL_BAD_CHECKS := \
   messages_one_link_report:messages:AGING=true,CORE_RESETS=0,CHECK_LIVENESS=false,FLITS=1,REPORT_EVERY_LINK=false \
   pipeline_rebalance_last_credit:credit_pipeline:REBALANCE_MINIMUM=1,REBALANCE_MARGIN=1 \
   pipeline_alternate_order:credit_pipeline:PRIORITY_BIT=false \
-  pipeline_cap_per_writer:credit_pipeline:CAP_ON_SUM=false
+  pipeline_cap_per_writer:credit_pipeline:MOVE_ON_REPORT=true \
+  pipeline_move_unchecked:credit_pipeline:MOVE_RECHECK=false
 
 .PHONY: model model-bad model-tool
 
