@@ -291,9 +291,9 @@ F6 changed the rebalancing of the plan.
        usually add.
      - serious
      - The outline went to 16 rows until the partition first routed. The
-       growth came to 1.5 points (55.4% at 16 rows), so the frozen outline
-       is 15 rows (129.168 x 129.60 um), routed at 58.9%. The top's row
-       pitch is 138.24 um and its die 366.336 x 552.96 um.
+       growth came to 1.5 points (55.4% at 16 rows), so the outline was
+       frozen at 15 rows (129.168 x 129.60 um), routed at 58.9%. Its width
+       was narrowed later to 123.12 um (C1 below).
      - floorplan check at placement, utilization check on the routed
        partition
    * - F5

@@ -268,8 +268,8 @@ destination filled or the free pool emptied by the move of the edge before
 
 The model follows the RTL's free pool timing, in which the excess of a report
 and a failed member's balance reach ``free`` one cycle after the member pools
-would, through ``excess_held`` and ``move_held``. The specification's Credits
-section gives two cycles for this.
+would, through ``excess_held`` and ``move_held``, as the specification's
+Credits section gives it.
 
 What the models leave out
 -------------------------

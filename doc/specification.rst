@@ -425,9 +425,9 @@ credit to picks and one to rebalancing in a cycle, and the rebalancing guard
 below keeps it from going below zero.
 
 The free pool is kept off the pick path, so it takes its additions (the
-excess of a report, a grant, and the balances of a failed member) two cycles
-after the member pools would. Credits in transit in those two cycles are in
-no pool that the registers show.
+excess of a report, a grant, and the balances of a failed member) one cycle
+after the member pools would, through a held register for each. Credits in
+that register are in no pool that the other registers show.
 
 The hub also keeps per member a queue depth (flits picked less flits drained,
 9 bits) and a replay space count (256 less the flits picked and not yet freed
@@ -825,7 +825,7 @@ before RTL freeze.
      - about 2,900
    * - standard cells routed, with clock tree and hold buffers
      - about 6,500
-     - 3,190
+     - 3,213
    * - macros (9 x 16.72 x 42 + 8.36 x 42)
      - 6,671
      - 6,671
@@ -834,13 +834,16 @@ before RTL freeze.
      - about 16,000
    * - outline
      - 129.168 x 164.16 = 21,204
-     - 129.168 x 129.60 = 16,740
+     - 123.12 x 129.60 = 15,956
 
-The outline is 129.168 um wide (299 x 0.432 um) and 129.60 um tall (15 x
-8.64 um), with its long side on the spine. It holds 480 rows of 2,392 sites.
-The routed partition fills 58.9% of it (cells, taps and macros over the
-core). Fourteen rows would fill 63.1% and put the long side across the spine,
-so 15 rows is the shortest outline that keeps the plan's orientation.
+The outline is 123.12 um wide (285 x 0.432 um) and 129.60 um tall (15 x
+8.64 um), with its long side on the spine. It holds 480 rows of 2,280 sites.
+The routed partition fills 61.9% of it (cells, taps and macros over the
+core). Fourteen rows would put the long side across the spine, so 15 rows is
+the shortest outline that keeps the plan's orientation, and the width was
+then narrowed from the first 299 sites (58.9% routed) to bring the routed
+partition to 62%. The outline was reopened once after RTL freeze for this,
+together with the boundary register on ``mac_ready``.
 
 Heights, row pitches and channels are multiples of 8.64 um and widths are
 multiples of 0.432 um, at both levels. 8.64 um is the least common multiple of
@@ -855,7 +858,7 @@ The ten macros stand in two rows of five at the north and south ends of the
 partition, set back about 20 um from the spine edge. A 256x64 macro is 16.72
 um wide and 42 um tall with its pins on one 42 um edge. Macros in each row are
 mirrored in pairs so that two pin edges share one pin channel, which opens
-onto the logic band between the rows (54.24 um tall).
+onto the logic band between the rows (45.6 um tall).
 
 The spine-edge pins (about 1,200: write, re-spray request, re-spray data,
 status, ring, clocks, resets and scan) use M4 and the free two thirds of M6
@@ -870,8 +873,8 @@ Top
 
 The four pairs stack north from an 8.64 um channel at the south edge, with
 8.64 um channels between rows, so the row pitch is 138.24 um (16 x 8.64 um)
-and the die is 552.96 um tall. The die is 366.336 um wide: two partitions of
-129.168 um, a spine of 99.36 um and a strip of 4.32 um at each die edge for
+and the die is 552.96 um tall. The die is 354.24 um wide: two partitions of
+123.12 um, a spine of 99.36 um and a strip of 4.32 um at each die edge for
 the top's MAC port buffers. West copies use the ``MY`` orientation of the one
 abstract, so their spine edge faces east.
 
@@ -1030,7 +1033,8 @@ RTL freeze
 The RTL is frozen at the commit tagged ``rtl-freeze``. Its RTL files are
 those of commit ``2216bf4``, and the outlines below are fixed with it. From
 then on an RTL change needs a reason from a report, a review or a failing
-test, and the outlines do not change.
+test. The outlines were reopened once, for the partition's width (see
+Partition above), and are fixed again at the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -1040,8 +1044,8 @@ test, and the outlines do not change.
      - Die and core (um)
      - Utilization (cells, taps and macros over the core)
    * - ``lag_member``
-     - 129.168 x 129.60, core equal to the die
-     - 58.9%, routed
+     - 123.12 x 129.60, core equal to the die
+     - 61.9%, routed
    * - ``lag_tx``
-     - 366.336 x 552.96, core equal to the die
+     - 354.24 x 552.96, core equal to the die
      - 72.5%, routed, with the eight partitions as macros
