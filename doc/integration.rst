@@ -15,11 +15,7 @@ Views
 ``make handoff`` builds the hand-off views of both levels into
 ``build/handoff/lag_member`` and ``build/handoff/lag_tx``, with a
 ``MANIFEST`` of their SHA-256 sums and the commit they were built from. The
-tool that runs each step is listed in ``tools/README.rst``. The SDC sources
-the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the mean clock
-arrival that its port delays count from, so a chip flow without that command
-must set those delays from the figures in the specification's budget
-tables.
+tool that runs each step is listed in the tools README.
 
 .. list-table::
    :header-rows: 1
@@ -40,10 +36,36 @@ tables.
      - extracted parasitics of both levels, from the kit's one set of
        extraction rules, which serves every corner
    * - SDC
-     - one set per mode, ``func`` and ``shift``
+     - one file per level, mode (``func``, ``shift``) and corner, named
+       ``LEVEL_MODE_CORNER.sdc`` (for example ``lag_tx_func_slow.sdc``)
+   * - ``readback.rst``
+     - the check of the hand-off SDC against the source constraints
 
 The timing views of the top rest on the kit's typical-only SRAM models with a
 10% derate, so every SRAM path in them is an estimate.
+
+Hand-off constraints
+--------------------
+
+The project's constraints count every port budget from the mean clock
+arrival at the registers, which they find in the routed design through the
+sign-off command's helper. The hand-off SDC needs neither. It is written by
+``make handoff-sdc`` from the routed netlist and SPEF of each level, one
+corner per session, and says so in its first lines. Every port delay is a
+number that counts from the clock edge at the port and already contains the
+clock arrival of the reference register at that corner. The late arrival is
+used for input ``-max`` and output ``-min`` delays, the early arrival
+otherwise. The timer credits the clock path that the reference register
+shares with the register behind each output, so each output delay also
+contains the credit of its own worst path, and output delays differ slightly
+from port to port. A hand-off SDC therefore holds for its own corner and
+routed layout only.
+
+Each written SDC is read back in a session of its own, on the same netlist
+and SPEF and at the top with the partition by its Liberty. Every port's worst
+setup and hold slack must agree with the source constraints within 0.5 ps, or
+the target fails. The comparison of the worst port slacks is written to
+``build/handoff/readback.rst``.
 
 Partition abstract
 ==================
@@ -82,23 +104,89 @@ drop is at most 3% per rail, shared as 1.0% in the partition and 2.0% at the
 top, from the M8 and M9 mesh down. The chip's own drop above M9 is not part
 of that budget.
 
-Clocks, resets and test
-=======================
+Clocks
+======
 
 ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, the ingress ports, the ring
 and the scan ports enter at the south edge, within the spine's span. The
 member MAC ports leave on the east and west edges beside their partitions.
 
-The chip's clock must reach ``clk`` at the south edge. The port's tree runs
-from there up the spine and is balanced inside the port. Both resets are
-asynchronous and synchronized inside the port. Each must be held low for at
-least 40 ns.
+The chip's clock must reach ``clk`` and ``ring_clk`` at the south edge. The
+port's tree runs from there up the spine and is balanced inside the port, so
+the chip sees one insertion delay per clock and corner. The table gives the
+mean arrival at the registers from the port's clock pin, midway between early
+and late, at the top and at the partitions' clock pins, and the partition's
+own mean arrival from its clock pin. The figures come from the routed layouts
+through ``make handoff-sdc`` and ``make handoff-tables``.
 
-In ``shift`` mode the tester holds ``scan_en`` and ``test_mode`` at 1 and
-drives 100 MHz on both clocks. The port has ``40 + 16 x 8 = 168`` chains of
-at most about 400 flops, each within one clock domain. Chain 39, and chain
-``40 + 16m + 15`` of member ``m``, shift on ``ring_clk``, and the rest on
-``clk``.
+.. include:: handoff/clock_arrival.rst
+
+The port's output delays in the hand-off SDC already contain these arrivals,
+so a chip flow that times the port by its netlist should not add them again.
+
+Resets
+======
+
+Both resets are asynchronous and synchronized inside the port, and each must
+be held low for at least 40 ns. The logic behind the core ports leaves reset
+on the fifth rising ``clk`` edge after the edge at which the synchronizer's
+first flop captures ``rst_n`` high, and the first flit can be accepted on the
+sixth. The ring leaves reset on the fifth rising ``ring_clk`` edge after the
+capture of ``ring_rst_n``, and a frame may enter ``ring_in`` in the next
+cycle. What each port shows during and after a reset is given in the
+interface document (Temagami-LAG interface, Resets at the ports).
+
+Port timing
+===========
+
+The port budgets at the die pins are given in the interface document
+(Temagami-LAG interface, Top-level ports). The MAC must keep the ready rule of
+the MAC interface, with its ready latency of two cycles (Temagami-LAG
+interface, MAC interface). The MAC therefore accepts up to two beats after it
+lowers ``mac_ready``.
+
+Each partition is timed against budgets at its own boundary, which count from
+the mean clock arrival at its registers. The share of each period left to the
+top and to the partition, read from the partition's hand-off SDC, is:
+
+.. include:: handoff/budgets.rst
+
+The hold budget of -6 ps keeps 6 ps of hold margin for flat timing across the
+levels. On the MAC edge the top's 450 ps count from its die pins, and the top
+spends about 25 ps between those and the partition's edge in its port buffer
+and the strip's wire, so the partition sees 475 ps outside.
+
+The routed slack on each side of the boundary is the worst of the partition's
+own timing against its budgets (inside) and of the top's timing with the
+partition by its Liberty, over all eight copies (top). The top times its scan
+ports in ``shift`` mode only, so the top's scan figures are from that mode.
+
+.. include:: handoff/boundary_slack.rst
+
+Configuration ring
+==================
+
+The ring is threaded in the order hub, members 0, 2, 4, 6, then 1, 3, 5, 7,
+and returns to ``ring_out`` at the south pins. Each node adds one
+``ring_clk`` register, and the ring's nodes and frames are given in the
+interface document (Temagami-LAG interface, Configuration ring).
+
+Scan
+====
+
+Full scan covers every flop except the synchronizer stages. The chains are
+stitched by location after placement, each within one clock domain. Chain 39 of the top and chain ``40 + 16m + 15`` of member ``m`` shift
+on ``ring_clk``, and the rest on ``clk``. The lengths below are taken from the
+partition's chain file and the top's stitch report by
+``make handoff-tables``.
+
+.. include:: handoff/scan_chains.rst
+
+To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and drives both
+clocks at 100 MHz, and a load takes as many cycles as the longest chain has
+flops. The ``shift`` hand-off SDC gives
+the scan ports 2 ns of each 10 ns period outside the port, for the tester's
+own paths.
 
 Far-end contract
 ================

@@ -38,7 +38,63 @@ TOP_CORNER_LIBS = $(foreach vt,$(TOP_VTS),\
 	$(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
 	$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 
-handoff: $(MEMBER_VIEWS) $(TOP_VIEWS)
+# hand-off SDC of each level, mode and corner, with the port delays resolved
+# to numbers, each read back against the source constraints
+HANDOFF_TIMING = $(BUILD)/handoff_timing
+HANDOFF_THREADS = 4
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_TOLERANCE = 0.5
+HANDOFF_RUNS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_READBACKS = $(foreach level,lag_member lag_tx,$(foreach run,$(HANDOFF_RUNS),$(HANDOFF_TIMING)/$(level)/$(run).readback.csv))
+.SECONDARY: $(HANDOFF_READBACKS:.readback.csv=.sdc)
+
+HANDOFF_LEFS_lag_member = $(ASAP7_CELL_LEFS) $(ASAP7_SRAM_LEFS)
+HANDOFF_LEFS_lag_tx = $(TOP_CELL_LEFS) $(MEMBER_LEF)
+HANDOFF_LIBS_lag_member = $(call ASAP7_CORNER_LIBS,$(TOP_CORNER_$(1))) $(ASAP7_SRAM_LIBS)
+HANDOFF_LIBS_lag_tx = $(call TOP_CORNER_LIBS,$(TOP_CORNER_$(1))) $(BUILD)/lag_member/lag_member_$(1).lib
+HANDOFF_SESSION = flow/handoff/session.tcl
+
+# level, then mode_corner
+handoff_mode = $(word 1,$(subst _, ,$(2)))
+handoff_corner = $(word 2,$(subst _, ,$(2)))
+handoff_env = SIGNOFF_MODE=$(handoff_mode) HANDOFF_CORNER=$(TOP_CORNER_$(handoff_corner)) \
+	HANDOFF_LEVEL=$(1) HANDOFF_THREADS=$(HANDOFF_THREADS) TECH_LEF=$(ASAP7_TECH_LEF) \
+	HANDOFF_LEFS='$(HANDOFF_LEFS_$(1))' HANDOFF_LIBS='$(call HANDOFF_LIBS_$(1),$(handoff_corner))' \
+	HANDOFF_NETLIST=$(BUILD)/$(1)/6_final.v HANDOFF_SPEF=$(BUILD)/$(1)/6_final.spef
+
+$(HANDOFF_TIMING)/lag_member/%.sdc: $(MEMBER_VIEWS) constraints/lag_member.sdc flow/handoff/sdc.tcl $(HANDOFF_SESSION)
+	@mkdir -p $(@D)
+	$(call handoff_env,lag_member,$*) HANDOFF_SOURCE_SDC=constraints/lag_member.sdc \
+	HANDOFF_SDC=$@ HANDOFF_SLACKS=$(@:.sdc=.source.csv) \
+	$(PLACE_AND_ROUTE) flow/handoff/sdc.tcl > $(@:.sdc=.log) 2>&1
+
+$(HANDOFF_TIMING)/lag_tx/%.sdc: $(TOP_VIEWS) $(MEMBER_VIEWS) constraints/lag_tx.sdc flow/handoff/sdc.tcl $(HANDOFF_SESSION)
+	@mkdir -p $(@D)
+	$(call handoff_env,lag_tx,$*) HANDOFF_SOURCE_SDC=constraints/lag_tx.sdc \
+	HANDOFF_SDC=$@ HANDOFF_SLACKS=$(@:.sdc=.source.csv) \
+	$(PLACE_AND_ROUTE) flow/handoff/sdc.tcl > $(@:.sdc=.log) 2>&1
+
+# the written SDC alone, in a session of its own
+$(HANDOFF_TIMING)/%.readback.csv: $(HANDOFF_TIMING)/%.sdc flow/handoff/readback.tcl $(HANDOFF_SESSION)
+	$(call handoff_env,$(patsubst %/,%,$(dir $*)),$(notdir $*)) HANDOFF_SDC=$< HANDOFF_SLACKS=$@.new \
+	$(PLACE_AND_ROUTE) flow/handoff/readback.tcl > $(HANDOFF_TIMING)/$*.readback.log 2>&1
+	mv $@.new $@
+
+.PHONY: handoff-sdc handoff-tables
+handoff-sdc: $(HANDOFF_READBACKS)
+	$(PYTHON) scripts/handoff/readback.py --timing $(HANDOFF_TIMING) --runs $(HANDOFF_RUNS) \
+	  --tolerance $(HANDOFF_TOLERANCE) --out $(HANDOFF_TIMING)/readback.rst
+
+# tables that the integration notes include; the top times its scan ports in
+# shift mode only
+HANDOFF_TABLE_RUNS = $(foreach level,lag_member lag_tx,$(foreach run,$(HANDOFF_RUNS),$(HANDOFF_TIMING)/$(level)/$(run).sdc))
+HANDOFF_TOP_LOG ?= $(BUILD)/lag_tx/3_place.log
+handoff-tables: $(HANDOFF_TABLE_RUNS)
+	$(PYTHON) scripts/handoff/tables.py --timing $(HANDOFF_TIMING) --corners $(HANDOFF_CORNERS) \
+	  --member-chains $(BUILD)/lag_member/scan_chains.txt --top-log $(HANDOFF_TOP_LOG) --out doc/handoff
+
+handoff: $(MEMBER_VIEWS) $(TOP_VIEWS) handoff-sdc
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/lag_member $(HANDOFF_DIR)/lag_tx
 	for level in lag_member lag_tx; do \
@@ -46,24 +102,35 @@ handoff: $(MEMBER_VIEWS) $(TOP_VIEWS)
 	  cp $(BUILD)/$$level/6_final.v $(HANDOFF_DIR)/$$level/$$level.v; \
 	  cp $(BUILD)/$$level/6_final.spef $(HANDOFF_DIR)/$$level/$$level.spef; \
 	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$$level\_*.lib $(HANDOFF_DIR)/$$level/; \
-	  cp constraints/$$level.sdc $(HANDOFF_DIR)/$$level/$$level.sdc; \
+	  for run in $(HANDOFF_RUNS); do \
+	    cp $(HANDOFF_TIMING)/$$level/$$run.sdc $(HANDOFF_DIR)/$$level/$$level\_$$run.sdc; \
+	  done; \
 	done
+	cp $(HANDOFF_TIMING)/readback.rst $(HANDOFF_DIR)/
 	cd $(HANDOFF_DIR) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
 	git rev-parse HEAD >> $(HANDOFF_DIR)/MANIFEST
 
 # every level from its sources to GDS, then the sign-off command at each level
-# and the project's own checks; every step runs, and any failure fails the target
+# and the project's own checks; every step runs, and any failure fails the
+# target. The partition's sign-off runs beside the top's flow, and the
+# checks that need no sign-off report run beside the top's sign-off.
 signoff:
 	@failed=0; \
 	run() { echo "== $$*"; "$$@" || { echo "FAILED: $$*"; failed=1; }; }; \
 	run $(MAKE) member-abstract member-final; \
+	signoff run signoff/lag_member.toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/signoff_lag_member.log 2>&1 & member=$$!; \
 	run $(MAKE) top-final top-views; \
-	run signoff run signoff/lag_member.toml -j $(SIGNOFF_JOBS) --record; \
-	run signoff run signoff/lag_tx.toml -j $(SIGNOFF_JOBS) --record; \
+	echo "== signoff run signoff/lag_member.toml"; \
+	wait $$member || { echo "FAILED: signoff run signoff/lag_member.toml"; failed=1; }; \
+	cat $(BUILD)/signoff_lag_member.log; \
+	signoff run signoff/lag_tx.toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/signoff_lag_tx.log 2>&1 & top=$$!; \
 	run $(MAKE) scan-shift; \
 	run $(MAKE) equivalence; \
 	run $(MAKE) flat-timing; \
 	run $(MAKE) bench; \
+	echo "== signoff run signoff/lag_tx.toml"; \
+	wait $$top || { echo "FAILED: signoff run signoff/lag_tx.toml"; failed=1; }; \
+	cat $(BUILD)/signoff_lag_tx.log; \
 	run $(MAKE) check-targets; \
 	run $(MAKE) handoff; \
 	exit $$failed
