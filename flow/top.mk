@@ -100,14 +100,14 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.inputs
 	$(TOP_ENV) $(TOP_PLACE_AND_ROUTE) $(TOP_SCRIPTS)/shift_hold.tcl > $(TOP_BUILD)/4_cts_shift.log 2>&1 || { rm -f $@; exit 1; }
 
 $(TOP_BUILD)/5_route.inputs: $(TOP_BUILD)/4_cts.odb top-inputs
-	$(call top_stamp,$< $(TOP_SDC) $(TOP_PARTITION_VIEWS) $(TOP_STAGE_TCL) $(wildcard $(PNR_HOOKS)/top_global_route.tcl $(PNR_HOOKS)/top_detailed_route.tcl) $(TOP_SCRIPTS)/route.tcl,$(TOP_STAGE_LIBS))
+	$(call top_stamp,$< $(TOP_SDC) $(TOP_PARTITION_VIEWS) $(TOP_STAGE_TCL) $(wildcard $(PNR_HOOKS)/top_global_route.tcl $(PNR_HOOKS)/top_detailed_route.tcl) $(TOP_SCRIPTS)/route.tcl $(TOP_SCRIPTS)/reroute.tcl,$(TOP_STAGE_LIBS))
 
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_route.inputs
 	$(TOP_ENV) $(TOP_PLACE_AND_ROUTE) $(TOP_SCRIPTS)/route.tcl > $(TOP_BUILD)/5_route.log 2>&1
 
 # balance of the clock groups on the routed wires
 $(TOP_BUILD)/5_clock.inputs: $(TOP_BUILD)/5_route.odb top-inputs
-	$(call top_stamp,$< $(TOP_SDC) $(TOP_PARTITION_VIEWS) $(TOP_STAGE_TCL) $(wildcard $(PNR_HOOKS)/top_detailed_route.tcl) $(TOP_CLOCK_TCL) $(TOP_SCRIPTS)/eco_clock.tcl,$(TOP_STAGE_LIBS))
+	$(call top_stamp,$< $(TOP_SDC) $(TOP_PARTITION_VIEWS) $(TOP_STAGE_TCL) $(wildcard $(PNR_HOOKS)/top_detailed_route.tcl) $(TOP_CLOCK_TCL) $(TOP_SCRIPTS)/eco_clock.tcl $(TOP_SCRIPTS)/reroute.tcl,$(TOP_STAGE_LIBS))
 
 $(TOP_BUILD)/5_clock.odb: $(TOP_BUILD)/5_clock.inputs
 	$(TOP_ENV) $(TOP_PLACE_AND_ROUTE) $(TOP_SCRIPTS)/eco_clock.tcl > $(TOP_BUILD)/5_clock.log 2>&1

@@ -2,6 +2,13 @@ source flow/top/corners.tcl
 read_stage 5_route
 source flow/top/geometry.tcl
 source flow/top/clock_groups.tcl
+source flow/top/reroute.tcl
+
+# the router's check of the routes as they stand, since extraction stops on
+# a short; any net in a violation is routed again first
+detailed_route -output_drc $::env(TOP_BUILD)/5_clock_start.drc.rpt \
+  -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+route_violations_again $::env(TOP_BUILD)/5_clock_start.drc.rpt
 
 # group balance on the routed wires
 # The tree stage balances every group to the latest one on estimated wires.
@@ -115,6 +122,7 @@ if {[llength $new_buffers]} {
 global_route -end_incremental
 detailed_route -output_drc $::env(TOP_BUILD)/5_clock.drc.rpt \
   -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+route_violations_again $::env(TOP_BUILD)/5_clock.drc.rpt
 
 # hold and setup after the move, on extracted wires
 run_hook detailed_route

@@ -32,4 +32,7 @@ for {set member 0} {$member < $members} {incr member} {
   set_io_pin_constraint -pin_names $names -region $side:[format %.3f $bottom]-[format %.3f $top]
 }
 
-place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 1 -min_distance_in_tracks
+# Pins stand at least two tracks apart. At one track every M3 track at the
+# south edge held a pin, and the router left shorts between neighbouring
+# scan pins wherever another wire had to pass on M3 beside them.
+place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks

@@ -45,6 +45,8 @@ check_placement -verbose
 # detailed route
 detailed_route -output_drc $::env(TOP_BUILD)/5_route.drc.rpt \
   -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+source flow/top/reroute.tcl
+route_violations_again $::env(TOP_BUILD)/5_route.drc.rpt
 run_hook detailed_route
 set stage 5_route
 source flow/top/figures.tcl
