@@ -93,7 +93,7 @@ proc group_name {head sinks} {
   if {[[$inst getMaster] getName] eq "lag_member"} {
     return "partition [$inst getName]"
   }
-  while {[string match clk_delay* [[$head getInst] getName]]} {
+  while {[regexp {^clk_(delay|balance)} [[$head getInst] getName]]} {
     foreach next [[[[$head getInst] findITerm Y] getNet] getITerms] {
       if {[$next isInputSignal]} {
         set head $next
