@@ -267,14 +267,17 @@ if {$mode eq "func"} {
   }
 }
 
-# clock arrival at every register, macros and clock gates aside
+# clock arrival at every register, macros and clock gates aside. The SRAM
+# views carry no macro flag in this session, so the SRAMs are left out by
+# their cell names.
 if {$mode eq "func"} {
   set arrivals [open $out/clock_arrival.txt w]
   puts $arrivals "# clocks $::env(FLAT_CLOCKS)"
   puts $arrivals "# register clock pin, early and late arrival of the rising clk edge in ps"
   foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro] || [string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} {
+    set cell_name [get_property [get_lib_cells -of_objects $cell] name]
+    if {[get_property $cell is_macro] || [string match ICG* $cell_name] || [string match fakeram* $cell_name]} {
       continue
     }
     with_output_to_variable text [list report_arrival -digits 2 $pin]
