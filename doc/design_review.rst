@@ -407,3 +407,124 @@ was written, and again after the changes to the plan above.
        cycle.
      - ``test=core_reset``, message model (``messages_release_seen_down``
        refutes the earlier release)
+
+Closure review
+==============
+
+After the first whole sign-off run of the top, the landed design was read
+again against the specification and the sign-off reports, and the cases
+below were found. Two of them change the architecture, the narrower
+partition outline (C1) and the boundary register on ``mac_ready`` (C2), so a
+reviewer with no part in them was given the specification and both changes
+and tried to break them before the layouts were rebuilt. Its findings are
+R1 to R4. It found no fault in the RTL's behaviour under the new ready rule,
+in the throughput (one write in four cycles per member leaves the drain's two
+spare cycles unchanged), in the macros' pin channels of the narrower outline
+(6.608, 6.608 and 5.44 um) or in the top's grids, and it predicted 61.8% for
+the routed partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The routed partition filled 58.9% of its 299-site outline against
+       the specification's 62%, and the targets check read 62% only as a
+       ceiling.
+     - serious
+     - The outline is 285 sites (123.12 um) wide at 15 rows, 61.9% routed,
+       and the top's die 354.24 um wide. The targets check holds the
+       partition to 62% within one point.
+     - ``make check-targets``, seen to fail on the 58.9% partition;
+       ``member_outline_285``, ``signoff_lag_member_04``
+   * - C2
+     - ``mac_ready`` entered the drain's beat clock gate without a boundary
+       register. The top's whole run read -68.6 ps of setup at SS on it,
+       and flat timing -46.1 ps of setup and -2.0 ps of hold.
+     - serious
+     - The drain registers ``mac_ready``, so the MAC sees a ready latency of
+       two cycles, and at most two beats leave after it falls.
+     - ``test=ready_drop``, ``test=ready_toggle``, ``test=ready_reset``,
+       each seen to fail on the unregistered drain; ``function_mac_ready``
+   * - C3
+     - The routed trunk reached the taps of rows 0 and 1 about 55 ps after
+       those of rows 2 and 3 at SS, because the router took that branch
+       through the hub on M3 and M5 at the least width. Skew across levels
+       was 153 ps at SS.
+     - serious
+     - The trunk nets are held to M7 and no longer than their pins' span,
+       with the two branches at one length. A new stage balances every
+       clock group on the extracted wires of the routed top, because the
+       branch over the hub still arrives about 27 ps late there.
+     - ``top_clock_trunk``, flat timing and the targets check (skew across
+       levels at most 90 ps)
+   * - C4
+     - 14 ingress inputs missed setup into the hub's skid registers by up
+       to 29.8 ps, with the skid registers placed beside the hub along rows
+       1 and 2.
+     - serious
+     - A placement band for the skid registers beside the pins was tried
+       and taken out again: their inputs then needed about 55 ps of hold
+       delay, and the hold buffers overflowed the global route. The skid
+       registers stay beside the hub, and the port paths are closed by the
+       balanced trunk (C3) and the flow's own port timing (C5).
+     - ``top_ingress_band``, the top's whole sign-off run
+   * - C5
+     - The flow read -37.1 ps of setup at the ports where sign-off read
+       -68.6 ps, and -17.1 ps of hold that sign-off read as met, because
+       the flow timed both corners in one session.
+     - serious
+     - The final stage times each mode and corner in a session of its own,
+       as sign-off does, and its port figures come from those sessions.
+     - ``top_port_figures``
+   * - C6
+     - 680 V6 spacing markers lay in the spine's M5 to M8 supply via
+       stacks, whose connection had no cut pitch.
+     - serious
+     - The connection places its cuts at 78 nm.
+     - ``signoff run --only drc`` on the top, ``top_drc_v6``
+   * - C7
+     - The incremental global route after the setup repair ended with an
+       overflow of 49 beside row 1. The repair sized every cell together,
+       and the cells that grew crowded the spine.
+     - minor
+     - The repair changes only the cells of failing paths, and the south
+       pins stand two tracks apart.
+     - ``top_route_overflow``
+   * - C8
+     - Four credit-pool paths (-4.5 ps) and two partition write inputs
+       (-5.2 ps) ran between the two branches of the trunk.
+     - minor
+     - Closed with the trunk balance (C3).
+     - the top's whole sign-off run
+   * - R1
+     - The testbench's MAC model still sent a beat in the cycle after
+       ``mac_ready`` fell, so the bench did not follow the new ready rule.
+     - serious
+     - The MAC model takes every beat presented and fails a beat sent two
+       cycles after ``mac_ready`` was low.
+     - ``test=ready_drop``, ``test=ready_toggle``, ``test=ready_reset``
+   * - R2
+     - The bump script still derived the die width from the 299-site
+       outline.
+     - minor
+     - The bump grid is derived from the 354.24 um die (9 by 14 pads).
+     - IR drop of the top's whole sign-off run
+   * - R3
+     - The specification, the README and the run records still gave the
+       old outline and utilization.
+     - minor
+     - Brought to the new outline.
+     - this review
+   * - R4
+     - The interface document did not say what happens to the beats in
+       flight when a link goes down under the new ready rule.
+     - minor
+     - The beats of the first two cycles of a link down are dropped by the
+       MAC, and a flit whose last beat is among them is sprayed again.
+     - ``test=link_down``

@@ -1048,4 +1048,4 @@ Partition above), and are fixed again at the figures below.
      - 61.9%, routed
    * - ``lag_tx``
      - 354.24 x 552.96, core equal to the die
-     - 72.5%, routed, with the eight partitions as macros
+     - 71.5%, routed, with the eight partitions as macros

@@ -3,13 +3,23 @@ rtl_freeze: RTL freeze and the frozen outlines
 
 The RTL was frozen at the commit tagged ``rtl-freeze``. No run of this pass
 called for an RTL change, so the RTL files are those of commit ``2216bf4``.
-The outlines were fixed with it.
+The outlines were fixed with it. They were reopened once later, together
+with the boundary register on ``mac_ready`` (commit ``34e5289``): the
+partition was narrowed to 285 sites so that its routed utilization comes to
+62%, and the top's die follows from it (``member_outline_285``).
 
 =============  ===================================  ============================
 Level          Die and core (um)                    Utilization, routed
 =============  ===================================  ============================
 lag_member     129.168 x 129.60 (15 rows)           58.9% (``member_final_15rows``)
 lag_tx         366.336 x 552.96                     72.5% (``top_route_15rows``)
+=============  ===================================  ============================
+
+=============  ===================================  ============================
+Level          Outline as reopened (um)             Utilization, routed
+=============  ===================================  ============================
+lag_member     123.12 x 129.60 (285 sites, 15 rows) 61.9% (``signoff_lag_member_04``)
+lag_tx         354.24 x 552.96                      71.5% (flow of ``3bbdb09``)
 =============  ===================================  ============================
 
 The partition's utilization counts its cells, taps and the ten SRAMs over the
@@ -20,11 +30,10 @@ without fill or decap cells.
 
 Known at freeze, and left for changes with a reason from a report:
 
-* ``mac_ready`` is the one partition input without a boundary register. It
-  enables the drain's beat register in the same cycle, against the
-  specification's rule that every partition port is registered. The top's
-  setup misses at SS are all on this input (``top_route_15rows``,
-  ``flat_final_03``).
+* ``mac_ready`` was the one partition input without a boundary register. It
+  enabled the drain's beat register in the same cycle, against the
+  specification's rule that every partition port is registered. It is
+  registered since commit ``34e5289`` (``function_mac_ready``).
 * Mutant survivors of the lag_tx and lag_member RTL are listed in
   ``runs/function_02.rst``. Mutant lag_tx 13 removes a reset that no port can
   observe.

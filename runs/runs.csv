@@ -46,3 +46,12 @@ ci_21ec637,both,route,,,,,,,
 signoff_lag_tx_03,lag_tx,signoff,-68.6,-665.5,7.2,,680,12675.7,89307
 signoff_lag_member_03,lag_member,signoff,27.1,,7.2,,0,3094.1,19506
 signoff_lag_tx_03_levels,lag_tx,signoff,,,,,,,
+member_outline_285,lag_member,final,17.1,0.0,8.2,,0,3213.3,19469
+function_mac_ready,lag_member,bench,,,,,,,
+signoff_lag_member_04,lag_member,signoff,26.0,0.0,8.4,,0,3115.1,13921
+top_ingress_band,lag_tx,global_route,,,,4436,,,
+top_route_overflow,lag_tx,global_route,11.6,0.0,,1,,,76510
+top_clock_trunk,lag_tx,final,2.0,0.0,5.5,,0,12021.2,87892
+top_port_figures,lag_tx,signoff,0.9,0.0,6.4,,,12021.2,87892
+flat_final_05,both,flat,2.0,0.0,0.7,,,,
+function_03,both,bench,,,,,,,

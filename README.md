@@ -10,85 +10,88 @@ partition `lag_member`, each with nine 256x64 and one 256x32 SRAM macro.
 
 ![Routed top level](doc/images/lag_tx_routed.png)
 
-The routed top level (run `signoff_lag_tx_03`): four pairs of partitions on
+The routed top level (flow of commit `3bbdb09`): four pairs of partitions on
 the spine, west copies mirrored, with the hub and corridor routed between
 them.
 
 ## Targets and results
 
-Layout figures come from the flows of commit `e4c415f` (partition) and
-`5127a36` (top), the whole sign-off runs of both levels
-(`runs/signoff_lag_member_02.rst`, `runs/signoff_lag_tx_03.rst`), flat
-timing across both levels (`runs/flat_final_04.rst`) and the testbench runs
-of `runs/function_02.rst`. Every SRAM path rests on the kit's typical-only
-SRAM model with a 10% derate, so those figures are estimates.
+Layout figures come from the flows of commit `3bbdb09`, which built both
+levels: the partition's whole sign-off run `runs/signoff_lag_member_04.rst`,
+the top's sign-off checks of slack and electrical limits on the same layout
+(`--only`, recorded in `runs/top_port_figures.rst`), flat timing across both
+levels (`runs/flat_final_05.rst`) and the testbench runs of
+`runs/function_03.rst`. Every SRAM path rests on the kit's typical-only SRAM
+model with a 10% derate, so those figures are estimates.
 
 | Target (the specification's) | Partition `lag_member` | Top `lag_tx` and flat | Run |
 |---|---|---|---|
-| 900 ps at SS with 5% OCV, 27 ps setup uncertainty | +27.1 ps, signed off | -68.6 ps top (28 port paths), -46.1 ps flat | `signoff_lag_member_02`, `signoff_lag_tx_03`, `flat_final_04` |
-| Hold at FF, 8 ps uncertainty, both modes | +7.2 ps, signed off | met at the top in both modes; flat -2.0 ps on 6 `mac_ready` paths | as above |
+| 900 ps at SS with 5% OCV, 27 ps setup uncertainty | +26.0 ps, signed off | +0.9 ps top (sign-off's slack check), +2.0 ps flat | `signoff_lag_member_04`, `top_port_figures`, `flat_final_05` |
+| Hold at FF, 8 ps uncertainty, both modes | +8.4 ps, signed off | +6.4 ps top, +0.7 ps flat | as above |
+| Port budgets (ingress 360 ps, MAC 450 ps, ring 4 ns) | met | worst port path +39.3 ps setup at SS, +8.1 ps hold at FF | `top_port_figures` |
 | Throughput at least 1022 bits per cycle | 1024.00 | | bench `test=workload` |
 | Re-spray read latency at most 10 cycles, equal for every member | 7 on every member, spread 0 | | bench `test=link_down` |
 | Credit return latency at most 7 cycles | 5 | | bench `test=registers` |
-| Partition utilization 62%, routed | 58.9% (15 rows, the shortest that keeps the long side on the spine) | | `signoff_lag_member_02` |
+| Partition utilization 62%, routed | 61.9% (123.12 x 129.60 um) | | `make check-targets`, `signoff_lag_member_04` |
+| Die area goals (15,650 to 16,150 um2; at most 202,570 um2) | 15,956 um2 | 195,881 um2 (354.24 x 552.96 um) | `signoff_lag_member_04`, flow |
 | Channels at most 10 um | | 8.64 um | `make check-targets` |
-| Partition M1-M6, top M1-M7, one M6 track in three reserved | held, 0 router violations | held, 0 router violations; the global route's repair step leaves an overflow of 49 | `signoff_lag_tx_03` |
-| SLVT at most 32% of cells | 5.5% | 18.4% | `make check-targets` |
-| Static IR drop, 3% per rail (1.0% partition, 2.0% top) | 0.86% VDD, 0.84% VSS | 1.23% VDD, 1.31% VSS; sums 2.09% and 2.15% | `signoff_lag_member_02`, `signoff_lag_tx_03` |
-| Clock skew across levels (own bound, 90 ps) | | 153.0 ps at SS, 110.2 ps at FF | `flat_final_04` |
-| Mutants, 26 of 30 and 14 of 20 | 28 and 20 | 29 and 17 | `signoff_lag_member_02`, `signoff_lag_tx_03` |
-| Coverage, 90% of lines and branches | 99.6% and 99.0% | 99.6% and 98.8% | as above |
-| Planned size, 33,000 cells per partition and 38,000 in the spine | 14,205 at synthesis | 52,321 at synthesis | `runs/signoff.csv` |
+| Partition M1-M6, top M1-M7, one M6 track in three reserved | held, 0 router violations | held, 0 router violations; one gcell edge over its free tracks after global route | `signoff_lag_member_04`, `top_route_overflow` |
+| SLVT at most 32% of cells | 2.1% | 11.5% | `make check-targets` |
+| Static IR drop, 3% per rail (1.0% partition, 2.0% top) | 0.86% VDD, 0.85% VSS | judged by the top's whole run | `signoff_lag_member_04` |
+| Clock skew across levels (own bound, 90 ps) | | 54.8 ps at SS, 39.9 ps at FF | `flat_final_05` |
+| Mutants, 85% of all and 70% of control | 29 of 30, 20 of 20 | 29 of 30, 18 of 20 | `signoff_lag_member_04`, `function_03` |
+| Coverage, 90% of lines and branches | 99.6% and 99.0% | 99.6% and 98.8% | `signoff_lag_member_04`, `function_03` |
+| Planned size, 33,000 cells per partition and 38,000 in the spine | 13,937 at synthesis | | `runs/signoff.csv` |
 
 ## State
 
 The partition is signed off: its whole `signoff run` gives SIGNOFF PASS at
-the targets above (`runs/signoff_lag_member_02.rst`). The top is not signed
-off. Its whole run (`runs/signoff_lag_tx_03.rst`) ran to the end in both
-modes and at every corner. Setup at SS misses by -68.6 ps on 28 port paths,
-and DRC finds 680 V6 spacing markers in the spine's supply via stacks. Hold
-is met in both modes, the static IR drop is within the top's share, and the
-timing audit behind the sdc, exceptions, constrained and clocks checks
-passes. Every miss stands in `signoff/pending` with its figure, and the main
-causes are these.
+the targets above (`runs/signoff_lag_member_04.rst`), on the outline of
+123.12 x 129.60 um with `mac_ready` registered at its boundary. The top is
+not signed off yet. On the layout of commit `3bbdb09` the sign-off command's
+slack and electrical checks pass (setup +0.9 ps at SS, hold +6.4 ps at FF),
+flat timing passes in both modes at SS and FF, and the skew across levels
+is within its bound. The top's whole run on that layout, which also judges
+DRC, IR drop and LVS, has not finished; its record will be
+`runs/release_1_0.rst`.
 
-* Setup at SS fails on 28 port paths: the eight `mac_ready` inputs, 14
-  ingress data inputs into the hub's skid registers, and a few paths between
-  the hub and the partitions. `mac_ready` is the one partition input without
-  a boundary register (it enables the drain's clock gate), and the router
-  keeps the clock trunk at its least width and takes the branch toward rows
-  0 and 1 through the hub, which clocks those rows about 55 ps after rows 2
-  and 3. A balance of the trunk by buffers closed that gap but cost setup on
-  `mac_ready` (`runs/top_eco_clock_01.rst`), so it waits for a boundary
-  register on `mac_ready`.
-* Flat timing across both levels misses setup on the same paths and hold at
-  FF by 2.0 ps on `mac_ready`, and the clock skew across levels is over its
-  bound, from the same unequal branches.
-* The top's M5 to M8 supply via stacks in the spine have no cut pitch of
-  their own, so their V6 cuts stand closer than the deck's 45 nm.
-* The global route's incremental step after the setup repair leaves an
-  overflow of 49 in the spine, which the detailed route then clears.
+Open items stand in `signoff/pending` with their figures:
 
-This pass fixed the top's static IR drop (from 20.7% to 1.23%,
-`runs/top_ir_grid.rst`), the scan inputs' shift-mode hold on the routed top
-(an ECO stage, `runs/top_eco_shift_01.rst`), and the slew misses.
+* One gcell edge beside the hub holds one wire more than its free tracks
+  after the global route, which the detailed route clears
+  (`runs/top_route_overflow.rst`).
+
+Closed in this pass, each with its run record: the partition's utilization
+(`member_outline_285`), the boundary register on `mac_ready`
+(`function_mac_ready`), the clock trunk and the balance of the clock groups
+on routed wires (`top_clock_trunk`), the ingress port paths
+(`top_ingress_band`), the flow's port figures at each corner in its own
+session (`top_port_figures`) and most of the global route's overflow
+(`top_route_overflow`). The V6 spacing of the spine's supply vias has a cut
+pitch now, and its DRC is judged by the top's whole run.
 
 RTL freeze is declared at tag `rtl-freeze` (see below). Both levels have GDS,
-LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC, built by `make handoff`.
-`signoff` is the project's sign-off command and a tool that the project needs;
-only its SIGNOFF PASS counts as signed off. The tools that run each step, and
-their versions, are listed in `tools/README.rst`.
+LEF, Liberty at SS, TT and FF, netlists, SPEF and an SDC per mode and
+corner with the port delays resolved, built by `make handoff`
+(`doc/integration.rst`). `signoff` is the project's sign-off command and a
+tool that the project needs; only its SIGNOFF PASS counts as signed off. The
+tools that run each step, and their versions, are listed in
+`tools/README.rst`.
 
 ### RTL freeze
 
 The RTL was frozen at the commit tagged `rtl-freeze`, with the RTL files of
 `2216bf4`. From then on an RTL change needs a reason from a report, a review
-or a failing test. The outlines are fixed with it.
+or a failing test. One has been made since: `mac_ready` is registered at the
+partition boundary (commit `34e5289`), with the top's setup miss on it as the
+reason. The outlines were reopened once, with that change, to bring the
+routed partition to 62% (`runs/member_outline_285.rst`), and are fixed again
+at these figures.
 
 | Level | Die and core (um) | Utilization |
 |---|---|---|
-| `lag_member` | 129.168 x 129.60, core equal to the die | 58.9% routed |
-| `lag_tx` | 366.336 x 552.96, core equal to the die | 72.6% routed, partitions as macros (`signoff_lag_tx_03`) |
+| `lag_member` | 123.12 x 129.60, core equal to the die | 61.9% routed |
+| `lag_tx` | 354.24 x 552.96, core equal to the die | 71.5% routed, partitions as macros (flow of `3bbdb09`) |
 
 ## Documents
 
