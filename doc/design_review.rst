@@ -487,7 +487,7 @@ the routed partition.
        stacks, whose connection had no cut pitch.
      - serious
      - The connection places its cuts at 78 nm.
-     - ``signoff run --only drc`` on the top, ``top_drc_v6``
+     - ``signoff run --only drc`` on the top (no V6 marker), ``top_drc_v6``
    * - C7
      - The incremental global route after the setup repair ended with an
        overflow of 49 beside row 1. The repair sized every cell together,

@@ -25,7 +25,9 @@ an output folder of their own:
            fail pending/setup/func/SS: nothing fails under the pending row lag_tx:slack:setup/func/SS: remove the row
 
 The one failing item is the row for the old miss, read when the run
-started. Every slack item passed, and the row is removed.
+started. Every slack item passed, and the row is removed. The clocks check
+of the same run was still in the timing audit after 50 minutes and was
+stopped, to leave memory to the top's whole run, which judges it.
 
 =====================================  ==============  ==============
 Figure, flow of commit 3bbdb09         flow            sign-off

@@ -67,8 +67,8 @@ Closed in this pass, each with its run record: the partition's utilization
 on routed wires (`top_clock_trunk`), the ingress port paths
 (`top_ingress_band`), the flow's port figures at each corner in its own
 session (`top_port_figures`) and most of the global route's overflow
-(`top_route_overflow`). The V6 spacing of the spine's supply vias has a cut
-pitch now, and its DRC is judged by the top's whole run.
+(`top_route_overflow`), and the V6 spacing of the spine's supply vias
+(`top_drc_v6`).
 
 RTL freeze is declared at tag `rtl-freeze` (see below). Both levels have GDS,
 LEF, Liberty at SS, TT and FF, netlists, SPEF and an SDC per mode and
