@@ -56,3 +56,4 @@ top_port_figures,lag_tx,signoff,0.9,0.0,6.4,,,12021.2,87892
 flat_final_05,both,flat,2.0,0.0,0.7,,,,
 function_03,both,bench,,,,,,,
 top_drc_v6,lag_tx,signoff,,,,,0,,
+ci_e86d608,both,route,2.0,0.0,5.5,,0,,
