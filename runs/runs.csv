@@ -57,3 +57,4 @@ flat_final_05,both,flat,2.0,0.0,0.7,,,,
 function_03,both,bench,,,,,,,
 top_drc_v6,lag_tx,signoff,,,,,0,,
 ci_e86d608,both,route,2.0,0.0,5.5,,0,,
+release_1_0,both,signoff,0.9,0.0,6.4,,0,12021.2,87892

@@ -22,16 +22,16 @@ lag_tx,bench_cycles,8918
 lag_tx,bench_respray_latency_cycles,7
 lag_tx,bench_respray_latency_spread_cycles,0
 lag_tx,bench_tx_bits_per_cycle,1024
-lag_tx,cell_area_um2,12675.7
-lag_tx,core_area_um2,202569
-lag_tx,die_area_um2,202569
+lag_tx,cell_area_um2,12021.2
+lag_tx,core_area_um2,195881
+lag_tx,die_area_um2,195881
 lag_tx,excepted_endpoints,724
 lag_tx,exceptions,12
-lag_tx,hold_slack_ns,0.007246
+lag_tx,hold_slack_ns,0.006442
 lag_tx,max_delays_ns,0.9
 lag_tx,period_ns,0.9
-lag_tx,power_mw,31.4643
-lag_tx,setup_slack_ns,-0.068643
-lag_tx,synth_cells,52321
+lag_tx,power_mw,540.78
+lag_tx,setup_slack_ns,0.000854
+lag_tx,synth_cells,52231
 lag_tx,timed_endpoints,63824
-lag_tx,wire_length_um,2.12256e+06
+lag_tx,wire_length_um,2.13013e+06

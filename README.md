@@ -10,65 +10,61 @@ partition `lag_member`, each with nine 256x64 and one 256x32 SRAM macro.
 
 ![Routed top level](doc/images/lag_tx_routed.png)
 
-The routed top level (flow of commit `3bbdb09`): four pairs of partitions on
-the spine, west copies mirrored, with the hub and corridor routed between
-them.
+The routed top level (release 1.0, commit `4fd3b40`): four pairs of
+partitions on the spine, west copies mirrored, with the hub and corridor
+routed between them.
 
 ## Targets and results
 
-Layout figures come from the flows of commit `3bbdb09`, which built both
-levels: the partition's whole sign-off run `runs/signoff_lag_member_04.rst`,
-the top's sign-off checks of slack and electrical limits on the same layout
-(`--only`, recorded in `runs/top_port_figures.rst`), flat timing across both
-levels (`runs/flat_final_05.rst`) and the testbench runs of
-`runs/function_03.rst`. Every SRAM path rests on the kit's typical-only SRAM
-model with a 10% derate, so those figures are estimates.
+Every figure below comes from `make signoff` on a clean checkout of the
+release commit `4fd3b40` (tag `v1.0`), which rebuilt both levels and ran the
+sign-off command at each level and the project's own checks
+(`runs/release_1_0.rst`), unless the run column names another. The layouts
+equal those of the flows of commit `3bbdb09`. Every SRAM path rests on the
+kit's typical-only SRAM model with a 10% derate, so those figures are
+estimates.
 
 | Target (the specification's) | Partition `lag_member` | Top `lag_tx` and flat | Run |
 |---|---|---|---|
-| 900 ps at SS with 5% OCV, 27 ps setup uncertainty | +26.0 ps, signed off | +0.9 ps top (sign-off's slack check), +2.0 ps flat | `signoff_lag_member_04`, `top_port_figures`, `flat_final_05` |
-| Hold at FF, 8 ps uncertainty, both modes | +8.4 ps, signed off | +6.4 ps top, +0.7 ps flat | as above |
+| 900 ps at SS with 5% OCV, 27 ps setup uncertainty | +26.0 ps | +0.9 ps top, +2.0 ps flat | `release_1_0` |
+| Hold at FF, 8 ps uncertainty, both modes | +8.4 ps | +6.4 ps top, +0.7 ps flat | `release_1_0` |
 | Port budgets (ingress 360 ps, MAC 450 ps, ring 4 ns) | met | worst port path +39.3 ps setup at SS, +8.1 ps hold at FF | `top_port_figures` |
-| Throughput at least 1022 bits per cycle | 1024.00 | | bench `test=workload` |
-| Re-spray read latency at most 10 cycles, equal for every member | 7 on every member, spread 0 | | bench `test=link_down` |
-| Credit return latency at most 7 cycles | 5 | | bench `test=registers` |
-| Partition utilization 62%, routed | 61.9% (123.12 x 129.60 um) | | `make check-targets`, `signoff_lag_member_04` |
-| Die area goals (15,650 to 16,150 um2; at most 202,570 um2) | 15,956 um2 | 195,881 um2 (354.24 x 552.96 um) | `signoff_lag_member_04`, flow |
-| Channels at most 10 um | | 8.64 um | `make check-targets` |
-| Partition M1-M6, top M1-M7, one M6 track in three reserved | held, 0 router violations | held, 0 router violations; one gcell edge over its free tracks after global route | `signoff_lag_member_04`, `top_route_overflow` |
-| SLVT at most 32% of cells | 2.1% | 11.5% | `make check-targets` |
-| Static IR drop, 3% per rail (1.0% partition, 2.0% top) | 0.86% VDD, 0.85% VSS | judged by the top's whole run | `signoff_lag_member_04` |
-| Clock skew across levels (own bound, 90 ps) | | 54.8 ps at SS, 39.9 ps at FF | `flat_final_05` |
-| Mutants, 85% of all and 70% of control | 29 of 30, 20 of 20 | 29 of 30, 18 of 20 | `signoff_lag_member_04`, `function_03` |
-| Coverage, 90% of lines and branches | 99.6% and 99.0% | 99.6% and 98.8% | `signoff_lag_member_04`, `function_03` |
-| Planned size, 33,000 cells per partition and 38,000 in the spine | 13,937 at synthesis | | `runs/signoff.csv` |
+| Throughput at least 1022 bits per cycle | 1024 | 1024 | `release_1_0` (bench `test=workload`) |
+| Re-spray read latency at most 10 cycles, equal for every member | 7 on every member, spread 0 | | `release_1_0` (bench `test=link_down`) |
+| Credit return latency at most 7 cycles | 5 | | `release_1_0` (bench `test=registers`) |
+| Partition utilization 62%, routed | 61.9% (123.12 x 129.60 um) | | `release_1_0` (`make check-targets`) |
+| Die area goals (15,650 to 16,150 um2; at most 202,570 um2) | 15,956 um2 | 195,880 um2 (354.24 x 552.96 um) | `release_1_0` |
+| Channels at most 10 um | | 8.64 um | `release_1_0` (`make check-targets`) |
+| Partition M1-M6, top M1-M7, one M6 track in three reserved | held, 0 router violations | held, 0 router violations; one gcell edge over its free tracks after global route | `release_1_0`, `top_route_overflow` |
+| SLVT at most 32% of cells | 2.1% | 11.5% | `release_1_0` (`make check-targets`) |
+| Static IR drop, 3% per rail (1.0% partition, 2.0% top) | 0.86% VDD, 0.85% VSS | 1.63% VDD, 1.53% VSS; sums 2.49% and 2.38% | `release_1_0` |
+| Clock skew across levels (own bound, 90 ps) | | 54.8 ps at SS, 39.9 ps at FF | `release_1_0` (`make flat-timing`) |
+| Mutants, 85% of all and 70% of control | 29 of 30, 20 of 20 | 29 of 30, 18 of 20 | `release_1_0` |
+| Coverage, 90% of lines and branches | 99.6% and 99.0% | 99.6% and 98.8% | `release_1_0` |
+| Planned size, 33,000 cells per partition and 38,000 in the spine | 13,937 at synthesis | 52,231 at synthesis | `runs/signoff.csv` |
 
 ## State
 
-The partition is signed off: its whole `signoff run` gives SIGNOFF PASS at
-the targets above (`runs/signoff_lag_member_04.rst`), on the outline of
-123.12 x 129.60 um with `mac_ready` registered at its boundary. The top is
-not signed off yet. On the layout of commit `3bbdb09` the sign-off command's
-slack and electrical checks pass (setup +0.9 ps at SS, hold +6.4 ps at FF),
-flat timing passes in both modes at SS and FF, and the skew across levels
-is within its bound. The top's whole run on that layout, which also judges
-DRC, IR drop and LVS, has not finished; its record will be
-`runs/release_1_0.rst`.
+Both levels are signed off. `make signoff` on a clean checkout of the
+release commit gave SIGNOFF PASS for `lag_member` and for `lag_tx`, and the
+scan shift, equivalence, flat timing, bench, targets and hand-off checks
+all passed (`runs/release_1_0.rst`). The partition's outline is 123.12 x
+129.60 um, with `mac_ready` registered at its boundary, and the top's die
+354.24 x 552.96 um.
 
-Open items stand in `signoff/pending` with their figures:
-
-* One gcell edge beside the hub holds one wire more than its free tracks
-  after the global route, which the detailed route clears
-  (`runs/top_route_overflow.rst`).
+One item stays open in `signoff/pending` with its figure: one gcell edge
+beside the hub holds one wire more than its free tracks after the top's
+global route, which the detailed route clears with no violation
+(`runs/top_route_overflow.rst`).
 
 Closed in this pass, each with its run record: the partition's utilization
 (`member_outline_285`), the boundary register on `mac_ready`
 (`function_mac_ready`), the clock trunk and the balance of the clock groups
 on routed wires (`top_clock_trunk`), the ingress port paths
 (`top_ingress_band`), the flow's port figures at each corner in its own
-session (`top_port_figures`) and most of the global route's overflow
-(`top_route_overflow`), and the V6 spacing of the spine's supply vias
-(`top_drc_v6`).
+session (`top_port_figures`), the V6 spacing of the spine's supply vias
+(`top_drc_v6`) and most of the global route's overflow
+(`top_route_overflow`).
 
 RTL freeze is declared at tag `rtl-freeze` (see below). Both levels have GDS,
 LEF, Liberty at SS, TT and FF, netlists, SPEF and an SDC per mode and
