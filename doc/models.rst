@@ -335,7 +335,9 @@ away (``pipeline_cap_per_writer`` and ``pipeline_move_unchecked``), kept as a
 constant that ``make model-bad`` switches. Every one fails, and each trace is
 a testbench case. The core reset run covers ``messages_reset_train_narrow``
 with a reset in which link 0 alone trains and drops again, and
-``messages_reset_train_in_reset`` with one in which every link does. For
+``messages_reset_train_in_reset`` with one in which every link does, and
+``make bench-variants`` runs it with a far end that keeps each of those two
+rules, which must fail with the port reset still held. For
 ``messages_release_seen_down`` the core reset run checks that every
 ``mac_link_up`` is low in the cycle in which the port reset ends, which the
 earlier release fails.
