@@ -32,6 +32,6 @@ top_supply_layer = "M6"
 macro_mw = { fakeram_256x64 = 3.0, fakeram7_256x32 = 1.5 }
 
 [[goal]]
-figure = "die_area_um2"        # outline fixed at RTL freeze: 62% routed utilization, plus or minus one point
-min = 15650
-max = 16150
+figure = "die_area_um2"        # outline fixed at RTL freeze, reopened once for 62%: 123.12 x 129.60 um
+min = 15950
+max = 15962

@@ -73,5 +73,6 @@ figure = "bench_max_credit_latency_cycles"
 max = 7
 
 [[goal]]
-figure = "die_area_um2"        # outline fixed at RTL freeze: no larger than the frozen 366.336 x 552.96 um
-max = 202570
+figure = "die_area_um2"        # outline fixed with the partition's: 354.24 x 552.96 um
+min = 195874
+max = 195886
