@@ -6,7 +6,7 @@ read_liberty $::env(MEMBER_LIB)
 read_lef $::env(TECH_LEF) {*}$::env(CELL_LEFS)
 
 # lag_member is hardened on its own and stays an instance
-read_rtl -top lag_tx -blackbox lag_member {*}$::env(TOP_RTL)
+read_rtl -top $::env(TOP_LEVEL) -blackbox lag_member {*}$::env(TOP_RTL)
 
 # registers pair by name and polarity with the RTL, for the equivalence
 # and reset checks of sign-off
