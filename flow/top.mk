@@ -1,4 +1,8 @@
-TOP_BUILD = $(BUILD)/lag_tx
+# the level: lag_tx at eight members, or a derivative that sets the member
+# count in its own wrapper module
+TOP_LEVEL ?= lag_tx
+TOP_LEVELS = lag_tx lag_tx4
+TOP_BUILD = $(BUILD)/$(TOP_LEVEL)
 TOP_THREADS = 6
 PYTHON ?= python3
 
@@ -26,9 +30,26 @@ TOP_SYNTH_DONT_USE = $(TOP_DONT_USE) SDF* ICG*
 # writes together. They are built here only when missing, so a run of the top
 # never rebuilds the partition under its owner. A view that has fallen behind
 # the partition's RTL stops synthesis at the port mismatch.
-MEMBER_LEF ?= $(BUILD)/lag_member/lag_member.lef
-MEMBER_LIB ?= $(BUILD)/lag_member/lag_member_slow.lib
-MEMBER_FAST_LIB ?= $(BUILD)/lag_member/lag_member_fast.lib
+# A derivative takes the released partition as chip integration does, from
+# its hand-off folder.
+MEMBER_HANDOFF = $(BUILD)/handoff/lag_member
+ifeq ($(TOP_LEVEL),lag_tx)
+MEMBER_VIEW_DIR ?= $(BUILD)/lag_member
+MEMBER_NETLIST ?= $(MEMBER_VIEW_DIR)/6_final.v
+MEMBER_SPEF ?= $(MEMBER_VIEW_DIR)/6_final.spef
+MEMBER_GDS ?= $(MEMBER_VIEW_DIR)/6_final.gds
+MEMBER_CHAINS ?= $(MEMBER_VIEW_DIR)/scan_chains.txt
+else
+MEMBER_VIEW_DIR ?= $(MEMBER_HANDOFF)
+MEMBER_NETLIST ?= $(MEMBER_VIEW_DIR)/lag_member.v
+MEMBER_SPEF ?= $(MEMBER_VIEW_DIR)/lag_member.spef
+MEMBER_GDS ?= $(MEMBER_VIEW_DIR)/lag_member.gds
+MEMBER_CHAINS ?= $(MEMBER_VIEW_DIR)/lag_member_scan_chains.txt
+endif
+MEMBER_LEF ?= $(MEMBER_VIEW_DIR)/lag_member.lef
+MEMBER_LIB ?= $(MEMBER_VIEW_DIR)/lag_member_slow.lib
+MEMBER_TYPICAL_LIB ?= $(MEMBER_VIEW_DIR)/lag_member_typical.lib
+MEMBER_FAST_LIB ?= $(MEMBER_VIEW_DIR)/lag_member_fast.lib
 
 TOP_RTL = $(sort $(wildcard rtl/*.sv))
 TOP_SDC = constraints/lag_tx.sdc
@@ -36,7 +57,10 @@ TOP_SCRIPTS = flow/top
 TOP_FLOORPLAN_TCL = $(addprefix $(TOP_SCRIPTS)/,libraries.tcl geometry.tcl floorplan.tcl pins.tcl power.tcl reserve.tcl scan_swap.tcl)
 TOP_PLACE_TCL = $(addprefix $(TOP_SCRIPTS)/,libraries.tcl geometry.tcl pins.tcl place.tcl scan_stitch.tcl report.tcl)
 
-TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS) TOP_SDC=$(TOP_SDC) \
+# the released lag_tx keeps its mac_ready nets out of the shift-mode repair
+TOP_ECO_KEEP_MAC_READY_lag_tx = 1
+
+TOP_ENV = TOP_LEVEL=$(TOP_LEVEL) TOP_BUILD=$(TOP_BUILD) ECO_KEEP_MAC_READY=$(or $(TOP_ECO_KEEP_MAC_READY_$(TOP_LEVEL)),0) TOP_THREADS=$(TOP_THREADS) TOP_SDC=$(TOP_SDC) \
 	TECH_LEF='$(TOP_TECH_LEF)' CELL_LEFS='$(TOP_CELL_LEFS)' MEMBER_LEF='$(MEMBER_LEF)' \
 	SLOW_LIBS='$(TOP_SLOW_LIBS)' MEMBER_LIB='$(MEMBER_LIB)' DONT_USE='$(TOP_DONT_USE)' \
 	PLATFORM_DIR=$(ASAP7_DIR) PNR_HOOKS=$(PNR_HOOKS) \
@@ -55,7 +79,7 @@ top-clock: $(TOP_BUILD)/5_clock.odb
 top-eco: $(TOP_BUILD)/5_eco.odb
 top-final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
 top-gds: $(TOP_BUILD)/6_final.gds
-top-picture: doc/images/lag_tx_placed.png doc/images/lag_tx_routed.png
+top-picture: doc/images/$(TOP_LEVEL)_placed.png doc/images/$(TOP_LEVEL)_routed.png
 
 # A stage runs again when the content of its inputs or settings changes. Each
 # stage has a stamp of their hashes that is rewritten only when it differs.
@@ -79,11 +103,18 @@ $(TOP_BUILD)/2_floorplan.inputs: $(TOP_BUILD)/1_synth.v top-inputs
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.inputs
 	$(TOP_ENV) $(TOP_PLACE_AND_ROUTE) $(TOP_SCRIPTS)/floorplan.tcl > $(TOP_BUILD)/2_floorplan.log 2>&1
 
+# Target density of the spine's placement. At four members the hub and the
+# corridor fill a quarter of the spine, and at 0.6 they packed beside the
+# hub's own ingress pins, where the global route overflowed horizontally.
+TOP_PLACE_DENSITY_lag_tx = 0.6
+TOP_PLACE_DENSITY_lag_tx4 = 0.45
+TOP_PLACE_DENSITY = $(TOP_PLACE_DENSITY_$(TOP_LEVEL))
+
 $(TOP_BUILD)/3_place.inputs: $(TOP_BUILD)/2_floorplan.odb top-inputs
-	$(call top_stamp,$< $(TOP_SDC) $(MEMBER_LEF) $(MEMBER_LIB) $(TOP_PLACE_TCL),$(TOP_SLOW_LIBS) $(TOP_DONT_USE))
+	$(call top_stamp,$< $(TOP_SDC) $(MEMBER_LEF) $(MEMBER_LIB) $(TOP_PLACE_TCL),$(TOP_SLOW_LIBS) $(TOP_DONT_USE) density $(TOP_PLACE_DENSITY))
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.inputs
-	$(TOP_ENV) $(TOP_PLACE_AND_ROUTE) $(TOP_SCRIPTS)/place.tcl > $(TOP_BUILD)/3_place.log 2>&1
+	TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) $(TOP_ENV) $(TOP_PLACE_AND_ROUTE) $(TOP_SCRIPTS)/place.tcl > $(TOP_BUILD)/3_place.log 2>&1
 
 # From the clock tree on, both corners and both of the partition's corner
 # views are loaded. A new view of the routed partition reruns the tree.
@@ -140,7 +171,6 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.inputs
 
 # the partition's GDS goes into every instance, and the kit's cells replace
 # their LEF views
-MEMBER_GDS ?= $(BUILD)/lag_member/6_final.gds
 TOP_CELL_GDS = $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -153,12 +183,12 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.gds.inputs
 	$(KLAYOUT_PYTHON) $(TOP_SCRIPTS)/gds.py $(TOP_BUILD)/6_final.def $(MEMBER_GDS) $@.new > $(TOP_BUILD)/6_final.gds.log 2>&1
 	mv $@.new $@
 
-doc/images/lag_tx_routed.png: $(TOP_BUILD)/6_final.odb $(TOP_SCRIPTS)/picture_routed.tcl
+doc/images/$(TOP_LEVEL)_routed.png: $(TOP_BUILD)/6_final.odb $(TOP_SCRIPTS)/picture_routed.tcl
 	PICTURE_DEF=$(TOP_BUILD)/6_final.def TECH_LEF='$(TOP_TECH_LEF)' CELL_LEFS='$(TOP_CELL_LEFS)' MEMBER_LEF='$(MEMBER_LEF)' \
 	PICTURE=$(TOP_BUILD)/routed.png $(DRAW) $(TOP_SCRIPTS)/picture_routed.tcl > $(TOP_BUILD)/picture_routed.log 2>&1
 	convert $(TOP_BUILD)/routed.png -strip -colors 32 PNG8:$@
 
-doc/images/lag_tx_placed.png: $(TOP_BUILD)/3_place.odb $(TOP_SCRIPTS)/picture.tcl
+doc/images/$(TOP_LEVEL)_placed.png: $(TOP_BUILD)/3_place.odb $(TOP_SCRIPTS)/picture.tcl
 	PICTURE_DEF=$(TOP_BUILD)/3_place.def TECH_LEF='$(TOP_TECH_LEF)' CELL_LEFS='$(TOP_CELL_LEFS)' MEMBER_LEF='$(MEMBER_LEF)' \
 	PICTURE=$@ $(DRAW) $(TOP_SCRIPTS)/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 

@@ -25,10 +25,12 @@ foreach name {clk ring_clk} {
   [[ord::get_db_block] findBTerm $name] setSigType CLOCK
 }
 
+# the views name the cell by its level, since two tops may stand on one chip
+set level $::env(TOP_LEVEL)
 set view $::env(VIEW_NAME)
-write_timing_model -library_name lag_tx_$view -cell_name lag_tx $build/lag_tx_$view.lib.new
+write_timing_model -library_name ${level}_$view -cell_name $level $build/${level}_$view.lib.new
 if {$view eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build/lag_tx.lef.new
-  file rename -force $build/lag_tx.lef.new $build/lag_tx.lef
+  write_abstract_lef -bloat_occupied_layers $build/$level.lef.new
+  file rename -force $build/$level.lef.new $build/$level.lef
 }
-file rename -force $build/lag_tx_$view.lib.new $build/lag_tx_$view.lib
+file rename -force $build/${level}_$view.lib.new $build/${level}_$view.lib

@@ -2,23 +2,29 @@ source flow/top/corners.tcl
 
 # The route stage repairs func mode alone, and the scan ports are false there,
 # so their hold on the routed wires is repaired here in a session of shift
-# mode. The mac_ready nets are left alone: their hold window is the same in
-# both modes, and a delay on them costs func-mode setup at SS.
+# mode.
 set SIGNOFF_MODE shift
 read_stage 5_clock
 source flow/top/geometry.tcl
-set nets [get_nets -of_objects [get_ports mac_ready*]]
-while {[llength $nets]} {
-  set next {}
-  foreach net $nets {
-    set_dont_touch $net
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-      set cell [get_cells -of_objects $pin]
-      if {[get_property $cell ref_name] eq "lag_member"} continue
-      lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+
+# The released lag_tx leaves its mac_ready nets alone here, so that it still
+# builds to its released layout. The reason, that a delay on them cost
+# func-mode setup at SS, went with the boundary register on mac_ready, and
+# lag_tx drops this at its next rebuild. A derivative never takes it.
+if {[info exists ::env(ECO_KEEP_MAC_READY)] && $::env(ECO_KEEP_MAC_READY) eq "1"} {
+  set nets [get_nets -of_objects [get_ports mac_ready*]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      set_dont_touch $net
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] eq "lag_member"} continue
+        lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      }
     }
+    set nets $next
   }
-  set nets $next
 }
 
 # Only scan inputs are repaired here. Every other data pin keeps the same

@@ -1,6 +1,6 @@
 source flow/top/libraries.tcl
 read_verilog $::env(TOP_BUILD)/1_synth.v
-link_design lag_tx
+link_design $::env(TOP_LEVEL)
 set lag_tx_test_free 1
 read_sdc $::env(TOP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl

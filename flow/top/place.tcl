@@ -8,10 +8,11 @@ source flow/top/geometry.tcl
 set_routing_layers -signal M2-M7
 
 # chains and pins follow a first placement of the hub and corridor
-global_placement -skip_io -density 0.6
+set density $::env(TOP_PLACE_DENSITY)
+global_placement -skip_io -density $density
 source flow/top/scan_stitch.tcl
 source flow/top/pins.tcl
-global_placement -timing_driven -routability_driven -density 0.6
+global_placement -timing_driven -routability_driven -density $density
 
 # port buffers and electrical repair
 estimate_parasitics -placement
