@@ -28,3 +28,7 @@ tools-check:
 	  if command -v $$tool > /dev/null; then echo "found $$tool"; else echo "missing tool: $$tool"; missing=1; fi; \
 	done; \
 	exit $$missing
+
+# the router's message for an incremental route that leaves gcell edges with
+# more wires than free tracks; the first group is the count of edges
+ROUTE_OVERFLOW_PATTERN = GRT-9014\] ([0-9]+) gcell edges have more wires than free tracks
