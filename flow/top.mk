@@ -192,6 +192,14 @@ doc/images/$(TOP_LEVEL)_placed.png: $(TOP_BUILD)/3_place.odb $(TOP_SCRIPTS)/pict
 	PICTURE_DEF=$(TOP_BUILD)/3_place.def TECH_LEF='$(TOP_TECH_LEF)' CELL_LEFS='$(TOP_CELL_LEFS)' MEMBER_LEF='$(MEMBER_LEF)' \
 	PICTURE=$@ $(DRAW) $(TOP_SCRIPTS)/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 
+# the routed gate: slack at both corners, router violations and the global
+# route's overflow, except where signoff/pending lists them
+.PHONY: top-routed-check
+top-routed-check: $(TOP_BUILD)/6_final.odb
+	$(PYTHON) scripts/check_flow.py --level $(TOP_LEVEL) --figures $(TOP_BUILD)/6_final.figures \
+	  --drc $(TOP_BUILD)/5_eco.drc.rpt --route-logs $(TOP_BUILD)/5_route.log $(TOP_BUILD)/5_clock.log $(TOP_BUILD)/5_eco.log \
+	  --overflow-pattern '$(ROUTE_OVERFLOW_PATTERN)'
+
 # floorplan and scan targets of both levels; the partition is read as its own
 # flow left it, never rebuilt from here
 top-check: $(TOP_BUILD)/3_place.odb

@@ -60,6 +60,34 @@ def read_violations(path):
     return violations
 
 
+def read_overflow(path, patterns):
+    """Edges over capacity in a route log: the total of each final congestion
+    report of a global route, and the count that each pattern's first group
+    gives for an incremental route."""
+    reports = []
+    in_report = False
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    for line in lines:
+        if "Final congestion report" in line:
+            in_report = True
+            continue
+        if in_report and line.startswith("Total"):
+            match = re.search(r"(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$", line)
+            if not match:
+                raise ValueError(f"{path}: unparsed congestion total: {line}")
+            reports.append(("global route", int(match.group(3))))
+            in_report = False
+            continue
+        for pattern in patterns:
+            match = re.search(pattern, line)
+            if match:
+                reports.append(("incremental route", int(match.group(1))))
+    if in_report:
+        raise ValueError(f"{path}: congestion report without its total")
+    return reports
+
+
 def listed(candidate, pending):
     """A row covers its item and every item below it (NAME:CHECK covers all of the check)."""
     name, check, item = (candidate.split(":", 2) + [""])[:3]
@@ -75,6 +103,9 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--figures", required=True)
     parser.add_argument("--drc", required=True)
+    parser.add_argument("--route-logs", nargs="*", default=[])
+    parser.add_argument("--overflow-pattern", action="append", default=[],
+                        help="regular expression of the router's message for edges left over their free tracks")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
@@ -104,6 +135,19 @@ def main():
     print(f"{args.level}:routing {len(violations)} router violations, {len(unlisted)} not listed")
     for kind, layer in sorted(set(unlisted)):
         failures.append(f"{args.level}:routing:rules/{kind}/{layer}: router violation, not in {args.pending}")
+
+    own = f"{args.level}_global_route_overflow"
+    if args.route_logs and not args.overflow_pattern:
+        failures.append("route logs given without the router's overflow message")
+    for log in args.route_logs:
+        reports = read_overflow(log, args.overflow_pattern)
+        if log == args.route_logs[0] and not any(kind == "global route" for kind, _ in reports):
+            failures.append(f"{log}: no final congestion report of a global route")
+        for kind, edges in reports:
+            state = "ok" if edges == 0 else ("listed" if own in pending else "FAIL")
+            print(f"{args.level}: {kind} in {log}: {edges} gcell edges over capacity  {state}")
+            if state == "FAIL":
+                failures.append(f"{own}: {edges} gcell edges over capacity in {log}, not in {args.pending}")
 
     for failure in failures:
         print(f"FAIL {failure}")
