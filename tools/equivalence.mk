@@ -8,6 +8,7 @@ EQ_TOP_WALL_S = 2700
 
 # the checker refuses paths through a symbolic link, and build is one
 eq_dir = $(abspath $(realpath $(BUILD)))/scan_eq/eq_$(1)
+EQ_TOP_DIR = $(call eq_dir,$(TOP_LEVEL))
 
 EQ_LIBERTY = $(ASAP7_SLOW_LIBS) $(ASAP7_SRAM_LIBS)
 
@@ -20,41 +21,43 @@ equivalence:
 	$(MAKE) --no-print-directory equivalence-top || status=1; \
 	exit $$status
 
-# $(call eq_job,level,template,wall seconds)
+# $(call eq_job,folder,template,wall seconds,top module)
 define eq_job
 	@sed -e "s|@LIBERTY@|$$(printf "'%s', " $(EQ_LIBERTY) | sed 's/, $$//')|" \
-	  -e 's|@WALL@|$(3)|' -e 's|@THREADS@|$(EQ_THREADS)|' tools/equivalence/$(2).yaml > $(call eq_dir,$(1))/job.yaml
+	  -e 's|@WALL@|$(3)|' -e 's|@THREADS@|$(EQ_THREADS)|' -e 's|@TOP@|$(4)|' \
+	  tools/equivalence/$(2).yaml > $(1)/job.yaml
 endef
 
 # only exit 0 passes: 1 is a difference, 2 no answer within the budget, and
 # the rest a job or input that the checker refused
+# $(call eq_run,folder,wall seconds,level)
 define eq_run
-	@cd $(call eq_dir,$(1)) && rm -f report.json eqcheck.log && \
+	@cd $(1) && rm -f report.json eqcheck.log && \
 	timeout $$(( $(2) + 600 )) $(EQ_PROVE) --config job.yaml > run.log 2>&1; \
 	status=$$?; \
-	{ grep -o 'Verdict: .*' $(call eq_dir,$(1))/run.log || tail -n 3 $(call eq_dir,$(1))/run.log; } | tail -n 3 | cut -c 1-400; \
-	if [ $$status -ne 0 ]; then echo "FAIL: equivalence of $(1), exit $$status, see $(call eq_dir,$(1))/run.log"; exit 1; fi
+	{ grep -o 'Verdict: .*' $(1)/run.log || tail -n 3 $(1)/run.log; } | tail -n 3 | cut -c 1-400; \
+	if [ $$status -ne 0 ]; then echo "FAIL: equivalence of $(3), exit $$status, see $(1)/run.log"; exit 1; fi
 endef
 
-equivalence-member: scan-netlist-member
+equivalence-member: scan-netlist-partition
 	@rm -rf $(call eq_dir,member)/in && mkdir -p $(call eq_dir,member)/in
 	$(EQ_REFERENCE) --top lag_member $(addprefix --lib ,$(EQ_LIBERTY)) --remove-port scan_out \
 	  --findings $(call eq_dir,member)/in/findings.txt -o $(call eq_dir,member)/in/ref.v $(MEMBER_RTL) \
 	  > $(call eq_dir,member)/ref.log 2>&1
 	$(PYTHON) tools/equivalence/drop_port.py $(SCAN_MEMBER_NETLIST) --module lag_member --port scan_out \
 	  --out $(call eq_dir,member)/in/net.v
-	$(call eq_job,member,lag_member,$(EQ_MEMBER_WALL_S))
-	$(call eq_run,member,$(EQ_MEMBER_WALL_S))
+	$(call eq_job,$(call eq_dir,member),lag_member,$(EQ_MEMBER_WALL_S),lag_member)
+	$(call eq_run,$(call eq_dir,member),$(EQ_MEMBER_WALL_S),member)
 
 # the top's synthesis again, by the same script from the same inputs, writes
 # the inner stages that guide the proof; its netlist must be the flow's
 eq-stages-top:
-	@mkdir -p $(call eq_dir,top)/in
-	$(TOP_ENV) TOP_BUILD=$(call eq_dir,top) TOP_THREADS=$(EQ_THREADS) TOP_RTL='$(TOP_RTL)' \
-	SYNTH_DONT_USE='$(TOP_SYNTH_DONT_USE)' SYNTH_OUT=$(call eq_dir,top)/1_synth.v \
-	EQ_STAGES=$(call eq_dir,top)/in/stages EQ_SYNTH_SCRIPT=tools/synth_top.tcl \
-	gatesyn tools/equivalence/synth_stages.tcl > $(call eq_dir,top)/synth.log 2>&1
-	@if cmp -s $(call eq_dir,top)/1_synth.v $(TOP_BUILD)/1_synth.v; then \
+	@mkdir -p $(EQ_TOP_DIR)/in
+	$(TOP_ENV) TOP_BUILD=$(EQ_TOP_DIR) TOP_THREADS=$(EQ_THREADS) TOP_RTL='$(TOP_RTL)' \
+	SYNTH_DONT_USE='$(TOP_SYNTH_DONT_USE)' SYNTH_OUT=$(EQ_TOP_DIR)/1_synth.v \
+	EQ_STAGES=$(EQ_TOP_DIR)/in/stages EQ_SYNTH_SCRIPT=tools/synth_top.tcl \
+	gatesyn tools/equivalence/synth_stages.tcl > $(EQ_TOP_DIR)/synth.log 2>&1
+	@if cmp -s $(EQ_TOP_DIR)/1_synth.v $(TOP_BUILD)/1_synth.v; then \
 	  echo "synthesis with stages gave the flow's netlist"; \
 	else \
 	  echo "FAIL: synthesis with stages gave another netlist than $(TOP_BUILD)/1_synth.v, which is behind its inputs"; exit 1; \
@@ -63,12 +66,12 @@ eq-stages-top:
 # the partition is a macro of its slow view on both sides, compared at its
 # pins alone, as the top's synthesis read it
 equivalence-top: scan-netlist-top eq-stages-top
-	@mkdir -p $(call eq_dir,top)/in
-	cp $(MEMBER_LIB) $(call eq_dir,top)/in/lag_member.lib
-	$(EQ_REFERENCE) --top lag_tx --blackbox lag_member $(addprefix --lib ,$(EQ_LIBERTY)) --remove-port scan_out \
-	  --findings $(call eq_dir,top)/in/findings.txt -o $(call eq_dir,top)/in/ref.v $(TOP_RTL) \
-	  > $(call eq_dir,top)/ref.log 2>&1
-	$(PYTHON) tools/equivalence/drop_port.py $(SCAN_TOP_NETLIST) --module lag_tx --port scan_out \
-	  --out $(call eq_dir,top)/in/net.v
-	$(call eq_job,top,lag_tx,$(EQ_TOP_WALL_S))
-	$(call eq_run,top,$(EQ_TOP_WALL_S))
+	@mkdir -p $(EQ_TOP_DIR)/in
+	cp $(MEMBER_LIB) $(EQ_TOP_DIR)/in/lag_member.lib
+	$(EQ_REFERENCE) --top $(TOP_LEVEL) --blackbox lag_member $(addprefix --lib ,$(EQ_LIBERTY)) --remove-port scan_out \
+	  --findings $(EQ_TOP_DIR)/in/findings.txt -o $(EQ_TOP_DIR)/in/ref.v $(TOP_RTL) \
+	  > $(EQ_TOP_DIR)/ref.log 2>&1
+	$(PYTHON) tools/equivalence/drop_port.py $(SCAN_TOP_NETLIST) --module $(TOP_LEVEL) --port scan_out \
+	  --out $(EQ_TOP_DIR)/in/net.v
+	$(call eq_job,$(EQ_TOP_DIR),top,$(EQ_TOP_WALL_S),$(TOP_LEVEL))
+	$(call eq_run,$(EQ_TOP_DIR),$(EQ_TOP_WALL_S),$(TOP_LEVEL))

@@ -45,15 +45,16 @@ scan-netlist-member:
 	$(call scan_write_netlist,lag_member)
 
 scan-netlist-top:
-	$(call scan_write_netlist,lag_tx)
+	$(call scan_write_netlist,$(TOP_LEVEL))
 
 # a level passes when the simulator exits cleanly and the testbench ends with
-# its pass line
+# its pass line; the chain count is the one that the chain step read off the
+# level's scan_in port
 define scan_run
 	printf '%s\n' $(SCAN_BUILD)/cells.v $(SCAN_BUILD)/$(1)/extra_cells.v $(SCAN_MEMORIES) $(2) \
 	  scripts/scan_shift/scan_shift_tb.sv > $(SCAN_BUILD)/$(1)/scan_shift.f
 	@log=$(SCAN_BUILD)/$(1)/scan_shift.log; \
-	if $(SCAN_SIMULATE) -f $(SCAN_BUILD)/$(1)/scan_shift.f -D SCAN_DUT=$(1) -G CHAINS=$(3) \
+	if $(SCAN_SIMULATE) -f $(SCAN_BUILD)/$(1)/scan_shift.f -D SCAN_DUT=$(1) -G CHAINS=$$(cat $(SCAN_BUILD)/$(1)/chain_count) \
 	     +lengths=$(SCAN_BUILD)/$(1)/lengths.hex > $$log 2>&1 \
 	   && grep -q '^SCAN SHIFT PASS' $$log && ! grep -q '^ERROR' $$log; then \
 	  grep '^SCAN SHIFT PASS' $$log; \
@@ -63,7 +64,7 @@ define scan_run
 endef
 
 scan-shift-member: scan-prepare-member scan-cells
-	$(call scan_run,lag_member,$(SCAN_MEMBER_NETLIST),$(SCAN_MEMBER_CHAIN_COUNT))
+	$(call scan_run,lag_member,$(SCAN_MEMBER_NETLIST))
 
 scan-shift-top: scan-prepare-top scan-cells
-	$(call scan_run,lag_tx,$(SCAN_MEMBER_NETLIST) $(SCAN_TOP_NETLIST),$(SCAN_TOP_CHAIN_COUNT))
+	$(call scan_run,$(TOP_LEVEL),$(SCAN_MEMBER_NETLIST) $(SCAN_TOP_NETLIST))
