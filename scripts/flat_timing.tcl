@@ -4,6 +4,19 @@ set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
 file mkdir $out
 
+# level name from the top's placement
+set level ""
+set def [open $::env(FLAT_TOP_DEF)]
+while {[gets $def line] >= 0} {
+  if {[regexp {^\s*DESIGN\s+(\S+)\s*;} $line -> level] || [string match "COMPONENTS *" $line]} {
+    break
+  }
+}
+close $def
+if {$level eq ""} {
+  error "flat timing: no DESIGN in $::env(FLAT_TOP_DEF)"
+}
+
 # both levels, linked with the partition's hierarchy kept
 foreach lef $::env(FLAT_LEFS) {
   read_lef $lef
@@ -13,16 +26,35 @@ foreach lib $::env(FLAT_LIBS) {
 }
 read_verilog $::env(FLAT_MEMBER_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
-link_design -hier lag_tx
+link_design -hier $level
 
-# The partition instances come renamed from g_member[N].u_member to
-# g_member_N.u_member, because read_spef -path finds no instance whose name
-# holds brackets. Reports give the netlist's names again.
-# The top's constraints set globals of their own, members among them.
-set partitions [lsort -dictionary [lmap cell [get_cells {g_member_*.u_member}] { get_full_name $cell }]]
-if {[llength $partitions] != 8} {
-  error "flat timing: [llength $partitions] partition instances, 8 expected"
+# The partition instances are the top's hierarchical cells. They come renamed
+# from g_member[N].u_member to g_member_N.u_member, because read_spef -path
+# finds no instance whose name holds brackets. Reports give the netlist's
+# names again. The top's constraints set globals of their own, members among
+# them.
+set partition_index {}
+set prefixes {}
+foreach cell [get_cells -filter "is_hierarchical == 1" *] {
+  set name [get_full_name $cell]
+  if {![regexp {^(.*)g_member_(\d+)\.u_member$} $name -> prefix index]} {
+    error "flat timing: hierarchical instance $name is not a renamed partition"
+  }
+  dict set partition_index $name $index
+  lappend prefixes $prefix
 }
+set partitions [lsort -dictionary [dict keys $partition_index]]
+set partition_count [llength $partitions]
+set prefixes [lsort -unique $prefixes]
+set numbered {}
+for {set index 0} {$index < $partition_count} {incr index} {
+  lappend numbered $index
+}
+if {!$partition_count || [llength $prefixes] != 1 || [lsort -integer [dict values $partition_index]] ne $numbered} {
+  error "flat timing: partitions $partitions are not numbered from 0 under one prefix"
+}
+set partition_prefix [lindex $prefixes 0]
+set renamed_pattern "^([regsub -all {[][{}()*+?.\\^$|]} $partition_prefix {\\&}])g_member_(\\d+)\\.u_member"
 
 # parasitics, the partition's file once for each copy; the placed stand-ins
 # have none, so their wires count as ideal
@@ -85,7 +117,7 @@ proc worst {delay args} {
 }
 
 proc netlist_name {name} {
-  regsub {^g_member_(\d+)\.u_member} $name {g_member[\1].u_member}
+  regsub $::renamed_pattern $name {\1g_member[\2].u_member}
 }
 
 proc named {cells} {
@@ -101,6 +133,9 @@ proc named {cells} {
 set summary [open $out/summary.txt w]
 puts $summary "mode $mode"
 puts $summary "corner $corner"
+puts $summary "level $level"
+puts $summary "partitions $partition_count"
+puts $summary "partition_prefix [expr {$partition_prefix eq "" ? "none" : $partition_prefix}]"
 puts $summary "top_netlist $::env(FLAT_TOP_NETLIST)"
 puts $summary "parasitics $parasitics"
 puts $summary "clocks $::env(FLAT_CLOCKS)"
@@ -172,9 +207,11 @@ foreach {check delay} {setup max hold min} {
 close $misses
 puts $summary "open_misses $open_misses"
 
-# rows from the top's placement: each partition origin starts its row
-set rows {}
+# rows from the top's placement: the partitions' origins, bottom up, and
+# each row reaches up to the next. The linked netlist gives each copy a module
+# of its own, so the partition's master comes from the DEF.
 set cell_y {}
+set cell_master {}
 set def [open $::env(FLAT_TOP_DEF)]
 set in_components 0
 while {[gets $def line] >= 0} {
@@ -185,20 +222,43 @@ while {[gets $def line] >= 0} {
   } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $line -> name master x y]} {
     set name [string map {\\ ""} $name]
     dict set cell_y $name $y
-    if {$master eq "lag_member" && [regexp {^g_member\[(\d+)\]} $name -> member] && $member % 2 == 0} {
-      dict set rows [expr {$member / 2}] $y
-    }
+    dict set cell_master $name $master
   }
 }
 close $def
-if {[dict size $rows] != 4} {
-  error "flat timing: [dict size $rows] rows of partitions in $::env(FLAT_TOP_DEF), 4 expected"
+set partition_module ""
+foreach partition $partitions {
+  set name [netlist_name $partition]
+  if {![dict exists $cell_y $name]} {
+    error "flat timing: partition $name is not placed in $::env(FLAT_TOP_DEF)"
+  }
+  lappend partition_module [dict get $cell_master $name]
+}
+set partition_module [lsort -unique $partition_module]
+set placed_rows {}
+dict for {name master} $cell_master {
+  if {$master in $partition_module} {
+    lappend placed_rows [dict get $cell_y $name]
+  }
+}
+if {[llength $partition_module] != 1 || [llength $placed_rows] != $partition_count} {
+  error "flat timing: [llength $placed_rows] instances of $partition_module in $::env(FLAT_TOP_DEF), $partition_count partitions in the netlist"
+}
+set row_bottoms [lsort -integer -unique $placed_rows]
+set partition_row {}
+foreach partition $partitions {
+  set y [dict get $cell_y [netlist_name $partition]]
+  dict set partition_row [dict get $partition_index $partition] [lsearch -exact $row_bottoms $y]
+}
+puts $summary "partition_rows [llength $row_bottoms]"
+dict for {index row} $partition_row {
+  puts $summary "partition_row $index $row"
 }
 
 proc row_of {y} {
   set found 0
-  dict for {row bottom} $::rows {
-    if {$y >= $bottom && $row > $found} {
+  for {set row 0} {$row < [llength $::row_bottoms]} {incr row} {
+    if {$y >= [lindex $::row_bottoms $row]} {
       set found $row
     }
   }
@@ -210,7 +270,7 @@ set groups {}
 set unplaced {}
 foreach cell [all_registers -cells] {
   set name [get_full_name $cell]
-  if {[regexp {^g_member_(\d+)\.u_member/} $name -> index]} {
+  if {[regexp "$renamed_pattern/" $name -> prefix index]} {
     dict lappend groups "member $index" $name
   } elseif {[dict exists $cell_y $name]} {
     dict lappend groups "spine [row_of [dict get $cell_y $name]]" $name
@@ -223,8 +283,14 @@ if {[llength $unplaced]} {
 }
 
 # hold per row
-for {set row 0} {$row < 4} {incr row} {
-  foreach group [list "member [expr {2 * $row}]" "member [expr {2 * $row + 1}]" "spine $row"] {
+for {set row 0} {$row < [llength $row_bottoms]} {incr row} {
+  set row_groups {}
+  foreach index [lsort -integer [dict keys $partition_row]] {
+    if {[dict get $partition_row $index] == $row} {
+      lappend row_groups "member $index"
+    }
+  }
+  foreach group [concat $row_groups [list "spine $row"]] {
     if {![dict exists $groups $group]} {
       puts $summary "hold_row $row $group none"
       continue
@@ -237,7 +303,7 @@ for {set row 0} {$row < 4} {incr row} {
 # re-spray read, stage by stage for each member
 if {$mode eq "func"} {
   foreach partition $partitions {
-    regexp {^g_member_(\d+)} $partition -> index
+    set index [dict get $partition_index $partition]
     set requests [get_pins $partition/respray_req_*]
     set returns [get_pins -filter "direction == output" $partition/respray_*]
     set srams [get_cells $partition/*u_macro]

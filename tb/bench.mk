@@ -12,7 +12,7 @@ CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_
 BENCH_SOURCES := $(wildcard rtl/*.sv) tb/fakeram_256x64.sv tb/fakeram7_256x32.sv $(CELL_MODELS) \
 	model/lag_tx_model.sv tb/lag_far_end.sv tb/lag_tx_probes.sv tb/lag_tx_env.sv
 
-.PHONY: bench bench-members bench-xcheck bench-variants
+.PHONY: bench bench-tx4 bench-members bench-xcheck bench-variants
 
 $(BENCH_DIR)/%.f: $(BENCH_SOURCES) tb/%.sv
 	mkdir -p $(BENCH_DIR)
@@ -31,6 +31,16 @@ bench: $(BENCH_DIR)/lag_tx_tb.f
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  $(call bench_check,$(call simulate,$<,lag_tx_tb,+test=$$run $(BENCH_PERIOD),$(BENCH_DIR)/$$run.log),$(BENCH_DIR)/$$run.log,$$run); \
+	done; \
+	exit $$failed
+
+# the four-member derivative runs the same list through its own top
+bench-tx4: $(BENCH_DIR)/lag_tx4_tb.f
+	@mkdir -p $(BENCH_DIR)/lag_tx4; \
+	failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/lag_tx4/$$run.log; \
+	  $(call bench_check,$(call simulate,$<,lag_tx4_tb,+test=$$run $(BENCH_PERIOD),$$log),$$log,$$run on lag_tx4); \
 	done; \
 	exit $$failed
 

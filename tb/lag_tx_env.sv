@@ -1512,6 +1512,9 @@ module lag_tx_env #(
     wait_capture(member, 1);
   endtask
 
+  // members 0 to 3 carry the earlier cases, and member 2 is free again by then at four members
+  localparam int SIDEBAND_HELD = MEMBERS / 2;
+
   task automatic test_errors();
     logic [31:0] value;
     $display("errors: single, double and sideband errors injected over the ring, a poisoned flit re-sprayed, and a flit with a sideband error re-sprayed");
@@ -1585,28 +1588,29 @@ module lag_tx_env #(
     // double sideband error in an entry held at the MAC, then re-sprayed: the hub drops it
     quiesce();
     model.allow_unknown_loss();
-    far.ready_mode[4] = 1;
-    ring_write(4, MEMBER_INJECT, 32'h2 | (1 << 11) | (20 << 5));
-    arm_capture(4, 0);
+    far.ready_mode[SIDEBAND_HELD] = 1;
+    ring_write(SIDEBAND_HELD, MEMBER_INJECT, 32'h2 | (1 << 11) | (20 << 5));
+    arm_capture(SIDEBAND_HELD, 0);
     set_traffic(1);
-    release_one_beat(4, 1000);
+    release_one_beat(SIDEBAND_HELD, 1000);
     wait_cycles(100);
-    if (captured_error[4] !== 1'b1)
-      model.error("the flit held at member 4 does not carry mac_error");
-    failure_allowed[4] = 1;
-    far.force_down[4] = 1;
-    far.ready_mode[4] = 0;
-    wait_respray_idle(8'h10, 3000);
+    if (captured_error[SIDEBAND_HELD] !== 1'b1)
+      model.error($sformatf("the flit held at member %0d does not carry mac_error", SIDEBAND_HELD));
+    failure_allowed[SIDEBAND_HELD] = 1;
+    far.force_down[SIDEBAND_HELD] = 1;
+    far.ready_mode[SIDEBAND_HELD] = 0;
+    wait_respray_idle(8'(1 << SIDEBAND_HELD), 3000);
     wait_cycles(200);
-    far.force_down[4] = 0;
-    rejoin(4);
+    far.force_down[SIDEBAND_HELD] = 0;
+    rejoin(SIDEBAND_HELD);
     drain(4000);
     ring_read(-1, HUB_RESPRAY_DROPS, value);
     $display("%0d re-spray entries dropped for a sideband error", value);
     if (value != 1)
       model.error($sformatf("RESPRAY_DROPS reads %0d after one re-sprayed sideband error, expected 1", value));
-    if (far.error_flits[4] != 0)
-      model.error($sformatf("%0d flits with mac_error reached link 4, which took one beat of it", far.error_flits[4]));
+    if (far.error_flits[SIDEBAND_HELD] != 0)
+      model.error($sformatf("%0d flits with mac_error reached link %0d, which took one beat of it",
+                            far.error_flits[SIDEBAND_HELD], SIDEBAND_HELD));
     expected_poisoned = 2;
     probes.error_sweep();
     probes.poisoned_copy_error();

@@ -164,14 +164,55 @@ module lag_tx_probes #(
     lag_tx_env.failure_allowed &= ~members[MEMBERS-1:0];
   endtask
 
+  // A member is timed from its first flit of the withheld channel, because it may hold no credit
+  // of that channel until rebalancing refills its pool. At four members that took up to eight
+  // tick periods.
+  task automatic wait_silent_failed(bit [7:0] members, int limit, int bound, output int waited, output int longest);
+    bit [7:0] failed;
+    longint start = lag_tx_env.cycle;
+    longint first_flit[MEMBERS];
+    int channel[MEMBERS];
+    longint reference;
+    longest = 0;
+    for (int m = 0; m < MEMBERS; m++) begin
+      first_flit[m] = -1;
+      channel[m] = 0;
+      for (int c = 0; c < CHANNELS; c++)
+        if (silent_channels[m][c])
+          channel[m] = c;
+    end
+
+    do begin
+      wait_cycles(1);
+      for (int m = 0; m < MEMBERS; m++) begin
+        if (first_flit[m] < 0 && channel_sent[m][channel[m]] > start)
+          first_flit[m] = channel_sent[m][channel[m]];
+        if (members[m] && !failed[m] && lag_tx_env.mac_link_reset[m] === 1'b1) begin
+          failed[m] = 1;
+          reference = first_flit[m] < 0 ? start : first_flit[m];
+          if (lag_tx_env.cycle - reference > longest)
+            longest = int'(lag_tx_env.cycle - reference);
+          if (lag_tx_env.cycle - reference > bound)
+            lag_tx_env.model.error($sformatf("member %0d timed out %0d cycles after its first flit of channel %0d, the bound is %0d",
+                                             m, lag_tx_env.cycle - reference, channel[m], bound));
+        end
+      end
+    end while ((failed & members) != members && lag_tx_env.cycle - start < limit);
+    waited = int'(lag_tx_env.cycle - start);
+    if ((failed & members) != members)
+      lag_tx_env.model.error($sformatf("members %b of %b failed within %0d cycles", failed & members, members, limit));
+  endtask
+
   // one channel silent on one link at a time, every pair of member and channel once
   //
   // half the members fail in each round, so the others carry the re-spray. Rebalancing is turned
   // on, because without it a member's pool of its silent channel is never refilled and the
   // member rightly never times out.
   task automatic silent_channel_sweep();
-    int limit = 5 * (lag_tx_env.TICK_FAST + 1) + 32;
+    int limit = 16 * (lag_tx_env.TICK_FAST + 1);
+    int bound = 5 * (lag_tx_env.TICK_FAST + 1) + 32;
     int waited;
+    int longest;
     $display("silent channels: each member times out on one channel withheld from its link alone");
     lag_tx_env.ring_write(-1, HUB_CONTROL, 1);
     lag_tx_env.set_traffic(1);
@@ -184,10 +225,11 @@ module lag_tx_probes #(
           silent_channels[m] = CHANNELS'(1) << ((m + round / 2) % CHANNELS);
         end
       lag_tx_env.failure_allowed |= members[MEMBERS-1:0];
-      wait_failed(members, limit, waited);
+      wait_silent_failed(members, limit, bound, waited, longest);
       for (int m = 0; m < MEMBERS; m++)
         silent_channels[m] = 0;
-      $display("round %0d: members %b timed out within %0d cycles", round, members, waited);
+      $display("round %0d: members %b timed out within %0d cycles, at most %0d after their first flit of the channel",
+               round, members, waited, longest);
       if (round == 0)
         for (int m = 0; m < MEMBERS; m++)
           if (members[m])

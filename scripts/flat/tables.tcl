@@ -35,12 +35,31 @@ foreach mode $modes {
         respray {
           dict set respray [lindex $line 1] [lindex $line 3] $corner [lindex $line 2] [lindex $line 4]
         }
+        partition_row {
+          dict set partition_rows [lindex $line 1] [lindex $line 2]
+        }
         default {
           dict set results $mode $corner [lindex $line 0] [lrange $line 1 end]
         }
       }
     }
   }
+}
+
+# one level in every run
+set levels {}
+foreach mode $modes {
+  foreach corner $corners {
+    if {![dict exists $results $mode $corner level] || ![info exists partition_rows]} {
+      puts stderr "flat timing tables: $folder/${mode}_$corner/summary.txt names no level or partition rows"
+      exit 1
+    }
+    lappend levels [list [dict get $results $mode $corner level] [dict get $results $mode $corner partitions]]
+  }
+}
+if {[llength [lsort -unique $levels]] != 1} {
+  puts stderr "flat timing tables: the runs in $folder come from different levels ([lsort -unique $levels])"
+  exit 1
 }
 
 proc table {widths header rows} {
@@ -122,7 +141,7 @@ table {8 24 17 17 17 17} {Row Registers "Hold, func SS" "Hold, func FF" "Hold, s
 set lines {}
 foreach member [lsort -integer [dict keys $respray]] {
   set checks [dict get $respray $member]
-  set line [list $member [expr {$member / 2}]]
+  set line [list $member [dict get $partition_rows $member]]
   foreach {check corner} {setup ss setup ff hold ss hold ff} {
     set stages [dict get $checks $check $corner]
     set stage [binding $stages]

@@ -4,10 +4,6 @@ import re
 import sys
 from pathlib import Path
 
-MEMBER_CHAINS = 16
-TOP_OWN_CHAINS = 40
-MEMBERS = 8
-
 
 def fail(message):
     print(f"scan chains: {message}", file=sys.stderr)
@@ -55,6 +51,18 @@ def complete(lengths, count, source):
     return [lengths[chain] for chain in range(count)]
 
 
+# chain count of a level from the width of its scan_in port
+def scan_width(netlist, module):
+    text = Path(netlist).read_text()
+    header = re.search(r"^module\s+" + re.escape(module) + r"\b(.*?)^endmodule", text, re.S | re.M)
+    if not header:
+        fail(f"{netlist} has no module {module}")
+    port = re.search(r"^\s*input\s+\[(\d+):0\]\s+scan_in\s*;", header.group(1), re.M)
+    if not port:
+        fail(f"{module} in {netlist} has no input scan_in[N:0]")
+    return int(port.group(1)) + 1, header.group(1)
+
+
 def masters_used(netlists, pattern):
     masters = set()
     for netlist in netlists:
@@ -85,26 +93,34 @@ def clock_gate_model(master):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=["member", "top"], required=True)
+    parser.add_argument("--top-module", default="lag_tx")
     parser.add_argument("--member-chains", required=True)
     parser.add_argument("--top-log")
     parser.add_argument("--netlists", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
+    member_chains, _ = scan_width(arguments.netlists[0], "lag_member")
     member_file = read_chain_file(arguments.member_chains)
     member = complete({chain: len(flops) for chain, flops in member_file.items()},
-                      MEMBER_CHAINS, arguments.member_chains)
+                      member_chains, arguments.member_chains)
     if arguments.level == "member":
         lengths = member
     else:
         if not arguments.top_log:
             fail("the top needs the placement log that records its chains")
-        own = complete(read_stitch_log(arguments.top_log), TOP_OWN_CHAINS, arguments.top_log)
-        lengths = own + member * MEMBERS
+        chains, body = scan_width(arguments.netlists[-1], arguments.top_module)
+        members = len(re.findall(r"^\s*lag_member\s", body, re.M))
+        own_count = chains - members * member_chains
+        own = complete(read_stitch_log(arguments.top_log), own_count, arguments.top_log)
+        lengths = own + member * members
+        print(f"scan chains: {arguments.top_module} has {chains} scan inputs, {own_count} for its own chains "
+              f"and {member_chains} for each of {members} partitions")
 
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     (out / "lengths.hex").write_text("".join(f"{length:x}\n" for length in lengths))
+    (out / "chain_count").write_text(f"{len(lengths)}\n")
     gates = masters_used(arguments.netlists, "ICG")
     physical = masters_used(arguments.netlists, "(?:TAPCELL|FILLER|DECAP)")
     models = [clock_gate_model(master) for master in gates]
