@@ -12,6 +12,7 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include scripts/checks.mk
 -include scripts/scan_shift/scan.mk
+-include scripts/bumps.mk
 
 clean:
 	rm -rf $(BUILD)/*
