@@ -1030,7 +1030,7 @@ The chains are stitched in the layout flow, and the RTL ties ``scan_out`` low.
 RTL freeze
 ==========
 
-The RTL is frozen at the commit tagged ``rtl-freeze``. Its RTL files are
+The RTL is frozen at commit ``f243120``. Its RTL files are
 those of commit ``2216bf4``, and the outlines below are fixed with it. From
 then on an RTL change needs a reason from a report, a review or a failing
 test. The outlines were reopened once, for the partition's width (see

@@ -170,7 +170,7 @@ missing or cannot be read.
      - Limit
      - Measured on
    * - Partition utilization
-     - at most 62.0%
+     - 62%, held within one point (61% to 63%)
      - routed partition DEF: cells, taps and macros over the core, fill and
        decap left out
    * - Channels between partitions

@@ -2,7 +2,7 @@ release_1_0: make signoff from a clean checkout of the release commit
 =====================================================================
 
 ``make signoff SIGNOFF_JOBS=5`` was run on a clean clone of commit
-``4fd3b40``, which is tagged ``v1.0``. It rebuilt both levels from RTL to
+``4fd3b40`` (release 1.0; the repository holds no tag for it). It rebuilt both levels from RTL to
 GDS, ran the sign-off command on each level, then the project's own checks
 and the hand-off views. It took 7,403 seconds (2 hours 3 minutes), with the
 partition's sign-off beside the top's flow and the own checks beside the

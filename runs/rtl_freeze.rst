@@ -1,7 +1,7 @@
 rtl_freeze: RTL freeze and the frozen outlines
 ==============================================
 
-The RTL was frozen at the commit tagged ``rtl-freeze``. No run of this pass
+The RTL was frozen at commit ``f243120``. No run of this pass
 called for an RTL change, so the RTL files are those of commit ``2216bf4``.
 The outlines were fixed with it. They were reopened once later, together
 with the boundary register on ``mac_ready`` (commit ``34e5289``): the

@@ -17,7 +17,7 @@ routed between them.
 ## Targets and results
 
 Every figure below comes from `make signoff` on a clean checkout of the
-release commit `4fd3b40` (tag `v1.0`), which rebuilt both levels and ran the
+release commit `4fd3b40` (release 1.0), which rebuilt both levels and ran the
 sign-off command at each level and the project's own checks
 (`runs/release_1_0.rst`), unless the run column names another. The layouts
 equal those of the flows of commit `3bbdb09`. Every SRAM path rests on the
@@ -41,7 +41,17 @@ estimates.
 | Clock skew across levels (own bound, 90 ps) | | 54.8 ps at SS, 39.9 ps at FF | `release_1_0` (`make flat-timing`) |
 | Mutants, 85% of all and 70% of control | 29 of 30, 20 of 20 | 29 of 30, 18 of 20 | `release_1_0` |
 | Coverage, 90% of lines and branches | 99.6% and 99.0% | 99.6% and 98.8% | `release_1_0` |
-| Planned size, 33,000 cells per partition and 38,000 in the spine | 13,937 at synthesis | 52,231 at synthesis | `runs/signoff.csv` |
+| Planned size (plan of record: 33,000 cells per partition, 38,000 in the spine; at four members the specification plans 31,700 in the spine, corrected from the plan's 28,000 by the first synthesis of `lag_tx4`, 31,678 cells; corrected planned sizes of the 1.0 levels are not yet written in the specification, open) | 13,937 at synthesis | 52,231 at synthesis | `runs/signoff.csv` |
+
+## Releases
+
+The repository holds no tags; each release is cited by its commit.
+
+| Release | Commit | What it holds | Runs that signed it off |
+|---|---|---|---|
+| RTL freeze | `f243120` (RTL files of `2216bf4`) | frozen RTL and outlines | `runs/rtl_freeze.rst` |
+| 1.0 | `4fd3b40` | `lag_member` and `lag_tx`, signed off, hand-off views | `runs/release_1_0.rst` |
+| 1.1 (open) | not made | 1.0 and the four-member derivative `lag_tx4` | not run; see the derivative below |
 
 ## State
 
@@ -66,7 +76,7 @@ session (`top_port_figures`), the V6 spacing of the spine's supply vias
 (`top_drc_v6`) and most of the global route's overflow
 (`top_route_overflow`).
 
-RTL freeze is declared at tag `rtl-freeze` (see below). Both levels have GDS,
+RTL freeze is declared at commit `f243120` (see below). Both levels have GDS,
 LEF, Liberty at SS, TT and FF, netlists, SPEF and an SDC per mode and
 corner with the port delays resolved, built by `make handoff`
 (`doc/integration.rst`). `signoff` is the project's sign-off command and a
@@ -74,9 +84,42 @@ tool that the project needs; only its SIGNOFF PASS counts as signed off. The
 tools that run each step, and their versions, are listed in
 `tools/README.rst`.
 
+### Four-member derivative `lag_tx4` (open)
+
+`lag_tx4` is the port at four members (512 bits per cycle), a wrapper
+`rtl/lag_tx4.sv` that sets `MEMBERS` to 4 on `lag_tx`, built as a third level
+on the released partition's hand-off views (`make member-handoff`, then
+`make TOP_LEVEL=lag_tx4 ...`) in `build/lag_tx4`. Its outline is fixed at
+**354.24 x 276.48 um (97,940.28 um2)**: two pairs on the 99.36 um spine of
+the release, two rows, an 8.64 um south channel; it is the first placed and
+routed trial that met timing (`runs/lag_tx4_outline.rst`).
+
+The figures below come from the flow of commit `fbbc800` in this checkout
+(`runs/lag_tx4_outline.rst`); none is from a release run.
+
+| Figure | `lag_tx4` |
+|---|---|
+| Cells at synthesis (limit 56,000) | 31,678 (9,264 registers) |
+| Routed setup at SS / hold at FF | +17.3 ps / +5.1 ps |
+| Port setup at SS / hold at FF | +46.1 ps / +5.1 ps |
+| Global route overflow | 0 edges (placement density 0.45; 29 edges at 0.6) |
+| Router violations | 0 |
+| Supply bumps | 63 on its own die (`make bumps-check`) |
+
+Open for release 1.1: the whole sign-off run of `lag_tx4` and its own
+checks (flat timing, check-targets, scan shift of 104 chains, hand-off
+read-back), the review draw with another seed on `lag_tx4`, the documents'
+derivative sections, and `make signoff` on a clean checkout of a release
+commit. The review draw with seed 7 on the 1.0 layouts left four mutant
+survivors at `lag_tx` without a test that kills them
+(`runs/review_seed7.rst`).
+
+The released `lag_tx`, rebuilt from this checkout, gives the layout of
+release 1.0 (`runs/lag_tx4_d1_rebuild.rst`).
+
 ### RTL freeze
 
-The RTL was frozen at the commit tagged `rtl-freeze`, with the RTL files of
+The RTL was frozen at commit `f243120`, with the RTL files of
 `2216bf4`. From then on an RTL change needs a reason from a report, a review
 or a failing test. One has been made since: `mac_ready` is registered at the
 partition boundary (commit `34e5289`), with the top's setup miss on it as the
