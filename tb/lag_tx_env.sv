@@ -2191,6 +2191,8 @@ module lag_tx_env #(
       watchdog_limit = 250000;
     if (test_name == "errors" && !$test$plusargs("max_cycles"))
       watchdog_limit = 120000;
+    if (test_name == "credit_timeout" && !$test$plusargs("max_cycles"))
+      watchdog_limit = 120000;
     case (test_name)
       "workload": test_workload();
       "link_down": test_link_down();

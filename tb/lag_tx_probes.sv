@@ -213,6 +213,7 @@ module lag_tx_probes #(
     int bound = 5 * (lag_tx_env.TICK_FAST + 1) + 32;
     int waited;
     int longest;
+    bit [CHANNELS-1:0] silent_channels_held[MEMBERS];
     $display("silent channels: each member times out on one channel withheld from its link alone");
     lag_tx_env.ring_write(-1, HUB_CONTROL, 1);
     lag_tx_env.set_traffic(1);
@@ -225,6 +226,16 @@ module lag_tx_probes #(
           silent_channels[m] = CHANNELS'(1) << ((m + round / 2) % CHANNELS);
         end
       lag_tx_env.failure_allowed |= members[MEMBERS-1:0];
+
+      // The last round's re-spray copies go to this round's members and arm no timer, so a copy
+      // taken for the first flit of the channel would start the clock early. Reports stay on
+      // until the re-spray has ended and a full queue has left.
+      silent_channels_held = silent_channels;
+      for (int m = 0; m < MEMBERS; m++)
+        silent_channels[m] = 0;
+      lag_tx_env.wait_respray_idle(8'h00, 4000);
+      wait_cycles(4 * 256 + 64);
+      silent_channels = silent_channels_held;
       wait_silent_failed(members, limit, bound, waited, longest);
       for (int m = 0; m < MEMBERS; m++)
         silent_channels[m] = 0;
@@ -236,6 +247,25 @@ module lag_tx_probes #(
             lag_tx_env.ring_expect(m, MEMBER_STATUS, 32'h2 | (CAUSE_CREDIT_TIMEOUT << 4), 32'h33);
       rejoin_all(members);
     end
+  endtask
+
+  // Waits until none of the members has sent a flit for `quiet` cycles. A fixed wait after
+  // ingress stops is not enough: each member drains a full queue of 256 entries at four beats a
+  // flit, and at four members the surviving queues were still draining 400 cycles after ingress
+  // stopped.
+  task automatic wait_sending_stopped(bit [7:0] members, int quiet, int limit);
+    longint start = lag_tx_env.cycle;
+    bit sending;
+    do begin
+      wait_cycles(8);
+      sending = 0;
+      for (int m = 0; m < MEMBERS; m++)
+        for (int c = 0; c < CHANNELS; c++)
+          if (members[m] && channel_sent[m][c] + quiet > lag_tx_env.cycle)
+            sending = 1;
+    end while (sending && lag_tx_env.cycle - start < limit);
+    if (sending)
+      lag_tx_env.model.error($sformatf("members %b still sending %0d cycles after ingress stopped", members, limit));
   endtask
 
   // re-sprayed copies arm no credit timer
@@ -253,7 +283,7 @@ module lag_tx_probes #(
     wait_cycles(600);
     lag_tx_env.traffic[0] = 0;
     lag_tx_env.traffic[1] = 0;
-    wait_cycles(400);
+    wait_sending_stopped(ALL_MEMBERS & ~8'(1 << failing), 64, 4000);
     for (int m = 0; m < MEMBERS; m++)
       if (m != reporting)
         silent_channels[m] = '1;
