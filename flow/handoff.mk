@@ -96,7 +96,7 @@ HANDOFF_TABLES_lag_tx = doc/handoff
 HANDOFF_TABLES = $(or $(HANDOFF_TABLES_$(TOP_LEVEL)),doc/handoff_$(TOP_LEVEL))
 handoff-tables: $(HANDOFF_TABLE_RUNS)
 	$(PYTHON) scripts/handoff/tables.py --timing $(HANDOFF_TIMING) --levels $(HANDOFF_LEVELS) --corners $(HANDOFF_CORNERS) \
-	  --member-chains $(MEMBER_CHAINS) --top-log $(HANDOFF_TOP_LOG) --out $(HANDOFF_TABLES)
+	  --member-chains $(MEMBER_CHAINS) --top-log $(HANDOFF_TOP_LOG) --top-lef $(TOP_BUILD)/$(TOP_LEVEL).lef --out $(HANDOFF_TABLES)
 
 # The partition's folder is what a top takes from it: a derivative reads its
 # views from there, as chip integration does. The chain file goes with them,

@@ -3,7 +3,6 @@ import csv
 import sys
 from pathlib import Path
 
-LEVELS = ["lag_member", "lag_tx"]
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 CHECKS = [("input", "setup"), ("input", "hold"), ("output", "setup"), ("output", "hold")]
 
@@ -29,6 +28,7 @@ def text(value):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--timing", required=True)
+    parser.add_argument("--levels", nargs="+", default=["lag_member", "lag_tx"])
     parser.add_argument("--runs", nargs="+", required=True)
     parser.add_argument("--tolerance", type=float, required=True)
     parser.add_argument("--out", required=True)
@@ -36,7 +36,7 @@ def main():
 
     rows = []
     failures = []
-    for level in LEVELS:
+    for level in args.levels:
         for run in args.runs:
             mode, corner = run.split("_")
             source = port_slacks(Path(args.timing, level, f"{run}.source.csv"))

@@ -95,16 +95,16 @@ def budgets(timing):
     return table(header, rows)
 
 
-def slacks(timing):
+def slacks(timing, top_level):
     header = ["Ports", "Direction", "Corner", "Inside setup (ps)", "Inside hold (ps)",
               "Top setup (ps)", "Top hold (ps)"]
     rows = []
     found = {}
     for corner in SLACK_CORNERS:
         inside = worst_slacks(read_rows(timing / "lag_member" / f"func_{corner}.source.csv"), "port")
-        outside = worst_slacks(read_rows(timing / "lag_tx" / f"func_{corner}.source.csv"), "pin")
+        outside = worst_slacks(read_rows(timing / top_level / f"func_{corner}.source.csv"), "pin")
         # the top times its scan paths in shift mode only
-        shift = worst_slacks(read_rows(timing / "lag_tx" / f"shift_{corner}.source.csv"), "pin")
+        shift = worst_slacks(read_rows(timing / top_level / f"shift_{corner}.source.csv"), "pin")
         for key, value in shift.items():
             if key[0] == "scan":
                 outside[key] = value
@@ -121,11 +121,11 @@ def slacks(timing):
     return table(header, rows)
 
 
-def clock_arrivals(timing, corners):
+def clock_arrivals(timing, top_level, corners):
     header = ["Corner", "Clock", "Top registers (ps)", "Partition clock pins (ps)", "Inside the partition (ps)"]
     rows = []
     for corner in corners:
-        top = read_figures(timing / "lag_tx" / f"func_{corner}.sdc.figures")
+        top = read_figures(timing / top_level / f"func_{corner}.sdc.figures")
         member = read_figures(timing / "lag_member" / f"func_{corner}.sdc.figures")
         for clock in ("clk", "ring_clk"):
             pins = f"{float(top[f'partition_pin_min_{clock}']):.1f} to {float(top[f'partition_pin_max_{clock}']):.1f}"
@@ -164,7 +164,12 @@ def runs_of(lengths, clock_of):
     return runs
 
 
-def chains(member_chains, top_log):
+def port_chains(top_lef):
+    names = re.findall(r"^\s*PIN\s+scan_in\[(\d+)\]", Path(top_lef).read_text(), re.MULTILINE)
+    return len(set(names))
+
+
+def chains(member_chains, top_log, top_lef):
     member, top = chain_lengths(member_chains, top_log)
     member_count = len(member)
     top_count = len(top)
@@ -180,7 +185,9 @@ def chains(member_chains, top_log):
             port = f"{top_count} + {member_count}m + ({first} to {last})"
         rows.append(["partition m", label, port, clock, flops])
     longest = max(list(member.values()) + list(top.values()))
-    total = top_count + 8 * member_count
+    total = port_chains(top_lef)
+    if (total - top_count) % member_count:
+        raise SystemExit(f"{total} scan ports do not hold {top_count} top chains and whole partitions of {member_count}")
     header = ["Level", "Chains", "Port chains", "Clock", "Flops each"]
     return table(header, rows), total, longest
 
@@ -188,6 +195,8 @@ def chains(member_chains, top_log):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--timing", required=True)
+    parser.add_argument("--levels", nargs=2, default=["lag_member", "lag_tx"])
+    parser.add_argument("--top-lef", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--member-chains", required=True)
     parser.add_argument("--top-log", required=True)
@@ -195,11 +204,13 @@ def main():
     args = parser.parse_args()
     timing = Path(args.timing)
     out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
 
     (out / "budgets.rst").write_text(NOTICE + budgets(timing))
-    (out / "boundary_slack.rst").write_text(NOTICE + slacks(timing))
-    (out / "clock_arrival.rst").write_text(NOTICE + clock_arrivals(timing, args.corners))
-    chain_table, total, longest = chains(args.member_chains, args.top_log)
+    top_level = args.levels[1]
+    (out / "boundary_slack.rst").write_text(NOTICE + slacks(timing, top_level))
+    (out / "clock_arrival.rst").write_text(NOTICE + clock_arrivals(timing, top_level, args.corners))
+    chain_table, total, longest = chains(args.member_chains, args.top_log, args.top_lef)
     summary = f"The port has {total} scan chains, the longest of {longest} flops.\n\n"
     (out / "scan_chains.rst").write_text(NOTICE + summary + chain_table)
 
