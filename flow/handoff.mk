@@ -141,8 +141,9 @@ handoff: member-handoff $(TOP_VIEWS) handoff-sdc
 
 # every level from its sources to GDS, then the sign-off command at each level
 # and the project's own checks; every step runs, and any failure fails the
-# target. The partition's sign-off runs beside the tops' flows, and the tops'
-# sign-off runs side by side, beside the checks that need no sign-off report.
+# target. The partition's sign-off runs beside the tops' flows. The tops'
+# sign-off runs follow one another, because two at once outgrow the machine's
+# memory, and the checks that need no sign-off report run beside them.
 signoff:
 	@failed=0; \
 	run() { echo "== $$*"; "$$@" || { echo "FAILED: $$*"; failed=1; }; }; \
@@ -155,10 +156,11 @@ signoff:
 	echo "== signoff run signoff/lag_member.toml"; \
 	wait $$member || { echo "FAILED: signoff run signoff/lag_member.toml"; failed=1; }; \
 	cat $(BUILD)/signoff_lag_member.log; \
-	tops=; \
+	rm -f $(BUILD)/signoff_failed.txt; \
 	for level in $(TOP_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --release --record > $(BUILD)/signoff_$$level.log 2>&1 & tops="$$tops $$level:$$!"; \
-	done; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --release --record > $(BUILD)/signoff_$$level.log 2>&1 \
+	    || echo $$level >> $(BUILD)/signoff_failed.txt; \
+	done & tops=$$!; \
 	for level in $(TOP_LEVELS); do \
 	  run $(MAKE) TOP_LEVEL=$$level scan-shift; \
 	  run $(MAKE) TOP_LEVEL=$$level equivalence; \
@@ -166,10 +168,12 @@ signoff:
 	done; \
 	run $(MAKE) bench; \
 	run $(MAKE) bench-tx4; \
-	for entry in $$tops; do \
-	  level=$${entry%%:*}; \
+	wait $$tops; \
+	for level in $(TOP_LEVELS); do \
 	  echo "== signoff run signoff/$$level.toml"; \
-	  wait $${entry#*:} || { echo "FAILED: signoff run signoff/$$level.toml"; failed=1; }; \
+	  if grep -qx $$level $(BUILD)/signoff_failed.txt 2>/dev/null; then \
+	    echo "FAILED: signoff run signoff/$$level.toml"; failed=1; \
+	  fi; \
 	  cat $(BUILD)/signoff_$$level.log; \
 	done; \
 	for level in $(TOP_LEVELS); do \
