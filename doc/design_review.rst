@@ -528,3 +528,100 @@ the routed partition.
      - The beats of the first two cycles of a link down are dropped by the
        MAC, and a flit whose last beat is among them is sprayed again.
      - ``test=link_down``
+
+Review of the four-member derivative
+====================================
+
+These faults were found in the plan for the four-member derivative
+``lag_tx4``, each in a source file of the released design, where they would
+stop a four-member port built on the released partition unchanged. Test
+names in this section are runs of ``lag_tx4_tb`` (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The synthesis, floorplan, build folder and view scripts named
+       ``lag_tx``. A derivative build would rebuild the eight-member port or
+       overwrite its build, and its views would put a second, different
+       cell named ``lag_tx`` on the switch. A wrapper level also prefixes
+       every instance name, so the targets check found no partition
+       registers and the crossing patterns matched nothing.
+     - serious
+     - The top level is a flow variable (``TOP_LEVEL``, ``lag_tx`` by
+       default) with a build folder of its own, and the derivative reads the
+       partition from its hand-off folder (commit ``04ab09c``). The views
+       name the cell by level, ``lag_tx4`` for the derivative, and the
+       derivative's crossings carry the ``u_port`` prefix.
+     - ``lag_tx4_d1_rebuild`` (``lag_tx`` rebuilt from the derivative's
+       checkout, routed DEF and GDS digests equal to release 1.0's).
+       ``signoff_lag_tx4_02``, in which every check on ``lag_tx4`` passes
+       but ``record``, which has no committed row yet. An early sign-off
+       run on the placed ``lag_tx4`` passes with no unmatched constraint,
+       and its hand-off views read back within 0.00 ps
+       (``lag_tx4_handoff``).
+   * - D2
+     - Flat timing stopped unless it found eight partitions and four rows,
+       and the targets check needed the latencies of members 0 to 7, so the
+       derivative had no flat timing, no hold per row and no re-spray slack
+       table.
+     - serious
+     - Flat timing finds the partitions and their rows by query under any
+       wrapper prefix, and the targets check reads the member rows from the
+       top's DEF (commit ``84e41db``).
+     - ``make TOP_LEVEL=lag_tx4 flat-timing check-targets``, run
+       ``flat_lag_tx4_01``, which must find 4 partitions in 2 rows and
+       latency rows for members 0 to 3.
+       Setup at SS +17.0 ps, hold at FF +2.5 ps (func) and +0.3 ps
+       (shift), skew across levels 40.5 ps at SS and 28.4 ps at FF.
+   * - D3
+     - Scan shift was built for 168 chains and ``lag_tx4`` has 104, so the
+       shift through every chain had no result. The partition's chain file
+       was not among its hand-off views, so a top built from the views
+       could not trace the partition's chains.
+     - serious
+     - Scan shift counts the chains from the width of ``scan_in``
+       (40 + 16 x members), and the chain file joins the partition's
+       hand-off views (commits ``04ab09c`` and ``84e41db``).
+     - ``make TOP_LEVEL=lag_tx4 scan-shift``, run ``scan_shift_lag_tx4``,
+       104 chains of 26,730 flops, all intact.
+       ``lag_tx`` still shifts 168 chains of 47,703 flops
+       (``lag_tx4_d1_rebuild``).
+   * - D4
+     - The bump table was fixed to the 354.24 x 552.96 um die, so on the
+       276.48 um tall die of ``lag_tx4`` half of the bumps fell off the die
+       and static IR would be judged from the wrong sources.
+     - serious
+     - The bump table of each level is generated from the die of its own
+       floorplan DEF (commit ``fbbc800``). The table of ``lag_tx`` is
+       unchanged at 126 bumps, and ``lag_tx4`` gets 63.
+     - ``make bumps-check``, which compares each table with the M9 straps
+       of its DEF. The IR check of ``signoff_lag_tx4_02`` passes at the
+       top's 2.0% share, with 1.67% on VDD and 1.70% on VSS.
+   * - D5
+     - The testbench instantiated ``lag_tx`` at eight members. At four
+       members only three runs existed, and ``all_fail``, ``core_reset``,
+       ``ring_reset``, ``credit_timeout``, ``ready_reset`` and
+       ``registers`` never ran there, nor did any run on a four-member
+       netlist.
+     - serious
+     - ``lag_tx4_tb`` runs the whole list on ``lag_tx4``
+       (``make bench-tx4``), with a throughput goal of at least 511 bits per
+       cycle.
+       ``credit_timeout`` first failed at four members (members 2 and 3
+       failed, and the hub's live mask read 00000001 after the re-spray).
+       The cause was two eight-member assumptions in the testbench, in the
+       wait before the credit reports stop and in the start of the
+       silent-channel sweep, and both were fixed in the testbench.
+     - ``signoff_lag_tx4_01`` (the failure) and ``lag_tx4_credit_timeout``
+       (39 of 39 runs of ``make bench``, ``bench-tx4``, ``bench-members``
+       and ``bench-variants`` pass, 512.00 bits per cycle, re-spray latency
+       7 on members 0 to 3, credit latency 5). The sign-off bench,
+       gate-level runs, coverage (99.6% and 98.8%) and mutants (27 of 30,
+       20 of 20) of ``lag_tx4`` pass after the fix (``signoff_lag_tx4_02``).

@@ -3,7 +3,8 @@ Temagami-LAG integration
 ===========================
 
 The port is delivered as one hard macro, ``lag_tx``, which contains eight
-copies of the hardened partition ``lag_member``. The chip places it 64
+copies of the hardened partition ``lag_member``. A four-member derivative,
+``lag_tx4``, is described at the end. The chip places it 64
 times. These notes give what the chip needs to place, power, clock, test and
 connect it. Ports and registers are specified in the interface document
 (Temagami-LAG interface), and the design in the specification
@@ -203,6 +204,59 @@ every core reset, at most 8191 credits per channel, and enable each member
 through its ``CONTROL``. After a failure a member is enabled again through
 its ``CONTROL``, and goes live once its link has retrained and its re-spray
 has ended, or at once when no member is live.
+
+Four-member derivative
+======================
+
+``lag_tx4`` is the port at four members, a separate hard macro for a 400G
+bonded port. It contains four copies of the same ``lag_member``, taken from
+that partition's hand-off folder unchanged, so one partition sign-off serves
+both macros. Every view names the cell ``lag_tx4``, and both macros may stand
+on one chip. ``make TOP_LEVEL=lag_tx4 handoff`` builds its views into
+``build/handoff/lag_tx4`` with the same files as ``lag_tx`` (GDS with the
+partitions merged, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per
+mode and corner, and ``readback.rst``). Each hand-off SDC read back to the
+source constraints' worst port slack within 0.00 ps (run
+``lag_tx4_handoff``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - ``lag_tx4``
+   * - Die
+     - 354.24 x 276.48 um (97,940.28 um2), core equal to the die
+   * - Signal pins
+     - 2,128: 1,328 at the south edge, 400 on each of the east and west
+       edges
+   * - Bumps
+     - 63 at 40 um pitch (32 VDD, 31 VSS), from the level's own bump table
+   * - Static IR drop
+     - the same shares as ``lag_tx`` (1.0% partition, 2.0% top), at sign-off
+       1.67% on VDD and 1.70% on VSS at the top (run ``signoff_lag_tx4_02``)
+   * - Scan
+     - 104 chains, 40 of the top and 16 of each member
+   * - Ring
+     - hub, members 0, 2, 1, 3, then ``ring_out``
+
+The ports keep their names, budgets and rules, with the widths at four
+members given in the interface document (Temagami-LAG interface, Ports at
+four members). The clock enters at the south edge as in ``lag_tx`` and runs
+up the spine on M7 to one tap per row. Its mean arrival from the clock pin
+is:
+
+.. include:: handoff_lag_tx4/clock_arrival.rst
+
+The partition budgets are those of ``lag_tx`` (the partition's hand-off SDC
+is the same file). The routed slack on each side of the boundary, over all
+four copies, is:
+
+.. include:: handoff_lag_tx4/boundary_slack.rst
+
+The chains, with member ``m``'s at port bits ``40 + 16m`` and up, are:
+
+.. include:: handoff_lag_tx4/scan_chains.rst
 
 Status
 ======

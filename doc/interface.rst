@@ -2,11 +2,12 @@
 Temagami-LAG interface
 =========================
 
-This document specifies what is seen at the ports of ``lag_tx`` and
-``lag_member`` and at the registers of the configuration ring. The behaviour
-behind them is in the specification (Temagami-LAG specification). Every
-transfer happens on a rising ``clk`` edge with valid and ready both high,
-except on the ring, which runs on ``ring_clk``.
+This document specifies what is seen at the ports of ``lag_tx``, its
+four-member derivative ``lag_tx4`` and ``lag_member``, and at the registers
+of the configuration ring. The behaviour behind them is in the specification
+(Temagami-LAG specification). Every transfer happens on a rising ``clk`` edge
+with valid and ready both high, except on the ring, which runs on
+``ring_clk``.
 
 Top-level ports
 ===============
@@ -189,6 +190,109 @@ Port timing at the top, against the port's own clock:
    * - ``ring_in_*``, ``ring_out_*``
      - ``ring_clk``
      - 4 ns
+
+Ports at four members
+=====================
+
+The derivative ``lag_tx4`` instantiates ``lag_tx`` with ``MEMBERS`` set to 4
+and passes every port through, so its ports have the names, directions,
+timing and rules given above. The clock, reset, ``scan_en``, ``test_mode``,
+ingress (``in0_*``, ``in1_*``) and ring ports keep their widths. The scan
+ports and every ``mac_*`` port have these widths, with member ``m`` (0 to 3)
+in the slice shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 10 54
+
+   * - Port
+     - Dir
+     - Width
+     - Member ``m``
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 104
+     - bits 0 to 39 the top's, ``[40+16m+15:40+16m]`` member ``m``'s
+   * - ``mac_valid``
+     - out
+     - 4
+     - ``[m]``
+   * - ``mac_ready``
+     - in
+     - 4
+     - ``[m]``
+   * - ``mac_data``
+     - out
+     - 512
+     - ``[128m+127:128m]``
+   * - ``mac_beat``
+     - out
+     - 8
+     - ``[2m+1:2m]``
+   * - ``mac_channel``
+     - out
+     - 12
+     - ``[3m+2:3m]``
+   * - ``mac_sequence``
+     - out
+     - 64
+     - ``[16m+15:16m]``
+   * - ``mac_last``
+     - out
+     - 4
+     - ``[m]``
+   * - ``mac_length``
+     - out
+     - 24
+     - ``[6m+5:6m]``
+   * - ``mac_poison``
+     - out
+     - 4
+     - ``[m]``
+   * - ``mac_error``
+     - out
+     - 4
+     - ``[m]``
+   * - ``mac_credit_valid``
+     - in
+     - 4
+     - ``[m]``
+   * - ``mac_credit_channel``
+     - in
+     - 12
+     - ``[3m+2:3m]``
+   * - ``mac_credit_count``
+     - in
+     - 64
+     - ``[16m+15:16m]``
+   * - ``mac_ack_valid``
+     - in
+     - 4
+     - ``[m]``
+   * - ``mac_ack_count``
+     - in
+     - 64
+     - ``[16m+15:16m]``
+   * - ``mac_link_up``
+     - in
+     - 4
+     - ``[m]``
+   * - ``mac_link_reset``
+     - out
+     - 4
+     - ``[m]``
+   * - ``mac_port_reset``
+     - out
+     - 4
+     - ``[m]``
+
+The ring runs from the hub through members 0, 2, 1 and 3 to ``ring_out``.
+The hub's and the members' registers are those given below, for members 0
+to 3.
+
+``lag_tx4_tb`` prints the ``FIGURE`` lines of Latency measurement. At four
+members ``tx_bits_per_cycle`` must be at least 511, and the latency figures
+are required as at eight members.
 
 Ingress
 =======

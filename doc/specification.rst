@@ -49,9 +49,10 @@ Targets
    * - Static IR drop
      - 1.0% per rail in the partition and 2.0% at the top, 3% in all
 
-The member count is the parameter ``MEMBERS`` of ``lag_tx``. It is 8 in this
-implementation and may be 4, 6 or 8. Throughput is ``MEMBERS`` times 128 bits
-per cycle, because ingress offers 1,024 bits per cycle and each MAC drains 128.
+The member count is the parameter ``MEMBERS`` of ``lag_tx``. It is 8 in
+``lag_tx`` and 4 in the derivative ``lag_tx4`` (see Four-member derivative),
+and may be 4, 6 or 8. Throughput is ``MEMBERS`` times 128 bits per cycle,
+because ingress offers 1,024 bits per cycle and each MAC drains 128.
 
 Hierarchy
 =========
@@ -65,27 +66,23 @@ of partitions. Member ``2k`` sits east of the spine in row ``k`` and member
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 30 28 15 15
+   :widths: 14 32 30 24
 
    * - Level
      - Instance
      - Module
-     - Planned cells
      - Macros
    * - top
      - ``u_hub``
      - ``lag_hub``
-     - 38,000 with the corridor
      - none
    * - top
      - ``u_corridor``
      - ``lag_corridor``
-     -
      - none
    * - partition
      - ``g_member[m].u_member``
      - ``lag_member``, one netlist
-     - 33,000 each
      - 9 ``fakeram_256x64``, 1 ``fakeram7_256x32``
 
 The hub holds the ingress skid buffers, the ranking and pick, the credit
@@ -100,6 +97,47 @@ member registers and the member's ring node.
 Every SRAM sits behind a wrapper (``lag_sram_256x64``, ``lag_sram_256x32``),
 every clock gate behind ``lag_clock_gate`` and every synchronizer behind
 ``lag_sync``.
+
+Planned sizes
+-------------
+
+The plan put the partition at 33,000 cells and the spine (hub and corridor)
+at 38,000, both at synthesis. The first synthesis of the partition gave 13,765
+cells (run ``member_synth_01``). The first synthesis of the top gave 44,949
+cells of its own, a third of them in the credit pools, which the plan's
+estimate left out (run ``top_synth_01``). The rebalancing mover of every
+channel then added about 6,000 cells to the spine (Temagami-LAG design
+review, row F6).
+The planned sizes were therefore corrected to the synthesis counts at the
+levels' first whole sign-off runs, when the specification's limits were set,
+and each level's cells limit is twice its corrected size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 24 12 12
+
+   * - Level
+     - Plan
+     - First synthesis
+     - Synthesis when the limits were set
+     - Corrected planned size
+     - Cells limit
+   * - ``lag_member``
+     - 33,000
+     - 13,765 (``member_synth_01``)
+     - 14,205 (``signoff_lag_member_02``)
+     - 14,200
+     - 28,400
+   * - ``lag_tx`` spine
+     - 38,000
+     - 44,949 (``top_synth_01``)
+     - 52,321 (``signoff_lag_tx_03``)
+     - 52,300
+     - 104,600
+
+The synthesis of release 1.0 gave 13,937 cells in the partition and 52,231
+in the spine (run ``release_1_0``), within 2% of the corrected sizes. The
+planned size of the four-member spine is given with the derivative.
 
 Clocks, resets and modes
 ========================
@@ -1049,3 +1087,169 @@ Partition above), and are fixed again at the figures below.
    * - ``lag_tx``
      - 354.24 x 552.96, core equal to the die
      - 71.5%, routed, with the eight partitions as macros
+
+Four-member derivative
+======================
+
+``lag_tx4`` is the port at four members, for a 400G bonded port on the same
+switch. It is a third level beside the released ``lag_tx``, which is
+unchanged and still builds to the layout of release 1.0. The module
+``lag_tx4`` instantiates ``lag_tx`` as ``u_port`` with ``MEMBERS`` set to 4
+and passes every port through. It holds no logic of its own, and exists so
+that the testbench and the design file name a top whose defaults give four
+members. Its views name the cell ``lag_tx4``, because both tops may stand on
+one switch.
+
+The partition is the released ``lag_member``, used unchanged and not
+rebuilt. The derivative reads it from the partition's hand-off views
+(netlist, GDS, LEF, Liberty at SS, TT and FF, SPEF and the scan chain file),
+as chip integration would, and the partition's own sign-off run serves both
+tops. Anything that the derivative needs from the partition and the views do
+not give is a fault of the views, and is fixed in them rather than in the
+top.
+
+Clocks, modes, port names, port budgets, clock uncertainty, OCV, layers, the
+M6 reservation, the IR shares and the threshold voltage mix are those of
+``lag_tx``. The ports at four members are listed in the interface document
+(Temagami-LAG interface, section Ports at four members).
+
+Function and latency
+--------------------
+
+The four MACs drain 4 x 128 = 512 bits per cycle. Ingress still offers 1,024,
+so at full load ``in0_ready`` and ``in1_ready`` hold the two streams back to
+the drain rate. A member still receives at most two writes in any three
+cycles, and the drain's five-cycle lead is unchanged.
+
+With two rows, both rows are near rows, so the corridor register between
+rows 1 and 2 is not built, and every member keeps the near rows' matched
+delay. The re-spray read and the credit return keep the counts given in
+Pipeline and latency. The testbench ``lag_tx4_tb`` runs the whole list of
+runs on ``lag_tx4`` (``make bench-tx4``) and measures these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 22 18
+
+   * - Figure
+     - The specification's limit
+     - ``lag_tx4``
+     - Run
+   * - Throughput (``test=workload``)
+     - at least 511 bits per cycle (568 Gb/s)
+     - 512.00 bits per cycle
+     - ``lag_tx4_credit_timeout``
+   * - Re-spray read latency (``test=link_down``)
+     - at most 10 cycles, equal for every member
+     - 7 cycles on members 0 to 3, spread 0
+     - ``lag_tx4_credit_timeout``
+   * - Credit return latency (``test=registers``)
+     - at most 7 cycles
+     - 5 cycles
+     - ``lag_tx4_credit_timeout``
+
+Floorplan
+---------
+
+The two pairs stack north on the spine in rows 0 and 1. Members 0 and 2 sit
+east of the spine, and members 1 and 3 west of it in the ``MY`` orientation.
+Ingress and the ring enter at the south edge, and the member links leave on
+the east and west edges. The hub sits in the spine between the south pins
+and the two rows.
+
+The spine keeps the release's width of 99.36 um. Of the 2,830 vertical wires
+counted for ``lag_tx`` at the south end of the corridor, the three source
+buses and the returned re-spray bus (2,161 wires) do not shrink with the
+member count, and the second routed trial below had no overflow at this
+width. The die follows from the partition's outline, the spine and the
+channels, and both channels are within the 10 um limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 60 25
+
+   * - Size
+     - Made up of (um)
+     - Total
+   * - width
+     - 4.32 strip, 123.12 partition, 99.36 spine, 123.12 partition, 4.32
+       strip
+     - 354.24 um
+   * - height
+     - 8.64 south channel, 129.60 row 0, 8.64 channel, 129.60 row 1
+     - 276.48 um
+   * - area
+     -
+     - 97,940.28 um2
+
+The outline was fixed with the first placed and routed trial on this die
+that met timing with no overflow after global route (run
+``lag_tx4_outline``). At a placement density of 0.6 the hub and the corridor
+packed into the lower half of the spine beside the hub's ingress pins, and
+the horizontal demand there overflowed 29 gcell edges. At 0.45 the spine's
+cells spread and the global route ended with no overflow. The placement
+density is a setting of each level, and ``lag_tx`` keeps 0.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 38 12 12 12
+
+   * - Trial
+     - Placement density
+     - Overflow after global route
+     - Setup at SS
+     - Hold at FF
+     - Router violations
+   * - 1
+     - 0.6
+     - 29 horizontal edges beside the hub (x 160 to 200 um, y 55 to 100 um)
+     - +18.4 ps
+     - +1.0 ps
+     - 0
+   * - 2
+     - 0.45
+     - none
+     - +17.3 ps
+     - +5.1 ps
+     - 0
+
+From trial 2 on, the outline of ``lag_tx4`` does not change.
+
+Clock tree
+----------
+
+``clk`` enters at the south pin and climbs the spine on M7 to the root. The
+root and the one branch point lie midway between the two row taps, at
+y 148.32 um. The taps sit level with the clock pins of their rows'
+partitions, at y 79.2 and 217.44 um (run ``lag_tx4_outline``), so each tap
+has 69.12 um of wire from the root. Below the taps the tree is built and
+balanced as in ``lag_tx``.
+
+Power and bumps
+---------------
+
+The grid and the bump plan are those of ``lag_tx``, with the same straps on
+M8 and M9 and bumps at 40 um pitch, centred on the smaller die with VDD and
+VSS alternating. The bump table of each level is generated from the die of
+its own floorplan DEF, and ``make bumps-check`` compares every table with
+the M9 straps of its DEF. The derivative's die takes a grid of 9 x 7 = 63
+bumps (32 VDD and 31 VSS), and ``lag_tx`` keeps its 9 x 14 = 126.
+
+Scan
+----
+
+The top has 40 + 16 x 4 = 104 chains. Bits 0 to 39 are its own chains, as
+in ``lag_tx``, and bits ``40 + 16m`` to ``40 + 16m + 15`` are those of
+member ``m``, for members 0 to 3. A top built from the partition's views
+alone must know the partition's chains, so the chain file (the order and
+length of each of its 16 chains) is one of the partition's hand-off views.
+
+Planned size
+------------
+
+The plan gave 28,000 cells at synthesis for the spine at four members,
+because the credit pools, the corridor rows and the crossbar's outputs scale
+with the member count while the ingress, the ring and the scheduler do not.
+The first synthesis gave 31,678 cells, 9,264 of them registers (run
+``lag_tx4_outline``), so the planned size is corrected to 31,700. The
+specification's cells limit for ``lag_tx4`` stays at 56,000.

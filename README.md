@@ -7,6 +7,8 @@ SRAM until the far end acknowledges it, and a failed member's unacknowledged
 flits are sprayed again over the survivors. The top level `lag_tx` holds the
 hub and the corridor of the spine, and eight mirrored copies of the hardened
 partition `lag_member`, each with nine 256x64 and one 256x32 SRAM macro.
+A four-member derivative, `lag_tx4` (512 bits per cycle), is built on the
+same released partition as a third level.
 
 ![Routed top level](doc/images/lag_tx_routed.png)
 
@@ -41,7 +43,7 @@ estimates.
 | Clock skew across levels (own bound, 90 ps) | | 54.8 ps at SS, 39.9 ps at FF | `release_1_0` (`make flat-timing`) |
 | Mutants, 85% of all and 70% of control | 29 of 30, 20 of 20 | 29 of 30, 18 of 20 | `release_1_0` |
 | Coverage, 90% of lines and branches | 99.6% and 99.0% | 99.6% and 98.8% | `release_1_0` |
-| Planned size (plan of record: 33,000 cells per partition, 38,000 in the spine; at four members the specification plans 31,700 in the spine, corrected from the plan's 28,000 by the first synthesis of `lag_tx4`, 31,678 cells; corrected planned sizes of the 1.0 levels are not yet written in the specification, open) | 13,937 at synthesis | 52,231 at synthesis | `runs/signoff.csv` |
+| Planned size (plan of record 33,000 cells per partition and 38,000 in the spine; the specification corrects them to 14,200 and 52,300 from the synthesis counts when the limits were set, section Planned sizes) | 13,937 at synthesis | 52,231 at synthesis | `runs/signoff.csv` |
 
 ## Releases
 
@@ -51,7 +53,7 @@ The repository holds no tags; each release is cited by its commit.
 |---|---|---|---|
 | RTL freeze | `f243120` (RTL files of `2216bf4`) | frozen RTL and outlines | `runs/rtl_freeze.rst` |
 | 1.0 | `4fd3b40` | `lag_member` and `lag_tx`, signed off, hand-off views | `runs/release_1_0.rst` |
-| 1.1 (open) | not made | 1.0 and the four-member derivative `lag_tx4` | not run; see the derivative below |
+| 1.1 (open) | not yet made | 1.0 and the four-member derivative `lag_tx4` | the release run on a clean checkout is not yet recorded; see the derivative below |
 
 ## State
 
@@ -84,35 +86,51 @@ tool that the project needs; only its SIGNOFF PASS counts as signed off. The
 tools that run each step, and their versions, are listed in
 `tools/README.rst`.
 
-### Four-member derivative `lag_tx4` (open)
+### Four-member derivative `lag_tx4`
 
 `lag_tx4` is the port at four members (512 bits per cycle), a wrapper
 `rtl/lag_tx4.sv` that sets `MEMBERS` to 4 on `lag_tx`, built as a third level
 on the released partition's hand-off views (`make member-handoff`, then
 `make TOP_LEVEL=lag_tx4 ...`) in `build/lag_tx4`. Its outline is fixed at
-**354.24 x 276.48 um (97,940.28 um2)**: two pairs on the 99.36 um spine of
-the release, two rows, an 8.64 um south channel; it is the first placed and
-routed trial that met timing (`runs/lag_tx4_outline.rst`).
+**354.24 x 276.48 um (97,940.28 um2)**, with two pairs on the 99.36 um spine
+of the release, two rows and an 8.64 um south channel. It was fixed at the
+first placed and routed trial that met timing with no global-route overflow
+(`runs/lag_tx4_outline.rst`), and the specification's section Four-member
+derivative gives its floorplan, clock trunk, bumps and planned size (31,700
+cells, corrected from the plan's 28,000 by the first synthesis, 31,678).
 
-The figures below come from the flow of commit `fbbc800` in this checkout
-(`runs/lag_tx4_outline.rst`); none is from a release run.
+The figures below come from the layout of the flow of commit `6ac5113` in
+this checkout, judged by the runs named; none is from a release run yet.
 
-| Figure | `lag_tx4` |
-|---|---|
-| Cells at synthesis (limit 56,000) | 31,678 (9,264 registers) |
-| Routed setup at SS / hold at FF | +17.3 ps / +5.1 ps |
-| Port setup at SS / hold at FF | +46.1 ps / +5.1 ps |
-| Global route overflow | 0 edges (placement density 0.45; 29 edges at 0.6) |
-| Router violations | 0 |
-| Supply bumps | 63 on its own die (`make bumps-check`) |
+| Target (the specification's) | `lag_tx4` | Run |
+|---|---|---|
+| 900 ps at SS, hold at FF, both modes | +19.1 ps setup, +2.5 ps hold (func), +0.3 ps hold (shift) | `signoff_lag_tx4_02` |
+| Flat timing across both levels | +17.0 ps setup at SS, +2.5 ps hold at FF, +0.3 ps shift hold | `flat_lag_tx4_01` |
+| Throughput at least 511 bits per cycle | 512 | `signoff_lag_tx4_02` (bench) |
+| Re-spray read latency, credit return latency | 7 on members 0 to 3, spread 0; 5 | `signoff_lag_tx4_02`, `flat_lag_tx4_01` |
+| Cells (limit 56,000) | 31,674 at synthesis | `signoff_lag_tx4_02` |
+| Static IR drop (2.0% top, 3% with the partition) | 1.67% VDD, 1.70% VSS; sums 2.53% and 2.54% | `signoff_lag_tx4_02`, `flat_lag_tx4_01` |
+| Clock skew across levels (own bound, 90 ps) | 40.5 ps at SS, 28.4 ps at FF | `flat_lag_tx4_01` |
+| SLVT at most 32%, channels at most 10 um | 7.8%, 8.64 um | `flat_lag_tx4_01` (`make check-targets`) |
+| Global-route overflow, router violations | 0 edges, 0 | `lag_tx4_outline` |
+| Mutants, coverage | 27 of 30 and 20 of 20; 99.6% and 98.8% | `signoff_lag_tx4_02` |
+| Scan shift, 104 chains | 26,730 flops, all intact | `scan_shift_lag_tx4` |
+| Equivalence of the routed netlist | equivalent | `make TOP_LEVEL=lag_tx4 equivalence` (this checkout) |
+| Hand-off views read back | within 0.00 ps at every mode and corner | `lag_tx4_handoff` |
+| Supply bumps | 63 on its own die (`make bumps-check`) | `fbbc800` |
 
-Open for release 1.1: the whole sign-off run of `lag_tx4` and its own
-checks (flat timing, check-targets, scan shift of 104 chains, hand-off
-read-back), the review draw with another seed on `lag_tx4`, the documents'
-derivative sections, and `make signoff` on a clean checkout of a release
-commit. The review draw with seed 7 on the 1.0 layouts left four mutant
-survivors at `lag_tx` without a test that kills them
-(`runs/review_seed7.rst`).
+The whole sign-off run of `lag_tx4` (`runs/signoff_lag_tx4_02.rst`) passes
+every check but `record`, because `runs/signoff.csv` holds no row for
+`lag_tx4` until a run with `--record` writes it, which the release run does.
+Its first run failed on the bench's `credit_timeout`, which assumed eight
+members in two places; the testbench was fixed
+(`runs/lag_tx4_credit_timeout.rst`).
+
+Open for release 1.1: `make signoff` on a clean checkout of the release
+commit. The review draw with seed 7 (`runs/review_seed7.rst`) left survivors
+without a killing test at `lag_tx` (four) and at `lag_tx4` (nine, so that
+draw scores 76.7% of all mutants against the 85% bar); they are listed
+there.
 
 The released `lag_tx`, rebuilt from this checkout, gives the layout of
 release 1.0 (`runs/lag_tx4_d1_rebuild.rst`).
@@ -138,10 +156,10 @@ at these figures.
 |---|---|
 | `doc/specification.rst` | the specification: function, pipeline, memories, credits, failure, floorplan, clocks, power and budgets |
 | `doc/interface.rst` | ports, handshakes, ring frames and registers, and the outcome wherever requests meet |
-| `doc/timing.rst` | flat timing across both levels, the re-spray read slack and latency of every member |
+| `doc/timing.rst` | flat timing across both levels, the re-spray read slack and latency of every member (`doc/timing_tables_lag_tx4.rst` and `doc/timing_latency_lag_tx4.rst` for the derivative) |
 | `doc/design_review.rst` | faults found in the plan, their fixes, and the test or run that covers each |
 | `doc/models.rst` | the two protocol models, what they check, leave out and found |
-| `doc/integration.rst` | notes for chip integration and the hand-off views |
+| `doc/integration.rst` | notes for chip integration and the hand-off views, with a section on the derivative |
 | `runs/` | the run table (`runs/runs.csv`), the sign-off figures (`runs/signoff.csv`) and a record of each run that decided something |
 | `tools/README.rst` | which tool runs each step, and their versions |
 
@@ -154,14 +172,14 @@ protocol models need `rumur` (Debian package rumur).
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI: sign-off's lock, design, bench, coverage and mutant checks at both levels, the flow at full size through routing and GDS with the routed gate (`scripts/check_flow.py`), the early sign-off checks on each placed level, the floorplan and scan check, equivalence, the scan shift and the four-state simulation |
+| `bash .ci/run` | the CI: sign-off's lock, design, bench, coverage and mutant checks at every level, the derivative placed with its floorplan check, early sign-off checks and scan shift, the flow at full size through routing and GDS with the routed gate (`scripts/check_flow.py`), the early sign-off checks on each placed level, the floorplan and scan check, equivalence, the scan shift and the four-state simulation |
 | `make member-final member-abstract` | the partition from RTL to GDS, and its LEF and timing views |
 | `make top-final` | the top from RTL to GDS, with the partitions merged |
-| `make handoff` | the hand-off views of both levels under `build/handoff/` |
+| `make handoff` | the hand-off views of both levels under `build/handoff/` (`TOP_LEVEL=lag_tx4` for the derivative, as for every top target) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, and the project's own checks |
 | `make flat-timing`, `make check-targets` | flat timing across both levels, and the targets that the sign-off command does not measure |
 | `make scan-shift`, `make equivalence` | a shift through every scan chain, and equivalence of each routed netlist with its RTL |
-| `make bench`, `make bench-members`, `make bench-xcheck` | the testbench runs, the runs at 4 and 6 members, and the four-state check after reset |
+| `make bench`, `make bench-tx4`, `make bench-members`, `make bench-xcheck` | the testbench runs, the same runs on `lag_tx4`, the runs at 4 and 6 members, and the four-state check after reset |
 | `make model` | the two protocol models (outside CI) |
 
 `build/` holds every generated file and is never committed.
