@@ -388,7 +388,9 @@ retrain.
 Resets at the ports
 ===================
 
-During a core reset ``in0_ready``, ``in1_ready`` and ``mac_valid`` are 0. The
+During a core reset ``in0_ready``, ``in1_ready`` and ``mac_valid`` are 0.
+Both ready outputs are 0 from the third rising ``clk`` edge after ``rst_n``
+falls. The
 logic behind the core ports leaves reset on the fifth rising ``clk`` edge
 after the edge at which the synchronizer's first flop captures ``rst_n`` high.
 ``in0_ready`` and ``in1_ready`` rise on that same edge, so the first transfer

@@ -83,6 +83,7 @@ package lag_far_end_pkg;
     logic [15:0] ack_history[LINKS][64];
     logic [15:0] ack_sent[LINKS];
     int ack_delay = 12;
+    bit ack_beyond[LINKS];
 
     // receive buffer of each channel
     bit seen[int];
@@ -422,12 +423,19 @@ package lag_far_end_pkg;
       for (int channel = 0; channel < CHANNELS; channel++)
         sent[channel] = 0;
       for (int m = 0; m < members; m++) begin
+        // an acknowledgment of 4096 flits more than were sent delays a true one by a cycle
         ack_history[m][now & 63] = rx_count[m];
         delayed = ack_history[m][(now - ack_delay) & 63];
-        ack_valid[m] = link_up[m] && delayed != ack_sent[m];
-        ack_count[m] = delayed;
-        if (ack_valid[m])
-          ack_sent[m] = delayed;
+        if (link_up[m] && ack_beyond[m]) begin
+          ack_valid[m] = 1;
+          ack_count[m] = ack_sent[m] + 16'd4096;
+          ack_beyond[m] = 0;
+        end else begin
+          ack_valid[m] = link_up[m] && delayed != ack_sent[m];
+          ack_count[m] = delayed;
+          if (ack_valid[m])
+            ack_sent[m] = delayed;
+        end
 
         // a repeat in its slot, else a changed count waiting for this link
         chosen = -1;

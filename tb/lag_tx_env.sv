@@ -59,6 +59,7 @@ module lag_tx_env #(
 
   localparam logic [7:0] ALL_MEMBERS = 8'((1 << MEMBERS) - 1);
   localparam int RESET_SETTLE = 8;
+  localparam int READY_FALL_EDGE = 3;
   localparam int RING_SETTLE = 7;
   localparam int RING_TIMEOUT = 200;
   localparam int PORT_RESET_END_LIMIT = 64;
@@ -164,6 +165,10 @@ module lag_tx_env #(
   longint flits_sent[MEMBERS];
   int accepted_keys[$];
 
+  // cycles at which the counter under a timed read moved at the pins
+  int traced_node = -1;
+  longint advances[$];
+
   // mac_ready dropped ahead of a chosen beat
   bit drop_armed[MEMBERS];
   int drop_position[MEMBERS];
@@ -215,10 +220,13 @@ module lag_tx_env #(
   always @(negedge clk) begin
     if (far != null) begin
 
-      // resets at the ports
+      // resets at the ports; ingress closes on the third edge after rst_n falls, the first after
+      // the synchronizer's output falls, except for the reset held from the start
+      if (!sampled_rst_n && cycle - reset_fall_cycle > (reset_fall_cycle < RESET_ACTED_CYCLE ? RESET_SETTLE : READY_FALL_EDGE)
+          && (sampled_ready[0] !== 1'b0 || sampled_ready[1] !== 1'b0))
+        model.error($sformatf("ingress ready not 0 after edge %0d of the core reset, cycle %0d", cycle - reset_fall_cycle - 1,
+                              cycle));
       if (!sampled_rst_n && cycle - reset_fall_cycle > RESET_SETTLE) begin
-        if (sampled_ready[0] !== 1'b0 || sampled_ready[1] !== 1'b0)
-          model.error($sformatf("ingress ready not 0 in core reset, cycle %0d", cycle));
         if (sampled_valid !== '0)
           model.error($sformatf("mac_valid %b in core reset, cycle %0d", sampled_valid, cycle));
         if (sampled_link_reset !== ALL_MEMBERS[MEMBERS-1:0] || sampled_port_reset !== ALL_MEMBERS[MEMBERS-1:0])
@@ -258,6 +266,8 @@ module lag_tx_env #(
             accepted_keys.push_back(model.key(stream_channel[s], stream_sequence[s]));
           if (first_accept[s] < 0 && sampled_rst_n)
             first_accept[s] = cycle;
+          if (s == 0 && traced_node == 0)
+            advances.push_back(cycle);
           if (!sampled_rst_n)
             model.allow_loss(stream_channel[s], stream_sequence[s]);
           stream_valid[s] = 0;
@@ -332,6 +342,8 @@ module lag_tx_env #(
             window_beats[m]++;
           if (sampled_beat[2*m +: 2] == 2'd3)
             flits_sent[m]++;
+          if (sampled_beat[2*m +: 2] == 2'd3 && traced_node == node_of(m))
+            advances.push_back(cycle);
           if (window_active && sampled_beat[2*m +: 2] == 2'd3 && sampled_channel[3*m +: 3] == favoured_channel)
             window_favoured_flits[m]++;
           if (track_flits && sampled_beat[2*m +: 2] == 2'd3) begin
@@ -563,6 +575,50 @@ module lag_tx_env #(
     if (status != expected)
       model.error($sformatf("node %0d address %h %s: status %0d, expected %0d", node, address,
                             write ? "write" : "read", status, expected));
+  endtask
+
+  // A read returns the count in the cycle in which the node's core side sees the request. That
+  // is about half a ring period after ring_send returns for the hub, and one ring period more for
+  // each node ahead on the ring. The count read must be one that the pins showed within ten
+  // cycles of that, which covers the crossing and the counter's own registers.
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam int TIMED_READ_SLACK = 10;
+
+  function automatic int ring_position(int member);
+    if (member < 0)
+      return 0;
+    return 1 + (member % 2 == 0 ? member / 2 : MEMBERS / 2 + member / 2);
+  endfunction
+
+  // a member's TX_FLITS against its flits at the MAC, or the hub's IN0_FLITS against in0
+  task automatic timed_count_read(int member);
+    int address = member < 0 ? HUB_IN0_FLITS : MEMBER_TX_FLITS;
+    longint low = member < 0 ? model.accepted[0] : flits_sent[member];
+    longint high = low;
+    longint sent;
+    longint seen;
+    int status;
+    logic [31:0] value;
+    advances.delete();
+    traced_node = node_of(member);
+    ring_responses.delete();
+    @(negedge ring_clk);
+    ring_send(node_of(member), 0, address, 0);
+    sent = cycle;
+    ring_response(node_of(member), 0, address, 0, status, value);
+    traced_node = -1;
+    seen = sent + longint'((ring_position(member) + 0.5) * RING_PERIOD_NS / period_ns);
+    foreach (advances[i]) begin
+      if (advances[i] <= seen - TIMED_READ_SLACK)
+        low++;
+      if (advances[i] <= seen + TIMED_READ_SLACK)
+        high++;
+    end
+    $display("node %0d read %0d under traffic, the pins counted %0d to %0d around cycle %0d", node_of(member), value, low,
+             high, seen);
+    if (status != STATUS_DONE || value < low || value > high)
+      model.error($sformatf("node %0d read %0d with status %0d under traffic, the pins counted %0d to %0d around cycle %0d",
+                            node_of(member), value, status, low, high, seen));
   endtask
 
   // test steps
@@ -951,8 +1007,8 @@ module lag_tx_env #(
     longint beats;
     longint start;
     logic [31:0] value;
-    $display("all_fail: every link drops under full traffic, member 0 resumes alone and fails again before the re-spray queue drains, resumes again, then every member returns");
-    $display("checks: the port recovers and every unacknowledged flit is delivered once");
+    $display("all_fail: every link drops under full traffic, member 0 resumes alone and fails again before the re-spray queue drains, resumes again, then each other member resumes alone once the one before it fails, then every member returns");
+    $display("checks: each member resumes when it is the only one ready, the port recovers and every unacknowledged flit is delivered once");
     far.ack_delay = 24;
     bring_up(96, TICK_FAST);
     set_traffic(1);
@@ -980,15 +1036,18 @@ module lag_tx_env #(
     if (value[7:0] != 0 || value[15:8] == 0)
       model.error($sformatf("member 0 did not fail again with re-spray still pending, hub status %h", value));
 
-    // member 0 resumes a second time, then every other member returns
+    // member 0 resumes a second time, then each other member in turn fails the one before it
+    // and resumes alone, then every member returns
     far.force_down[0] = 0;
     wait_links_up(8'h01, 400);
     ring_write(0, MEMBER_CONTROL, 1);
     wait_live(8'h01, 4000, live);
     for (int m = 1; m < MEMBERS; m++)
+      resume_alone(m);
+    for (int m = 0; m < MEMBERS; m++)
       far.force_down[m] = 0;
     wait_links_up(ALL_MEMBERS, 400);
-    for (int m = 1; m < MEMBERS; m++)
+    for (int m = 0; m < MEMBERS - 1; m++)
       ring_write(m, MEMBER_CONTROL, 1);
     wait_live(ALL_MEMBERS, 6000, live);
     if (!live) begin
@@ -1000,6 +1059,25 @@ module lag_tx_env #(
 
     settle_window_search();
     drain(4000);
+  endtask
+
+  task automatic resume_alone(int member);
+    longint beats;
+    longint start;
+    far.force_down[member - 1] = 1;
+    wait_cycles(40);
+    far.force_down[member] = 0;
+    wait_links_up(8'(1 << member), 400);
+    beats = far.beats[member];
+    start = cycle;
+    ring_write(member, MEMBER_CONTROL, 1);
+    while (far.beats[member] == beats && cycle - start < 3000)
+      wait_cycles(1);
+    if (far.beats[member] == beats)
+      model.error($sformatf("member %0d did not resume on its own link after member %0d, the last live one, failed",
+                            member, member - 1));
+    else
+      $display("member %0d resumed alone %0d cycles after the write of its enable began", member, cycle - start);
   endtask
 
   // Member 0 is the last live member, 1 the older and 2 the younger waiting member. Member 0's
@@ -1159,7 +1237,7 @@ module lag_tx_env #(
     members_used = '{1, 2, MEMBERS - 1};
     causes = '{CAUSE_LINK_DOWN, CAUSE_CREDIT_TIMEOUT, CAUSE_RING_DISABLE};
     $display("rejoin: members fail by link down, credit timeout and ring disable under traffic, then rejoin");
-    $display("checks: failure cause, rejoin after re-spray and retrain, first flit after rejoin acknowledged, no credit age carried across a rejoin, delivery once");
+    $display("checks: failure cause, rejoin after re-spray and retrain, first flit after rejoin acknowledged, no credit age carried across a rejoin, acknowledgments beyond what was sent counted, delivery once");
     bring_up(96, TICK_FAST);
     set_traffic(1);
     wait_cycles(400);
@@ -1199,6 +1277,7 @@ module lag_tx_env #(
       ring_expect(member, MEMBER_ACK_ERRORS, 0);
     end
     probes.rejoin_peer_flags();
+    probes.ack_beyond_sent();
     drain(4000);
   endtask
 
@@ -1418,7 +1497,7 @@ module lag_tx_env #(
     longint accepted_before[2];
     longint taken[2];
     $display("starve: each stream alone over every channel but 3, then channel 3 gets one freed slot every four cycles and heads both streams");
-    $display("checks: each stream alone reaches every member, each stream progresses (no stall beyond 256 cycles), share between streams, delivery once");
+    $display("checks: each stream alone reaches every member, and in0 also behind a waiting in1, each stream progresses (no stall beyond 256 cycles), share between streams, delivery once");
     start_resets();
     configure(0, TICK_FAST);
     for (int c = 0; c < CHANNELS; c++)
@@ -1454,33 +1533,46 @@ module lag_tx_env #(
   endtask
 
   // Each stream alone must reach every member. in1 goes first, while the slot order is still
-  // as the core reset left it, because the order only changes while both streams wait.
+  // as the core reset left it, because the order only changes while both streams wait. in0 then
+  // runs again behind in1, which waits on channel 3 while the far end holds its slots, so slot
+  // B picks first.
   task automatic single_stream_spread();
+    stream_spread(1, "alone");
+    stream_spread(0, "alone");
+    far.free_interval[3] = 1 << 30;
+    channel_mask[1] = 8'h08;
+    load_percent[1] = 100;
+    traffic[1] = 1;
+    wait_cycles(200);
+    traffic[1] = 0;
+    if (!stream_valid[1])
+      model.error("in1 does not wait on channel 3 with the far end holding its slots");
+    stream_spread(0, "behind in1");
+    far.free_interval[3] = 0;
+  endtask
+
+  task automatic stream_spread(int s, string how);
     longint start_count[MEMBERS];
     longint taken[MEMBERS];
-    longint total;
-    string shares;
-    for (int s = 1; s >= 0; s--) begin
-      for (int m = 0; m < MEMBERS; m++)
-        start_count[m] = flits_sent[m];
-      channel_mask[s] = 8'hF7;
-      load_percent[s] = 100;
-      traffic[s] = 1;
-      wait_cycles(400);
-      traffic[s] = 0;
-      wait_cycles(100);
-      total = 0;
-      shares = "";
-      for (int m = 0; m < MEMBERS; m++) begin
-        taken[m] = flits_sent[m] - start_count[m];
-        total += taken[m];
-        shares = {shares, $sformatf(" %0d", taken[m])};
-      end
-      $display("in%0d alone: flits per member%s", s, shares);
-      for (int m = 0; m < MEMBERS; m++)
-        if (taken[m] * MEMBERS * 4 < total)
-          model.error($sformatf("member %0d took %0d of %0d flits from in%0d alone", m, taken[m], total, s));
+    longint total = 0;
+    string shares = "";
+    for (int m = 0; m < MEMBERS; m++)
+      start_count[m] = flits_sent[m];
+    channel_mask[s] = 8'hF7;
+    load_percent[s] = 100;
+    traffic[s] = 1;
+    wait_cycles(400);
+    traffic[s] = 0;
+    wait_cycles(100);
+    for (int m = 0; m < MEMBERS; m++) begin
+      taken[m] = flits_sent[m] - start_count[m];
+      total += taken[m];
+      shares = {shares, $sformatf(" %0d", taken[m])};
     end
+    $display("in%0d %s: flits per member%s", s, how, shares);
+    for (int m = 0; m < MEMBERS; m++)
+      if (taken[m] * MEMBERS * 4 < total)
+        model.error($sformatf("member %0d took %0d of %0d flits from in%0d %s", m, taken[m], total, s, how));
   endtask
 
   task automatic arm_capture(int member, bit poison);
@@ -1630,7 +1722,7 @@ module lag_tx_env #(
     $display("then a second core reset with one link down, flits in flight on another and one link held up long after the reset");
     $display("then a third core reset in which every link goes down early and stays down until well after the reset");
     $display("then two core resets that start with every link down, in which link 0 alone and then every link trains with the port reset and drops again");
-    $display("checks: no transfer in reset, ready timing, port-reset barrier, no member live in the port reset, far-end occupancy against the grant, delivery once after each reset, the re-spray of a member that fails after a reset, no port hang after links trained inside a reset");
+    $display("checks: no transfer in reset, ready timing at both edges of a reset, every node not ready in reset, port-reset barrier, no member live in the port reset, far-end occupancy against the grant, delivery once after each reset, the re-spray of a member that fails after a reset, no port hang after links trained inside a reset");
     bring_up(64, TICK_FAST);
     far.link_delay[0] = 40;
     set_traffic(1);
@@ -1770,6 +1862,10 @@ module lag_tx_env #(
     end while (any_up && cycle - reset_fall_cycle < 100);
     for (int m = 0; m < MEMBERS; m++)
       far.force_down[m] = 1;
+
+    // this reset runs past 600 cycles, because every member node must answer not ready
+    for (int m = 0; m < MEMBERS; m++)
+      ring_expect_status(node_of(m), 0, MEMBER_STATUS, STATUS_NOT_READY);
     while (cycle - reset_fall_cycle < 600)
       wait_cycles(1);
     release_core_reset();
@@ -1927,44 +2023,51 @@ module lag_tx_env #(
     drain(4000);
   endtask
 
+  // every channel on every member, each channel withheld in turn, except one whose saturated
+  // grant keeps its pools from emptying
   task automatic measure_credit_latency();
     int largest = -1;
     longint start;
     int low_run;
     // a report on one link pulses peer credit to the others, so ticks are stopped to
-    // keep the members that hold channel 7 from a credit timeout while it is withheld
+    // keep the members that hold the withheld channel from a credit timeout
     for (int m = 0; m < MEMBERS; m++)
       ring_write(m, MEMBER_TICK, 32'h000F_FFFF);
     ring_write(-1, HUB_CONTROL, 0);
-    far.channel_report_enable[7] = 0;
     traffic[1] = 0;
-    channel_mask[0] = 8'h80;
     traffic[0] = 1;
-    for (int m = 0; m < MEMBERS; m++) begin
-      start = cycle;
-      low_run = 0;
-      while (!(low_run >= 64 && far.occupancy[7] == 0 && stream_valid[0]) && cycle - start < 4000) begin
-        wait_cycles(1);
-        low_run = in0_ready === 1'b0 ? low_run + 1 : 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (model.granted[c] >= FREE_POOL_LIMIT)
+        continue;
+      far.channel_report_enable[c] = 0;
+      channel_mask[0] = 8'(1 << c);
+      for (int m = 0; m < MEMBERS; m++) begin
+        start = cycle;
+        low_run = 0;
+        while (!(low_run >= 64 && far.occupancy[c] == 0 && stream_valid[0] && stream_channel[0] == c)
+               && cycle - start < 4000) begin
+          wait_cycles(1);
+          low_run = in0_ready === 1'b0 ? low_run + 1 : 0;
+        end
+        latency_result = -1;
+        latency_armed = 1;
+        far.inject_channel = c;
+        far.inject_link = m;
+        start = cycle;
+        while (latency_armed && cycle - start < 200)
+          wait_cycles(1);
+        if (latency_armed) begin
+          latency_armed = 0;
+          model.error($sformatf("in0_ready did not rise after a credit report of channel %0d on member %0d", c, m));
+        end else begin
+          $display("credit report of channel %0d on member %0d usable after %0d cycles", c, m, latency_result);
+          if (latency_result > largest)
+            largest = int'(latency_result);
+        end
       end
-      latency_result = -1;
-      latency_armed = 1;
-      far.inject_channel = 7;
-      far.inject_link = m;
-      start = cycle;
-      while (latency_armed && cycle - start < 200)
-        wait_cycles(1);
-      if (latency_armed) begin
-        latency_armed = 0;
-        model.error($sformatf("in0_ready did not rise after a credit report on member %0d", m));
-      end else begin
-        $display("credit report on member %0d usable after %0d cycles", m, latency_result);
-        if (latency_result > largest)
-          largest = int'(latency_result);
-      end
+      far.channel_report_enable[c] = 1;
     end
     traffic[0] = 0;
-    far.channel_report_enable[7] = 1;
     $display("FIGURE credit_latency_cycles %0d", largest);
     if (largest > CREDIT_LATENCY_LIMIT || largest < 0)
       model.error($sformatf("credit latency %0d, the specification's limit is %0d", largest, CREDIT_LATENCY_LIMIT));
@@ -1976,7 +2079,7 @@ module lag_tx_env #(
     bit defined;
     logic [31:0] expected;
     $display("registers: every hub and member register over the ring, reset values, access, counters under traffic");
-    $display("checks: reset values, read-write masks, status codes, grant saturation, counters against the bench, credit latency");
+    $display("checks: reset values, read-write masks, status codes, grant saturation, counters against the bench, counter reads under traffic against the pins, credit latency on every channel and member");
     start_resets();
     wait_links_up(ALL_MEMBERS, 400);
 
@@ -2051,6 +2154,8 @@ module lag_tx_env #(
     ring_write(0, MEMBER_TICK, 100);
     ring_expect(0, MEMBER_TICK, 100);
     wait_cycles(600);
+    for (int m = -1; m < MEMBERS; m++)
+      timed_count_read(m);
     drain(4000);
     ring_expect(-1, HUB_IN0_FLITS, 32'(model.accepted[0]));
     ring_expect(-1, HUB_IN1_FLITS, 32'(model.accepted[1]));

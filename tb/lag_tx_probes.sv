@@ -537,6 +537,28 @@ module lag_tx_probes #(
     lag_tx_env.ring_write(0, MEMBER_TICK, lag_tx_env.TICK_FAST);
   endtask
 
+  // acknowledgments beyond what was sent
+  //
+  // one on every link under traffic, which each member counts and otherwise ignores
+  task automatic ack_beyond_sent();
+    logic [31:0] value;
+    $display("acknowledgments beyond what was sent: one on every link under traffic");
+    lag_tx_env.set_traffic(1);
+    wait_cycles(200);
+    for (int m = 0; m < MEMBERS; m++)
+      lag_tx_env.far.ack_beyond[m] = 1;
+    wait_cycles(200);
+    for (int m = 0; m < MEMBERS; m++) begin
+      lag_tx_env.ring_read(m, MEMBER_ACK_ERRORS, value);
+      if (value != 1)
+        lag_tx_env.model.error($sformatf("member %0d: ACK_ERRORS reads %0d after one acknowledgment beyond what was sent",
+                                         m, value));
+    end
+    lag_tx_env.hub_status(value);
+    if (value[7:0] != ALL_MEMBERS)
+      lag_tx_env.model.error($sformatf("hub live mask %b after acknowledgments beyond what was sent", value[7:0]));
+  endtask
+
   // full replay buffers
   //
   // every MAC is held not ready, so the hub must stop picking at 256 flits per member. The two
