@@ -141,14 +141,15 @@ handoff: member-handoff $(TOP_VIEWS) handoff-sdc
 
 # every level from its sources to GDS, then the sign-off command at each level
 # and the project's own checks; every step runs, and any failure fails the
-# target. The partition's sign-off runs beside the tops' flows. The tops'
-# sign-off runs follow one another, because two at once outgrow the machine's
-# memory, and the checks that need no sign-off report run beside them.
+# target. The partition's sign-off runs beside the tops' flows, and the tops'
+# sign-off runs side by side, beside the checks that need no sign-off report.
+# A release run compares each level's figures with runs/signoff.csv, which a
+# whole run of its own with --record writes beforehand.
 signoff:
 	@failed=0; \
 	run() { echo "== $$*"; "$$@" || { echo "FAILED: $$*"; failed=1; }; }; \
 	run $(MAKE) member-abstract member-final; \
-	signoff run signoff/lag_member.toml -j $(SIGNOFF_JOBS) --release --record > $(BUILD)/signoff_lag_member.log 2>&1 & member=$$!; \
+	signoff run signoff/lag_member.toml -j $(SIGNOFF_JOBS) --release > $(BUILD)/signoff_lag_member.log 2>&1 & member=$$!; \
 	run $(MAKE) member-handoff; \
 	for level in $(TOP_LEVELS); do \
 	  run $(MAKE) TOP_LEVEL=$$level top-final top-views; \
@@ -156,11 +157,10 @@ signoff:
 	echo "== signoff run signoff/lag_member.toml"; \
 	wait $$member || { echo "FAILED: signoff run signoff/lag_member.toml"; failed=1; }; \
 	cat $(BUILD)/signoff_lag_member.log; \
-	rm -f $(BUILD)/signoff_failed.txt; \
+	tops=; \
 	for level in $(TOP_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --release --record > $(BUILD)/signoff_$$level.log 2>&1 \
-	    || echo $$level >> $(BUILD)/signoff_failed.txt; \
-	done & tops=$$!; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --release > $(BUILD)/signoff_$$level.log 2>&1 & tops="$$tops $$level:$$!"; \
+	done; \
 	for level in $(TOP_LEVELS); do \
 	  run $(MAKE) TOP_LEVEL=$$level scan-shift; \
 	  run $(MAKE) TOP_LEVEL=$$level equivalence; \
@@ -168,12 +168,10 @@ signoff:
 	done; \
 	run $(MAKE) bench; \
 	run $(MAKE) bench-tx4; \
-	wait $$tops; \
-	for level in $(TOP_LEVELS); do \
+	for entry in $$tops; do \
+	  level=$${entry%%:*}; \
 	  echo "== signoff run signoff/$$level.toml"; \
-	  if grep -qx $$level $(BUILD)/signoff_failed.txt 2>/dev/null; then \
-	    echo "FAILED: signoff run signoff/$$level.toml"; failed=1; \
-	  fi; \
+	  wait $${entry#*:} || { echo "FAILED: signoff run signoff/$$level.toml"; failed=1; }; \
 	  cat $(BUILD)/signoff_$$level.log; \
 	done; \
 	for level in $(TOP_LEVELS); do \
