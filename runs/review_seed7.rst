@@ -20,7 +20,7 @@ the runs printed.
      - PASS, 404 of 2016 windows (3,799 s)
      - FAIL, 1 of 2 items
    * - lag_tx4
-     - PASS, 202 of 1008 windows (3,394 s)
+     - PASS, 202 of 1008 windows (3,390 s)
      - FAIL, 1 of 2 items: all 23 of 30 (76.7%, bar 85%), control 18 of 20
        with one more proved equivalent (1,235 s)
 
