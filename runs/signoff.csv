@@ -35,3 +35,21 @@ lag_tx,setup_slack_ns,0.000854
 lag_tx,synth_cells,52231
 lag_tx,timed_endpoints,63824
 lag_tx,wire_length_um,2.13013e+06
+lag_tx4,bench_credit_latency_cycles,5
+lag_tx4,bench_cycles,8259
+lag_tx4,bench_respray_latency_cycles,7
+lag_tx4,bench_respray_latency_spread_cycles,0
+lag_tx4,bench_tx_bits_per_cycle,512
+lag_tx4,cell_area_um2,7310.37
+lag_tx4,core_area_um2,97940.3
+lag_tx4,die_area_um2,97940.3
+lag_tx4,excepted_endpoints,596
+lag_tx4,exceptions,12
+lag_tx4,hold_slack_ns,0.000301
+lag_tx4,max_delays_ns,0.9
+lag_tx4,period_ns,0.9
+lag_tx4,power_mw,270.007
+lag_tx4,setup_slack_ns,0.019079
+lag_tx4,synth_cells,31674
+lag_tx4,timed_endpoints,43460
+lag_tx4,wire_length_um,850861

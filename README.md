@@ -53,7 +53,7 @@ The repository holds no tags; each release is cited by its commit.
 |---|---|---|---|
 | RTL freeze | `f243120` (RTL files of `2216bf4`) | frozen RTL and outlines | `runs/rtl_freeze.rst` |
 | 1.0 | `4fd3b40` | `lag_member` and `lag_tx`, signed off, hand-off views | `runs/release_1_0.rst` |
-| 1.1 (open) | not yet made | 1.0 and the four-member derivative `lag_tx4` | the release run on a clean checkout is not yet recorded; see the derivative below |
+| 1.1 (open) | the commit that adds `runs/signoff_lag_tx4_03.rst` | 1.0 and the four-member derivative `lag_tx4`, signed off, hand-off views | `make signoff` on a clean checkout of that commit is in progress; see the derivative below |
 
 ## State
 
@@ -119,18 +119,21 @@ this checkout, judged by the runs named; none is from a release run yet.
 | Hand-off views read back | within 0.00 ps at every mode and corner | `lag_tx4_handoff` |
 | Supply bumps | 63 on its own die (`make bumps-check`) | `fbbc800` |
 
-The whole sign-off run of `lag_tx4` (`runs/signoff_lag_tx4_02.rst`) passes
-every check but `record`, because `runs/signoff.csv` holds no row for
-`lag_tx4` until a run with `--record` writes it, which the release run does.
-Its first run failed on the bench's `credit_timeout`, which assumed eight
+The whole sign-off run of `lag_tx4` with `--record`
+(`runs/signoff_lag_tx4_03.rst`) gives **SIGNOFF PASS lag_tx4**, and wrote
+the level's rows into `runs/signoff.csv`; with the bench checks of
+`runs/mutants_seed7.rst` its mutants are 30 of 30 and 20 of 20. Run 02, before
+those rows, passed every check but `record`. Its first run failed on the bench's `credit_timeout`, which assumed eight
 members in two places; the testbench was fixed
 (`runs/lag_tx4_credit_timeout.rst`).
 
 Open for release 1.1: `make signoff` on a clean checkout of the release
-commit. The review draw with seed 7 (`runs/review_seed7.rst`) left survivors
-without a killing test at `lag_tx` (four) and at `lag_tx4` (nine, so that
-draw scores 76.7% of all mutants against the 85% bar); they are listed
-there.
+commit. The review draw with seed 7 (`runs/review_seed7.rst`) scored 23 of 30
+of all mutants at `lag_tx4` against the 85% bar, with nine survivors listed
+there. At `lag_tx` new bench checks kill its four recorded survivors, and the
+same draw on this checkout still scores 24 of 30, with three survivors that
+want a test and four that change nothing at the ports in legal use
+(`runs/mutants_seed7.rst`).
 
 The released `lag_tx`, rebuilt from this checkout, gives the layout of
 release 1.0 (`runs/lag_tx4_d1_rebuild.rst`).
