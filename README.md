@@ -53,7 +53,7 @@ The repository holds no tags; each release is cited by its commit.
 |---|---|---|---|
 | RTL freeze | `f243120` (RTL files of `2216bf4`) | frozen RTL and outlines | `runs/rtl_freeze.rst` |
 | 1.0 | `4fd3b40` | `lag_member` and `lag_tx`, signed off, hand-off views | `runs/release_1_0.rst` |
-| 1.1 (open) | the commit that adds `runs/signoff_lag_tx4_03.rst` | 1.0 and the four-member derivative `lag_tx4`, signed off, hand-off views | `make signoff` on a clean checkout of that commit is in progress; see the derivative below |
+| 1.1 (open) | `7ef6190` | 1.0 and the four-member derivative `lag_tx4`, signed off, hand-off views | `runs/release_1_1.rst`: SIGNOFF PASS for `lag_member` and `lag_tx4` in `make signoff` on a clean checkout; the `lag_tx` run had not ended when the record was written |
 
 ## State
 
@@ -127,8 +127,10 @@ those rows, passed every check but `record`. Its first run failed on the bench's
 members in two places; the testbench was fixed
 (`runs/lag_tx4_credit_timeout.rst`).
 
-Open for release 1.1: `make signoff` on a clean checkout of the release
-commit. The review draw with seed 7 (`runs/review_seed7.rst`) scored 23 of 30
+Release 1.1 is commit `7ef6190`. Its `make signoff` on a clean checkout
+(`runs/release_1_1.rst`) gave SIGNOFF PASS for `lag_member` and for
+`lag_tx4`, and every own check that it reached passed; the verdict of its
+`lag_tx` run, its check-targets and its hand-off were not recorded. The review draw with seed 7 (`runs/review_seed7.rst`) scored 23 of 30
 of all mutants at `lag_tx4` against the 85% bar, with nine survivors listed
 there. At `lag_tx` new bench checks kill its four recorded survivors, and the
 same draw on this checkout still scores 24 of 30, with three survivors that
