@@ -2,7 +2,7 @@ release_1_1: make signoff on a clean checkout of 7ef6190
 =======================================================
 
 ``make signoff SIGNOFF_JOBS=6`` was run on a clean clone of commit
-``7ef6190`` (release 1.1). It rebuilt every level from RTL to GDS
+``7ef6190`` (release 1.1) and ended with exit 0 in 12,007 seconds. It rebuilt every level from RTL to GDS
 (``lag_member``, ``lag_tx`` and ``lag_tx4``, the derivative on the
 partition's hand-off folder), ran the sign-off command on each level with
 ``--release``, and ran the project's own checks and the hand-off views. The
@@ -28,27 +28,25 @@ Verdicts
 
    SIGNOFF PASS lag_member: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS lag_tx4: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS lag_tx: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 ``lock`` has nothing to judge in a clone that stands alone, as in CI.
 
-The sign-off run of ``lag_tx`` had passed every check but ``drc`` (still
-running, with ``levels``, ``goals`` and ``record`` after it) when this record
-was written, at 8,000 seconds: slack, electrical, ir, routing, gatesim,
-clocks, sdc, constrained, exceptions and mutants among them. Its verdict, the
-top's check-targets and its hand-off in this run are not recorded here.
+The ``lag_tx`` run took 9,217 seconds to its last check (DRC, 404 of 2,016
+windows), longer than the 6,200 of release 1.0 because the derivative's run
+shared the machine.
 
-==========================================  ===================  ===================
-Figure                                      lag_member           lag_tx4
-==========================================  ===================  ===================
-setup at SS, func                           +26.0 ps             +19.1 ps
-hold at FF, both modes                      +8.4 ps              +0.3 ps (shift)
-static IR drop VDD, VSS (share)             0.86%, 0.85% (1%)    1.67%, 1.70% (2%)
-mutants, all and control                    29 of 30, 20 of 20   30 of 30, 20 of 20
-coverage, lines and branches                99.6%, 99.0%         99.6%, 98.8%
-cells at synthesis                          13,937               31,674
-bench throughput                            1024 bits per cycle  512 bits per cycle
-DRC windows drawn                           36 of 169            202 of 1008
-==========================================  ===================  ===================
+=================================  ===================  ===================  ===================
+Figure                             lag_member           lag_tx               lag_tx4
+=================================  ===================  ===================  ===================
+setup at SS, func                  +26.0 ps             +0.9 ps              +19.1 ps
+hold at FF, both modes             +8.4 ps              +6.4 ps              +0.3 ps (shift)
+static IR drop VDD, VSS (share)    0.86%, 0.85% (1%)    1.63%, 1.53% (2%)    1.67%, 1.70% (2%)
+mutants, all and control           29 of 30, 20 of 20   29 of 30, 18 of 20   30 of 30, 20 of 20
+coverage, lines and branches       99.6%, 99.0%         99.6%, 98.8%         99.6%, 98.8%
+cells at synthesis                 13,937               52,231               31,674
+bench throughput                   1024 bits per cycle  1024 bits per cycle  512 bits per cycle
+=================================  ===================  ===================  ===================
 
 The project's own checks
 ------------------------
@@ -61,12 +59,17 @@ The project's own checks
    Verdict: EQUIVALENT (exit 0) ... (four times: each top and the partition with it)
    PASS flat timing func ss, func ff, shift ss, shift ff (lag_tx and lag_tx4)
    15 bench runs PASS on lag_tx, and the same 15 on lag_tx4
-   check-targets and handoff of both tops: not reached when this record was written
+   PASS IR drop of both levels on VDD: 2.49% (lag_tx), 2.53% (lag_tx4), at most 3.0%
+   PASS IR drop of both levels on VSS: 2.38% (lag_tx), 2.54% (lag_tx4)
+   PASS clock skew across levels at SS: 54.8 ps (lag_tx), 40.5 ps (lag_tx4), at most 90 ps
+   PASS clock skew across levels at FF: 39.9 ps (lag_tx), 28.4 ps (lag_tx4)
+   check-targets and make handoff passed at both tops (no FAILED line in the run)
 
 Against the README
 ------------------
 
 The figures of the README's derivative table that this run measures
-(setup, hold, IR, mutants, coverage, cells, throughput, scan shift,
-equivalence) equal those of this run. The partition's figures equal those of
-release 1.0.
+(setup, hold, IR, skew, mutants, coverage, cells, throughput, scan shift,
+equivalence) equal those of this run. The partition's and ``lag_tx``'s
+figures equal those of release 1.0, except ``lag_tx``'s control mutants
+(18 of 20 as in 1.0) drawn with the later bench.

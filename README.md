@@ -53,7 +53,7 @@ The repository holds no tags; each release is cited by its commit.
 |---|---|---|---|
 | RTL freeze | `f243120` (RTL files of `2216bf4`) | frozen RTL and outlines | `runs/rtl_freeze.rst` |
 | 1.0 | `4fd3b40` | `lag_member` and `lag_tx`, signed off, hand-off views | `runs/release_1_0.rst` |
-| 1.1 (open) | `7ef6190` | 1.0 and the four-member derivative `lag_tx4`, signed off, hand-off views | `runs/release_1_1.rst`: SIGNOFF PASS for `lag_member` and `lag_tx4` in `make signoff` on a clean checkout; the `lag_tx` run had not ended when the record was written |
+| 1.1 | `7ef6190` | 1.0 and the four-member derivative `lag_tx4`, signed off, hand-off views | `runs/release_1_1.rst`: SIGNOFF PASS for `lag_member`, `lag_tx` and `lag_tx4` in `make signoff` on a clean checkout, every own check passed |
 
 ## State
 
@@ -86,7 +86,7 @@ tool that the project needs; only its SIGNOFF PASS counts as signed off. The
 tools that run each step, and their versions, are listed in
 `tools/README.rst`.
 
-### Four-member derivative `lag_tx4`
+### Four-member derivative `lag_tx4` (signed off in release 1.1)
 
 `lag_tx4` is the port at four members (512 bits per cycle), a wrapper
 `rtl/lag_tx4.sv` that sets `MEMBERS` to 4 on `lag_tx`, built as a third level
@@ -100,7 +100,7 @@ derivative gives its floorplan, clock trunk, bumps and planned size (31,700
 cells, corrected from the plan's 28,000 by the first synthesis, 31,678).
 
 The figures below come from the layout of the flow of commit `6ac5113` in
-this checkout, judged by the runs named; none is from a release run yet.
+this checkout, judged by the runs named; the release run gave the same figures (`runs/release_1_1.rst`).
 
 | Target (the specification's) | `lag_tx4` | Run |
 |---|---|---|
@@ -128,9 +128,8 @@ members in two places; the testbench was fixed
 (`runs/lag_tx4_credit_timeout.rst`).
 
 Release 1.1 is commit `7ef6190`. Its `make signoff` on a clean checkout
-(`runs/release_1_1.rst`) gave SIGNOFF PASS for `lag_member` and for
-`lag_tx4`, and every own check that it reached passed; the verdict of its
-`lag_tx` run, its check-targets and its hand-off were not recorded. The review draw with seed 7 (`runs/review_seed7.rst`) scored 23 of 30
+(`runs/release_1_1.rst`, 12,007 s) gave SIGNOFF PASS for `lag_member`,
+`lag_tx` and `lag_tx4`, and passed every own check. The review draw with seed 7 (`runs/review_seed7.rst`) scored 23 of 30
 of all mutants at `lag_tx4` against the 85% bar, with nine survivors listed
 there. At `lag_tx` new bench checks kill its four recorded survivors, and the
 same draw on this checkout still scores 24 of 30, with three survivors that
