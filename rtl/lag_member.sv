@@ -183,6 +183,8 @@ module lag_member (
   logic         drain_request;
   logic [7:0]   drain_address;
   logic         drain_grant;
+  logic [7:0]   request_address;
+  logic         request_respray;
   logic         raw_valid;
   logic         raw_drain;
   logic         raw_respray;
@@ -204,6 +206,8 @@ module lag_member (
     .drain_request(drain_request),
     .drain_address(drain_address),
     .drain_grant(drain_grant),
+    .request_address(request_address),
+    .request_respray(request_respray),
     .raw_valid(raw_valid),
     .raw_drain(raw_drain),
     .raw_respray(raw_respray),
@@ -397,6 +401,8 @@ module lag_member (
     .corrected_flags(corrected_flags),
     .uncorrectable_flags(uncorrectable_flags),
     .sideband_error_flag(sideband_error_flag),
+    .read_entry(request_address),
+    .read_respray(request_respray),
     .drained(drained),
     .ack_error(ack_error)
   );

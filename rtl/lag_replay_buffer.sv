@@ -16,6 +16,8 @@ module lag_replay_buffer (
   input  logic         drain_request,
   input  logic [7:0]   drain_address,
   output logic         drain_grant,
+  output logic [7:0]   request_address,
+  output logic         request_respray,
 
   output logic         raw_valid,
   output logic         raw_drain,
@@ -42,6 +44,9 @@ module lag_replay_buffer (
       memory_address = drain_address;
     end
   end
+
+  assign request_address = memory_address;
+  assign request_respray = respray_read_valid;
 
   // re-spray reads only reach a failed member, which gets no writes
   always_ff @(posedge clk) begin
