@@ -6,6 +6,7 @@ all: place
 
 include tools/tools.mk
 -include flow/member.mk
+-include flow/eco.mk
 -include flow/top.mk
 -include model/model.mk
 -include tb/bench.mk

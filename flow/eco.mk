@@ -1,0 +1,114 @@
+# functional ECO of the partition: first-error capture on the released
+# routed layout, which the base stages above still build
+
+ECO_BUILD = $(BUILD)/lag_member_eco
+ECO_SCRIPTS = flow/eco
+ECO_RTL = $(addprefix rtl/,$(notdir $(MEMBER_RTL)))
+ECO_START = $(MEMBER_BUILD)/6_final
+ECO_START_CHAINS = $(MEMBER_BUILD)/scan_chains.txt
+
+# at most this many new flops on one clock leaf, so that no leaf's other
+# sinks clock noticeably later
+ECO_LEAF_CAP = 4
+
+ECO_ENV = MEMBER_BUILD=$(ECO_BUILD) MEMBER_THREADS=$(MEMBER_THREADS) \
+	MEMBER_SDC=$(MEMBER_SDC) MEMBER_SCRIPTS=$(MEMBER_SCRIPTS) PNR_HOOKS=$(PNR_HOOKS) SET_RC=$(ASAP7_DIR)/setRC.tcl \
+	TECH_LEF='$(ASAP7_TECH_LEF)' CELL_LEFS='$(ASAP7_CELL_LEFS)' SRAM_LEFS='$(ASAP7_SRAM_LEFS)' \
+	SLOW_LIBS='$(ASAP7_SLOW_LIBS) $(ASAP7_SRAM_LIBS)' DONT_USE='$(MEMBER_DONT_USE)'
+ECO_SETUP = $(MEMBER_SETUP) $(MEMBER_SCRIPTS)/corner_report.tcl
+
+.PHONY: member-eco eco-synth eco-except eco-except-check
+member-eco: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.spef $(ECO_BUILD)/lag_member.lef \
+	$(ECO_BUILD)/lag_member_typical.lib $(ECO_BUILD)/lag_member_fast.lib eco-except-check
+eco-synth: $(ECO_BUILD)/1_synth.v
+
+# the new RTL through the partition's own synthesis script
+$(ECO_BUILD)/1_synth.inputs: member-inputs
+	$(call member_stamp,$(ECO_RTL) $(MEMBER_SDC) tools/synth.tcl,$(ASAP7_SLOW_LIBS) $(ASAP7_SRAM_LIBS) $(MEMBER_SYNTH_DONT_USE) $(MEMBER_SYNTH_EFFORT))
+
+$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.inputs
+	SYNTH_THREADS=$(MEMBER_THREADS) SYNTH_TOP=lag_member SYNTH_RTL='$(ECO_RTL)' \
+	SYNTH_LIBS='$(ASAP7_SLOW_LIBS) $(ASAP7_SRAM_LIBS)' SYNTH_LEFS='$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(ASAP7_SRAM_LEFS)' \
+	SYNTH_DONT_USE='$(MEMBER_SYNTH_DONT_USE)' SYNTH_SDC=$(MEMBER_SDC) SYNTH_EFFORT=$(MEMBER_SYNTH_EFFORT) \
+	SYNTH_REPORTS=$(ECO_BUILD) SYNTH_OUT=$@.new \
+	$(SYNTHESIZE) > $(ECO_BUILD)/1_synth.log 2>&1
+	mv $@.new $@
+
+# registers whose next state differs, and their cones in the new netlist
+ECO_COMPARE = scripts/eco/compare.py scripts/eco/netlist.py scripts/eco/functions.py
+ECO_COMPARE_LIBS = $(filter-out %_SEQ_LVT_SS_nldm_220123.lib %_SEQ_RVT_SS_nldm_220123.lib %_SEQ_SLVT_SS_nldm_220123.lib,$(ASAP7_SLOW_LIBS))
+
+$(ECO_BUILD)/patch_data.tcl: $(MEMBER_BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $(ECO_COMPARE)
+	$(PYTHON) scripts/eco/compare.py --released $(MEMBER_BUILD)/1_synth.v --new $(ECO_BUILD)/1_synth.v \
+	  --liberty $(ECO_COMPARE_LIBS) --output $(ECO_BUILD)/patch.json --tcl $@.new > $(ECO_BUILD)/compare.log
+	mv $@.new $@
+
+$(ECO_BUILD)/7_1_patch.inputs: $(ECO_BUILD)/patch_data.tcl member-inputs
+	$(call member_stamp,$< $(ECO_START).def $(ECO_SETUP) $(ECO_SCRIPTS)/patch.tcl,$(ASAP7_SLOW_LIBS) $(MEMBER_DONT_USE))
+
+$(ECO_BUILD)/7_1_patch.odb: $(ECO_BUILD)/7_1_patch.inputs
+	$(ECO_ENV) ECO_START=$(ECO_START).odb ECO_PATCH=$(ECO_BUILD)/patch_data.tcl \
+	$(PLACE_AND_ROUTE) $(ECO_SCRIPTS)/patch.tcl > $(ECO_BUILD)/7_1_patch.log 2>&1
+
+$(ECO_BUILD)/7_2_place.inputs: $(ECO_BUILD)/7_1_patch.odb member-inputs
+	$(call member_stamp,$< $(ECO_START_CHAINS) $(ECO_SETUP) $(ECO_SCRIPTS)/place.tcl,$(ASAP7_SLOW_LIBS) $(MEMBER_DONT_USE) $(MEMBER_FILL_CELLS) leaf cap $(ECO_LEAF_CAP))
+
+$(ECO_BUILD)/7_2_place.odb: $(ECO_BUILD)/7_2_place.inputs
+	$(ECO_ENV) ECO_START_CHAINS=$(ECO_START_CHAINS) ECO_LEAF_CAP=$(ECO_LEAF_CAP) FILL_CELLS='$(MEMBER_FILL_CELLS)' \
+	$(PLACE_AND_ROUTE) $(ECO_SCRIPTS)/place.tcl > $(ECO_BUILD)/7_2_place.log 2>&1
+
+$(ECO_BUILD)/7_3_route.inputs: $(ECO_BUILD)/7_2_place.odb member-inputs
+	$(call member_stamp,$< $(ECO_SETUP) $(ECO_SCRIPTS)/route.tcl,$(ASAP7_SLOW_LIBS) $(MEMBER_DONT_USE))
+
+$(ECO_BUILD)/7_3_route.odb: $(ECO_BUILD)/7_3_route.inputs
+	$(ECO_ENV) $(PLACE_AND_ROUTE) $(ECO_SCRIPTS)/route.tcl > $(ECO_BUILD)/7_3_route.log 2>&1
+
+# final database, netlist, parasitics and figures, as the base's last stage
+$(ECO_BUILD)/6_final.inputs: $(ECO_BUILD)/7_3_route.odb member-inputs
+	$(call member_stamp,$< $(ECO_SETUP) $(ECO_SCRIPTS)/final.tcl,$(ASAP7_SLOW_LIBS) $(MEMBER_FAST_LIBS) $(MEMBER_RCX_RULES))
+
+$(ECO_BUILD)/6_final.spef: $(ECO_BUILD)/6_final.odb
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.inputs
+	$(ECO_ENV) FAST_LIBS='$(MEMBER_FAST_LIBS)' RCX_RULES=$(MEMBER_RCX_RULES) ECO_FINAL_FROM=7_3_route \
+	$(PLACE_AND_ROUTE) $(ECO_SCRIPTS)/final.tcl > $(ECO_BUILD)/6_final.log 2>&1
+
+$(ECO_BUILD)/klayout.lyt: $(ASAP7_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(ASAP7_SRAM_LEFS) --reference-dir $(ECO_BUILD)
+
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/klayout.lyt
+	cd $(ECO_BUILD) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=lag_member -rd in_def=6_final.def \
+	  -rd in_files='$(MEMBER_GDS_CELLS)' -rd seal_file= -rd layer_map= -rd out_file=6_final.new.gds \
+	  -rd tech_file=klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1
+	$(PYTHON_EXE) -c "$$MEMBER_VIA_CHECK" $(ECO_BUILD)/6_final.new.gds $(ECO_BUILD)/6_final.def >> $(ECO_BUILD)/gds.log
+	mv $(ECO_BUILD)/6_final.new.gds $@
+
+# abstract and timing views of the ECO'd partition, one corner per session
+$(ECO_BUILD)/lag_member.lef: $(ECO_BUILD)/6_final.odb $(MEMBER_SCRIPTS)/abstract.tcl $(MEMBER_SCRIPTS)/abstract_source.tcl
+	$(ECO_ENV) MEMBER_ABSTRACT_FROM=6_final \
+	$(PLACE_AND_ROUTE) $(MEMBER_SCRIPTS)/abstract.tcl > $(ECO_BUILD)/abstract.log 2>&1
+$(ECO_BUILD)/lag_member_slow.lib: $(ECO_BUILD)/lag_member.lef
+
+$(ECO_BUILD)/lag_member_typical.lib: $(ECO_BUILD)/6_final.odb $(MEMBER_SCRIPTS)/view.tcl $(MEMBER_SCRIPTS)/abstract_source.tcl
+	$(ECO_ENV) MEMBER_ABSTRACT_FROM=6_final VIEW_NAME=typical \
+	VIEW_LIBS='$(call ASAP7_CORNER_LIBS,TT) $(ASAP7_SRAM_LIBS)' \
+	$(PLACE_AND_ROUTE) $(MEMBER_SCRIPTS)/view.tcl > $(ECO_BUILD)/view_typical.log 2>&1
+
+$(ECO_BUILD)/lag_member_fast.lib: $(ECO_BUILD)/6_final.odb $(MEMBER_SCRIPTS)/view.tcl $(MEMBER_SCRIPTS)/abstract_source.tcl
+	$(ECO_ENV) MEMBER_ABSTRACT_FROM=6_final VIEW_NAME=fast \
+	VIEW_LIBS='$(call ASAP7_CORNER_LIBS,FF) $(ASAP7_SRAM_LIBS)' \
+	$(PLACE_AND_ROUTE) $(MEMBER_SCRIPTS)/view.tcl > $(ECO_BUILD)/view_fast.log 2>&1
+
+# the frozen check's exceptions: generated from what the ECO removed and
+# displaced, committed beside the sign-off configuration, and held to it
+ECO_EXCEPT = signoff/lag_member_eco.except.toml
+$(ECO_BUILD)/except.toml: $(ECO_BUILD)/7_2_place.odb scripts/eco/frozen_except.py
+	$(PYTHON) scripts/eco/frozen_except.py --cells $(ECO_BUILD)/eco_cells.txt \
+	  --spares $(ECO_BUILD)/eco_spares.txt --output $@
+
+eco-except: $(ECO_BUILD)/except.toml
+	cp $< $(ECO_EXCEPT)
+
+eco-except-check: $(ECO_BUILD)/except.toml
+	@cmp -s $< $(ECO_EXCEPT) || { echo "$(ECO_EXCEPT) differs from what the ECO removed and displaced; run make eco-except"; exit 1; }
+	@echo "$(ECO_EXCEPT) names exactly what the ECO removed and displaced"
