@@ -625,3 +625,92 @@ names in this section are runs of ``lag_tx4_tb`` (``test=NAME``).
        7 on members 0 to 3, credit latency 5). The sign-off bench,
        gate-level runs, coverage (99.6% and 98.8%) and mutants (27 of 30,
        20 of 20) of ``lag_tx4`` pass after the fix (``signoff_lag_tx4_02``).
+
+Review of the error capture change
+==================================
+
+The plan for release 1.2, which adds ``ERROR_CAPTURE`` to the released
+partition as a functional ECO (Temagami-LAG specification, section Error
+capture), was read against the released flows, layouts, testbench and
+sign-off configuration, and the cases below were found. The runs named in
+the last column are the run records that cover each row: ``eco_lag_member_01``
+for the ECO, ``signoff_lag_member_eco_01`` for the partition's sign-off,
+``tops_eco_01`` for flat timing and scan shift of both tops on the ECO'd
+partition, and ``error_capture_bench`` for the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Every top stage hashes the partition's LEF and Liberty and all of
+       ``rtl/``, and the partition's synthesis hashes its RTL. An RTL edit
+       or new partition views rerun the partition and both tops, and the
+       ECO would no longer start from release 1.1's layout.
+     - serious
+     - The base is reproduced from committed files, with the patch applied
+       in reverse to a copy of ``rtl/``. The tops' implementation stages are
+       pinned to release 1.1's partition views, and a stage of their own
+       runs on the ECO'd views. Boundary paths are left alone and must stay
+       within the flat margins of release 1.1 (+4.2 ps re-spray setup at SS,
+       +9.8 ps boundary hold at FF).
+     - SHA-256 of the base partition DEF and of both tops' routed DEFs equal
+       to release 1.1's, LEF equal, Liberty arcs that moved by more than
+       1 ps listed (``eco_lag_member_01``). Flat timing of both tops on the
+       ECO'd partition (``tops_eco_01``).
+   * - F2
+     - The placement rule of ``[frozen]`` allows no start cell to be
+       removed, but the sweep removes the old read multiplexer, the address
+       decode and their repair buffers.
+     - serious
+     - The ECO script lists every removed and displaced start cell. The
+       ``except`` list of ``[frozen]`` names each of them with its reason,
+       and a test compares that list with what the ECO removed.
+     - The partition's sign-off with ``[frozen]`` and its figures
+       ``cells_added``, ``cells_removed``, ``cells_moved``,
+       ``cells_resized`` and ``nets_rerouted``
+       (``signoff_lag_member_eco_01``).
+   * - F3
+     - The testbench expects member address 0x09 to be unmapped, and the
+       reference model has nine member registers, so the bench would fail
+       on the new RTL.
+     - serious
+     - The testbench, the model and the interface document change with the
+       RTL. The probes of an unmapped address read 0x0A, and bench runs
+       cover the capture, hold, clear and write cases.
+     - Bench runs at ``lag_member``, ``lag_tx`` and ``lag_tx4``, mutants of
+       the new logic and coverage (``error_capture_bench``,
+       ``signoff_lag_member_eco_01``).
+   * - F4
+     - About 45 new clock pins (about 21 fF) on one clock-tree leaf would
+       delay that leaf's other sinks, against hold at FF and the tree's
+       60 ps clock slew bound.
+     - serious
+     - The new pins are spread over nearby leaves under a load cap per
+       leaf, or given a new leaf buffer. Every path of a changed leaf's
+       sinks is timed again at SS and FF, with hold repair allowed there.
+     - Load, slew and the worst setup and hold of its sinks before and after
+       for each changed leaf (``eco_lag_member_01``). The partition's
+       sign-off (``signoff_lag_member_eco_01``) and flat timing
+       (``tops_eco_01``).
+   * - F5
+     - The library has no usable 2:1 multiplexer cell, so a spare group
+       could not make one.
+     - minor
+     - Each spare group holds an AO22.
+     - Spare count per kind (``eco_lag_member_01``).
+   * - F6
+     - The register block sits beside the ring node, whose flops shift on
+       ``ring_clk`` in chain 15. Joining the nearest chain would mix clocks,
+       and 287 + 45 flops on one chain would make the port's longest chain
+       longer than its 326.
+     - minor
+     - The new flops join the ``clk`` chains 0 to 14, split so that the
+       longest chain stays short.
+     - Scan shift of the partition and of both tops with the new chain file
+       (``signoff_lag_member_eco_01``, ``tops_eco_01``).

@@ -390,7 +390,7 @@ Resets at the ports
 
 During a core reset ``in0_ready``, ``in1_ready`` and ``mac_valid`` are 0.
 Both ready outputs are 0 from the third rising ``clk`` edge after ``rst_n``
-falls. The
+falls, which is the first edge after the synchronizer's output falls. The
 logic behind the core ports leaves reset on the fifth rising ``clk`` edge
 after the edge at which the synchronizer's first flop captures ``rst_n`` high.
 ``in0_ready`` and ``in1_ready`` rise on that same edge, so the first transfer
@@ -654,9 +654,11 @@ Registers
 Registers are 32 bits. Unused bits read 0 and ignore writes. A write to a
 read-only register changes nothing and returns status 0, and a read of the
 write-only ``GRANT`` returns 0. Addresses not listed return status 2. Counters
-wrap, and only a core reset clears them. Every write takes effect in the cycle
-after the core side of the node sees the request, and every read returns the
-value in the cycle in which the core side sees it.
+wrap, and only a core reset clears them. ``ERROR_CAPTURE`` is cleared by a
+core reset or by any write to it. A ring reset alone clears no register in
+these tables. Every write takes effect in the cycle after the core side of
+the node sees the request, and every read returns the value in the cycle in
+which the core side sees it.
 
 Hub, node 0:
 
@@ -788,10 +790,31 @@ Member ``m``, node ``1+m``:
      - RO
      - 0
      - acknowledgments beyond what was sent
+   * - 0x09
+     - ``ERROR_CAPTURE``
+     - RW
+     - 0
+     - ``[0]`` valid, ``[1]`` sideband codeword uncorrectable, ``[9:2]``
+       data words uncorrectable (bit ``2+w`` for data word ``w``), ``[10]``
+       re-spray read (0 for a drain read), ``[23:16]`` replay entry
+
+Member addresses from 0x0A up are not mapped and return status 2.
 
 ``STATUS[2]`` follows ``mac_link_up``. ``STATUS[1]`` (failed) is set by a
 failure and cleared when the member rejoins. After a core reset it is 1 with
 cause 0, because a core reset counts as a failure whose re-spray is done.
+
+``ERROR_CAPTURE`` holds the first read, drain or re-spray, that returns an
+uncorrectable data codeword or an uncorrectable sideband codeword while
+``[0]`` is 0. Every data word that is uncorrectable in that read is shown in
+``[9:2]``. Poisoned words are not captured, as they are not counted in
+``UNCORRECTED``, so a read with only poisoned words captures nothing and a
+read with poisoned and uncorrectable words shows only the uncorrectable ones.
+While ``[0]`` is 1 the register holds, and later errors are only counted.
+The register loads four cycles after the cycle in which the read's address
+is presented to the SRAMs, one cycle after the decoder's registered flags of
+that read. For a re-spray read that is the cycle after its data is on
+``respray_*``.
 
 Writes under traffic
 --------------------
@@ -829,6 +852,12 @@ Writes under traffic
        codeword when ``[11]`` is set. A double error flips bits ``b`` and
        ``b+1``, modulo the width, and wins when both are set. Writing 0
        cancels a pending injection.
+   * - ``ERROR_CAPTURE``
+     - Any write clears the register, whatever its data, and the next read
+       with an uncorrectable codeword is captured. If such a read loads the
+       register in the cycle of the write while ``[0]`` is 0, the error is
+       captured and the write has no effect. While ``[0]`` is 1 the write
+       clears the register, and the error of that cycle is only counted.
 
 Concurrent requests
 ===================
@@ -890,6 +919,11 @@ follows.
    * - ``INJECT`` written in the cycle of an injected write
      - The write is injected with the old value, and the new value stays
        pending for the next write.
+   * - ``ERROR_CAPTURE`` written in the cycle in which a read with an
+       uncorrectable codeword would load it
+     - With ``[0]`` at 0 the new error is captured and the write has no
+       effect. With ``[0]`` at 1 the write clears the register, and that
+       cycle's error is only counted.
    * - resume of a member that is being re-sprayed
      - The re-spray ends, its queued copies are taken back and its reads in
        flight are discarded, because the member resends those entries.

@@ -107,7 +107,7 @@ cells (run ``member_synth_01``). The first synthesis of the top gave 44,949
 cells of its own, a third of them in the credit pools, which the plan's
 estimate left out (run ``top_synth_01``). The rebalancing mover of every
 channel then added about 6,000 cells to the spine (Temagami-LAG design
-review, row F6).
+review, section Review of the changes to the plan, row F6).
 The planned sizes were therefore corrected to the synthesis counts at the
 levels' first whole sign-off runs, when the specification's limits were set,
 and each level's cells limit is twice its corrected size.
@@ -137,7 +137,9 @@ and each level's cells limit is twice its corrected size.
 
 The synthesis of release 1.0 gave 13,937 cells in the partition and 52,231
 in the spine (run ``release_1_0``), within 2% of the corrected sizes. The
-planned size of the four-member spine is given with the derivative.
+planned size of the four-member spine is given with the derivative. Release
+1.2 adds 46 flops to the partition (see Error capture), and the partition's
+planned size and cells limit stand.
 
 Clocks, resets and modes
 ========================
@@ -377,7 +379,8 @@ and 1 decodes as poisoned rather than uncorrectable. The flit is still
 poisoned, but ``UNCORRECTED`` does not count it. The column order makes no
 two adjacent data bits (63 and 0 included) such a pair, so every double error
 that ``INJECT`` can make is counted. Counters count every read, drain and
-re-spray alike.
+re-spray alike. ``ERROR_CAPTURE`` keeps where the first uncorrectable read
+was (see Error capture).
 
 The sideband decodes as clean, corrected (counted in ``CORRECTED``) or
 uncorrectable (counted in ``SIDEBAND_ERRORS``). An uncorrectable sideband is
@@ -1072,7 +1075,9 @@ The RTL is frozen at commit ``f243120``. Its RTL files are
 those of commit ``2216bf4``, and the outlines below are fixed with it. From
 then on an RTL change needs a reason from a report, a review or a failing
 test. The outlines were reopened once, for the partition's width (see
-Partition above), and are fixed again at the figures below.
+Partition above), and are fixed again at the figures below. Release 1.2
+changes the partition's RTL after freeze to add ``ERROR_CAPTURE`` (see Error
+capture), with the outlines, the pins and the tops' layouts kept.
 
 .. list-table::
    :header-rows: 1
@@ -1253,3 +1258,181 @@ with the member count while the ingress, the ring and the scheduler do not.
 The first synthesis gave 31,678 cells, 9,264 of them registers (run
 ``lag_tx4_outline``), so the planned size is corrected to 31,700. The
 specification's cells limit for ``lag_tx4`` stays at 56,000.
+
+Error capture
+=============
+
+Release 1.2 adds one member register, ``ERROR_CAPTURE`` at member address
+0x09 (Temagami-LAG interface, section Registers). ``UNCORRECTED`` and
+``SIDEBAND_ERRORS`` count uncorrectable codewords but do not say where they
+were read, so a failing SRAM row or column cannot be told from scattered
+upsets. The register keeps the replay entry, the kind of read and the failing
+words of the first uncorrectable read, and a ring write arms it again.
+
+The change is made after RTL freeze as a functional engineering change order
+(ECO) on the routed layout of the released partition, as on a block that is
+already in the chip's database. The outline, the pins and the layouts of both
+tops stay as released in 1.1 (commit ``7ef6190``).
+
+Function
+--------
+
+The register captures the first read, drain or re-spray, that returns an
+uncorrectable data codeword or an uncorrectable sideband codeword while its
+valid bit is 0, and then holds while later errors are only counted. Every
+data word that fails in the read is shown, so no priority among words is
+needed. Poisoned words are not counted, so they are not captured either. Any
+ring write clears the register whatever its data, a core reset clears it,
+and a ring reset alone keeps it.
+
+The decoder registers its flags three cycles after the SRAM request. The
+entry and the kind of read are taken from the request at the port arbiter
+and pass through three register stages, so that they meet the flags of their
+own read, and the register loads in the next cycle, four cycles after the
+request.
+
+When a capture and a ring write fall in one cycle with the valid bit at 0,
+the capture is kept, because the write was meant to clear an older value and
+the new error would otherwise be lost. With the valid bit at 1 the write
+clears the register and that cycle's error is only counted.
+
+The read multiplexer of the member registers gains one case, and 0x0A
+becomes the first unmapped member address.
+
+Planned size
+------------
+
+The plan put the change at about 45 flops and about 200 cells. Counted from
+the RTL it adds 46 flops, which the synthesis of the new RTL with the
+release's script confirms (to be recorded in run ``eco_lag_member_01``). The
+synthesis restructures some unrelated logic, so the partition's instance
+count rose by only 6 and does not measure the change. The cells that the ECO
+adds are counted by the ECO run itself. The planned size is therefore
+corrected to 46 flops, and the plan's 200 cells stand until that count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - Plan
+     - Count
+   * - flops of the register
+     -
+     - 19
+   * - flops aligning the entry and kind (9 bits, three stages)
+     -
+     - 27
+   * - new flops
+     - about 45
+     - 46
+   * - partition flops at synthesis, 1.1 and 1.2
+     -
+     - 4,374 and 4,420
+   * - partition instances at synthesis with the ten SRAMs, 1.1 and 1.2
+     -
+     - 13,947 and 13,953
+   * - cells added by the ECO
+     - about 200
+     - to be filled from run ``eco_lag_member_01``
+
+Starting point
+--------------
+
+The ECO starts from the released partition's routed database, reproduced
+from committed files. Its final DEF must have the same SHA-256 as release
+1.1's. ``rtl/`` holds the new RTL, and the change is also kept as a patch,
+``eco/lag_member_error_capture.patch``. The make flow applies the patch in
+reverse to a copy of ``rtl/`` to rebuild the released partition's sources.
+That copy synthesizes to a netlist byte for byte equal to release 1.1's,
+which is checked by comparing SHA-256 digests, so the base stages stay as
+they are and keep building.
+
+Netlist patch
+-------------
+
+The new RTL is synthesized by the same script. The two netlists are matched
+by register name, and the next-state function of each register is compared
+by simulating both netlists' cones from matched leaves (registers, ports and
+macro outputs). The fan-in cones of new and changed registers are copied into
+the database. These are the 46 new registers and the ring node's read data
+and valid-address registers, which take the changed read multiplexer. Gates
+left without a load are then swept. No logic is written by hand, and the
+sign-off command's equivalence check proves the result against the new
+synthesis netlist.
+
+Placement and clock tree
+------------------------
+
+New cells are placed next to their fan-in and fan-out, and every cell of the
+starting database is locked. The new clock pins are spread over nearby
+clock-tree leaves under a load cap per leaf, or given a new leaf buffer. Every
+path launched or captured by a sink of a changed leaf is timed again at SS and
+FF, and hold repair is allowed on those paths.
+
+The new flops become scan flops and join the ``clk`` chains 0 to 14, because
+chain 15 shifts on ``ring_clk``. They are split so that the longest chain
+grows as little as possible. Chains 0 to 13 hold 287 flops and chain 14 holds
+279 (the partition's chain file), so chain 14 can take 8 and chains 0 to 13
+the other 38, which brings the longest partition chain to 290. The port's
+longest chain stays the top's 326.
+
+Spare cells
+-----------
+
+About 1% of the partition's cells, some 140, are added as spare cells in
+groups of eight, spread evenly over the standard-cell area. Each group holds
+a scan flop, NAND2, NOR2, inverter, buffer, AO22, XOR2 and AOI21 at the
+partition's threshold voltage mix. The library has no usable 2:1 multiplexer,
+so the AO22 stands in for one. Spare inputs are tied and their outputs left
+open. Spares are marked dont_touch, are on no scan chain or clock tree, and
+are named ``spare_*``.
+
+Routing and repair
+------------------
+
+The global route is incremental, and wires are destroyed only on nets whose
+pins changed. Detailed routing, fill and ``global_connect`` follow. Timing
+repair is limited to the new paths and to the sinks of changed clock leaves.
+The boundary registers and their paths are left alone, and boundary timing
+must stay within the flat margins of release 1.1, which are +4.2 ps of setup
+on the re-spray read at SS and +9.8 ps of boundary hold at FF (run
+``flat_final_05``).
+
+What stays frozen
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Rule
+   * - outline, pins, pin order and ports
+     - as in release 1.1
+   * - placement of the starting cells
+     - unchanged, except the cells of the swept read multiplexer and address
+       decode with their repair buffers, and fill displaced by new cells.
+       The ECO script lists each of them with its reason in the partition's
+       sign-off configuration, and the list is checked against what the ECO
+       removed.
+   * - clock tree
+     - unchanged, except the new sinks and any new leaf buffer
+   * - LEF
+     - equal to release 1.1's
+   * - Liberty
+     - arcs that moved by more than 1 ps are listed with the hand-off views
+   * - utilization
+     - 62% within one point on the fixed outline
+
+Top levels
+----------
+
+``lag_tx`` and ``lag_tx4`` are not implemented again, and their routed DEFs
+equal release 1.1's. Every implementation stage of a top depends on the
+partition's LEF and Liberty and on the whole of ``rtl/``, so those stages stay
+pinned to release 1.1's partition views. A stage of their own redoes the GDS
+merge, flat timing, the views, the scan shift and the hand-off on the ECO'd
+partition, and each top is signed off with the ECO'd partition as its level.
+The runs that cover the change are listed in the design review (Temagami-LAG
+design review, section Review of the error capture change).
