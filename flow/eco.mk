@@ -112,3 +112,22 @@ eco-except: $(ECO_BUILD)/except.toml
 eco-except-check: $(ECO_BUILD)/except.toml
 	@cmp -s $< $(ECO_EXCEPT) || { echo "$(ECO_EXCEPT) differs from what the ECO removed and displaced; run make eco-except"; exit 1; }
 	@echo "$(ECO_EXCEPT) names exactly what the ECO removed and displaced"
+
+# the ECO's record: each joined clock leaf on the released and the ECO'd
+# layout, and a picture of the new and spare cells
+.PHONY: eco-report
+eco-report: $(ECO_BUILD)/leaves_released.txt $(ECO_BUILD)/leaves_eco.txt doc/images/lag_member_eco_cells.png
+
+$(ECO_BUILD)/leaves_released.txt: $(MEMBER_BUILD)/6_final.odb $(ECO_BUILD)/7_2_place.odb $(ECO_SCRIPTS)/leaves.tcl
+	$(MEMBER_ENV) FAST_LIBS='$(MEMBER_FAST_LIBS)' ECO_CELLS=$(ECO_BUILD)/eco_cells.txt ECO_LEAVES=$(ECO_BUILD)/eco_leaves.txt \
+	LEAF_REPORT=$@ $(PLACE_AND_ROUTE) $(ECO_SCRIPTS)/leaves.tcl > $(ECO_BUILD)/leaves_released.log 2>&1
+
+$(ECO_BUILD)/leaves_eco.txt: $(ECO_BUILD)/6_final.odb $(ECO_SCRIPTS)/leaves.tcl
+	$(ECO_ENV) FAST_LIBS='$(MEMBER_FAST_LIBS)' ECO_CELLS=$(ECO_BUILD)/eco_cells.txt ECO_LEAVES=$(ECO_BUILD)/eco_leaves.txt \
+	LEAF_REPORT=$@ $(PLACE_AND_ROUTE) $(ECO_SCRIPTS)/leaves.tcl > $(ECO_BUILD)/leaves_eco.log 2>&1
+
+doc/images/lag_member_eco_cells.png: $(ECO_BUILD)/6_final.odb scripts/eco/picture.py
+	$(PYTHON_EXE) scripts/eco/picture.py --def $(ECO_BUILD)/6_final.def \
+	  --lef $(ASAP7_CELL_LEFS) $(ASAP7_SRAM_LEFS) --cells $(ECO_BUILD)/eco_cells.txt --spares $(ECO_BUILD)/eco_spares.txt \
+	  --output $(ECO_BUILD)/eco_cells.png
+	convert $(ECO_BUILD)/eco_cells.png -strip -colors 16 PNG8:$@

@@ -7,6 +7,12 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 source $::env(ECO_PATCH)
 
+# brackets in names are escaped, as the released layout's reader stored them,
+# or the layout's writers take a register name for a bus bit
+proc layout_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
 set start_cells [dict create]
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] 1
@@ -21,17 +27,17 @@ proc touch {net} {
 }
 
 proc patch_net {name} {
-  set net [$::block findNet "eco_$name"]
+  set net [$::block findNet [layout_name "eco_$name"]]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block "eco_$name"]
+    set net [odb::dbNet_create $::block [layout_name "eco_$name"]]
   }
   return $net
 }
 
 proc leaf_net {cell pin} {
-  set inst [$::block findInst $cell]
+  set inst [$::block findInst [layout_name $cell]]
   if {$inst eq "NULL"} {
-    error "cone input $cell/$pin is not in the released layout"
+    error "cone input $cell/$pin is not in the layout"
   }
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
@@ -70,16 +76,16 @@ foreach register $patch_registers {
   lassign $register name master_name is_new pins
   if {!$is_new} continue
   regsub {^DFFHQN} $master_name SDFH scan_name
-  odb::dbInst_create $block [$db findMaster $scan_name] $name
-  lappend new_flops $name
-  lappend added $name
+  set inst [odb::dbInst_create $block [$db findMaster $scan_name] [layout_name $name]]
+  lappend new_flops [$inst getName]
+  lappend added [$inst getName]
 }
 
 # cone cells
 foreach cell $patch_cells {
   lassign $cell name master_name pins
   set master [$db findMaster $master_name]
-  set inst [odb::dbInst_create $block $master "eco_$name"]
+  set inst [odb::dbInst_create $block $master [layout_name "eco_$name"]]
   lappend added [$inst getName]
   foreach {pin kind value} $pins {
     [$inst findITerm $pin] connect [touch [source_net $kind $value]]
@@ -90,9 +96,9 @@ foreach cell $patch_cells {
 set rewired {}
 foreach register $patch_registers {
   lassign $register name master_name is_new pins
-  set inst [$block findInst $name]
+  set inst [$block findInst [layout_name $name]]
   if {$inst eq "NULL"} {
-    error "changed register $name is not in the released layout"
+    error "register $name is not in the layout"
   }
   if {!$is_new} {
     lappend rewired $name

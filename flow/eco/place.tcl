@@ -11,7 +11,7 @@ set new_cells {}
 set new_flops {}
 set lists [open $build/eco_cells.txt r]
 foreach line [split [read $lists] \n] {
-  lassign $line kind name
+  if {![regexp {^(\S+) (\S+)} $line -> kind name]} continue
   if {$kind eq "added"} {
     lappend new_cells $name
   } elseif {$kind eq "flop"} {
@@ -19,6 +19,15 @@ foreach line [split [read $lists] \n] {
   }
 }
 close $lists
+
+# chain files and lists hold names without the layout's escapes
+proc find_cell {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
 
 proc center {inst} {
   set box [$inst getBBox]
@@ -174,6 +183,95 @@ foreach name $patch_cells {
   }
 }
 
+# clock: every new flop joins the ungated leaf with a sink nearest to it, at
+# most a few per leaf, and moves halfway toward that sink, so that the leaf's
+# wire and slew grow little
+proc ungated_root {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set leaves [dict create]
+set leaf_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $new_set [$inst getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
+  if {[ungated_root $net] eq "clk"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne ""} {
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+          lappend sinks [center [$iterm getInst]]
+        }
+      }
+      dict set leaves [$net getName] $sinks
+      dict set leaf_nets [$net getName] $net
+    }
+  }
+}
+set touched {}
+set leaf_cap $::env(ECO_LEAF_CAP)
+set leaf_added [dict create]
+set changed_leaves {}
+foreach name $new_flops {
+  set inst [$block findInst $name]
+  lassign [center $inst] x y
+  set ranked {}
+  dict for {leaf sinks} $leaves {
+    set nearest ""
+    foreach sink $sinks {
+      lassign $sink sx sy
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $sx $sy]
+      }
+    }
+    lappend ranked [list {*}$nearest $leaf]
+  }
+  set chosen ""
+  foreach candidate [lsort -integer -index 0 $ranked] {
+    lassign $candidate distance sx sy leaf
+    if {![dict exists $leaf_added $leaf] || [dict get $leaf_added $leaf] < $leaf_cap} {
+      set chosen $leaf
+      $inst setLocation [expr {($x + $sx) / 2}] [expr {($y + $sy) / 2}]
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    error "every ungated clk leaf has $leaf_cap new flops already"
+  }
+  dict incr leaf_added $chosen
+  [$inst findITerm CLK] connect [dict get $leaf_nets $chosen]
+  lappend touched $chosen
+}
+set leaf_file [open $build/eco_leaves.txt w]
+dict for {leaf count} $leaf_added {
+  puts $leaf_file "$leaf $count"
+}
+close $leaf_file
+puts "eco clock: [llength $new_flops] flops on [dict size $leaf_added] leaves, at most $leaf_cap each"
+
 # fill makes way for the new cells, and what they do not cover comes back
 set fill {}
 foreach inst [$block getInsts] {
@@ -239,79 +337,6 @@ foreach {inst status} $start_status {
   }
 }
 
-# clock: every new flop joins an ungated leaf nearby, at most a few per leaf
-proc ungated_root {net} {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT"} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-
-set leaves [dict create]
-set leaf_nets [dict create]
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $new_set [$inst getName]]} continue
-  set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
-  if {[ungated_root $net] eq "clk"} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT"} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver ne ""} {
-      dict set leaves [$net getName] [center $driver]
-      dict set leaf_nets [$net getName] $net
-    }
-  }
-}
-set touched {}
-set leaf_cap $::env(ECO_LEAF_CAP)
-set leaf_added [dict create]
-set changed_leaves {}
-foreach name $new_flops {
-  set inst [$block findInst $name]
-  lassign [center $inst] x y
-  set ranked {}
-  dict for {leaf place} $leaves {
-    lassign $place lx ly
-    lappend ranked [list [expr {abs($lx - $x) + abs($ly - $y)}] $leaf]
-  }
-  set chosen ""
-  foreach candidate [lsort -integer -index 0 $ranked] {
-    set leaf [lindex $candidate 1]
-    if {![dict exists $leaf_added $leaf] || [dict get $leaf_added $leaf] < $leaf_cap} {
-      set chosen $leaf
-      break
-    }
-  }
-  if {$chosen eq ""} {
-    error "every ungated clk leaf has $leaf_cap new flops already"
-  }
-  dict incr leaf_added $chosen
-  [$inst findITerm CLK] connect [dict get $leaf_nets $chosen]
-  lappend touched $chosen
-}
-set leaf_file [open $build/eco_leaves.txt w]
-dict for {leaf count} $leaf_added {
-  puts $leaf_file "$leaf $count"
-}
-close $leaf_file
-puts "eco clock: [llength $new_flops] flops on [dict size $leaf_added] leaves, at most $leaf_cap each"
-
 # scan: each new flop goes in ahead of the nearest flop of the nearest clk
 # chain that stays within the longest length, taking over that flop's scan
 # input with any hold buffers on it. The released chain file gives the order,
@@ -342,7 +367,7 @@ foreach name $new_flops {
     set members [dict get $chains $chain]
     if {[llength $members] >= $longest} continue
     foreach member $members {
-      set member_inst [$block findInst $member]
+      set member_inst [find_cell $member]
       if {$member_inst eq "NULL"} {
         error "chain $chain member $member is not in the layout"
       }
@@ -358,14 +383,14 @@ foreach name $new_flops {
   }
   lassign $best distance chain member
   set members [dict get $chains $chain]
-  set follower [$block findInst $member]
+  set follower [find_cell $member]
   set link [[$follower findITerm SI] getNet]
   lappend touched [$link getName] [[[$follower findITerm SE] getNet] getName] [[[$inst findITerm QN] getNet] getName]
   [$inst findITerm SE] connect [[$follower findITerm SE] getNet]
   [$inst findITerm SI] connect $link
   [$follower findITerm SI] disconnect
   [$follower findITerm SI] connect [[$inst findITerm QN] getNet]
-  dict set chains $chain [linsert $members [lsearch -exact $members $member] $name]
+  dict set chains $chain [linsert $members [lsearch -exact $members $member] [string map {\\ ""} $name]]
 }
 
 set chain_file [open $build/scan_chains.txt w]

@@ -16,10 +16,14 @@ set m6_tracks [track_pattern M6]
 global_route -start_incremental
 
 set changed 0
+set gone 0
 set nets_file [open $build/eco_nets.txt r]
 foreach name [lsort -unique [split [string trim [read $nets_file]] \n]] {
   set net [$block findNet $name]
-  if {$net eq "NULL"} continue
+  if {$net eq "NULL"} {
+    incr gone
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -27,7 +31,7 @@ foreach name [lsort -unique [split [string trim [read $nets_file]] \n]] {
   incr changed
 }
 close $nets_file
-puts "eco route: wires taken out of $changed nets"
+puts "eco route: wires taken out of $changed nets, $gone touched nets swept with their cells"
 
 global_route -end_incremental -congestion_report_file $build/7_3_route.congestion.rpt
 detailed_route -droute_end_iter 64 -verbose 1
