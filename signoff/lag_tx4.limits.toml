@@ -71,3 +71,8 @@ max = 0
 [[goal]]
 figure = "bench_max_credit_latency_cycles"
 max = 7
+
+[[goal]]
+figure = "die_area_um2"        # outline fixed at the first placed trial that met timing: 354.24 x 276.48 um
+min = 97934
+max = 97946
