@@ -7,15 +7,11 @@ ECO_RTL = $(addprefix rtl/,$(notdir $(MEMBER_RTL)))
 ECO_START = $(MEMBER_BUILD)/6_final
 ECO_START_CHAINS = $(MEMBER_BUILD)/scan_chains.txt
 
-# at most this many new flops on one clock leaf, so that no leaf's other
-# sinks clock noticeably later
-ECO_LEAF_CAP = 4
-
-ECO_ENV = MEMBER_BUILD=$(ECO_BUILD) MEMBER_THREADS=$(MEMBER_THREADS) \
+ECO_ENV = MEMBER_BUILD=$(ECO_BUILD) MEMBER_THREADS=$(MEMBER_THREADS) ECO_SCRIPTS=$(ECO_SCRIPTS) \
 	MEMBER_SDC=$(MEMBER_SDC) MEMBER_SCRIPTS=$(MEMBER_SCRIPTS) PNR_HOOKS=$(PNR_HOOKS) SET_RC=$(ASAP7_DIR)/setRC.tcl \
 	TECH_LEF='$(ASAP7_TECH_LEF)' CELL_LEFS='$(ASAP7_CELL_LEFS)' SRAM_LEFS='$(ASAP7_SRAM_LEFS)' \
 	SLOW_LIBS='$(ASAP7_SLOW_LIBS) $(ASAP7_SRAM_LIBS)' DONT_USE='$(MEMBER_DONT_USE)'
-ECO_SETUP = $(MEMBER_SETUP) $(MEMBER_SCRIPTS)/corner_report.tcl
+ECO_SETUP = $(MEMBER_SETUP) $(MEMBER_SCRIPTS)/corner_report.tcl $(ECO_SCRIPTS)/boundary.tcl
 
 .PHONY: member-eco eco-synth eco-except eco-except-check
 member-eco: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.spef $(ECO_BUILD)/lag_member.lef \
@@ -51,10 +47,10 @@ $(ECO_BUILD)/7_1_patch.odb: $(ECO_BUILD)/7_1_patch.inputs
 	$(PLACE_AND_ROUTE) $(ECO_SCRIPTS)/patch.tcl > $(ECO_BUILD)/7_1_patch.log 2>&1
 
 $(ECO_BUILD)/7_2_place.inputs: $(ECO_BUILD)/7_1_patch.odb member-inputs
-	$(call member_stamp,$< $(ECO_START_CHAINS) $(ECO_SETUP) $(ECO_SCRIPTS)/place.tcl,$(ASAP7_SLOW_LIBS) $(MEMBER_DONT_USE) $(MEMBER_FILL_CELLS) leaf cap $(ECO_LEAF_CAP))
+	$(call member_stamp,$< $(ECO_START_CHAINS) $(ECO_SETUP) $(ECO_SCRIPTS)/place.tcl,$(ASAP7_SLOW_LIBS) $(MEMBER_DONT_USE) $(MEMBER_FILL_CELLS))
 
 $(ECO_BUILD)/7_2_place.odb: $(ECO_BUILD)/7_2_place.inputs
-	$(ECO_ENV) ECO_START_CHAINS=$(ECO_START_CHAINS) ECO_LEAF_CAP=$(ECO_LEAF_CAP) FILL_CELLS='$(MEMBER_FILL_CELLS)' \
+	$(ECO_ENV) ECO_START_CHAINS=$(ECO_START_CHAINS) FILL_CELLS='$(MEMBER_FILL_CELLS)' \
 	$(PLACE_AND_ROUTE) $(ECO_SCRIPTS)/place.tcl > $(ECO_BUILD)/7_2_place.log 2>&1
 
 $(ECO_BUILD)/7_3_route.inputs: $(ECO_BUILD)/7_2_place.odb member-inputs
@@ -104,7 +100,7 @@ $(ECO_BUILD)/lag_member_fast.lib: $(ECO_BUILD)/6_final.odb $(MEMBER_SCRIPTS)/vie
 ECO_EXCEPT = signoff/lag_member_eco.except.toml
 $(ECO_BUILD)/except.toml: $(ECO_BUILD)/7_2_place.odb scripts/eco/frozen_except.py
 	$(PYTHON) scripts/eco/frozen_except.py --cells $(ECO_BUILD)/eco_cells.txt \
-	  --spares $(ECO_BUILD)/eco_spares.txt --output $@
+	  --spares $(ECO_BUILD)/eco_spares.txt --leaf-buffers $(ECO_BUILD)/eco_leaf_buffers.txt --output $@
 
 eco-except: $(ECO_BUILD)/except.toml
 	cp $< $(ECO_EXCEPT)
@@ -119,7 +115,7 @@ eco-except-check: $(ECO_BUILD)/except.toml
 eco-report: $(ECO_BUILD)/leaves_released.txt $(ECO_BUILD)/leaves_eco.txt doc/images/lag_member_eco_cells.png
 
 $(ECO_BUILD)/leaves_released.txt: $(MEMBER_BUILD)/6_final.odb $(ECO_BUILD)/7_2_place.odb $(ECO_SCRIPTS)/leaves.tcl
-	$(MEMBER_ENV) FAST_LIBS='$(MEMBER_FAST_LIBS)' ECO_CELLS=$(ECO_BUILD)/eco_cells.txt ECO_LEAVES=$(ECO_BUILD)/eco_leaves.txt \
+	$(MEMBER_ENV) ECO_SCRIPTS=$(ECO_SCRIPTS) FAST_LIBS='$(MEMBER_FAST_LIBS)' ECO_CELLS=$(ECO_BUILD)/eco_cells.txt ECO_LEAVES=$(ECO_BUILD)/eco_leaves.txt \
 	LEAF_REPORT=$@ $(PLACE_AND_ROUTE) $(ECO_SCRIPTS)/leaves.tcl > $(ECO_BUILD)/leaves_released.log 2>&1
 
 $(ECO_BUILD)/leaves_eco.txt: $(ECO_BUILD)/6_final.odb $(ECO_SCRIPTS)/leaves.tcl

@@ -6,6 +6,7 @@ read_db $::env(ECO_START)
 set block [ord::get_db_block]
 set db [ord::get_db]
 source $::env(ECO_PATCH)
+source $::env(ECO_SCRIPTS)/boundary.tcl
 
 # brackets in names are escaped, as the released layout's reader stored them,
 # or the layout's writers take a register name for a bus bit
@@ -34,6 +35,10 @@ proc patch_net {name} {
   return $net
 }
 
+# a register that drives an output port is read through a buffer of its own,
+# placed beside it, so that its port path sees one small load more
+set output_registers [output_registers $block]
+set taps [dict create]
 proc leaf_net {cell pin} {
   set inst [$::block findInst [layout_name $cell]]
   if {$inst eq "NULL"} {
@@ -45,8 +50,22 @@ proc leaf_net {cell pin} {
     set net [odb::dbNet_create $::block "eco_[$inst getName]_$pin"]
     $iterm connect $net
   }
-  return $net
+  if {![dict exists $::output_registers [$inst getName]]} {
+    return $net
+  }
+  if {![dict exists $::taps [$inst getName]]} {
+    set index [dict size $::taps]
+    set buffer [odb::dbInst_create $::block [$::db findMaster BUFx2_ASAP7_75t_R] "eco_tap_$index"]
+    set tapped [odb::dbNet_create $::block "eco_tap_$index"]
+    [$buffer findITerm A] connect [touch $net]
+    [$buffer findITerm Y] connect $tapped
+    dict set ::taps [$inst getName] $tapped
+    lappend ::added [$buffer getName]
+    lappend ::tap_lines "tap [$buffer getName] [$inst getName]"
+  }
+  return [dict get $::taps [$inst getName]]
 }
+set tap_lines {}
 
 proc tie_net {value x y} {
   set master [$::db findMaster [expr {$value ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]]
@@ -176,7 +195,7 @@ while {1} {
 }
 
 global_connect
-puts "eco patch: [llength $patch_cells] cone cells, [llength $new_flops] new flops, [llength $rewired] registers rewired, [llength $removed] released cells swept"
+puts "eco patch: [llength $patch_cells] cone cells, [llength $new_flops] new flops, [llength $rewired] registers rewired, [llength $removed] released cells swept, [dict size $taps] output registers read through a buffer"
 
 set lists [open $build/eco_cells.txt w]
 foreach name $added {
@@ -190,6 +209,9 @@ foreach name $new_flops {
 }
 foreach name $rewired {
   puts $lists "rewired $name"
+}
+foreach line $tap_lines {
+  puts $lists $line
 }
 close $lists
 

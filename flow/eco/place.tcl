@@ -7,15 +7,21 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+source $::env(ECO_SCRIPTS)/boundary.tcl
+set output_registers [output_registers $block]
+
 set new_cells {}
 set new_flops {}
+set taps [dict create]
 set lists [open $build/eco_cells.txt r]
 foreach line [split [read $lists] \n] {
-  if {![regexp {^(\S+) (\S+)} $line -> kind name]} continue
+  if {![regexp {^(\S+) (\S+) ?(\S*)} $line -> kind name register]} continue
   if {$kind eq "added"} {
     lappend new_cells $name
   } elseif {$kind eq "flop"} {
     lappend new_flops $name
+  } elseif {$kind eq "tap"} {
+    dict set taps $name $register
   }
 }
 close $lists
@@ -151,7 +157,12 @@ set new_set [dict create]
 foreach name $new_cells {
   dict set new_set $name [$block findInst $name]
 }
-set patch_cells [lsearch -all -inline -not -glob $new_cells spare_*]
+dict for {name register} $taps {
+  set inst [dict get $new_set $name]
+  $inst setLocation {*}[[$block findInst $register] getLocation]
+  $inst setPlacementStatus PLACED
+}
+set patch_cells [lsearch -all -inline -not -glob [lsearch -all -inline -not -glob $new_cells spare_*] eco_tap_*]
 for {set round 0} {$round < 8} {incr round} {
   foreach name $patch_cells {
     set inst [dict get $new_set $name]
@@ -183,20 +194,24 @@ foreach name $patch_cells {
   }
 }
 
-# clock: every new flop joins the ungated leaf with a sink nearest to it, at
-# most a few per leaf, and moves halfway toward that sink, so that the leaf's
-# wire and slew grow little
+# clock: the new flops get a leaf buffer of their own, fed from the net that
+# feeds the nearest ungated leaf, so that no released leaf carries more load
+# and the boundary registers clock as released
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 proc ungated_root {net} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT"} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [driver_of $net]
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
       return ""
     }
@@ -205,72 +220,60 @@ proc ungated_root {net} {
   return ""
 }
 
-set leaves [dict create]
-set leaf_nets [dict create]
+set sum_x 0
+set sum_y 0
+foreach name $new_flops {
+  lassign [center [$block findInst $name]] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set flop_x [expr {$sum_x / [llength $new_flops]}]
+set flop_y [expr {$sum_y / [llength $new_flops]}]
+
+set nearest ""
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $new_set [$inst getName]]} continue
   set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
-  if {[ungated_root $net] eq "clk"} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT"} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver ne ""} {
-      set sinks {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "INPUT"} {
-          lappend sinks [center [$iterm getInst]]
-        }
-      }
-      dict set leaves [$net getName] $sinks
-      dict set leaf_nets [$net getName] $net
-    }
+  if {$net eq "NULL" || [ungated_root $net] ne "clk"} continue
+  set leaf_buffer [driver_of $net]
+  lassign [center $leaf_buffer] x y
+  set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+  if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+    set nearest [list $distance $leaf_buffer]
   }
 }
-set touched {}
-set leaf_cap $::env(ECO_LEAF_CAP)
-set leaf_added [dict create]
-set changed_leaves {}
+set sibling [lindex $nearest 1]
+set parent [[$sibling findITerm A] getNet]
+set leaf_master [$sibling getMaster]
+set leaf_buffer [odb::dbInst_create $block $leaf_master eco_clock_leaf]
+set leaf_net [odb::dbNet_create $block eco_clock_leaf]
+$leaf_net setSigType CLOCK
+[$leaf_buffer findITerm A] connect $parent
+[$leaf_buffer findITerm Y] connect $leaf_net
+$leaf_buffer setLocation $flop_x $flop_y
+$leaf_buffer setPlacementStatus PLACED
+dict set new_set eco_clock_leaf $leaf_buffer
+lappend new_cells eco_clock_leaf
 foreach name $new_flops {
-  set inst [$block findInst $name]
-  lassign [center $inst] x y
-  set ranked {}
-  dict for {leaf sinks} $leaves {
-    set nearest ""
-    foreach sink $sinks {
-      lassign $sink sx sy
-      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-        set nearest [list $distance $sx $sy]
-      }
-    }
-    lappend ranked [list {*}$nearest $leaf]
-  }
-  set chosen ""
-  foreach candidate [lsort -integer -index 0 $ranked] {
-    lassign $candidate distance sx sy leaf
-    if {![dict exists $leaf_added $leaf] || [dict get $leaf_added $leaf] < $leaf_cap} {
-      set chosen $leaf
-      $inst setLocation [expr {($x + $sx) / 2}] [expr {($y + $sy) / 2}]
-      break
-    }
-  }
-  if {$chosen eq ""} {
-    error "every ungated clk leaf has $leaf_cap new flops already"
-  }
-  dict incr leaf_added $chosen
-  [$inst findITerm CLK] connect [dict get $leaf_nets $chosen]
-  lappend touched $chosen
+  [[$block findInst $name] findITerm CLK] connect $leaf_net
 }
+set touched [list [$parent getName] eco_clock_leaf]
+
+# the leaves that share the feeding net, whose arrival the new load moves
 set leaf_file [open $build/eco_leaves.txt w]
-dict for {leaf count} $leaf_added {
-  puts $leaf_file "$leaf $count"
+puts $leaf_file "eco_clock_leaf [llength $new_flops]"
+foreach iterm [$parent getITerms] {
+  if {[$iterm getIoType] ne "INPUT" || [$iterm getInst] eq $leaf_buffer} continue
+  set net [[[$iterm getInst] findITerm Y] getNet]
+  if {$net ne "NULL"} {
+    puts $leaf_file "[$net getName] 0"
+  }
 }
 close $leaf_file
-puts "eco clock: [llength $new_flops] flops on [dict size $leaf_added] leaves, at most $leaf_cap each"
+set leaf_buffers_file [open $build/eco_leaf_buffers.txt w]
+puts $leaf_buffers_file "eco_clock_leaf [$leaf_master getName] [$parent getName]"
+close $leaf_buffers_file
+puts "eco clock: [llength $new_flops] flops on a new leaf [$leaf_master getName] fed from [$parent getName]"
 
 # fill makes way for the new cells, and what they do not cover comes back
 set fill {}
@@ -366,7 +369,11 @@ foreach name $new_flops {
   for {set chain 0} {$chain < $core_chains} {incr chain} {
     set members [dict get $chains $chain]
     if {[llength $members] >= $longest} continue
+    set previous ""
     foreach member $members {
+      set ahead $previous
+      set previous $member
+      if {$ahead ne "" && [dict exists $output_registers [[find_cell $ahead] getName]]} continue
       set member_inst [find_cell $member]
       if {$member_inst eq "NULL"} {
         error "chain $chain member $member is not in the layout"
