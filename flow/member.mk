@@ -30,11 +30,29 @@ MEMBER_SYNTH_DONT_USE = $(MEMBER_DONT_USE) SDF* ICG*
 MEMBER_SYNTH_EFFORT = high
 
 # the partition's own RTL, so that a change elsewhere does not resynthesize it
-MEMBER_RTL = $(addprefix rtl/,lag_member.sv lag_member_write.sv lag_member_link.sv \
+MEMBER_SOURCES = lag_member.sv lag_member_write.sv lag_member_link.sv \
 	lag_member_health.sv lag_member_registers.sv lag_replay_buffer.sv lag_replay_decode.sv \
 	lag_drain.sv lag_aging.sv lag_ring_node.sv lag_secded_encode_72_64.sv \
 	lag_secded_decode_72_64.sv lag_secded_encode_32_26.sv lag_secded_decode_32_26.sv \
-	lag_sram_256x64.sv lag_sram_256x32.sv lag_clock_gate.sv lag_sync.sv)
+	lag_sram_256x64.sv lag_sram_256x32.sv lag_clock_gate.sv lag_sync.sv
+MEMBER_NEW_RTL = $(addprefix rtl/,$(MEMBER_SOURCES))
+
+# This build is the released partition (release 1.1), and rtl/ holds the
+# partition's functional ECO, which is made on its routed database. The
+# synthesis here reads a copy of rtl/ with the ECO's patch taken back out, so
+# the released layout rebuilds unchanged.
+MEMBER_ECO_PATCH = eco/lag_member_error_capture.patch
+MEMBER_BASE_RTL_DIR = $(MEMBER_BUILD)/base_rtl
+MEMBER_RTL = $(addprefix $(MEMBER_BASE_RTL_DIR)/rtl/,$(MEMBER_SOURCES))
+
+# the ECO'd partition, with the file names of this build; MEMBER_VARIANT=eco
+# points the tops' stage after layout at it
+MEMBER_ECO_BUILD ?= $(BUILD)/lag_member_eco
+MEMBER_ECO_SIGNOFF = $(BUILD)/signoff/lag_member_eco
+MEMBER_VARIANT ?= base
+ifeq ($(filter base eco,$(MEMBER_VARIANT)),)
+$(error MEMBER_VARIANT is base or eco, not '$(MEMBER_VARIANT)')
+endif
 MEMBER_SDC = constraints/lag_member.sdc
 MEMBER_SCRIPTS = flow/member
 MEMBER_SETUP = $(MEMBER_SCRIPTS)/setup.tcl $(wildcard $(PNR_HOOKS)/member_*.tcl)
@@ -68,8 +86,28 @@ define member_stamp
 @if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-$(MEMBER_BUILD)/1_synth.inputs: member-inputs
-	$(call member_stamp,$(MEMBER_RTL) $(MEMBER_SDC) tools/synth.tcl,$(ASAP7_SLOW_LIBS) $(ASAP7_SRAM_LIBS) $(MEMBER_SYNTH_DONT_USE) $(MEMBER_SYNTH_EFFORT))
+# The patch must reverse exactly, with no fuzz, or the copy is not made.
+$(MEMBER_RTL) &: $(MEMBER_NEW_RTL) $(MEMBER_ECO_PATCH)
+	rm -rf $(MEMBER_BASE_RTL_DIR).new
+	mkdir -p $(MEMBER_BASE_RTL_DIR).new/rtl
+	cp $(MEMBER_NEW_RTL) $(MEMBER_BASE_RTL_DIR).new/rtl/
+	patch -d $(MEMBER_BASE_RTL_DIR).new -p1 -R -F 0 --force --no-backup-if-mismatch --reject-file=- \
+	  < $(MEMBER_ECO_PATCH) > $(MEMBER_BASE_RTL_DIR).patch.log 2>&1 \
+	  || { cat $(MEMBER_BASE_RTL_DIR).patch.log; echo "FAIL: $(MEMBER_ECO_PATCH) does not reverse-apply to rtl/"; exit 1; }
+	rm -rf $(MEMBER_BASE_RTL_DIR)
+	mv $(MEMBER_BASE_RTL_DIR).new $(MEMBER_BASE_RTL_DIR)
+
+# The partition's equivalence proves the netlist that the top takes: this
+# build's against the copy, or with MEMBER_VARIANT=eco the ECO'd one against
+# rtl/.
+ifeq ($(MEMBER_VARIANT),eco)
+equivalence-member: MEMBER_RTL = $(MEMBER_NEW_RTL)
+else
+equivalence-member: $(MEMBER_RTL)
+endif
+
+$(MEMBER_BUILD)/1_synth.inputs: $(MEMBER_RTL) member-inputs
+	$(call member_stamp,$(MEMBER_RTL) $(MEMBER_ECO_PATCH) $(MEMBER_SDC) tools/synth.tcl,$(ASAP7_SLOW_LIBS) $(ASAP7_SRAM_LIBS) $(MEMBER_SYNTH_DONT_USE) $(MEMBER_SYNTH_EFFORT))
 
 $(MEMBER_BUILD)/1_synth.v: $(MEMBER_BUILD)/1_synth.inputs
 	SYNTH_THREADS=$(MEMBER_THREADS) SYNTH_TOP=lag_member SYNTH_RTL='$(MEMBER_RTL)' \

@@ -32,9 +32,23 @@ TOP_SYNTH_DONT_USE = $(TOP_DONT_USE) SDF* ICG*
 # the partition's RTL stops synthesis at the port mismatch.
 # A derivative takes the released partition as chip integration does, from
 # its hand-off folder.
+#
+# The top's layout stays on the released partition. MEMBER_VARIANT=eco takes
+# that layout as it is and redoes, on the ECO'd partition, only what reads the
+# partition's layout or timing: the GDS merge and the top's views here, and
+# flat timing, scan shift, the targets and the hand-off. Their files go to a
+# folder of the top's own, and a stage of the top's flow refuses to run.
+ifeq ($(MEMBER_VARIANT),eco)
+MEMBER_VIEW_BUILD = $(MEMBER_ECO_BUILD)
+MEMBER_HANDOFF = $(BUILD)/handoff/lag_member_eco
+TOP_STAGE_BUILD = $(BUILD)/$(TOP_LEVEL)_eco
+else
+MEMBER_VIEW_BUILD = $(BUILD)/lag_member
 MEMBER_HANDOFF = $(BUILD)/handoff/lag_member
+TOP_STAGE_BUILD = $(TOP_BUILD)
+endif
 ifeq ($(TOP_LEVEL),lag_tx)
-MEMBER_VIEW_DIR ?= $(BUILD)/lag_member
+MEMBER_VIEW_DIR ?= $(MEMBER_VIEW_BUILD)
 MEMBER_NETLIST ?= $(MEMBER_VIEW_DIR)/6_final.v
 MEMBER_SPEF ?= $(MEMBER_VIEW_DIR)/6_final.spef
 MEMBER_GDS ?= $(MEMBER_VIEW_DIR)/6_final.gds
@@ -51,7 +65,17 @@ MEMBER_LIB ?= $(MEMBER_VIEW_DIR)/lag_member_slow.lib
 MEMBER_TYPICAL_LIB ?= $(MEMBER_VIEW_DIR)/lag_member_typical.lib
 MEMBER_FAST_LIB ?= $(MEMBER_VIEW_DIR)/lag_member_fast.lib
 
-TOP_RTL = $(sort $(wildcard rtl/*.sv))
+# The top reads the partition through its views. Of the partition's own
+# modules it reads lag_member.sv alone, from the released partition's copy
+# that the partition's synthesis reads, because the top's netlist changes
+# without it. The others are left out of the top's synthesis and its stamp,
+# so the partition's ECO in rtl/ does not rerun the released top. The ring
+# node, clock gate and synchronizer serve the hub as well.
+TOP_SHARED_SOURCES = lag_ring_node.sv lag_clock_gate.sv lag_sync.sv
+TOP_MEMBER_ONLY = $(filter-out lag_member.sv $(TOP_SHARED_SOURCES),$(MEMBER_SOURCES))
+TOP_RTL = $(patsubst rtl/lag_member.sv,$(MEMBER_BASE_RTL_DIR)/rtl/lag_member.sv,\
+	$(filter-out $(addprefix rtl/,$(TOP_MEMBER_ONLY)),$(sort $(wildcard rtl/*.sv))))
+eq-stages-top equivalence-top: $(TOP_RTL)
 TOP_SDC = constraints/lag_tx.sdc
 TOP_SCRIPTS = flow/top
 TOP_FLOORPLAN_TCL = $(addprefix $(TOP_SCRIPTS)/,libraries.tcl geometry.tcl floorplan.tcl pins.tcl power.tcl reserve.tcl scan_swap.tcl)
@@ -66,7 +90,7 @@ TOP_ENV = TOP_LEVEL=$(TOP_LEVEL) TOP_BUILD=$(TOP_BUILD) ECO_KEEP_MAC_READY=$(or 
 	PLATFORM_DIR=$(ASAP7_DIR) PNR_HOOKS=$(PNR_HOOKS) \
 	FAST_LIBS='$(TOP_FAST_LIBS)' MEMBER_FAST_LIB='$(MEMBER_FAST_LIB)'
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-clock top-eco top-final top-gds top-picture top-check top-inputs
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-clock top-eco top-final top-gds top-picture top-check top-inputs top-member-eco
 synth: top-synth
 place: top-place
 
@@ -78,18 +102,19 @@ top-route: $(TOP_BUILD)/5_route.odb
 top-clock: $(TOP_BUILD)/5_clock.odb
 top-eco: $(TOP_BUILD)/5_eco.odb
 top-final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
-top-gds: $(TOP_BUILD)/6_final.gds
+top-gds: $(TOP_STAGE_BUILD)/6_final.gds
 top-picture: doc/images/$(TOP_LEVEL)_placed.png doc/images/$(TOP_LEVEL)_routed.png
 
 # A stage runs again when the content of its inputs or settings changes. Each
 # stage has a stamp of their hashes that is rewritten only when it differs.
 define top_stamp
 @mkdir -p $(@D)
+$(if $(filter-out $(TOP_BUILD),$(TOP_STAGE_BUILD)),$(if $(filter $(TOP_STAGE_BUILD)/%,$@),,$(top_pinned)))
 @{ echo '$(2)'; sha256sum $(1); } > $@.new
 @if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-$(TOP_BUILD)/1_synth.inputs: top-inputs | $(if $(wildcard $(MEMBER_LEF)),,$(MEMBER_LEF))
+$(TOP_BUILD)/1_synth.inputs: $(TOP_RTL) top-inputs | $(if $(wildcard $(MEMBER_LEF)),,$(MEMBER_LEF))
 	$(call top_stamp,$(TOP_RTL) $(TOP_SDC) $(MEMBER_LIB) tools/synth_top.tcl,$(TOP_SLOW_LIBS) $(TOP_SYNTH_DONT_USE))
 
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.inputs
@@ -174,14 +199,36 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.inputs
 TOP_CELL_GDS = $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-$(TOP_BUILD)/6_final.gds.inputs: $(TOP_BUILD)/6_final.odb top-inputs
-	$(call top_stamp,$(TOP_BUILD)/6_final.def $(MEMBER_GDS) $(MEMBER_LEF) $(TOP_SCRIPTS)/gds.py,$(TOP_CELL_GDS) $(TOP_CELL_LEFS))
+$(TOP_STAGE_BUILD)/6_final.gds.inputs: $(TOP_STAGE_BUILD)/6_final.odb top-inputs
+	$(call top_stamp,$(TOP_STAGE_BUILD)/6_final.def $(MEMBER_GDS) $(MEMBER_LEF) $(TOP_SCRIPTS)/gds.py,$(TOP_CELL_GDS) $(TOP_CELL_LEFS))
 
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.gds.inputs
+$(TOP_STAGE_BUILD)/6_final.gds: $(TOP_STAGE_BUILD)/6_final.gds.inputs
 	KLAYOUT_TECH=$(ASAP7_DIR)/KLayout/asap7.lyt TECH_LEF='$(TOP_TECH_LEF)' CELL_LEFS='$(TOP_CELL_LEFS)' \
 	MEMBER_LEF='$(MEMBER_LEF)' CELL_GDS='$(TOP_CELL_GDS)' \
-	$(KLAYOUT_PYTHON) $(TOP_SCRIPTS)/gds.py $(TOP_BUILD)/6_final.def $(MEMBER_GDS) $@.new > $(TOP_BUILD)/6_final.gds.log 2>&1
+	$(KLAYOUT_PYTHON) $(TOP_SCRIPTS)/gds.py $(TOP_STAGE_BUILD)/6_final.def $(MEMBER_GDS) $@.new > $(TOP_STAGE_BUILD)/6_final.gds.log 2>&1
 	mv $@.new $@
+
+# The ECO stage links the released top's final files into its own folder,
+# which then stands where the flow's scripts look for them. Nothing here
+# rebuilds them.
+ifneq ($(TOP_STAGE_BUILD),$(TOP_BUILD))
+TOP_RELEASED = 6_final.odb 6_final.def 6_final.v 6_final.spef
+define top_pinned
+@echo "FAIL: $@ is a stage of the released $(TOP_LEVEL), which MEMBER_VARIANT=$(MEMBER_VARIANT) reads but never rebuilds"; exit 1
+endef
+
+$(addprefix $(TOP_STAGE_BUILD)/,$(TOP_RELEASED)):
+	@[ -s $(TOP_BUILD)/$(@F) ] || { echo "FAIL: no $(TOP_BUILD)/$(@F); make TOP_LEVEL=$(TOP_LEVEL) top-final builds the released top"; exit 1; }
+	@mkdir -p $(@D)
+	ln -sfn $$(realpath --relative-to=$(@D) $(TOP_BUILD)/$(@F)) $@
+
+$(TOP_STAGE_BUILD)/6_final.gds.inputs: $(TOP_STAGE_BUILD)/6_final.def
+endif
+
+# the top on the ECO'd partition, from the released top's final files; a
+# derivative first takes the ECO'd partition's hand-off
+top-member-eco:
+	$(MAKE) MEMBER_VARIANT=eco $(if $(filter $(MEMBER_HANDOFF),$(MEMBER_VIEW_DIR)),member-handoff) top-gds top-views
 
 doc/images/$(TOP_LEVEL)_routed.png: $(TOP_BUILD)/6_final.odb $(TOP_SCRIPTS)/picture_routed.tcl
 	PICTURE_DEF=$(TOP_BUILD)/6_final.def TECH_LEF='$(TOP_TECH_LEF)' CELL_LEFS='$(TOP_CELL_LEFS)' MEMBER_LEF='$(MEMBER_LEF)' \

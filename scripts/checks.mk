@@ -3,7 +3,7 @@ FLAT_MODES = func shift
 FLAT_CORNERS = ss ff
 
 # lag_tx keeps the folder and document names of its release; a derivative
-# gets its own beside them
+# gets its own beside them, and the ECO stage its own in the stage's folder
 ifeq ($(TOP_LEVEL),lag_tx)
 FLAT_BUILD = $(BUILD)/flat
 FLAT_DOC_SUFFIX =
@@ -12,6 +12,10 @@ FLAT_BUILD = $(BUILD)/flat/$(TOP_LEVEL)
 FLAT_DOC_SUFFIX = _$(TOP_LEVEL)
 endif
 FLAT_DOC_DIR ?= doc
+ifneq ($(TOP_STAGE_BUILD),$(TOP_BUILD))
+FLAT_BUILD = $(TOP_STAGE_BUILD)/flat
+FLAT_DOC_DIR = $(TOP_STAGE_BUILD)/doc
+endif
 
 # final data of both levels; FLAT_SOURCE=placed times netlists written from
 # the placed databases instead, without parasitics
@@ -97,21 +101,24 @@ TARGET_BENCH_DIR ?= $(BUILD)/bench
 else
 TARGET_BENCH_DIR ?= $(BUILD)/bench/$(TOP_LEVEL)
 endif
-TARGET_MEMBER_DEF ?= $(BUILD)/lag_member/6_final.def
+TARGET_MEMBER_DEF ?= $(MEMBER_VIEW_BUILD)/6_final.def
 TARGET_TOP_DEF ?= $(TOP_BUILD)/6_final.def
 TARGET_SIGNOFF ?= $(BUILD)/signoff
+TARGET_MEMBER_REPORT ?= $(if $(filter eco,$(MEMBER_VARIANT)),$(MEMBER_ECO_SIGNOFF),$(TARGET_SIGNOFF)/lag_member)/report.json
+TARGET_TOP_REPORT ?= $(TARGET_SIGNOFF)/$(TOP_LEVEL)/report.json
 TARGET_BENCH_LOGS ?= $(TARGET_BENCH_DIR)/link_down.log $(TARGET_BENCH_DIR)/registers.log
 
 check-targets:
 	$(PYTHON) scripts/check_targets.py \
 	  --lef $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(ASAP7_SRAM_LEFS) $(MEMBER_LEF) \
 	  --member-def $(TARGET_MEMBER_DEF) --top-def $(TARGET_TOP_DEF) \
-	  --member-report $(TARGET_SIGNOFF)/lag_member/report.json --top-report $(TARGET_SIGNOFF)/$(TOP_LEVEL)/report.json \
+	  --member-report $(TARGET_MEMBER_REPORT) --top-report $(TARGET_TOP_REPORT) \
 	  --arrivals $(FLAT_BUILD)/func_ss/clock_arrival.txt $(FLAT_BUILD)/func_ff/clock_arrival.txt \
 	  --bench-log $(TARGET_BENCH_LOGS) --latency-table $(FLAT_BUILD)/latency.rst
 
 # the tables that the timing document includes, from the last runs of both
 # targets at the chosen level
 flat-timing-doc:
+	@mkdir -p $(FLAT_DOC_DIR)
 	tclsh scripts/flat/tables.tcl $(FLAT_BUILD) $(FLAT_SOURCE) > $(FLAT_DOC_DIR)/timing_tables$(FLAT_DOC_SUFFIX).rst
 	cp $(FLAT_BUILD)/latency.rst $(FLAT_DOC_DIR)/timing_latency$(FLAT_DOC_SUFFIX).rst

@@ -1,4 +1,7 @@
 SCAN_BUILD = $(BUILD)/scan_eq
+ifneq ($(TOP_STAGE_BUILD),$(TOP_BUILD))
+SCAN_BUILD = $(TOP_STAGE_BUILD)/scan_shift
+endif
 SCAN_THREADS = 2
 PYTHON ?= python3
 
