@@ -59,13 +59,28 @@ $(ECO_BUILD)/7_3_route.inputs: $(ECO_BUILD)/7_2_place.odb member-inputs
 $(ECO_BUILD)/7_3_route.odb: $(ECO_BUILD)/7_3_route.inputs
 	$(ECO_ENV) $(PLACE_AND_ROUTE) $(ECO_SCRIPTS)/route.tcl > $(ECO_BUILD)/7_3_route.log 2>&1
 
+# output ports held to their released slack by threshold swaps on their pin
+# paths, against the released layout's own figures
+$(ECO_BUILD)/ports_released.txt: $(ECO_START).odb $(ECO_SCRIPTS)/port_slack.tcl
+	@mkdir -p $(@D)
+	$(MEMBER_ENV) FAST_LIBS='$(MEMBER_FAST_LIBS)' PORT_SLACKS=$@.new \
+	$(PLACE_AND_ROUTE) $(ECO_SCRIPTS)/port_slack.tcl > $(ECO_BUILD)/ports_released.log 2>&1
+	mv $@.new $@
+
+$(ECO_BUILD)/7_4_boundary.inputs: $(ECO_BUILD)/7_3_route.odb $(ECO_BUILD)/ports_released.txt member-inputs
+	$(call member_stamp,$< $(ECO_BUILD)/ports_released.txt $(ECO_SETUP) $(ECO_SCRIPTS)/boundary_repair.tcl,$(ASAP7_SLOW_LIBS) $(MEMBER_FAST_LIBS) $(MEMBER_RCX_RULES))
+
+$(ECO_BUILD)/7_4_boundary.odb: $(ECO_BUILD)/7_4_boundary.inputs
+	$(ECO_ENV) FAST_LIBS='$(MEMBER_FAST_LIBS)' RCX_RULES=$(MEMBER_RCX_RULES) PORT_SLACKS=$(ECO_BUILD)/ports_released.txt \
+	$(PLACE_AND_ROUTE) $(ECO_SCRIPTS)/boundary_repair.tcl > $(ECO_BUILD)/7_4_boundary.log 2>&1
+
 # final database, netlist, parasitics and figures, as the base's last stage
-$(ECO_BUILD)/6_final.inputs: $(ECO_BUILD)/7_3_route.odb member-inputs
+$(ECO_BUILD)/6_final.inputs: $(ECO_BUILD)/7_4_boundary.odb member-inputs
 	$(call member_stamp,$< $(ECO_SETUP) $(ECO_SCRIPTS)/final.tcl,$(ASAP7_SLOW_LIBS) $(MEMBER_FAST_LIBS) $(MEMBER_RCX_RULES))
 
 $(ECO_BUILD)/6_final.spef: $(ECO_BUILD)/6_final.odb
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.inputs
-	$(ECO_ENV) FAST_LIBS='$(MEMBER_FAST_LIBS)' RCX_RULES=$(MEMBER_RCX_RULES) ECO_FINAL_FROM=7_3_route \
+	$(ECO_ENV) FAST_LIBS='$(MEMBER_FAST_LIBS)' RCX_RULES=$(MEMBER_RCX_RULES) ECO_FINAL_FROM=7_4_boundary \
 	$(PLACE_AND_ROUTE) $(ECO_SCRIPTS)/final.tcl > $(ECO_BUILD)/6_final.log 2>&1
 
 $(ECO_BUILD)/klayout.lyt: $(ASAP7_DIR)/KLayout/asap7.lyt
