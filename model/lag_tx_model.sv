@@ -33,7 +33,9 @@ package lag_tx_model_pkg;
   localparam int MEMBER_SIDEBAND_ERRORS = 8'h06;
   localparam int MEMBER_TX_FLITS = 8'h07;
   localparam int MEMBER_ACK_ERRORS = 8'h08;
-  localparam int MEMBER_REGISTERS = 9;
+  localparam int MEMBER_ERROR_CAPTURE = 8'h09;
+  localparam int MEMBER_REGISTERS = 10;
+  localparam int MEMBER_UNMAPPED = 8'h0A;
   localparam logic [31:0] TICK_RESET = 32'd1023;
 
   // failure causes in member STATUS[5:4]
@@ -74,6 +76,7 @@ package lag_tx_model_pkg;
       MEMBER_CONTROL: return 0;
       MEMBER_TICK: return TICK_RESET;
       MEMBER_INJECT: return 0;
+      MEMBER_ERROR_CAPTURE: return 0;
       MEMBER_CORRECTED, MEMBER_UNCORRECTED, MEMBER_SIDEBAND_ERRORS, MEMBER_TX_FLITS, MEMBER_ACK_ERRORS: return 0;
       default: defined = 0;
     endcase
@@ -91,6 +94,33 @@ package lag_tx_model_pkg;
     if (node != 0 && address == MEMBER_INJECT)
       return 32'h0000_0FFF;
     return 32'h0;
+  endfunction
+
+  // ERROR_CAPTURE as the first uncorrectable read leaves it
+  function automatic logic [31:0] error_capture_value(bit respray, int entry, logic [7:0] words, bit sideband);
+    return {8'd0, 8'(entry), 5'd0, respray, words, sideband, 1'b1};
+  endfunction
+
+  // the register after one cycle: a new error loads it while [0] is 0, and otherwise a write clears it
+  function automatic logic [31:0] error_capture_next(logic [31:0] value, bit write, bit respray, int entry,
+                                                     logic [7:0] words, bit sideband);
+    if (!value[0] && (words != 0 || sideband))
+      return error_capture_value(respray, entry, words, sideband);
+    if (write)
+      return 0;
+    return value;
+  endfunction
+
+  // the member whose report is taken when several deliver one channel in one cycle, the lowest
+  // above the member taken last or else the lowest; last is -1 after a core reset
+  function automatic int report_taken(bit [7:0] reporting, int last, int members);
+    for (int m = last + 1; m < members; m++)
+      if (reporting[m])
+        return m;
+    for (int m = 0; m < members; m++)
+      if (reporting[m])
+        return m;
+    return -1;
   endfunction
 
   // the pick of a credit in cycle p shows as in0_ready rising in cycle p + 1, because
@@ -141,9 +171,17 @@ package lag_tx_model_pkg;
     int clears;
     longint old_kept_between_clears;
 
+    // ERROR_CAPTURE and the uncorrectable reads of each member, with a mask of the fields that the
+    // bench knows
+    logic [31:0] error_capture[MAX_MEMBERS];
+    logic [31:0] error_capture_known[MAX_MEMBERS];
+    longint uncorrected_reads[MAX_MEMBERS];
+    longint sideband_reads[MAX_MEMBERS];
+
     function new(int members);
       this.members = members;
       clear_port();
+      clear_member_registers();
       accepted[0] = 0;
       accepted[1] = 0;
     endfunction
@@ -295,6 +333,39 @@ package lag_tx_model_pkg;
       old.delete();
     endfunction
 
+    // member registers
+
+    function void clear_member_registers();
+      for (int m = 0; m < MAX_MEMBERS; m++) begin
+        error_capture[m] = 0;
+        error_capture_known[m] = '1;
+        uncorrected_reads[m] = 0;
+        sideband_reads[m] = 0;
+      end
+    endfunction
+
+    // one cycle of a member's ERROR_CAPTURE with a ring write, a read with uncorrectable words or
+    // sideband, or both; an entry of -1 is one that the bench cannot tell
+    function void error_capture_cycle(int member, bit write, bit respray, int entry, logic [7:0] words, bit sideband);
+      logic [31:0] next;
+      next = error_capture_next(error_capture[member], write, respray, entry < 0 ? 0 : entry, words, sideband);
+      if (next[0] && !error_capture[member][0])
+        error_capture_known[member] = entry < 0 ? 32'hFF00_FFFF : '1;
+      else if (!next[0])
+        error_capture_known[member] = '1;
+      error_capture[member] = next;
+      uncorrected_reads[member] += $countones(words);
+      sideband_reads[member] += sideband;
+    endfunction
+
+    function void uncorrectable_read(int member, bit respray, int entry, logic [7:0] words, bit sideband = 0);
+      error_capture_cycle(member, 0, respray, entry, words, sideband);
+    endfunction
+
+    function void error_capture_write(int member);
+      error_capture_cycle(member, 1, 0, 0, 0, 0);
+    endfunction
+
     // far end side: the first copy of a channel and sequence
 
     function void arrive(int link, int channel, int sequence_number, logic [511:0] data, logic last,
@@ -407,5 +478,13 @@ package lag_tx_model_pkg;
     endfunction
 
   endclass
+
+  // Where the bench is built with the capture probes, they count themselves here, stamp each
+  // member's last ring write and last error, and report to the bench's model.
+  int error_capture_probes = 0;
+  realtime error_capture_write_at[MAX_MEMBERS];
+  realtime error_capture_error_at[MAX_MEMBERS];
+  int error_capture_meetings[MAX_MEMBERS][2];
+  lag_tx_model bench_model;
 
 endpackage

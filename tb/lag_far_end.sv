@@ -107,6 +107,7 @@ package lag_far_end_pkg;
     int report_mode = REPORT_IN_TURN;
     int repeat_channel[LINKS];
     int inject_link = -1;
+    bit [LINKS-1:0] inject_links = 0;
     int inject_channel;
     longint inject_cycle;
 
@@ -439,9 +440,11 @@ package lag_far_end_pkg;
 
         // a repeat in its slot, else a changed count waiting for this link
         chosen = -1;
-        if (link_up[m] && inject_link == m) begin
+        if (link_up[m] && (inject_link == m || inject_links[m])) begin
           chosen = inject_channel;
-          inject_link = -1;
+          if (inject_link == m)
+            inject_link = -1;
+          inject_links[m] = 0;
           inject_cycle = now;
         end else if (link_up[m] && report_enable[m]) begin
           if ((now + m) % (repeat_period / CHANNELS) == 0) begin

@@ -54,4 +54,11 @@ module lag_tx4_tb;
 
   lag_tx_env #(.MEMBERS(MEMBERS)) env (.*);
 
+  // capture probes inside each member
+`ifndef VERILATOR
+  for (genvar m = 0; m < MEMBERS; m++) begin : g_probe
+    `LAG_ERROR_CAPTURE_PROBE(dut.u_port.g_member[m].u_member, m)
+  end
+`endif
+
 endmodule

@@ -697,6 +697,7 @@ module lag_tx_env #(
     rst_n = 0;
     reset_fall_cycle = cycle;
     model.begin_port_reset();
+    model.clear_member_registers();
     link_seen_down = '0;
     port_resets_at_reset = port_resets_seen;
     port_reset_due = -1;
@@ -1609,8 +1610,8 @@ module lag_tx_env #(
 
   task automatic test_errors();
     logic [31:0] value;
-    $display("errors: single, double and sideband errors injected over the ring, a poisoned flit re-sprayed, and a flit with a sideband error re-sprayed");
-    $display("checks: correction and counters, poison delivered, mac_error discarded, poison kept through re-spray, re-spray drop counted");
+    $display("errors: single, double and sideband errors injected over the ring, a poisoned flit re-sprayed, and a flit with a sideband error re-sprayed, then ring writes aimed at the cycle of an error");
+    $display("checks: correction and counters, poison delivered, mac_error discarded, poison kept through re-spray, re-spray drop counted, every member's ERROR_CAPTURE, UNCORRECTED and SIDEBAND_ERRORS against the model");
     bring_up(64, TICK_FAST);
     set_traffic(1);
     wait_cycles(300);
@@ -1638,6 +1639,7 @@ module lag_tx_env #(
     wait_cycles(300);
     if (captured_poison[2] !== 1'b1)
       model.error("a double data error left the MAC without poison");
+    model.uncorrectable_read(2, 0, -1, 8'h20);
     ring_expect(2, MEMBER_UNCORRECTED, 1);
 
     // double sideband error
@@ -1652,6 +1654,7 @@ module lag_tx_env #(
       model.error("a double sideband error left the MAC without mac_error");
     if (far.error_flits[3] != 1)
       model.error($sformatf("%0d flits with mac_error on link 3, expected 1", far.error_flits[3]));
+    model.uncorrectable_read(3, 0, -1, 8'h00, 1);
     ring_expect(3, MEMBER_SIDEBAND_ERRORS, 1);
 
     // poisoned flit held at the MAC, then re-sprayed through the survivors
@@ -1664,10 +1667,12 @@ module lag_tx_env #(
     wait_cycles(100);
     if (captured_poison[0] !== 1'b1)
       model.error("the flit held at member 0 is not poisoned");
+    model.uncorrectable_read(0, 0, -1, 8'h01);
     failure_allowed[0] = 1;
     far.force_down[0] = 1;
     far.ready_mode[0] = 0;
     wait_respray_idle(8'h1, 3000);
+    model.uncorrectable_read(0, 1, -1, 8'h01);
     wait_cycles(200);
     far.force_down[0] = 0;
     rejoin(0);
@@ -1688,10 +1693,12 @@ module lag_tx_env #(
     wait_cycles(100);
     if (captured_error[SIDEBAND_HELD] !== 1'b1)
       model.error($sformatf("the flit held at member %0d does not carry mac_error", SIDEBAND_HELD));
+    model.uncorrectable_read(SIDEBAND_HELD, 0, -1, 8'h00, 1);
     failure_allowed[SIDEBAND_HELD] = 1;
     far.force_down[SIDEBAND_HELD] = 1;
     far.ready_mode[SIDEBAND_HELD] = 0;
     wait_respray_idle(8'(1 << SIDEBAND_HELD), 3000);
+    model.uncorrectable_read(SIDEBAND_HELD, 1, -1, 8'h00, 1);
     wait_cycles(200);
     far.force_down[SIDEBAND_HELD] = 0;
     rejoin(SIDEBAND_HELD);
@@ -1706,6 +1713,9 @@ module lag_tx_env #(
     expected_poisoned = 2;
     probes.error_sweep();
     probes.poisoned_copy_error();
+    probes.respray_capture();
+    probes.aimed_capture_writes();
+    probes.expect_every_error_capture(1);
   endtask
 
   task automatic test_core_reset();
@@ -1722,11 +1732,14 @@ module lag_tx_env #(
     $display("then a second core reset with one link down, flits in flight on another and one link held up long after the reset");
     $display("then a third core reset in which every link goes down early and stays down until well after the reset");
     $display("then two core resets that start with every link down, in which link 0 alone and then every link trains with the port reset and drops again");
-    $display("checks: no transfer in reset, ready timing at both edges of a reset, every node not ready in reset, port-reset barrier, no member live in the port reset, far-end occupancy against the grant, delivery once after each reset, the re-spray of a member that fails after a reset, no port hang after links trained inside a reset");
+    $display("checks: no transfer in reset, ready timing at both edges of a reset, every node not ready in reset, port-reset barrier, no member live in the port reset, far-end occupancy against the grant, delivery once after each reset, the re-spray of a member that fails after a reset, no port hang after links trained inside a reset, ERROR_CAPTURE of every member set before the first reset and clear after it");
     bring_up(64, TICK_FAST);
     far.link_delay[0] = 40;
+    probes.inject_every_member();
     set_traffic(1);
-    wait_cycles(600);
+    wait_cycles(200);
+    probes.expect_every_error_capture();
+    wait_cycles(400);
 
     // link 0 stays up with flits in flight after the first far-end clear, and the last link
     // takes the retrain request only after the core reset has ended
@@ -1783,6 +1796,7 @@ module lag_tx_env #(
     wait_cycles(200);
     if (total_beats != beats)
       model.error("flits left a MAC after the core reset before any credit was granted");
+    probes.expect_every_error_capture();
     for (int c = 0; c < CHANNELS; c++)
       grant(c, 64);
     wait_cycles(1500);
@@ -1988,8 +2002,9 @@ module lag_tx_env #(
     longint accepted;
     longint beats;
     $display("ring_reset: ring_rst_n alone under full traffic with a frame in flight, then a frame in the first cycle the ring takes one");
-    $display("checks: traffic flows through the ring reset, ring_out_valid 0 in it, the frame in flight dropped, configuration kept");
+    $display("checks: traffic flows through the ring reset, ring_out_valid 0 in it, the frame in flight dropped, configuration and ERROR_CAPTURE kept");
     bring_up(64, TICK_FAST, 32'h0000_0301);
+    probes.inject_every_member();
     set_traffic(1);
     wait_cycles(300);
 
@@ -2017,10 +2032,23 @@ module lag_tx_env #(
       model.error($sformatf("first frame after the ring reset: status %0d data %h", status, value));
     ring_expect(0, MEMBER_TICK, TICK_FAST);
     ring_expect(MEMBERS - 1, MEMBER_CONTROL, 1);
+    probes.expect_every_error_capture();
     hub_status(value);
     if (value[7:0] != ALL_MEMBERS)
       model.error($sformatf("hub live mask %b after the ring reset", value[7:0]));
     drain(4000);
+  endtask
+
+  // in0 holds a head of the channel, in0_ready has been low for 64 cycles and the far end holds
+  // nothing of it, so every pool of the channel is empty
+  task automatic wait_channel_starved(int channel, int limit);
+    longint start = cycle;
+    int low_run = 0;
+    while (!(low_run >= 64 && far.occupancy[channel] == 0 && stream_valid[0] && stream_channel[0] == channel)
+           && cycle - start < limit) begin
+      wait_cycles(1);
+      low_run = in0_ready === 1'b0 ? low_run + 1 : 0;
+    end
   endtask
 
   // every channel on every member, each channel withheld in turn, except one whose saturated
@@ -2028,7 +2056,6 @@ module lag_tx_env #(
   task automatic measure_credit_latency();
     int largest = -1;
     longint start;
-    int low_run;
     // a report on one link pulses peer credit to the others, so ticks are stopped to
     // keep the members that hold the withheld channel from a credit timeout
     for (int m = 0; m < MEMBERS; m++)
@@ -2042,13 +2069,7 @@ module lag_tx_env #(
       far.channel_report_enable[c] = 0;
       channel_mask[0] = 8'(1 << c);
       for (int m = 0; m < MEMBERS; m++) begin
-        start = cycle;
-        low_run = 0;
-        while (!(low_run >= 64 && far.occupancy[c] == 0 && stream_valid[0] && stream_channel[0] == c)
-               && cycle - start < 4000) begin
-          wait_cycles(1);
-          low_run = in0_ready === 1'b0 ? low_run + 1 : 0;
-        end
+        wait_channel_starved(c, 4000);
         latency_result = -1;
         latency_armed = 1;
         far.inject_channel = c;
@@ -2075,11 +2096,82 @@ module lag_tx_env #(
       model.error($sformatf("credit latency %0d, the interface gives %0d", largest, CREDIT_LATENCY));
   endtask
 
+  // Several links report one channel with one count in one cycle. One report is taken, that of
+  // the lowest reporting member above the member taken last, or else of the lowest, and its
+  // credit sends the starved head of the channel to that member. The first report on every link
+  // finds where the rotation stands. Every link then reports each channel until every member has
+  // taken the credit once, which tests each member's precedence over every other, and channel 0
+  // also takes reports on smaller sets of links.
+  localparam bit [7:0] REPORT_SETS[10] = '{8'h05, 8'h05, 8'h05, 8'h0A, 8'h09, 8'h06, 8'h0C, 8'h90, 8'h90, 8'h60};
+
+  task automatic concurrent_report(int channel, bit [7:0] links, inout int last);
+    longint start;
+    longint flits[MEMBERS];
+    bit [7:0] takers;
+    int taken;
+    int expected;
+    if ($countones(links) < 2)
+      return;
+    wait_channel_starved(channel, 4000);
+    for (int m = 0; m < MEMBERS; m++)
+      flits[m] = probes.channel_flits[m][channel];
+    far.inject_channel = channel;
+    far.inject_links = links;
+    start = cycle;
+    takers = 0;
+    while (takers == 0 && cycle - start < 200) begin
+      wait_cycles(1);
+      for (int m = 0; m < MEMBERS; m++)
+        takers[m] = probes.channel_flits[m][channel] != flits[m];
+    end
+    wait_cycles(32);
+    for (int m = 0; m < MEMBERS; m++)
+      takers[m] = probes.channel_flits[m][channel] != flits[m];
+    taken = -1;
+    for (int m = MEMBERS - 1; m >= 0; m--)
+      if (takers[m])
+        taken = m;
+    expected = report_taken(links, last, MEMBERS);
+    $display("reports of channel %0d on links %b after %s: members %b took the credit", channel, links,
+             last < -1 ? "an unknown member" : $sformatf("member %0d", last), takers);
+    if ($countones(takers) != 1) begin
+      model.error($sformatf("reports of channel %0d on links %b in one cycle: members %b took the credit, not one", channel,
+                            links, takers));
+    end else begin
+      if (last >= -1 && taken != expected)
+        model.error($sformatf("reports of channel %0d on links %b in one cycle after member %0d: member %0d took the credit, the rotation gives member %0d",
+                              channel, links, last, taken, expected));
+      last = taken;
+    end
+  endtask
+
+  task automatic concurrent_reports();
+    int last;
+    $display("reports of one channel on several links in one cycle, with the channel's pools empty");
+    traffic[1] = 0;
+    traffic[0] = 1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (model.granted[c] >= FREE_POOL_LIMIT)
+        continue;
+      far.channel_report_enable[c] = 0;
+      channel_mask[0] = 8'(1 << c);
+      last = -2;
+      for (int i = 0; i <= MEMBERS; i++)
+        concurrent_report(c, ALL_MEMBERS, last);
+      if (c == 0)
+        foreach (REPORT_SETS[i])
+          concurrent_report(c, REPORT_SETS[i] & ALL_MEMBERS, last);
+      far.channel_report_enable[c] = 1;
+    end
+    traffic[0] = 0;
+    channel_mask[0] = 8'hFF;
+  endtask
+
   task automatic test_registers();
     bit defined;
     logic [31:0] expected;
     $display("registers: every hub and member register over the ring, reset values, access, counters under traffic");
-    $display("checks: reset values, read-write masks, status codes, grant saturation, counters against the bench, counter reads under traffic against the pins, credit latency on every channel and member");
+    $display("checks: reset values, read-write masks, status codes, grant saturation, counters against the bench, counter reads under traffic against the pins, pointers held at rest, credit latency on every channel and member, one report taken of several in one cycle");
     start_resets();
     wait_links_up(ALL_MEMBERS, 400);
 
@@ -2111,13 +2203,13 @@ module lag_tx_env #(
 
     // member reset values
     for (int m = 0; m < MEMBERS; m++) begin
-      for (int address = MEMBER_CONTROL; address <= MEMBER_ACK_ERRORS; address++)
+      for (int address = MEMBER_CONTROL; address <= MEMBER_ERROR_CAPTURE; address++)
         if (address != MEMBER_STATUS) begin
           expected = member_reset_value(address, defined);
           ring_expect(m, address, expected);
         end
       ring_expect(m, MEMBER_STATUS, 32'h6);
-      ring_expect_status(node_of(m), 0, 8'h09, STATUS_NO_REGISTER);
+      ring_expect_status(node_of(m), 0, MEMBER_UNMAPPED, STATUS_NO_REGISTER);
     end
 
     // access rules
@@ -2134,6 +2226,8 @@ module lag_tx_env #(
     ring_expect(0, MEMBER_TX_FLITS, 0);
     ring_write(0, MEMBER_INJECT, 32'hFFFF_F001);
     ring_expect(0, MEMBER_INJECT, 32'h0000_0001);
+    ring_write(0, MEMBER_ERROR_CAPTURE, 32'hFFFF_FFFF);
+    ring_expect(0, MEMBER_ERROR_CAPTURE, 0);
 
     // grants reach the free pool and saturate
     grant(2, 5);
@@ -2165,12 +2259,14 @@ module lag_tx_env #(
     for (int m = 0; m < MEMBERS; m++) begin
       ring_expect(m, MEMBER_TX_FLITS, 32'(far.flits[m]));
       ring_expect(m, MEMBER_ACK_ERRORS, 0);
-      ring_expect(m, MEMBER_STATUS, 32'h5, 32'h37);
+      probes.status_at_rest(m);
     end
     ring_expect(0, MEMBER_INJECT, 0);
     ring_expect(0, MEMBER_CORRECTED, 1);
+    probes.expect_every_error_capture();
 
     measure_credit_latency();
+    concurrent_reports();
     drain(4000);
   endtask
 
@@ -2295,7 +2391,9 @@ module lag_tx_env #(
     if (test_name == "registers" && !$test$plusargs("max_cycles"))
       watchdog_limit = 250000;
     if (test_name == "errors" && !$test$plusargs("max_cycles"))
-      watchdog_limit = 120000;
+      watchdog_limit = 160000;
+    if (test_name == "core_reset" && !$test$plusargs("max_cycles"))
+      watchdog_limit = 100000;
     if (test_name == "credit_timeout" && !$test$plusargs("max_cycles"))
       watchdog_limit = 120000;
     case (test_name)
@@ -2343,6 +2441,7 @@ module lag_tx_env #(
   initial begin
     int seed;
     model = new(MEMBERS);
+    bench_model = model;
     far = new(MEMBERS, model);
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;

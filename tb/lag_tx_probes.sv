@@ -56,8 +56,9 @@ module lag_tx_probes #(
   endfunction
 
   // member 0 takes every data and sideband bit, member 3 every bit of data word 1, and the others
-  // doubles from bits 0, 1 and 63, the last wrapping to bit 0. Traffic runs throughout, so each
-  // write of INJECT lands on the next flit written and no quiet period is needed between
+  // doubles from bits 0, 1 and 63, the last wrapping to bit 0, and from every even bit of the top
+  // byte, so that every bit of the top byte is flipped on every member. Traffic runs throughout,
+  // so each write of INJECT lands on the next flit written and no quiet period is needed between
   // injections.
   localparam int WORD_MEMBER = 3;
   localparam int WORD_SWEPT = 1;
@@ -74,7 +75,7 @@ module lag_tx_probes #(
     logic [31:0] word_sideband_before;
     int singles = 0;
     int doubles = 0;
-    int low_positions[3] = '{0, 1, 63};
+    int low_positions[7] = '{0, 1, 63, 56, 58, 60, 62};
     $display("error sweep: single and double errors at every data and sideband bit of member 0 under full traffic");
     read_counters(0, corrected_before, uncorrected_before, sideband_before);
     read_counters(WORD_MEMBER, word_corrected_before, word_uncorrected_before, word_sideband_before);
@@ -92,6 +93,7 @@ module lag_tx_probes #(
     for (int position = 0; position < 64; position++) begin
       poison_pending[0]++;
       lag_tx_env.ring_write(0, MEMBER_INJECT, injection(1, 0, position / 8, position));
+      lag_tx_env.model.uncorrectable_read(0, 0, -1, 8'(1 << (position / 8)));
       doubles++;
     end
     for (int position = 0; position < 64; position++)
@@ -100,6 +102,7 @@ module lag_tx_probes #(
       foreach (low_positions[i]) begin
         poison_pending[m]++;
         lag_tx_env.ring_write(m, MEMBER_INJECT, injection(1, 0, m, low_positions[i]));
+        lag_tx_env.model.uncorrectable_read(m, 0, -1, 8'(1 << m));
         doubles++;
       end
 
@@ -114,10 +117,10 @@ module lag_tx_probes #(
     read_counters(WORD_MEMBER, corrected, uncorrected, sideband);
     $display("member %0d after the sweep of data word %0d: %0d corrected, %0d uncorrected", WORD_MEMBER, WORD_SWEPT,
              corrected - word_corrected_before, uncorrected - word_uncorrected_before);
-    if (corrected - word_corrected_before != 64 || uncorrected - word_uncorrected_before != 3
+    if (corrected - word_corrected_before != 64 || uncorrected - word_uncorrected_before != $size(low_positions)
         || sideband != word_sideband_before)
-      lag_tx_env.model.error($sformatf("member %0d: 64 single and 3 double errors injected, counters rose by %0d, %0d and %0d",
-                                       WORD_MEMBER, corrected - word_corrected_before,
+      lag_tx_env.model.error($sformatf("member %0d: 64 single and %0d double errors injected, counters rose by %0d, %0d and %0d",
+                                       WORD_MEMBER, $size(low_positions), corrected - word_corrected_before,
                                        uncorrected - word_uncorrected_before, sideband - word_sideband_before));
     for (int m = 0; m < MEMBERS; m++)
       if (poison_pending[m] != 0)
@@ -393,6 +396,7 @@ module lag_tx_probes #(
     lag_tx_env.arm_capture(0, 1);
     lag_tx_env.set_traffic(1);
     lag_tx_env.release_one_beat(0, 1000);
+    lag_tx_env.model.uncorrectable_read(0, 0, -1, 8'h01);
     lag_tx_env.traffic[0] = 0;
     lag_tx_env.traffic[1] = 0;
     while (lag_tx_env.stream_valid[0] || lag_tx_env.stream_valid[1])
@@ -408,6 +412,7 @@ module lag_tx_probes #(
     lag_tx_env.far.force_down[0] = 1;
     lag_tx_env.far.ready_mode[0] = 0;
     lag_tx_env.wait_respray_idle(8'h1, 3000);
+    lag_tx_env.model.uncorrectable_read(0, 1, -1, 8'h01);
     wait_cycles(200);
     lag_tx_env.far.force_down[0] = 0;
     lag_tx_env.rejoin(0);
@@ -673,4 +678,409 @@ module lag_tx_probes #(
     end
   endtask
 
+  // first-error capture
+
+  task automatic expect_error_capture(int member);
+    lag_tx_env.ring_expect(member, MEMBER_ERROR_CAPTURE, lag_tx_env.model.error_capture[member],
+                           lag_tx_env.model.error_capture_known[member]);
+  endtask
+
+  task automatic expect_every_error_capture(bit counters = 0);
+    for (int m = 0; m < MEMBERS; m++) begin
+      expect_error_capture(m);
+      if (counters) begin
+        lag_tx_env.ring_expect(m, MEMBER_UNCORRECTED, 32'(lag_tx_env.model.uncorrected_reads[m]));
+        lag_tx_env.ring_expect(m, MEMBER_SIDEBAND_ERRORS, 32'(lag_tx_env.model.sideband_reads[m]));
+      end
+      if (poison_pending[m] != 0)
+        lag_tx_env.model.error($sformatf("member %0d: %0d double errors left the MAC without poison", m,
+                                         poison_pending[m]));
+    end
+  endtask
+
+  // a double error in data word m of each member's first flit after the core reset, which is
+  // written to entry 0
+  task automatic inject_every_member();
+    for (int m = 0; m < MEMBERS; m++) begin
+      poison_pending[m]++;
+      lag_tx_env.ring_write(m, MEMBER_INJECT, injection(1, 0, m, 11));
+      lag_tx_env.model.uncorrectable_read(m, 0, 0, 8'(1 << m));
+    end
+  endtask
+
+  // Member 1 holds a flit with a double error in word 6 behind its held MAC and is re-sprayed at
+  // rest, so its poisoned copy is the first write of member 0, which ranks first with every queue
+  // empty. A single error pending there on bit 5 of word 3, whose column holds both poison bits
+  // and check bit 7, leaves check bit 7 alone in error, which is corrected and not captured.
+  localparam int HOLDER = 1;
+
+  task automatic respray_capture();
+    logic [31:0] value;
+    logic [31:0] corrected_before;
+    logic [31:0] uncorrected_before;
+    logic [31:0] corrected;
+    logic [31:0] uncorrected;
+    int entry;
+    $display("re-spray capture: member %0d re-sprays a flit with a double error at rest, and member 0 takes its poisoned copy with a single error in word 3",
+             HOLDER);
+    lag_tx_env.quiesce();
+    lag_tx_env.ring_read(HOLDER, MEMBER_STATUS, value);
+    entry = value[15:8];
+    lag_tx_env.ring_write(HOLDER, MEMBER_ERROR_CAPTURE, 32'h0);
+    lag_tx_env.model.error_capture_write(HOLDER);
+    lag_tx_env.far.ready_mode[HOLDER] = 1;
+    lag_tx_env.ring_write(HOLDER, MEMBER_INJECT, injection(1, 0, 6, 20));
+    lag_tx_env.arm_capture(HOLDER, 1);
+    lag_tx_env.set_traffic(1);
+    lag_tx_env.release_one_beat(HOLDER, 1000);
+    lag_tx_env.model.uncorrectable_read(HOLDER, 0, entry, 8'h40);
+    lag_tx_env.traffic[0] = 0;
+    lag_tx_env.traffic[1] = 0;
+    while (lag_tx_env.stream_valid[0] || lag_tx_env.stream_valid[1])
+      wait_cycles(8);
+    wait_cycles(400);
+    expect_error_capture(HOLDER);
+
+    // any write clears it, and the re-spray read is captured again
+    lag_tx_env.ring_write(HOLDER, MEMBER_ERROR_CAPTURE, 32'hFFFF_FFFF);
+    lag_tx_env.model.error_capture_write(HOLDER);
+    lag_tx_env.ring_write(0, MEMBER_ERROR_CAPTURE, 32'h0000_0001);
+    lag_tx_env.model.error_capture_write(0);
+    lag_tx_env.ring_read(0, MEMBER_CORRECTED, corrected_before);
+    lag_tx_env.ring_read(0, MEMBER_UNCORRECTED, uncorrected_before);
+    lag_tx_env.ring_write(0, MEMBER_INJECT, injection(0, 0, 3, 5));
+    lag_tx_env.arm_capture(0, 1);
+    lag_tx_env.failure_allowed[HOLDER] = 1;
+    lag_tx_env.far.force_down[HOLDER] = 1;
+    lag_tx_env.far.ready_mode[HOLDER] = 0;
+    lag_tx_env.wait_respray_idle(8'(1 << HOLDER), 3000);
+    lag_tx_env.model.uncorrectable_read(HOLDER, 1, entry, 8'h40);
+    wait_cycles(200);
+    lag_tx_env.far.force_down[HOLDER] = 0;
+    lag_tx_env.rejoin(HOLDER);
+
+    lag_tx_env.wait_capture(0, 1);
+    if (lag_tx_env.captured_channel[0] != lag_tx_env.captured_channel[HOLDER]
+        || lag_tx_env.captured_sequence[0] != lag_tx_env.captured_sequence[HOLDER] || lag_tx_env.captured_poison[0] !== 1'b1)
+      lag_tx_env.model.error($sformatf("member 0 first sent channel %0d sequence %0d poison %b, not the poisoned copy of member %0d's flit",
+                                       lag_tx_env.captured_channel[0], lag_tx_env.captured_sequence[0],
+                                       lag_tx_env.captured_poison[0], HOLDER));
+    lag_tx_env.ring_read(0, MEMBER_CORRECTED, corrected);
+    lag_tx_env.ring_read(0, MEMBER_UNCORRECTED, uncorrected);
+    $display("member 0 read the poisoned copy with check bit 7 of word 3 in error: %0d corrected, %0d uncorrected",
+             corrected - corrected_before, uncorrected - uncorrected_before);
+    if (corrected - corrected_before != 1 || uncorrected != uncorrected_before)
+      lag_tx_env.model.error($sformatf("member 0: a poisoned copy with check bit 7 of word 3 in error counted %0d corrected and %0d uncorrected",
+                                       corrected - corrected_before, uncorrected - uncorrected_before));
+    expect_error_capture(HOLDER);
+    expect_error_capture(0);
+    if (lag_tx_env.expected_poisoned >= 0)
+      lag_tx_env.expected_poisoned++;
+  endtask
+
+  // a ring write in the cycle of an error
+  //
+  // Member 0 takes single flits at rest, because every queue is empty and it ranks first, and the
+  // capture probes stamp the cycle in which each ring write and each error reach its register. A
+  // frame started at one phase of the core clock reaches the core side the same number of cycles
+  // later every time, so the flit is offered that many cycles after the frame starts, less its
+  // own way to the decode. A miss moves the next offer by the cycles that it missed by.
+  localparam int AIM_ATTEMPTS = 4;
+  localparam int AIM_WORD = 2;
+
+  real aim_phase = -1.0;
+  bit aim_launched = 0;
+  realtime aim_launch;
+  int aim_channel;
+  int aim_credits;
+  int aim_entry;
+  int aim_flits;
+
+  // a frame started at the aim's phase of the core clock, or that many ring periods later
+  task automatic aligned_ring_access(int member, bit write, int address, logic [31:0] data, int shift, output int status,
+                                     output logic [31:0] value);
+    real phase;
+    lag_tx_env.ring_responses.delete();
+    for (int tries = 0; tries < 100; tries++) begin
+      @(negedge lag_tx_env.ring_clk);
+      phase = $realtime - lag_tx_env.period_ns * $floor($realtime / lag_tx_env.period_ns);
+      if (aim_phase < 0.0)
+        aim_phase = phase;
+      if (phase - aim_phase < 0.01 && aim_phase - phase < 0.01)
+        break;
+    end
+    repeat (shift) @(negedge lag_tx_env.ring_clk);
+    aim_launch = $realtime;
+    aim_launched = 1;
+    lag_tx_env.ring_send(lag_tx_env.node_of(member), write, address, data);
+    lag_tx_env.ring_response(lag_tx_env.node_of(member), write, address, data, status, value);
+    aim_launched = 0;
+  endtask
+
+  task automatic aligned_ring_write(int member, int address, logic [31:0] data);
+    int status;
+    logic [31:0] value;
+    aligned_ring_access(member, 1, address, data, 0, status, value);
+    if (status != STATUS_DONE)
+      lag_tx_env.model.error($sformatf("ring write node %0d address %h: status %0d", lag_tx_env.node_of(member), address,
+                                       status));
+  endtask
+
+  // At rest a member's pointers hold and every entry is acknowledged. STATUS is read three times,
+  // the second and third frames started one and two ring periods later in the core clock's phase,
+  // so that two of the reads reach the core side an odd number of cycles apart.
+  task automatic status_at_rest(int member);
+    int status;
+    logic [31:0] value[3];
+    for (int shift = 0; shift < 3; shift++) begin
+      aligned_ring_access(member, 0, MEMBER_STATUS, 0, shift, status, value[shift]);
+      if (status != STATUS_DONE || (value[shift] & 32'h37) != 32'h5 || value[shift][23:16] != value[shift][15:8]
+          || value[shift] != value[0])
+        lag_tx_env.model.error($sformatf("member %0d: STATUS reads %h with status %0d at rest, after %h", member,
+                                         value[shift], status, value[0]));
+    end
+  endtask
+
+  // the channel with the most credits in member 0's pools, with rebalancing off
+  task automatic choose_aim_channel();
+    logic [31:0] value;
+    aim_credits = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      lag_tx_env.ring_read(-1, pool_address(c, 0), value);
+      if (int'(value) > aim_credits) begin
+        aim_credits = int'(value);
+        aim_channel = c;
+      end
+    end
+    if (aim_credits < 2)
+      lag_tx_env.model.error($sformatf("member 0 holds at most %0d credits of any channel at rest", aim_credits));
+  endtask
+
+  task automatic arm_aim_error();
+    if (aim_credits < 2)
+      choose_aim_channel();
+    lag_tx_env.ring_write(0, MEMBER_INJECT, injection(1, 0, AIM_WORD, 9));
+    poison_pending[0]++;
+  endtask
+
+  // in0 makes its flit at the next falling edge and stops after it; called a quarter period
+  // after a rising edge, as every test step is
+  task automatic offer_aim_flit(output realtime offered);
+    lag_tx_env.channel_mask[0] = 8'(1 << aim_channel);
+    lag_tx_env.load_percent[0] = 100;
+    lag_tx_env.traffic[0] = 1;
+    offered = $realtime;
+    wait_cycles(1);
+    lag_tx_env.traffic[0] = 0;
+    if (!lag_tx_env.stream_valid[0])
+      lag_tx_env.model.error("in0 made no flit in the cycle in which it was offered one");
+    aim_credits--;
+    aim_flits++;
+  endtask
+
+  // the probe's stamp of member 0's next error, or -1 without probes
+  task automatic wait_aim_error(realtime offered, output realtime error_at);
+    longint start = lag_tx_env.cycle;
+    if (error_capture_probes == 0) begin
+      wait_cycles(100);
+      error_at = -1;
+      return;
+    end
+    while (error_capture_error_at[0] <= offered && lag_tx_env.cycle - start < 200)
+      wait_cycles(1);
+    error_at = error_capture_error_at[0];
+    if (error_at <= offered)
+      lag_tx_env.model.error("member 0 read no error within 200 cycles of a flit offered with a double error pending");
+    wait_cycles(20);
+  endtask
+
+  task automatic aimed_capture_writes();
+    logic [31:0] value;
+    realtime offered;
+    realtime error_at;
+    realtime write_at;
+    realtime ring_way;
+    realtime flit_way;
+    int missed;
+    int meetings;
+    bit met;
+    $display("ring writes against errors: member 0 takes single flits with a double error at rest while ERROR_CAPTURE is written");
+    lag_tx_env.quiesce();
+    lag_tx_env.ring_write(-1, HUB_CONTROL, 0);
+    choose_aim_channel();
+    lag_tx_env.ring_read(0, MEMBER_STATUS, value);
+    aim_entry = value[15:8];
+    aim_flits = 0;
+
+    // a clear, then a double error on a drain read, which time the frame and the flit
+    aligned_ring_write(0, MEMBER_ERROR_CAPTURE, 32'hFFFF_FFFF);
+    lag_tx_env.model.error_capture_write(0);
+    ring_way = error_capture_write_at[0] - aim_launch;
+    arm_aim_error();
+    wait_cycles(1);
+    offer_aim_flit(offered);
+    wait_aim_error(offered, error_at);
+    lag_tx_env.model.uncorrectable_read(0, 0, aim_entry, 8'(1 << AIM_WORD));
+    aim_entry++;
+    expect_error_capture(0);
+    flit_way = error_at - offered;
+
+    if (error_capture_probes == 0) begin
+      $display("no capture probes in this build, so no ring write is aimed at an error");
+    end else begin
+      $display("a frame reaches member 0's register %.0f cycles after it starts, and a flit's error %.0f cycles after it is offered",
+               ring_way / lag_tx_env.period_ns, flit_way / lag_tx_env.period_ns);
+
+      // with [0] at 1 the write clears it and the error is only counted; with [0] at 0 the
+      // error is captured and the write does nothing
+      for (int valid = 1; valid >= 0; valid--) begin
+        met = 0;
+        for (int attempt = 1; attempt <= AIM_ATTEMPTS && !met; attempt++) begin
+          if (lag_tx_env.model.error_capture[0][0] != valid && valid) begin
+            arm_aim_error();
+            wait_cycles(1);
+            offer_aim_flit(offered);
+            wait_aim_error(offered, error_at);
+            lag_tx_env.model.uncorrectable_read(0, 0, aim_entry, 8'(1 << AIM_WORD));
+            aim_entry++;
+          end else if (lag_tx_env.model.error_capture[0][0] != valid) begin
+            lag_tx_env.ring_write(0, MEMBER_ERROR_CAPTURE, 32'h0);
+            lag_tx_env.model.error_capture_write(0);
+          end
+          meetings = error_capture_meetings[0][valid];
+          arm_aim_error();
+          fork
+            aligned_ring_write(0, MEMBER_ERROR_CAPTURE, 32'(attempt));
+            begin
+              wait (aim_launched);
+              do
+                wait_cycles(1);
+              while ($realtime < aim_launch + ring_way - flit_way - lag_tx_env.period_ns / 2.0);
+              offer_aim_flit(offered);
+            end
+          join
+          wait_aim_error(offered, error_at);
+          write_at = error_capture_write_at[0];
+          missed = int'((error_at - write_at) / lag_tx_env.period_ns);
+          if (missed == 0) begin
+            lag_tx_env.model.error_capture_cycle(0, 1, 0, aim_entry, 8'(1 << AIM_WORD), 0);
+          end else if (missed < 0) begin
+            lag_tx_env.model.uncorrectable_read(0, 0, aim_entry, 8'(1 << AIM_WORD));
+            lag_tx_env.model.error_capture_write(0);
+          end else begin
+            lag_tx_env.model.error_capture_write(0);
+            lag_tx_env.model.uncorrectable_read(0, 0, aim_entry, 8'(1 << AIM_WORD));
+          end
+          aim_entry++;
+          met = error_capture_meetings[0][valid] != meetings;
+          $display("attempt %0d with [0] at %0d: the error reached member 0's register %0d cycles after the write%s", attempt,
+                   valid, missed, met ? ", in its cycle" : "");
+          expect_error_capture(0);
+          flit_way += error_at - write_at;
+        end
+        if (!met)
+          lag_tx_env.model.error($sformatf("no ring write met an error in member 0's register with [0] at %0d in %0d attempts",
+                                           valid, AIM_ATTEMPTS));
+      end
+    end
+    lag_tx_env.channel_mask[0] = 8'hFF;
+    lag_tx_env.ring_write(-1, HUB_CONTROL, 1);
+    lag_tx_env.drain(4000);
+    if (lag_tx_env.expected_poisoned >= 0)
+      lag_tx_env.expected_poisoned += aim_flits;
+  endtask
+
 endmodule
+
+`ifndef VERILATOR
+
+// ERROR_CAPTURE of one member, followed from inside it. The entry and kind of each read are taken
+// at the SRAM request and delayed here to the cycle of the decode's flags, and the register must
+// hold in every cycle what the capture rule makes of the cycle before. The sign-off's runs in
+// Verilator also simulate the members as netlists, which keep none of these names, so the probe
+// is built only for other simulators.
+module lag_error_capture_probe #(
+  parameter int MEMBER = 0
+) (
+  input logic       clk,
+  input logic       rst_n,
+  input logic [7:0] read_address,
+  input logic       read_respray,
+  input logic       write,
+  input logic       error,
+  input logic [7:0] words,
+  input logic       sideband,
+  input logic       valid,
+  input logic       captured_sideband,
+  input logic [7:0] captured_words,
+  input logic       captured_respray,
+  input logic [7:0] captured_entry
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import lag_tx_model_pkg::*;
+
+  logic [7:0] entry[3];
+  logic respray[3];
+  logic [31:0] expected;
+  bit tracking;
+  bit met;
+
+  initial
+    error_capture_probes++;
+
+  // sampled mid-cycle, clear of both edges
+  always @(negedge clk) begin
+    logic [31:0] value;
+    value = {8'd0, captured_entry, 5'd0, captured_respray, captured_words, captured_sideband, valid};
+    if (tracking && value !== expected && bench_model != null)
+      bench_model.error($sformatf("member %0d: ERROR_CAPTURE holds %h, expected %h%s, time %t", MEMBER, value, expected,
+                                  met ? " after a ring write met an error" : "", $realtime));
+    met = 0;
+    if (rst_n === 1'b0) begin
+      expected = 0;
+      tracking = 1;
+    end else if (rst_n !== 1'b1) begin
+      tracking = 0;
+    end else if (tracking) begin
+      if (write === 1'b1 && error === 1'b1) begin
+        met = 1;
+        error_capture_meetings[MEMBER][expected[0]]++;
+      end
+      expected = error_capture_next(expected, write === 1'b1, respray[2], int'(entry[2]), words, sideband);
+    end
+    if (write === 1'b1)
+      error_capture_write_at[MEMBER] = $realtime;
+    if (error === 1'b1)
+      error_capture_error_at[MEMBER] = $realtime;
+    entry[2] = entry[1];
+    entry[1] = entry[0];
+    entry[0] = read_address;
+    respray[2] = respray[1];
+    respray[1] = respray[0];
+    respray[0] = read_respray;
+  end
+
+endmodule
+
+// the probes of every member of a top, by the path of each member
+`define LAG_ERROR_CAPTURE_PROBE(MEMBER_PATH, INDEX) \
+  lag_error_capture_probe #(.MEMBER(INDEX)) u_error_capture_probe ( \
+    .clk(clk), \
+    .rst_n(MEMBER_PATH.u_registers.rst_n), \
+    .read_address(MEMBER_PATH.u_replay.memory_address), \
+    .read_respray(MEMBER_PATH.u_replay.respray_read_valid), \
+    .write(MEMBER_PATH.u_registers.capture_write), \
+    .error(MEMBER_PATH.u_registers.capture_event), \
+    .words(MEMBER_PATH.u_decode.uncorrectable_flags), \
+    .sideband(MEMBER_PATH.u_decode.sideband_error_flag), \
+    .valid(MEMBER_PATH.u_registers.capture_valid), \
+    .captured_sideband(MEMBER_PATH.u_registers.capture_sideband), \
+    .captured_words(MEMBER_PATH.u_registers.capture_words), \
+    .captured_respray(MEMBER_PATH.u_registers.capture_respray), \
+    .captured_entry(MEMBER_PATH.u_registers.capture_entry) \
+  );
+
+`endif
