@@ -1,6 +1,7 @@
-# load, slew and the worst slack of the sinks of each clock leaf that the ECO
-# joined, on a routed layout with its parasitics; run on the released layout
-# and on the ECO's, over the slow and fast corners together
+# load, slew and the worst slack of the sinks of the new clock leaf and of
+# the leaves that share its feeding net, on a routed layout with its
+# parasitics; run on the released layout and on the ECO's, over the slow and
+# fast corners together
 source $::env(MEMBER_SCRIPTS)/setup.tcl
 set clock_tree_built 1
 read_stage 6_final
@@ -21,6 +22,10 @@ puts $out "leaf sinks new_sinks load_ff max_slew_ps setup_ps hold_ps new_setup_p
 set leaves [open $::env(ECO_LEAVES) r]
 foreach line [split [string trim [read $leaves]] \n] {
   set name [lindex $line 0]
+  if {[$block findNet $name] eq "NULL"} {
+    puts $out "$name 0 0 0 0 - - - -"
+    continue
+  }
   with_output_to_variable text {report_net -corner slow -digits 3 $name}
   if {![regexp {Total capacitance:\s*([0-9.]+)-([0-9.]+)} $text -> load_low load]} {
     error "no total capacitance for $name"
@@ -59,7 +64,18 @@ foreach line [split [string trim [read $leaves]] \n] {
     set new_setup [format %.1f $new_setup]
     set new_hold [format %.1f $new_hold]
   }
-  puts $out [format "%s %d %d %.2f %.1f %.1f %.1f %s %s" $name $sinks $new_sinks $load $slew $setup $hold $new_setup $new_hold]
+  if {$sinks} {
+    set setup [format %.1f $setup]
+    set hold [format %.1f $hold]
+  } else {
+    set setup -
+    set hold -
+  }
+  if {$new_setup eq ""} {
+    set new_setup -
+    set new_hold -
+  }
+  puts $out [format "%s %d %d %.2f %.1f %s %s %s %s" $name $sinks $new_sinks $load $slew $setup $hold $new_setup $new_hold]
 }
 close $leaves
 close $out
