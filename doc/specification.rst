@@ -1304,11 +1304,11 @@ Planned size
 
 The plan put the change at about 45 flops and about 200 cells. Counted from
 the RTL it adds 46 flops, which the synthesis of the new RTL with the
-release's script confirms (to be recorded in run ``eco_lag_member_01``). The
-synthesis restructures some unrelated logic, so the partition's instance
-count rose by only 6 and does not measure the change. The cells that the ECO
-adds are counted by the ECO run itself. The planned size is therefore
-corrected to 46 flops, and the plan's 200 cells stand until that count.
+release's script confirms (run ``eco_lag_member_01``). The synthesis
+restructures some unrelated logic, so the partition's instance count rose by
+only 6 and does not measure the change. The ECO copies 249 cells of logic and
+sweeps 98 released ones (run ``eco_lag_member_02``), so the planned size is
+corrected to 46 flops and about 250 cells of logic.
 
 .. list-table::
    :header-rows: 1
@@ -1326,15 +1326,18 @@ corrected to 46 flops, and the plan's 200 cells stand until that count.
    * - new flops
      - about 45
      - 46
-   * - partition flops at synthesis, 1.1 and 1.2
+   * - partition registers at synthesis, 1.1 and 1.2
      -
-     - 4,374 and 4,420
+     - 4,375 and 4,421
    * - partition instances at synthesis with the ten SRAMs, 1.1 and 1.2
      -
      - 13,947 and 13,953
-   * - cells added by the ECO
+   * - logic cells copied by the ECO, and released cells swept
      - about 200
-     - to be filled from run ``eco_lag_member_01``
+     - 249 and 98
+   * - cells added by the ECO in all (logic, flops, buffers, spares)
+     -
+     - 496
 
 Starting point
 --------------
@@ -1365,28 +1368,42 @@ Placement and clock tree
 ------------------------
 
 New cells are placed next to their fan-in and fan-out, and every cell of the
-starting database is locked. The new clock pins are spread over nearby
-clock-tree leaves under a load cap per leaf, or given a new leaf buffer. Every
-path launched or captured by a sink of a changed leaf is timed again at SS and
-FF, and hold repair is allowed on those paths.
+starting database is locked. Only 14 leaves of ``clk`` are ungated, so the 46
+new clock pins would add four sinks to most of them. Spread that way, they
+delayed the boundary registers on those leaves by a few picoseconds and added
+up to 8 ps to the hold requirement of partition inputs (run
+``eco_lag_member_01``). The new flops therefore take a leaf buffer of their
+own, of the released leaves' size, fed from the net that feeds the nearest
+ungated leaf. No released leaf carries more load, and the feeding net gains
+one buffer input (3.8 to 5.3 fF). Every path launched or captured by a sink of
+the leaves on that net is timed again at SS and FF, and hold repair is allowed
+on those paths.
+
+A register that drives an output port and is read by a copied cone (the
+member's ``live`` bit) is read through a buffer of its own beside it, so its
+port path sees one small load more.
 
 The new flops become scan flops and join the ``clk`` chains 0 to 14, because
 chain 15 shifts on ``ring_clk``. They are split so that the longest chain
 grows as little as possible. Chains 0 to 13 hold 287 flops and chain 14 holds
-279 (the partition's chain file), so chain 14 can take 8 and chains 0 to 13
-the other 38, which brings the longest partition chain to 290. The port's
+279 (the partition's chain file), so the 46 flops bring the longest partition
+chain to 290. Each new flop goes in ahead of the nearest flop of the nearest
+chain with room, but never behind a register that drives an output port,
+since the scan link would lengthen that register's output wire. The port's
 longest chain stays the top's 326.
 
 Spare cells
 -----------
 
-About 1% of the partition's cells, some 140, are added as spare cells in
-groups of eight, spread evenly over the standard-cell area. Each group holds
-a scan flop, NAND2, NOR2, inverter, buffer, AO22, XOR2 and AOI21 at the
-partition's threshold voltage mix. The library has no usable 2:1 multiplexer,
-so the AO22 stands in for one. Spare inputs are tied and their outputs left
-open. Spares are marked dont_touch, are on no scan chain or clock tree, and
-are named ``spare_*``.
+About 1% of the partition's cells are added as spare cells: 22 groups of
+nine (198 cells against 19,666), spread evenly over the standard-cell area
+on a grid at least 6 um from the SRAMs. Each group holds a scan flop, NAND2,
+NOR2, inverter, buffer, AO22, XOR2 and AOI21 and a tie cell that drives every
+input, at the partition's threshold voltage mix (20 groups RVT, one LVT and
+one SLVT). The library has no usable 2:1 multiplexer,
+so the AO22 stands in for one. Spare inputs, the flop's clock included, are
+tied low and their outputs left open. Spares are marked dont_touch, are on no
+scan chain or clock tree, and are named ``spare_NN_KIND``.
 
 Routing and repair
 ------------------
@@ -1398,6 +1415,15 @@ The boundary registers and their paths are left alone, and boundary timing
 must stay within the flat margins of release 1.1, which are +4.2 ps of setup
 on the re-spray read at SS and +9.8 ps of boundary hold at FF (run
 ``flat_final_05``).
+
+The new wires couple into some output nets near the spine edge, and without
+repair the slowest output arc moved by 12.7 ps. A last stage compares every
+output port's setup slack with the released layout's. Where a port lost more
+than 2 ps, the buffers and inverters between its register and the pin take
+the next faster threshold of the same footprint, one at a time from the
+register side, and a swap that costs the port more than 5 ps of hold is
+undone. This needs no new wiring. In run ``eco_lag_member_02`` it made 58
+swaps and left no output more than 2 ps below its released slack.
 
 What stays frozen
 -----------------
@@ -1411,13 +1437,17 @@ What stays frozen
    * - outline, pins, pin order and ports
      - as in release 1.1
    * - placement of the starting cells
-     - unchanged, except the cells of the swept read multiplexer and address
-       decode with their repair buffers, and fill displaced by new cells.
-       The ECO script lists each of them with its reason in the partition's
-       sign-off configuration, and the list is checked against what the ECO
-       removed.
+     - unchanged, except the 98 cells of the swept read multiplexer and
+       address decode. The ECO script lists them with their reason in the
+       partition's sign-off configuration, and ``make eco-except-check``
+       holds the list to what the ECO removed. Fill displaced by new cells
+       is not judged by the frozen check and is counted in the run record.
    * - clock tree
-     - unchanged, except the new sinks and any new leaf buffer
+     - unchanged, except the new sinks, their leaf buffer and the spare
+       flops, which the check counts as sinks although their clock pins are
+       tied low
+   * - cell masters
+     - unchanged, except the threshold swaps of the boundary stage
    * - LEF
      - equal to release 1.1's
    * - Liberty

@@ -56,7 +56,7 @@ proc leaf_net {cell pin} {
   if {![dict exists $::taps [$inst getName]]} {
     set index [dict size $::taps]
     set buffer [odb::dbInst_create $::block [$::db findMaster BUFx2_ASAP7_75t_R] "eco_tap_$index"]
-    set tapped [odb::dbNet_create $::block "eco_tap_$index"]
+    set tapped [odb::dbNet_create $::block "eco_tap_${index}_out"]
     [$buffer findITerm A] connect [touch $net]
     [$buffer findITerm Y] connect $tapped
     dict set ::taps [$inst getName] $tapped
@@ -71,7 +71,7 @@ proc tie_net {value x y} {
   set master [$::db findMaster [expr {$value ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]]
   set name "eco_tie_[incr ::tie_count]"
   set inst [odb::dbInst_create $::block $master $name]
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_out]
   [$inst findITerm [expr {$value ? "H" : "L"}]] connect $net
   return $net
 }

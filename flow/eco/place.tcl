@@ -246,7 +246,7 @@ set sibling [lindex $nearest 1]
 set parent [[$sibling findITerm A] getNet]
 set leaf_master [$sibling getMaster]
 set leaf_buffer [odb::dbInst_create $block $leaf_master eco_clock_leaf]
-set leaf_net [odb::dbNet_create $block eco_clock_leaf]
+set leaf_net [odb::dbNet_create $block clknet_eco_leaf]
 $leaf_net setSigType CLOCK
 [$leaf_buffer findITerm A] connect $parent
 [$leaf_buffer findITerm Y] connect $leaf_net
@@ -257,11 +257,11 @@ lappend new_cells eco_clock_leaf
 foreach name $new_flops {
   [[$block findInst $name] findITerm CLK] connect $leaf_net
 }
-set touched [list [$parent getName] eco_clock_leaf]
+set touched [list [$parent getName] clknet_eco_leaf]
 
 # the leaves that share the feeding net, whose arrival the new load moves
 set leaf_file [open $build/eco_leaves.txt w]
-puts $leaf_file "eco_clock_leaf [llength $new_flops]"
+puts $leaf_file "clknet_eco_leaf [llength $new_flops]"
 foreach iterm [$parent getITerms] {
   if {[$iterm getIoType] ne "INPUT" || [$iterm getInst] eq $leaf_buffer} continue
   set net [[[$iterm getInst] findITerm Y] getNet]
@@ -423,6 +423,13 @@ foreach name [lsort -unique [concat $touched $spare_nets]] {
   puts $nets_file $name
 }
 close $nets_file
+
+# a cell and a net of one name break the netlist that the views are written as
+foreach name $new_cells {
+  if {[$block findNet $name] ne "NULL"} {
+    error "new cell $name has the name of a net"
+  }
+}
 
 global_connect
 check_placement -verbose
