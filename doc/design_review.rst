@@ -660,9 +660,10 @@ partition, and ``error_capture_bench`` for the testbench.
        within the flat margins of release 1.1 (+4.2 ps re-spray setup at SS,
        +9.8 ps boundary hold at FF).
      - SHA-256 of the base partition DEF and of both tops' routed DEFs equal
-       to release 1.1's, LEF equal, Liberty arcs that moved by more than
-       1 ps listed (``eco_lag_member_01``). Flat timing of both tops on the
-       ECO'd partition (``tops_eco_01``).
+       to release 1.1's (``eco_tops_pinning``), LEF equal, Liberty arcs that
+       moved by more than 1 ps listed, each output port within 2 ps of its
+       released setup slack (``eco_lag_member_02``). Flat timing of both tops
+       on the ECO'd partition (``tops_eco_01``).
    * - F2
      - The placement rule of ``[frozen]`` allows no start cell to be
        removed, but the sweep removes the old read multiplexer, the address
@@ -691,11 +692,15 @@ partition, and ``error_capture_bench`` for the testbench.
        delay that leaf's other sinks, against hold at FF and the tree's
        60 ps clock slew bound.
      - serious
-     - The new pins are spread over nearby leaves under a load cap per
-       leaf, or given a new leaf buffer. Every path of a changed leaf's
-       sinks is timed again at SS and FF, with hold repair allowed there.
-     - Load, slew and the worst setup and hold of its sinks before and after
-       for each changed leaf (``eco_lag_member_01``). The partition's
+     - The new pins take a leaf buffer of their own, fed beside the nearest
+       ungated leaf. Spreading them over the 14 ungated leaves, at most four
+       a leaf, was tried first and delayed boundary registers (up to 8 ps on
+       input hold requirements). Every path of the sinks of the leaves on
+       the feeding net is timed again at SS and FF, with hold repair allowed
+       there.
+     - Load, slew and the worst setup and hold of the sinks before and after
+       for the new leaf and the leaves beside it (``eco_lag_member_02``,
+       and the spread trial in ``eco_lag_member_01``). The partition's
        sign-off (``signoff_lag_member_eco_01``) and flat timing
        (``tops_eco_01``).
    * - F5
@@ -703,7 +708,7 @@ partition, and ``error_capture_bench`` for the testbench.
        could not make one.
      - minor
      - Each spare group holds an AO22.
-     - Spare count per kind (``eco_lag_member_01``).
+     - Spare count per kind (``eco_lag_member_02``).
    * - F6
      - The register block sits beside the ring node, whose flops shift on
        ``ring_clk`` in chain 15. Joining the nearest chain would mix clocks,

@@ -258,6 +258,55 @@ The chains, with member ``m``'s at port bits ``40 + 16m`` and up, are:
 
 .. include:: handoff_lag_tx4/scan_chains.rst
 
+Error capture ECO
+=================
+
+Release 1.2 adds ``ERROR_CAPTURE`` to every member (Temagami-LAG
+specification, Error capture) as a functional ECO on the released
+partition. The outline, the pins, the LEF and the routed layouts of both
+tops are those of release 1.1, so nothing is placed or routed again at the
+chip. ``make MEMBER_VARIANT=eco member-handoff`` writes the ECO'd
+partition's views to ``build/handoff/lag_member_eco`` under the usual file
+names, and ``make TOP_LEVEL=LEVEL top-member-eco`` with ``MEMBER_VARIANT=eco
+handoff`` writes each top's views on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Change in release 1.2
+   * - partition LEF, pins, outline
+     - unchanged, equal to release 1.1's (``make member-eco-compare``)
+   * - partition GDS, netlist, SPEF
+     - changed: 496 cells added and 98 removed, the rest in place
+   * - partition Liberty
+     - changed: 704 timing arcs moved by more than 1 ps at some table point,
+       listed by ``make member-eco-compare``. At the loads of the tops every
+       output stays within 2 ps of its released setup slack.
+   * - partition chain file
+     - changed: 46 flops in the ``clk`` chains, which now hold 287 to 290
+       flops
+   * - tops' routed DEF, LEF, SDC, bumps and grid
+     - unchanged
+   * - tops' merged GDS, netlist and SPEF of the partition copies, Liberty
+     - changed, since they carry the partition
+
+Integration redoes three things with the new partition views: the GDS merge
+of every partition copy, flat timing across both levels with the new
+partition netlist and SPEF, and the scan patterns, which must take the new
+chain lengths. The tops' flat timing on the ECO'd partition is recorded in
+run ``tops_eco_01``.
+
+Spare cells stand in 22 groups over the partition's logic band for a later
+metal-only fix. Each group holds a scan flop (SDFHx1), NAND2x1, NOR2x1,
+INVx1, BUFx2, AO22x1 (the library has no usable 2:1 multiplexer), XOR2x1 and
+AOI21x1, with a TIELOx1 on every input, the clock included. Outputs are
+open, the cells are dont_touch and on no chain or tree, and each is named
+``spare_NN_KIND`` (for example ``spare_07_ao22``). The groups lie at:
+
+.. include:: handoff_eco/spare_cells.rst
+
 Status
 ======
 

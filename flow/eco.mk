@@ -127,7 +127,12 @@ eco-except-check: $(ECO_BUILD)/except.toml
 # the ECO's record: each joined clock leaf on the released and the ECO'd
 # layout, and a picture of the new and spare cells
 .PHONY: eco-report
-eco-report: $(ECO_BUILD)/leaves_released.txt $(ECO_BUILD)/leaves_eco.txt doc/images/lag_member_eco_cells.png
+eco-report: $(ECO_BUILD)/leaves_released.txt $(ECO_BUILD)/leaves_eco.txt doc/images/lag_member_eco_cells.png \
+	doc/handoff_eco/spare_cells.rst
+
+doc/handoff_eco/spare_cells.rst: $(ECO_BUILD)/6_final.odb scripts/eco/spares_table.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco/spares_table.py --def $(ECO_BUILD)/6_final.def --output $@
 
 $(ECO_BUILD)/leaves_released.txt: $(MEMBER_BUILD)/6_final.odb $(ECO_BUILD)/7_2_place.odb $(ECO_SCRIPTS)/leaves.tcl
 	$(MEMBER_ENV) ECO_SCRIPTS=$(ECO_SCRIPTS) FAST_LIBS='$(MEMBER_FAST_LIBS)' ECO_CELLS=$(ECO_BUILD)/eco_cells.txt ECO_LEAVES=$(ECO_BUILD)/eco_leaves.txt \

@@ -29,7 +29,8 @@ def main():
     arguments = parser.parse_args()
 
     sizes = cell_sizes(arguments.lef)
-    patch = {line.split()[1] for line in open(arguments.cells) if line.startswith("added ")}
+    patch = {line.split()[1].replace("\\", "") for line in open(arguments.cells) if line.startswith("added ")}
+    patch.add("eco_clock_leaf")
     spares = {line.split()[0] for line in open(arguments.spares) if line.strip()}
 
     text = open(arguments.def_file).read()
