@@ -4,19 +4,19 @@ lag_member,bench_cycles,8918
 lag_member,bench_respray_latency_cycles,7
 lag_member,bench_respray_latency_spread_cycles,0
 lag_member,bench_tx_bits_per_cycle,1024
-lag_member,cell_area_um2,3115.15
+lag_member,cell_area_um2,3168.41
 lag_member,core_area_um2,15956.4
 lag_member,die_area_um2,15956.4
-lag_member,excepted_endpoints,408
+lag_member,excepted_endpoints,484
 lag_member,exceptions,6
-lag_member,hold_slack_ns,0.008448
+lag_member,hold_slack_ns,0.008504
 lag_member,max_delays_ns,0.9
 lag_member,period_ns,0.9
-lag_member,power_mw,64.0299
-lag_member,setup_slack_ns,0.025967
-lag_member,synth_cells,13937
-lag_member,timed_endpoints,20440
-lag_member,wire_length_um,217503
+lag_member,power_mw,64.1223
+lag_member,setup_slack_ns,0.02658
+lag_member,synth_cells,13943
+lag_member,timed_endpoints,20624
+lag_member,wire_length_um,221627
 lag_tx,bench_credit_latency_cycles,5
 lag_tx,bench_cycles,8918
 lag_tx,bench_respray_latency_cycles,7
