@@ -279,7 +279,7 @@ handoff`` writes each top's views on it.
    * - partition LEF, pins, outline
      - unchanged, equal to release 1.1's (``make member-eco-compare``)
    * - partition GDS, netlist, SPEF
-     - changed: 496 cells added and 98 removed, the rest in place
+     - changed: 495 cells added and 98 removed, the rest in place
    * - partition Liberty
      - changed: 704 timing arcs moved by more than 1 ps at some table point,
        listed by ``make member-eco-compare``. At the loads of the tops every

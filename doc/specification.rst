@@ -1337,7 +1337,7 @@ corrected to 46 flops and about 250 cells of logic.
      - 249 and 98
    * - cells added by the ECO in all (logic, flops, buffers, spares)
      -
-     - 496
+     - 495
 
 Starting point
 --------------
