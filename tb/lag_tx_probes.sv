@@ -796,7 +796,7 @@ module lag_tx_probes #(
   int aim_entry;
   int aim_flits;
 
-  // a frame started at the aim's phase of the core clock, or that many ring periods later
+  // a frame started at the aim's phase of the core clock, then shift ring periods later
   task automatic aligned_ring_access(int member, bit write, int address, logic [31:0] data, int shift, output int status,
                                      output logic [31:0] value);
     real phase;

@@ -61,7 +61,7 @@ The repository holds no tags, so each release is cited by its commit.
 | RTL freeze | `f243120` (RTL files of `2216bf4`) | frozen RTL and outlines | `rtl_freeze` |
 | 1.0 | `4fd3b40` | `lag_member` and `lag_tx`, signed off, hand-off views | `release_1_0`: SIGNOFF PASS for both levels |
 | 1.1 | `7ef6190` | 1.0 and the four-member derivative `lag_tx4`, signed off, hand-off views | `release_1_1`: SIGNOFF PASS for `lag_member`, `lag_tx` and `lag_tx4` in `make signoff` on a clean checkout, every own check passed |
-| 1.2 | none yet, in progress | 1.1 with the member register `ERROR_CAPTURE` added to `lag_member` by a functional ECO on its routed layout; outline, pins and both tops' layouts as released | none yet; the ECO (`eco_lag_member_01`), the partition's sign-off (`signoff_lag_member_eco_01`), the tops on the ECO'd partition (`tops_eco_01`) and the bench (`error_capture_bench`) are still to run |
+| 1.2 | none yet, in progress | 1.1 with the member register `ERROR_CAPTURE` added to `lag_member` by a functional ECO on its routed layout; outline, pins, LEF and both tops' layouts as released | not released: the ECO'd partition is signed off (`signoff_lag_member_eco_01`), the tops on it are recorded in `tops_eco_01`, and the release run of `make signoff` on a clean checkout has not been made |
 
 ## RTL freeze
 
@@ -85,18 +85,33 @@ failing test (`rtl_freeze`). Two changes have been made since.
 
 All three levels are signed off in release 1.1 (`release_1_1`), with GDS,
 LEF, Liberty at SS, TT and FF, netlists, SPEF and an SDC per mode and corner
-built by `make handoff`. These items are open.
+built by `make handoff`. The figures in the table above are those of 1.1.
 
-- Release 1.2 is in progress. Its RTL is written, and none of its runs has
-  been made, so the cells that the ECO adds are not yet known.
+Release 1.2 is in progress on commit `1107501` and later. The first-error
+capture is in the RTL, the bench and the model (`error_capture_bench`), and
+the ECO on the released partition is built by `make member-eco`
+(`eco_lag_member_02`): 495 cells added, 98 removed, none moved, 58 resized by
+threshold alone, 794 nets rerouted and 198 spare cells in 22 groups. The
+ECO'd partition gives SIGNOFF PASS `lag_member` with its frozen check
+(`signoff_lag_member_eco_01`), at +26.6 ps setup and +8.5 ps hold, 62.3%
+utilization and 29 of 30 mutants. Its LEF equals release 1.1's. Both tops
+keep release 1.1's routed DEFs, and their flat timing on the ECO'd partition
+is +2.0 ps setup and +1.2 ps hold at `lag_tx` and +17.3 ps and +0.5 ps at
+`lag_tx4` (`eco_lag_member_02`). These items are open.
+
+- The tops' whole sign-off on the ECO'd partition and the release run of
+  `make signoff` on a clean checkout (`tops_eco_01`).
 - One gcell edge beside the hub holds one wire more than its free tracks
   after the top's global route, which the detailed route clears with no
   violation (`top_route_overflow`). It stays in `signoff/pending`.
-- The review draw of mutants with seed 7 is under the 85% bar at both tops.
-  `lag_tx` scores 24 of 30 with the later bench checks, with three survivors
-  that want a test and four that change nothing at the ports in legal use
-  (`mutants_seed7`). `lag_tx4` scored 23 of 30 before those checks and has
-  not been drawn again (`review_seed7`).
+- The review draw of mutants with seed 7 is under the 85% bar at both tops:
+  `lag_tx` 24 of 30 on the released bench, `lag_tx4` 25 of 30, with their
+  survivors listed (`mutants_seed7_proofs`). Survivors 1, 13 and 14 of
+  `lag_tx` have bench checks since (`error_capture_bench`). Survivors 2, 5,
+  18 and 96 are argued and not proved, and 96 changes the partition's ports
+  in legal use.
+- The partition's mutant survivor 23 (the member ring node's core reset) has
+  no bench check (`signoff_lag_member_eco_01`).
 - No gate-level simulation is run beyond the sign-off command's own check
   (`release_1_0`).
 
@@ -112,7 +127,9 @@ step that each runs are listed in `tools/`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the CI: function checks at every level, the flow at full size through routing and GDS with the routed gate, early sign-off checks on each placed level, floorplan and scan checks, equivalence and the scan shift |
-| `make member-final member-abstract` | the partition from RTL to GDS, and its LEF and timing views |
+| `make member-final member-abstract` | the released partition from its sources to GDS, and its LEF and timing views |
+| `make member-eco`, `make eco-report` | the first-error capture ECO on the released partition's routed layout, its clock leaf report and picture |
+| `make MEMBER_VARIANT=eco member-handoff`, `make TOP_LEVEL=LEVEL top-member-eco` | the ECO'd partition's hand-off views, and a top's merged GDS and views on them |
 | `make top-final` | the top from RTL to GDS, with the partitions merged |
 | `make handoff` | the hand-off views under `build/handoff/` (`TOP_LEVEL=lag_tx4` selects the derivative, as for every top target) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, and the project's own checks |
