@@ -104,12 +104,12 @@ is +2.0 ps setup and +1.2 ps hold at `lag_tx` and +17.3 ps and +0.5 ps at
 - One gcell edge beside the hub holds one wire more than its free tracks
   after the top's global route, which the detailed route clears with no
   violation (`top_route_overflow`). It stays in `signoff/pending`.
-- The review draw of mutants with seed 7 is under the 85% bar at both tops:
-  `lag_tx` 24 of 30 on the released bench, `lag_tx4` 25 of 30, with their
-  survivors listed (`mutants_seed7_proofs`). Survivors 1, 13 and 14 of
-  `lag_tx` have bench checks since (`error_capture_bench`). Survivors 2, 5,
-  18 and 96 are argued and not proved, and 96 changes the partition's ports
-  in legal use.
+- The review draw of mutants with seed 7 passes at `lag_tx` on the current
+  bench, 27 of 30 and 19 of 20 in control logic (`error_capture_bench`). Its
+  survivors 2, 5, 18 and 96 are argued and not proved, and 96 was seen to
+  change the partition's ports in legal use (`mutants_seed7_proofs`). At
+  `lag_tx4` the draw is under the 85% bar, 25 of 30 on the released bench and
+  on the current one, with seven survivors listed (`mutants_seed7_proofs`).
 - The partition's mutant survivor 23 (the member ring node's core reset) has
   no bench check (`signoff_lag_member_eco_01`).
 - No gate-level simulation is run beyond the sign-off command's own check
