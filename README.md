@@ -112,6 +112,12 @@ is +2.0 ps setup and +1.2 ps hold at `lag_tx` and +17.3 ps and +0.5 ps at
   on the current one, with seven survivors listed (`mutants_seed7_proofs`).
 - The partition's mutant survivor 23 (the member ring node's core reset) has
   no bench check (`signoff_lag_member_eco_01`).
+- The sign-off's twelve bench runs took 37.7 s against the 40 s that the
+  design files give them (`error_capture_bench`), so a loaded machine can
+  push the bench check over its budget.
+- The bench's white-box probe of the capture cycle runs in the simulator of
+  `make bench` only, since the sign-off also simulates netlists that keep no
+  internal names (`error_capture_bench`).
 - No gate-level simulation is run beyond the sign-off command's own check
   (`release_1_0`).
 
