@@ -48,7 +48,7 @@ lag_tx4,exceptions,12
 lag_tx4,hold_slack_ns,0.000301
 lag_tx4,max_delays_ns,0.9
 lag_tx4,period_ns,0.9
-lag_tx4,power_mw,270.007
+lag_tx4,power_mw,270.377
 lag_tx4,setup_slack_ns,0.019079
 lag_tx4,synth_cells,31674
 lag_tx4,timed_endpoints,43460
