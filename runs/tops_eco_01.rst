@@ -139,3 +139,26 @@ Its figures were recorded into ``runs/signoff.csv``. ``make check-targets``
 with ``MEMBER_VARIANT=eco`` then passed every item, with the IR sums 2.53% on
 VDD and 2.54% on VSS, partition utilization 62.3%, and re-spray latency 7 on
 members 0 to 3 from the current bench's logs.
+
+``lag_tx``, every check but ``drc``, with ``--record``, beside the other
+runs. When this record was written, after 5,700 s, these had passed, and
+``clocks``, ``sdc``, ``exceptions``, ``constrained``, ``levels``, ``goals``
+and ``record`` had not yet ended. The run was then stopped unfinished, so no
+verdict and no recorded row came of it, and ``make check-targets`` was not
+run again on it.
+
+.. code-block:: text
+
+   lock 2 of 2, design 14 of 14, size 2 of 2, structure 6 of 6, placement 4 of 4,
+   crossings 8 of 8, equiv 6 of 6, grid 7 of 7, bench 16 of 16, rtl 7 of 7,
+   lvs 7 of 7, parasitics 3 of 3, electrical 13 of 13, slack 36 of 36,
+   corners 11 of 11, power 4 of 4, macros 7 of 7, coverage 3 of 3, ir 2 of 2,
+   gatesim 24 of 24, routing 6 of 6, mutants 2 of 2 (all passed)
+
+What was not done
+-----------------
+
+- The whole sign-off of ``lag_tx`` on the ECO'd partition, with ``drc`` and
+  a recorded row, and its targets check with the IR sums.
+- The release run of ``make signoff`` on a clean checkout, which rebuilds
+  every level and runs these sign-offs with ``--release``.

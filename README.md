@@ -97,10 +97,13 @@ ECO'd partition gives SIGNOFF PASS `lag_member` with its frozen check
 utilization and 29 of 30 mutants. Its LEF equals release 1.1's. Both tops
 keep release 1.1's routed DEFs, and their flat timing on the ECO'd partition
 is +2.0 ps setup and +1.2 ps hold at `lag_tx` and +17.3 ps and +0.5 ps at
-`lag_tx4` (`eco_lag_member_02`). These items are open.
+`lag_tx4` (`eco_lag_member_02`). `lag_tx4` gives SIGNOFF PASS on the ECO'd
+partition (29 passed, `tops_eco_01`). These items are open.
 
-- The tops' whole sign-off on the ECO'd partition and the release run of
-  `make signoff` on a clean checkout (`tops_eco_01`).
+- The whole sign-off of `lag_tx` on the ECO'd partition: a run without DRC
+  passed its first 22 checks and did not finish (`tops_eco_01`).
+- The release run of `make signoff` on a clean checkout, which makes
+  release 1.2.
 - One gcell edge beside the hub holds one wire more than its free tracks
   after the top's global route, which the detailed route clears with no
   violation (`top_route_overflow`). It stays in `signoff/pending`.
