@@ -58,3 +58,8 @@ function_03,both,bench,,,,,,,
 top_drc_v6,lag_tx,signoff,,,,,0,,
 ci_e86d608,both,route,2.0,0.0,5.5,,0,,
 release_1_0,both,signoff,0.9,0.0,6.4,,0,12021.2,87892
+release_1_1,all,signoff,0.9,0.0,0.3,,0,,
+eco_lag_member_02,lag_member,eco,26.6,0.0,8.5,0,0,3168.4,19866
+signoff_lag_member_eco_01,lag_member,signoff,26.6,0.0,8.5,,0,3168.4,19866
+tops_eco_01,both,flat,2.0,0.0,0.5,,,,
+release_1_2,all,signoff,0.9,0.0,0.3,,0,,
