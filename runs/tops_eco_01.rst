@@ -162,3 +162,7 @@ What was not done
   a recorded row, and its targets check with the IR sums.
 - The release run of ``make signoff`` on a clean checkout, which rebuilds
   every level and runs these sign-offs with ``--release``.
+
+The whole sign-off of ``lag_tx`` on the ECO'd partition, DRC included, was
+made afterwards in the release run (``release_1_2``): SIGNOFF PASS, 29
+passed, and its targets check passed.

@@ -18,39 +18,41 @@ routed between them.
 
 ## Targets and results
 
-The figures are those of release 1.1, commit `7ef6190`, whose `make signoff`
-on a clean checkout gave SIGNOFF PASS at all three levels (run `release_1_1`),
+The figures are those of release 1.2, commit `0914483`, whose `make signoff`
+on a clean checkout gave SIGNOFF PASS at all three levels (run `release_1_2`),
 and of the sign-off rows in `runs/signoff.csv` that the run compared against.
-The layouts of `lag_member` and `lag_tx` in 1.1 have the same SHA-256 as in
-release 1.0, so a figure that the 1.1 record does not repeat names the run
+The partition is the ECO'd layout of release 1.2. The layouts of `lag_tx` and
+`lag_tx4` have the same SHA-256 as in release 1.1, and `lag_tx`'s as in
+release 1.0, so a figure that the 1.2 record does not repeat names the run
 that measured it. Run records are in `runs/` under their names. Figures on
 SRAM paths are estimates, because the kit's SRAM model is typical only and
 is derated by 10%.
 
 | Target (the specification's) | `lag_member` | `lag_tx` | `lag_tx4` |
 |---|---|---|---|
-| Setup, 900 ps at SS with 5% OCV and 27 ps uncertainty | +26.0 ps | +0.9 ps | +19.1 ps |
-| Hold at FF, 8 ps uncertainty, both modes | +8.4 ps | +6.4 ps | +0.3 ps (shift) |
-| Flat timing across levels, setup at SS and hold at FF | | +2.0 ps, +0.7 ps (`flat_final_05`) | +17.0 ps, +0.3 ps in shift (`flat_lag_tx4_01`) |
+| Setup, 900 ps at SS with 5% OCV and 27 ps uncertainty | +26.6 ps | +0.9 ps | +19.1 ps |
+| Hold at FF, 8 ps uncertainty, both modes | +8.5 ps | +6.4 ps | +0.3 ps (shift) |
+| Flat timing across levels, setup at SS and hold at FF | | +2.0 ps, +1.2 ps | +17.3 ps, +0.5 ps in shift |
 | Port budgets (ingress 360 ps, MAC 450 ps, ring 4 ns) | | worst port path +39.3 ps setup at SS, +8.1 ps hold at FF (`top_port_figures`) | |
 | Throughput, at least 1022 bits per cycle (511 at four members) | 1024 bits per cycle | 1024 | 512 |
-| Re-spray read latency at most 10 cycles, equal for every member | 7, spread 0 | 7 on members 0 to 7, spread 0 (`release_1_0`) | 7 on members 0 to 3, spread 0 (`signoff_lag_tx4_03`) |
+| Re-spray read latency at most 10 cycles, equal for every member | 7, spread 0 | 7 on members 0 to 7, spread 0 | 7 on members 0 to 3, spread 0 |
 | Credit return latency at most 7 cycles | 5 | 5 | 5 |
-| Partition utilization 62% routed, within one point | 61.9% (`release_1_0`) | | |
+| Partition utilization 62% routed, within one point | 62.3% | | |
 | Die area (goals 15,650 to 16,150 um2 and at most 202,570 um2) | 15,956 um2, 123.12 x 129.60 um (`release_1_0`) | 195,880 um2, 354.24 x 552.96 um (`release_1_0`) | 97,940 um2, 354.24 x 276.48 um (`lag_tx4_outline`) |
 | Channels at most 10 um | | 8.64 um (`release_1_0`) | 8.64 um (`flat_lag_tx4_01`) |
 | Layers M1-M6 and M1-M7, one M6 track in three reserved | held (`release_1_0`) | held (`release_1_0`) | held (`flat_lag_tx4_01`) |
 | No global-route overflow | | one gcell edge over its free tracks (`top_route_overflow`) | none (`lag_tx4_outline`) |
-| SLVT at most 32% of cells | 2.1% (`release_1_0`) | 11.5% (`release_1_0`) | 7.8% (`flat_lag_tx4_01`) |
+| SLVT at most 32% of cells | 2.2% | 11.5% | 7.8% (`flat_lag_tx4_01`) |
 | Static IR drop, 1.0% partition and 2.0% top, 3% in all | 0.86% VDD, 0.85% VSS | 1.63%, 1.53%; sums 2.49%, 2.38% | 1.67%, 1.70%; sums 2.53%, 2.54% |
-| Clock skew across levels (own bound, 90 ps) | | 54.8 ps at SS, 39.9 ps at FF | 40.5 ps at SS, 28.4 ps at FF |
+| Clock skew across levels (own bound, 90 ps) | | 53.8 ps at SS, 39.4 ps at FF | 39.6 ps at SS, 28.1 ps at FF |
 | Mutants, 85% of all and 70% of control | 29 of 30, 20 of 20 | 29 of 30, 18 of 20 | 30 of 30, 20 of 20 |
 | Coverage, 90% of lines and branches | 99.6%, 99.0% | 99.6%, 98.8% | 99.6%, 98.8% |
-| Cells at synthesis (planned size, cells limit) | 13,937 (14,200, 28,400) | 52,231 in the spine (52,300, 104,600) | 31,674 (31,700, 56,000) |
+| Cells at synthesis (planned size, cells limit) | 13,943 (14,200, 28,400) | 52,231 in the spine (52,300, 104,600) | 31,674 (31,700, 56,000) |
 
 An empty cell is a figure that is not measured at that level. The release
-1.0 table, the derivative's figures before 1.1 and the earlier notes on the
-state of the project are kept in the record `history` in `runs/`.
+1.0 and 1.1 tables, the derivative's figures before 1.1 and the earlier notes
+on the state of the project are kept in the records `history`,
+`release_1_1` and `release_1_0` in `runs/`.
 
 ## Releases
 
@@ -61,7 +63,7 @@ The repository holds no tags, so each release is cited by its commit.
 | RTL freeze | `f243120` (RTL files of `2216bf4`) | frozen RTL and outlines | `rtl_freeze` |
 | 1.0 | `4fd3b40` | `lag_member` and `lag_tx`, signed off, hand-off views | `release_1_0`: SIGNOFF PASS for both levels |
 | 1.1 | `7ef6190` | 1.0 and the four-member derivative `lag_tx4`, signed off, hand-off views | `release_1_1`: SIGNOFF PASS for `lag_member`, `lag_tx` and `lag_tx4` in `make signoff` on a clean checkout, every own check passed |
-| 1.2 | none yet, in progress | 1.1 with the member register `ERROR_CAPTURE` added to `lag_member` by a functional ECO on its routed layout; outline, pins, LEF and both tops' layouts as released | not released: the ECO'd partition is signed off (`signoff_lag_member_eco_01`), the tops on it are recorded in `tops_eco_01`, and the release run of `make signoff` on a clean checkout has not been made |
+| 1.2 | `0914483` | 1.1 with the member register `ERROR_CAPTURE` added to `lag_member` by a functional ECO on its routed layout (495 cells added, 98 removed, none moved, 794 nets rerouted, 198 spare cells); outline, pins, LEF and both tops' layouts as released | `release_1_2`: SIGNOFF PASS for the ECO'd `lag_member` (with its frozen check), `lag_tx` and `lag_tx4` in `make signoff` on a clean checkout, every own check passed |
 
 ## RTL freeze
 
@@ -83,27 +85,15 @@ failing test (`rtl_freeze`). Two changes have been made since.
 
 ## State
 
-All three levels are signed off in release 1.1 (`release_1_1`), with GDS,
+All three levels are signed off in release 1.2 (`release_1_2`), with GDS,
 LEF, Liberty at SS, TT and FF, netlists, SPEF and an SDC per mode and corner
-built by `make handoff`. The figures in the table above are those of 1.1.
+built by `make handoff`. The partition handed off is the ECO'd layout, made
+by `make member-eco` on the released routed database (`eco_lag_member_02`):
+495 cells added, 98 removed, none moved, 58 resized by threshold alone, 794
+nets rerouted and 198 spare cells in 22 groups. Its LEF equals release
+1.1's, and both tops keep release 1.1's routed DEFs. The integration notes
+say which views changed and what integration redoes. These items are open.
 
-Release 1.2 is in progress on commit `1107501` and later. The first-error
-capture is in the RTL, the bench and the model (`error_capture_bench`), and
-the ECO on the released partition is built by `make member-eco`
-(`eco_lag_member_02`): 495 cells added, 98 removed, none moved, 58 resized by
-threshold alone, 794 nets rerouted and 198 spare cells in 22 groups. The
-ECO'd partition gives SIGNOFF PASS `lag_member` with its frozen check
-(`signoff_lag_member_eco_01`), at +26.6 ps setup and +8.5 ps hold, 62.3%
-utilization and 29 of 30 mutants. Its LEF equals release 1.1's. Both tops
-keep release 1.1's routed DEFs, and their flat timing on the ECO'd partition
-is +2.0 ps setup and +1.2 ps hold at `lag_tx` and +17.3 ps and +0.5 ps at
-`lag_tx4` (`eco_lag_member_02`). `lag_tx4` gives SIGNOFF PASS on the ECO'd
-partition (29 passed, `tops_eco_01`). These items are open.
-
-- The whole sign-off of `lag_tx` on the ECO'd partition: a run without DRC
-  passed its first 22 checks and did not finish (`tops_eco_01`).
-- The release run of `make signoff` on a clean checkout, which makes
-  release 1.2.
 - One gcell edge beside the hub holds one wire more than its free tracks
   after the top's global route, which the detailed route clears with no
   violation (`top_route_overflow`). It stays in `signoff/pending`.
@@ -114,7 +104,8 @@ partition (29 passed, `tops_eco_01`). These items are open.
   `lag_tx4` the draw is under the 85% bar, 25 of 30 on the released bench and
   on the current one, with seven survivors listed (`mutants_seed7_proofs`).
 - The partition's mutant survivor 23 (the member ring node's core reset) has
-  no bench check (`signoff_lag_member_eco_01`).
+  no bench check, and the equivalence tool gave no answer on it in either
+  direction (`mutant_member23_proof`).
 - The sign-off's twelve bench runs took 37.7 s against the 40 s that the
   design files give them (`error_capture_bench`), so a loaded machine can
   push the bench check over its budget.
