@@ -292,8 +292,10 @@ module lag_tx_env #(
         bit after_reset;
         link_reset = sampled_link_reset[m] === 1'b1;
         after_reset = sampled_rst_n && cycle - reset_rise_cycle > RESET_SETTLE;
-        if (after_reset && sampled_valid[m] === 1'b1 && previous_link_reset[m] && link_reset)
-          model.error($sformatf("member %0d: sends while it drives mac_link_reset, cycle %0d", m, cycle));
+        // beats stop in the cycle in which mac_link_reset rises, not one later
+        if (after_reset && sampled_valid[m] === 1'b1 && link_reset)
+          model.error($sformatf("member %0d: sends while it drives mac_link_reset%s, cycle %0d", m,
+                                previous_link_reset[m] ? "" : ", in the cycle in which it rose", cycle));
         if (after_reset && sampled_valid[m] === 1'b1 && sampled_port_reset != '0)
           model.error($sformatf("member %0d: sends while mac_port_reset is %b, cycle %0d", m, sampled_port_reset, cycle));
         if (after_reset && link_reset && !previous_link_reset[m] && cycle - reset_rise_cycle > RESET_SETTLE + 16) begin
