@@ -57,11 +57,21 @@ module lag_tx_probes #(
 
   // member 0 takes every data and sideband bit, member 3 every bit of data word 1, and the others
   // doubles from bits 0, 1 and 63, the last wrapping to bit 0, and from every even bit of the top
-  // byte, so that every bit of the top byte is flipped on every member. Traffic runs throughout,
-  // so each write of INJECT lands on the next flit written and no quiet period is needed between
+  // byte, so that every bit of the top byte is flipped on every member. Every member but 0 also
+  // takes a single in each data word, at bit 6w+m of word w on member m, and one in a sideband
+  // data bit, so that every decoder of every member corrects once. Traffic runs throughout, so
+  // each write of INJECT lands on the next flit written and no quiet period is needed between
   // injections.
   localparam int WORD_MEMBER = 3;
   localparam int WORD_SWEPT = 1;
+
+  function automatic int diagonal_bit(int member, int word);
+    return 6 * word + member;
+  endfunction
+
+  function automatic int sideband_bit(int member);
+    return 25 - member;
+  endfunction
 
   task automatic error_sweep();
     logic [31:0] corrected_before;
@@ -73,12 +83,16 @@ module lag_tx_probes #(
     logic [31:0] word_corrected_before;
     logic [31:0] word_uncorrected_before;
     logic [31:0] word_sideband_before;
+    logic [31:0] member_corrected_before[MEMBERS];
     int singles = 0;
     int doubles = 0;
     int low_positions[7] = '{0, 1, 63, 56, 58, 60, 62};
     $display("error sweep: single and double errors at every data and sideband bit of member 0 under full traffic");
     read_counters(0, corrected_before, uncorrected_before, sideband_before);
     read_counters(WORD_MEMBER, word_corrected_before, word_uncorrected_before, word_sideband_before);
+    for (int m = 1; m < MEMBERS; m++)
+      if (m != WORD_MEMBER)
+        lag_tx_env.ring_read(m, MEMBER_CORRECTED, member_corrected_before[m]);
     lag_tx_env.set_traffic(1);
     wait_cycles(200);
 
@@ -106,6 +120,13 @@ module lag_tx_probes #(
         doubles++;
       end
 
+    // one single in every decoder of the other members
+    for (int m = 1; m < MEMBERS; m++) begin
+      for (int word = 0; word < 8; word++)
+        lag_tx_env.ring_write(m, MEMBER_INJECT, injection(0, 0, word, diagonal_bit(m, word)));
+      lag_tx_env.ring_write(m, MEMBER_INJECT, injection(0, 1, 0, sideband_bit(m)));
+    end
+
     lag_tx_env.drain(4000);
     read_counters(0, corrected, uncorrected, sideband);
     $display("member 0 after the sweep: %0d corrected, %0d uncorrected, %0d sideband errors", corrected - corrected_before,
@@ -117,11 +138,20 @@ module lag_tx_probes #(
     read_counters(WORD_MEMBER, corrected, uncorrected, sideband);
     $display("member %0d after the sweep of data word %0d: %0d corrected, %0d uncorrected", WORD_MEMBER, WORD_SWEPT,
              corrected - word_corrected_before, uncorrected - word_uncorrected_before);
-    if (corrected - word_corrected_before != 64 || uncorrected - word_uncorrected_before != $size(low_positions)
+    if (corrected - word_corrected_before != 64 + 9 || uncorrected - word_uncorrected_before != $size(low_positions)
         || sideband != word_sideband_before)
-      lag_tx_env.model.error($sformatf("member %0d: 64 single and %0d double errors injected, counters rose by %0d, %0d and %0d",
-                                       WORD_MEMBER, $size(low_positions), corrected - word_corrected_before,
+      lag_tx_env.model.error($sformatf("member %0d: %0d single and %0d double errors injected, counters rose by %0d, %0d and %0d",
+                                       WORD_MEMBER, 64 + 9, $size(low_positions), corrected - word_corrected_before,
                                        uncorrected - word_uncorrected_before, sideband - word_sideband_before));
+
+    // uncorrected, sideband and ERROR_CAPTURE of these members are compared with the model at the end of the run
+    for (int m = 1; m < MEMBERS; m++)
+      if (m != WORD_MEMBER) begin
+        lag_tx_env.ring_read(m, MEMBER_CORRECTED, corrected);
+        if (corrected - member_corrected_before[m] != 9)
+          lag_tx_env.model.error($sformatf("member %0d: a single error in each data word and in sideband bit %0d, CORRECTED rose by %0d, expected 9",
+                                           m, sideband_bit(m), corrected - member_corrected_before[m]));
+      end
     for (int m = 0; m < MEMBERS; m++)
       if (poison_pending[m] != 0)
         lag_tx_env.model.error($sformatf("member %0d: %0d double errors left the MAC without poison", m,
