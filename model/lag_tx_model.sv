@@ -123,6 +123,27 @@ package lag_tx_model_pkg;
     return -1;
   endfunction
 
+  // one rebalancing move out of a free pool: the destination is the smallest live pool below the
+  // cap, ties going to the lowest member, or -1 when every pool is full
+  function automatic int rebalance_destination(int pools[MAX_MEMBERS], int members);
+    int destination = -1;
+    for (int m = 0; m < members; m++)
+      if (pools[m] < MEMBER_POOL_LIMIT && (destination < 0 || pools[m] < pools[destination]))
+        destination = m;
+    return destination;
+  endfunction
+
+  // the pool of every member once a free pool of the given count has emptied, one move at a time
+  function automatic void rebalance_from_free(inout int pools[MAX_MEMBERS], input int members, int credits);
+    for (int i = 0; i < credits; i++) begin
+      int destination;
+      destination = rebalance_destination(pools, members);
+      if (destination < 0)
+        return;
+      pools[destination]++;
+    end
+  endfunction
+
   // the pick of a credit in cycle p shows as in0_ready rising in cycle p + 1, because
   // in0_ready is registered behind the skid buffer
   function automatic int credit_latency(longint report_cycle, longint ready_rise_cycle);

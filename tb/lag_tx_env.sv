@@ -1385,7 +1385,7 @@ module lag_tx_env #(
     longint accepted;
     int waited = 0;
     $display("rebalance: two credits per channel and one on channel 7 spread by rebalancing under full traffic, then the interval lowered from 200 to 3, then a large grant with one live member");
-    $display("checks: far-end occupancy never above the grant, progress, no member fails, steps resume after the lowered interval, member pool at most 1023, pool totals at rest");
+    $display("checks: far-end occupancy never above the grant, progress, no member fails, steps resume after the lowered interval, each move of channel 1 at rest to the smallest pool, member pool at most 1023, pool totals at rest");
     start_resets();
     configure(0, TICK_FAST);
     for (int c = 0; c < CHANNELS; c++)
@@ -1456,6 +1456,14 @@ module lag_tx_env #(
   localparam int LOWERED_WAIT = 1000;
   localparam int LOWERED_MOVES = (LOWERED_WAIT - 256) / 4 - 1;
 
+  // Channel 1 holds its two credits at rest while the free pool of channel 5 empties, and a grant
+  // of 40 more spreads over its pools in the same steps. Its pools are read with rebalancing off
+  // before and after, and each move must have gone to the smallest pool, ties to the lowest member.
+  localparam int SPREAD_CHANNEL = 1;
+  localparam int SPREAD_GRANT = 40;
+  int spread_start[MAX_MEMBERS];
+  logic [31:0] spread_free;
+
   task automatic lowered_interval();
     logic [31:0] value;
     logic [31:0] free_before;
@@ -1479,6 +1487,10 @@ module lag_tx_env #(
     drain(4000);
 
     // at rest the free pool empties into the member pools
+    ring_write(-1, HUB_CONTROL, 0);
+    wait_cycles(16);
+    read_channel_pools(SPREAD_CHANNEL, spread_start, spread_free);
+    grant(SPREAD_CHANNEL, SPREAD_GRANT);
     ring_write(-1, HUB_CONTROL, CONTROL_SLOW);
     grant(LOWERED_CHANNEL, LOWERED_GRANT);
     wait_cycles(300);
@@ -1494,6 +1506,38 @@ module lag_tx_env #(
       model.error($sformatf("rebalancing moved %0d credits of channel %0d in %0d cycles after the interval was lowered to 3, expected at least %0d",
                             moved, LOWERED_CHANNEL, LOWERED_WAIT, expected));
     check_pool_totals(LOWERED_CHANNEL);
+    check_spread(spread_start, int'(spread_free) + SPREAD_GRANT);
+  endtask
+
+  task automatic read_channel_pools(int channel, output int pools[MAX_MEMBERS], output logic [31:0] free);
+    logic [31:0] value;
+    for (int m = 0; m < MAX_MEMBERS; m++) begin
+      pools[m] = 0;
+      if (m < MEMBERS) begin
+        ring_read(-1, pool_address(channel, m), value);
+        pools[m] = int'(value);
+      end
+    end
+    ring_read(-1, pool_address(channel, FREE_POOL), free);
+  endtask
+
+  // rebalancing is off here, since check_pool_totals turned it off
+  task automatic check_spread(int start[MAX_MEMBERS], int credits);
+    int expected[MAX_MEMBERS];
+    int pools[MAX_MEMBERS];
+    logic [31:0] free;
+    string shares = "";
+    expected = start;
+    rebalance_from_free(expected, MEMBERS, credits);
+    read_channel_pools(SPREAD_CHANNEL, pools, free);
+    for (int m = 0; m < MEMBERS; m++)
+      shares = {shares, $sformatf(" %0d", pools[m])};
+    $display("channel %0d: pools%s and %0d free after %0d credits left its free pool", SPREAD_CHANNEL, shares, free,
+             credits);
+    for (int m = 0; m < MEMBERS; m++)
+      if (pools[m] != expected[m] || free != 0)
+        model.error($sformatf("channel %0d: member %0d pool holds %0d with %0d free, the moves to the smallest pool give %0d",
+                              SPREAD_CHANNEL, m, pools[m], free, expected[m]));
   endtask
 
   task automatic test_starve();
