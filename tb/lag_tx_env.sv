@@ -947,7 +947,7 @@ module lag_tx_env #(
     longint start;
     logic [31:0] value;
     $display("credit_timeout: the far end stops credit reports on member %0d's link alone under full traffic, then sends reports on link 0 alone, then on every link", member);
-    $display("checks: that member fails by credit timeout within three tick periods, no other member fails, every other member times out with reports on one link, none with reports on every link, delivery once, pool totals at rest");
+    $display("checks: that member fails by credit timeout within three tick periods, no other member fails, every other member times out with reports on one link, none with reports on every link, none on a channel that it has not sent, delivery once, pool totals at rest");
     bring_up(96, TICK_FAST);
     set_traffic(1);
     wait_cycles(500);
@@ -997,6 +997,7 @@ module lag_tx_env #(
       model.error($sformatf("hub live mask %b with reports on every link", value[7:0]));
     drain(4000);
     check_pool_totals(2);
+    probes.unused_channels();
     probes.silent_channel_sweep();
     probes.silent_acks_sweep();
     probes.respray_without_aging();
