@@ -1006,13 +1006,16 @@ module lag_tx_env #(
     drain(4000);
   endtask
 
+  localparam int READY_WITH_0 = 2;
+
   task automatic test_all_fail();
     bit live;
     longint beats;
+    longint other_beats;
     longint start;
     logic [31:0] value;
-    $display("all_fail: every link drops under full traffic, member 0 resumes alone and fails again before the re-spray queue drains, resumes again, then each other member resumes alone once the one before it fails, then every member returns");
-    $display("checks: each member resumes when it is the only one ready, the port recovers and every unacknowledged flit is delivered once");
+    $display("all_fail: every link drops under full traffic, member 0 resumes alone with member 2 ready in the same cycle and fails again before the re-spray queue drains, resumes again, then each other member resumes alone once the one before it fails, then every member returns");
+    $display("checks: each member resumes when it is the only one ready, of two ready in one cycle only the one that failed first, the port recovers and every unacknowledged flit is delivered once");
     far.ack_delay = 24;
     bring_up(96, TICK_FAST);
     set_traffic(1);
@@ -1022,23 +1025,38 @@ module lag_tx_env #(
       far.force_down[m] = 1;
     wait_cycles(300);
 
-    // member 0 goes live on its own link and the hub starts the others' re-spray through it
-    far.force_down[0] = 0;
-    wait_links_up(8'h01, 400);
-    beats = far.beats[0];
+    // Members 0 and 2 are enabled while their links are down, and both links come up in one
+    // cycle, so both report ready together. Member 0 goes live on its own link and the hub starts
+    // the others' re-spray through it, while member 2, which failed after it, must keep waiting.
     ring_write(0, MEMBER_CONTROL, 1);
+    ring_write(READY_WITH_0, MEMBER_CONTROL, 1);
+    beats = far.beats[0];
+    other_beats = far.beats[READY_WITH_0];
+    far.force_down[0] = 0;
+    far.force_down[READY_WITH_0] = 0;
+    wait_links_up(8'h01 | 8'(1 << READY_WITH_0), 400);
     start = cycle;
     while (far.beats[0] == beats && cycle - start < 3000)
       wait_cycles(1);
     if (far.beats[0] == beats)
       model.error("member 0 did not resume on its own link while no member was live");
-    wait_cycles(24);
+    wait_cycles(20);
+    $display("members 0 and %0d ready in one cycle: member 0 sent %0d beats, member %0d sent %0d", READY_WITH_0,
+             far.beats[0] - beats, READY_WITH_0, far.beats[READY_WITH_0] - other_beats);
+    if (far.beats[READY_WITH_0] != other_beats)
+      model.error($sformatf("member %0d sent while member 0, which failed before it and was ready in the same cycle, resumed",
+                            READY_WITH_0));
+
+    // member 2 stops being ready before member 0 fails again, and its enable is cleared again
+    far.force_down[READY_WITH_0] = 1;
+    wait_cycles(4);
     far.force_down[0] = 1;
     wait_cycles(40);
     hub_status(value);
     $display("member 0 failed again 24 cycles after its first beat on resuming: hub status %h", value);
     if (value[7:0] != 0 || value[15:8] == 0)
       model.error($sformatf("member 0 did not fail again with re-spray still pending, hub status %h", value));
+    ring_write(READY_WITH_0, MEMBER_CONTROL, 0);
 
     // member 0 resumes a second time, then each other member in turn fails the one before it
     // and resumes alone, then every member returns
