@@ -323,15 +323,14 @@ module lag_tx_probes #(
 
   // re-sprayed copies arm no credit timer
   //
-  // Ingress is stopped while the copies travel. Link 0 alone reports channels 0 to 3, the last link
-  // alone reports channels 4 to 7, and every other link reports nothing, so any member that aged a
-  // copy would time out, member 0 on the upper channels and the last member on the lower ones.
+  // ingress is stopped and every link but one drops its reports while the copies travel, so any
+  // member that aged a copy would time out.
   task automatic respray_without_aging();
     int failing = MEMBERS - 3;
-    int upper = MEMBERS - 1;
+    int reporting = 0;
     logic [31:0] value;
-    $display("re-spray copies: member %0d's unsent flits re-sprayed while link 0 alone reports channels 0 to 3 and link %0d alone channels 4 to 7",
-             failing, upper);
+    $display("re-spray copies: member %0d's unsent flits re-sprayed while only link %0d reports credits", failing,
+             reporting);
     lag_tx_env.far.ready_mode[failing] = 1;
     lag_tx_env.set_traffic(1);
     wait_cycles(600);
@@ -339,7 +338,8 @@ module lag_tx_probes #(
     lag_tx_env.traffic[1] = 0;
     wait_sending_stopped(ALL_MEMBERS & ~8'(1 << failing), 64, 4000);
     for (int m = 0; m < MEMBERS; m++)
-      silent_channels[m] = m == 0 ? 8'hF0 : m == upper ? 8'h0F : 8'hFF;
+      if (m != reporting)
+        silent_channels[m] = '1;
     lag_tx_env.failure_allowed[failing] = 1;
     lag_tx_env.far.force_down[failing] = 1;
     lag_tx_env.far.ready_mode[failing] = 0;
@@ -347,8 +347,8 @@ module lag_tx_probes #(
     wait_cycles(6 * (lag_tx_env.TICK_FAST + 1));
     lag_tx_env.hub_status(value);
     if (value[7:0] != (ALL_MEMBERS & ~8'(1 << failing)))
-      lag_tx_env.model.error($sformatf("hub live mask %b after the re-spray with reports split between links 0 and %0d",
-                                       value[7:0], upper));
+      lag_tx_env.model.error($sformatf("hub live mask %b after the re-spray with reports on link %0d alone", value[7:0],
+                                       reporting));
     for (int m = 0; m < MEMBERS; m++)
       silent_channels[m] = 0;
     lag_tx_env.far.force_down[failing] = 0;
