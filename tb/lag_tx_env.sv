@@ -292,8 +292,10 @@ module lag_tx_env #(
         bit after_reset;
         link_reset = sampled_link_reset[m] === 1'b1;
         after_reset = sampled_rst_n && cycle - reset_rise_cycle > RESET_SETTLE;
-        if (after_reset && sampled_valid[m] === 1'b1 && previous_link_reset[m] && link_reset)
-          model.error($sformatf("member %0d: sends while it drives mac_link_reset, cycle %0d", m, cycle));
+        // beats stop in the cycle in which mac_link_reset rises, not one later
+        if (after_reset && sampled_valid[m] === 1'b1 && link_reset)
+          model.error($sformatf("member %0d: sends while it drives mac_link_reset%s, cycle %0d", m,
+                                previous_link_reset[m] ? "" : ", in the cycle in which it rose", cycle));
         if (after_reset && sampled_valid[m] === 1'b1 && sampled_port_reset != '0)
           model.error($sformatf("member %0d: sends while mac_port_reset is %b, cycle %0d", m, sampled_port_reset, cycle));
         if (after_reset && link_reset && !previous_link_reset[m] && cycle - reset_rise_cycle > RESET_SETTLE + 16) begin
@@ -945,7 +947,7 @@ module lag_tx_env #(
     longint start;
     logic [31:0] value;
     $display("credit_timeout: the far end stops credit reports on member %0d's link alone under full traffic, then sends reports on link 0 alone, then on every link", member);
-    $display("checks: that member fails by credit timeout within three tick periods, no other member fails, every other member times out with reports on one link, none with reports on every link, delivery once, pool totals at rest");
+    $display("checks: that member fails by credit timeout within three tick periods, no other member fails, every other member times out with reports on one link, none with reports on every link, none on a channel that it has not sent, delivery once, pool totals at rest");
     bring_up(96, TICK_FAST);
     set_traffic(1);
     wait_cycles(500);
@@ -995,6 +997,7 @@ module lag_tx_env #(
       model.error($sformatf("hub live mask %b with reports on every link", value[7:0]));
     drain(4000);
     check_pool_totals(2);
+    probes.unused_channels();
     probes.silent_channel_sweep();
     probes.silent_acks_sweep();
     probes.respray_without_aging();
@@ -1003,13 +1006,16 @@ module lag_tx_env #(
     drain(4000);
   endtask
 
+  localparam int READY_WITH_0 = 2;
+
   task automatic test_all_fail();
     bit live;
     longint beats;
+    longint other_beats;
     longint start;
     logic [31:0] value;
-    $display("all_fail: every link drops under full traffic, member 0 resumes alone and fails again before the re-spray queue drains, resumes again, then each other member resumes alone once the one before it fails, then every member returns");
-    $display("checks: each member resumes when it is the only one ready, the port recovers and every unacknowledged flit is delivered once");
+    $display("all_fail: every link drops under full traffic, member 0 resumes alone with member 2 ready in the same cycle and fails again before the re-spray queue drains, resumes again, then each other member resumes alone once the one before it fails, then every member returns");
+    $display("checks: each member resumes when it is the only one ready, of two ready in one cycle only the one that failed first, the port recovers and every unacknowledged flit is delivered once");
     far.ack_delay = 24;
     bring_up(96, TICK_FAST);
     set_traffic(1);
@@ -1019,23 +1025,38 @@ module lag_tx_env #(
       far.force_down[m] = 1;
     wait_cycles(300);
 
-    // member 0 goes live on its own link and the hub starts the others' re-spray through it
-    far.force_down[0] = 0;
-    wait_links_up(8'h01, 400);
-    beats = far.beats[0];
+    // Members 0 and 2 are enabled while their links are down, and both links come up in one
+    // cycle, so both report ready together. Member 0 goes live on its own link and the hub starts
+    // the others' re-spray through it, while member 2, which failed after it, must keep waiting.
     ring_write(0, MEMBER_CONTROL, 1);
+    ring_write(READY_WITH_0, MEMBER_CONTROL, 1);
+    beats = far.beats[0];
+    other_beats = far.beats[READY_WITH_0];
+    far.force_down[0] = 0;
+    far.force_down[READY_WITH_0] = 0;
+    wait_links_up(8'h01 | 8'(1 << READY_WITH_0), 400);
     start = cycle;
     while (far.beats[0] == beats && cycle - start < 3000)
       wait_cycles(1);
     if (far.beats[0] == beats)
       model.error("member 0 did not resume on its own link while no member was live");
-    wait_cycles(24);
+    wait_cycles(20);
+    $display("members 0 and %0d ready in one cycle: member 0 sent %0d beats, member %0d sent %0d", READY_WITH_0,
+             far.beats[0] - beats, READY_WITH_0, far.beats[READY_WITH_0] - other_beats);
+    if (far.beats[READY_WITH_0] != other_beats)
+      model.error($sformatf("member %0d sent while member 0, which failed before it and was ready in the same cycle, resumed",
+                            READY_WITH_0));
+
+    // member 2 stops being ready before member 0 fails again, and its enable is cleared again
+    far.force_down[READY_WITH_0] = 1;
+    wait_cycles(4);
     far.force_down[0] = 1;
     wait_cycles(40);
     hub_status(value);
     $display("member 0 failed again 24 cycles after its first beat on resuming: hub status %h", value);
     if (value[7:0] != 0 || value[15:8] == 0)
       model.error($sformatf("member 0 did not fail again with re-spray still pending, hub status %h", value));
+    ring_write(READY_WITH_0, MEMBER_CONTROL, 0);
 
     // member 0 resumes a second time, then each other member in turn fails the one before it
     // and resumes alone, then every member returns
@@ -1383,7 +1404,7 @@ module lag_tx_env #(
     longint accepted;
     int waited = 0;
     $display("rebalance: two credits per channel and one on channel 7 spread by rebalancing under full traffic, then the interval lowered from 200 to 3, then a large grant with one live member");
-    $display("checks: far-end occupancy never above the grant, progress, no member fails, steps resume after the lowered interval, member pool at most 1023, pool totals at rest");
+    $display("checks: far-end occupancy never above the grant, progress, no member fails, steps resume after the lowered interval, each move of channel 1 at rest to the smallest pool, member pool at most 1023, pool totals at rest");
     start_resets();
     configure(0, TICK_FAST);
     for (int c = 0; c < CHANNELS; c++)
@@ -1454,6 +1475,14 @@ module lag_tx_env #(
   localparam int LOWERED_WAIT = 1000;
   localparam int LOWERED_MOVES = (LOWERED_WAIT - 256) / 4 - 1;
 
+  // Channel 1 holds its two credits at rest while the free pool of channel 5 empties, and a grant
+  // of 40 more spreads over its pools in the same steps. Its pools are read with rebalancing off
+  // before and after, and each move must have gone to the smallest pool, ties to the lowest member.
+  localparam int SPREAD_CHANNEL = 1;
+  localparam int SPREAD_GRANT = 40;
+  int spread_start[MAX_MEMBERS];
+  logic [31:0] spread_free;
+
   task automatic lowered_interval();
     logic [31:0] value;
     logic [31:0] free_before;
@@ -1477,6 +1506,10 @@ module lag_tx_env #(
     drain(4000);
 
     // at rest the free pool empties into the member pools
+    ring_write(-1, HUB_CONTROL, 0);
+    wait_cycles(16);
+    read_channel_pools(SPREAD_CHANNEL, spread_start, spread_free);
+    grant(SPREAD_CHANNEL, SPREAD_GRANT);
     ring_write(-1, HUB_CONTROL, CONTROL_SLOW);
     grant(LOWERED_CHANNEL, LOWERED_GRANT);
     wait_cycles(300);
@@ -1492,6 +1525,38 @@ module lag_tx_env #(
       model.error($sformatf("rebalancing moved %0d credits of channel %0d in %0d cycles after the interval was lowered to 3, expected at least %0d",
                             moved, LOWERED_CHANNEL, LOWERED_WAIT, expected));
     check_pool_totals(LOWERED_CHANNEL);
+    check_spread(spread_start, int'(spread_free) + SPREAD_GRANT);
+  endtask
+
+  task automatic read_channel_pools(int channel, output int pools[MAX_MEMBERS], output logic [31:0] free);
+    logic [31:0] value;
+    for (int m = 0; m < MAX_MEMBERS; m++) begin
+      pools[m] = 0;
+      if (m < MEMBERS) begin
+        ring_read(-1, pool_address(channel, m), value);
+        pools[m] = int'(value);
+      end
+    end
+    ring_read(-1, pool_address(channel, FREE_POOL), free);
+  endtask
+
+  // rebalancing is off here, since check_pool_totals turned it off
+  task automatic check_spread(int start[MAX_MEMBERS], int credits);
+    int expected[MAX_MEMBERS];
+    int pools[MAX_MEMBERS];
+    logic [31:0] free;
+    string shares = "";
+    expected = start;
+    rebalance_from_free(expected, MEMBERS, credits);
+    read_channel_pools(SPREAD_CHANNEL, pools, free);
+    for (int m = 0; m < MEMBERS; m++)
+      shares = {shares, $sformatf(" %0d", pools[m])};
+    $display("channel %0d: pools%s and %0d free after %0d credits left its free pool", SPREAD_CHANNEL, shares, free,
+             credits);
+    for (int m = 0; m < MEMBERS; m++)
+      if (pools[m] != expected[m] || free != 0)
+        model.error($sformatf("channel %0d: member %0d pool holds %0d with %0d free, the moves to the smallest pool give %0d",
+                              SPREAD_CHANNEL, m, pools[m], free, expected[m]));
   endtask
 
   task automatic test_starve();
