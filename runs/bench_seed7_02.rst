@@ -203,3 +203,22 @@ Still open
 - ``make bench`` and ``make bench-tx4`` (the simulator with the capture
   probes), ``make bench-members``, the gate-level runs and the seed-7 draw
   at ``lag_tx`` were not run with these changes.
+
+Runs at 3e03f8b
+---------------
+
+On a clean clone of ``3e03f8b``, with ``-j 6``, the runs that were missing
+above were made. The seed-7 draw at ``lag_tx4`` gave 29 of 30 (96.7%, PASS)
+and 19 of 20 in control logic (95%, PASS), with survivors 7 (all) and 100
+(control), in 399 s. The partition's default draw (``signoff/lag_member_eco.toml
+--only bench,coverage,mutants``) gave 29 of 30 and 20 of 20 with survivor 23,
+bench and coverage passing, and its twelve runs took 24.0 s. ``make bench``
+(15 runs), ``make bench-tx4`` (15 runs), ``make bench-variants`` and ``make
+bench-xcheck`` passed. ``make bench-members``, the gate-level runs and the
+seed-7 draw at ``lag_tx`` were not run.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 399 s
+           note: survivor 7 (all): rtl/lag_replay_buffer.sv:127: u_port.g_member[0].u_member.u_replay.raw_respray stuck at 0
+           note: survivor 100 (control): rtl/lag_respray_control.sv:155: 'state == DISCARD' stuck at 0 in 'resume_current || state == DISCARD'

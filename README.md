@@ -97,18 +97,21 @@ say which views changed and what integration redoes. These items are open.
 - One gcell edge beside the hub holds one wire more than its free tracks
   after the top's global route, which the detailed route clears with no
   violation (`top_route_overflow`). It stays in `signoff/pending`.
-- The review draw of mutants with seed 7 passes at `lag_tx` on the current
-  bench, 27 of 30 and 19 of 20 in control logic (`error_capture_bench`). Its
-  survivors 2, 5, 18 and 96 are argued and not proved, and 96 was seen to
-  change the partition's ports in legal use (`mutants_seed7_proofs`). At
-  `lag_tx4` the draw is under the 85% bar, 25 of 30 on the released bench and
-  on the current one, with seven survivors listed (`mutants_seed7_proofs`).
+- The review draw of mutants with seed 7 passes at `lag_tx` on the bench of
+  release 1.2, 27 of 30 and 19 of 20 in control logic (`error_capture_bench`).
+  Its survivors 2, 5, 18 and 96 are argued and not proved, and 96 was seen to
+  change the partition's ports in legal use (`mutants_seed7_proofs`). A pin
+  check aimed at 96 was added after the release and has not been drawn at
+  `lag_tx` (`bench_seed7_02`). At `lag_tx4` the seed-7 draw was 25 of 30 on
+  the release's bench; with the checks added after it on main it passes, 29
+  of 30 and 19 of 20, with survivors 7 and 100 (`bench_seed7_02`).
 - The partition's mutant survivor 23 (the member ring node's core reset) has
   no bench check, and the equivalence tool gave no answer on it in either
   direction (`mutant_member23_proof`).
 - The sign-off's twelve bench runs took 37.7 s against the 40 s that the
-  design files give them (`error_capture_bench`), so a loaded machine can
-  push the bench check over its budget.
+  design files give them (`error_capture_bench`), and the checks added after
+  release 1.2 add 4.3% of cycles at `lag_tx` (`bench_seed7_02`), so a loaded
+  machine can push the bench check over its budget.
 - The bench's white-box probe of the capture cycle runs in the simulator of
   `make bench` only, since the sign-off also simulates netlists that keep no
   internal names (`error_capture_bench`).
