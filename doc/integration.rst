@@ -199,11 +199,18 @@ are in the interface document (Temagami-LAG interface, Link and port reset).
 On ``mac_link_reset`` the MAC takes the link down and retrains it, and the
 far end discards a flit cut short by a failure.
 
-Software must grant each channel its far-end buffer through ``GRANT`` after
-every core reset, at most 8191 credits per channel, and enable each member
-through its ``CONTROL``. After a failure a member is enabled again through
-its ``CONTROL``, and goes live once its link has retrained and its re-spray
-has ended, or at once when no member is live.
+After every core reset, software must grant each channel its far-end buffer
+through ``GRANT``, at most 8191 credits per channel, write the hub's
+``CONTROL`` with ``[0]`` at 1 and an interval of at most 3, and enable each
+member through its ``CONTROL``. A grant goes to the free pool, and only
+rebalancing moves it into the members' pools, from which picks take their
+credit. A ``GRANT`` whose response a ring reset dropped may or may not have
+been performed. Before it is sent again, the channel's ``POOL`` registers are
+read at rest (traffic stopped and every flit freed), because a grant applied
+twice promises the far end more slots than its buffer has. After a failure
+a member is enabled again through its ``CONTROL``, and goes live once its
+link has retrained and its re-spray has ended, or at once when no member is
+live.
 
 Four-member derivative
 ======================

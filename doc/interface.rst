@@ -344,7 +344,8 @@ Credit reports
 report carries a channel and that channel's running count of freed slots since
 the last port reset, modulo 2^16. The far end may send it on any live link and
 must repeat the count of every channel on every live link at least once in
-every 64 cycles, even when it has not changed. It sends a changed count on
+every 64 cycles, even when it has not changed, unless it withholds the
+channel on every link, which is backpressure. It sends a changed count on
 the live links in turn, although the hub does not depend on that. The hub
 accepts a report whose count differs from the last accepted count of that
 channel by 1 to 32767 modulo 2^16, and ignores the rest. A report on a member
@@ -359,9 +360,11 @@ received on this link since the link's last retrain, cumulative and in
 order, including duplicates, poisoned flits and flits with ``mac_error``. A
 flit counts as sent when its beat 3 is presented. The member frees its entries
 in order, one per cycle, up to the acknowledged count. An acknowledgment
-whose count is equal to the count already acknowledged changes nothing. One
-that acknowledges more flits than were sent is ignored and counted in
-``ACK_ERRORS``. A member that is not live ignores acknowledgments.
+whose count is equal to the count already acknowledged changes nothing. An
+acknowledgment is ignored and counted in ``ACK_ERRORS`` when its count less
+the acknowledged count, modulo 2^16, exceeds the sent count less the
+acknowledged count. A count that goes back is therefore counted too. A
+member that is not live ignores acknowledgments.
 
 Link and port reset
 -------------------
@@ -375,9 +378,10 @@ drive it.
 ``mac_port_reset`` is 1 only with ``mac_link_reset`` after a core reset.
 During a core reset both are 1 on every member. After it every member holds
 both at 1 until every link is down at the same time and at least one link
-has gone down while carrying ``mac_port_reset`` since the core reset ended,
-and then all members drop both in the same cycle. A link that goes down
-during the core reset does not count. The MAC keeps its link down while
+has gone down while carrying ``mac_port_reset`` since the core reset ended.
+All members then drop both in the ninth cycle after the first cycle in which
+every ``mac_link_up`` is low. A link that goes down during the core reset
+does not count. The MAC keeps its link down while
 ``mac_link_reset`` is 1, except that any link that is down may train once
 with ``mac_port_reset`` until some link has gone down carrying it since the
 core reset ended. A training during the core reset does not count as that
@@ -390,14 +394,21 @@ Resets at the ports
 
 During a core reset ``in0_ready``, ``in1_ready`` and ``mac_valid`` are 0.
 Both ready outputs are 0 from the third rising ``clk`` edge after ``rst_n``
-falls, which is the first edge after the synchronizer's output falls. The
-logic behind the core ports leaves reset on the fifth rising ``clk`` edge
-after the edge at which the synchronizer's first flop captures ``rst_n`` high.
+falls, which is the first edge after the synchronizer's output falls. On
+every member ``mac_valid`` is 0, and ``mac_link_reset`` and
+``mac_port_reset`` are 1, from the sixth rising ``clk`` edge after ``rst_n``
+falls. Beats may still leave up to the fifth. The logic behind the core
+ports leaves reset on the fifth rising ``clk`` edge after the edge at which
+the synchronizer's first flop captures ``rst_n`` high.
 ``in0_ready`` and ``in1_ready`` rise on that same edge, so the first transfer
 can happen on the sixth edge after the capture. A flit offered from the first
 cycle after the reset is accepted in the first cycle in which ready is high.
 No flit leaves a MAC until the ring has granted credits and the member has
 gone live.
+
+Each node's ring side learns that the core reset has ended through a two-flop
+synchronizer on ``ring_clk``, so a ring access can still be answered with
+status 1 for up to two ``ring_clk`` cycles after the core logic leaves reset.
 
 During a ring reset ``ring_out_valid`` is 0 and frames in flight are dropped.
 The ring leaves reset on the fifth rising ``ring_clk`` edge after the edge at
@@ -623,6 +634,8 @@ frame with its response in place. Every node passes other frames through one
    * - 7
      - no node claimed the frame
 
+A response with status 1 or 2 carries the request's own data words.
+
 Only one frame may be outstanding. The controller sends the next frame only
 after the response to the previous one, or the frame itself, has come out of
 ``ring_out``.
@@ -687,8 +700,8 @@ Hub, node 0:
      - RO
      - 0
      - ``[7:0]`` live mask at the hub, ``[15:8]`` members failed and
-       waiting for or in re-spray, ``[16]`` re-spray active, ``[19:17]``
-       member in re-spray
+       waiting for or in re-spray, ``[16]`` re-spray active (also while it is
+       paused with no member live), ``[19:17]`` member in re-spray
    * - 0x03
      - ``GRANT``
      - WO
@@ -940,7 +953,14 @@ follows.
        the rest after the hub's 8-cycle wait.
    * - ring access during a core reset
      - Answered with status 1. An access in progress when the core reset
-       arrives is answered with status 1.
+       arrives is answered with status 1, and has no lasting effect, when the
+       node's ring side sees the core reset after the frame's last word and
+       before the core's acknowledgment. A write answered with status 0 took
+       effect either before the reset, which then cleared it, or after it.
+   * - ring access in flight at a ring reset
+     - The frame is dropped and no response comes out. The access may or may
+       not have been performed, because the core can act before the response
+       is lost.
 
 Latency measurement
 ===================

@@ -195,8 +195,9 @@ no credits until a ring write to ``GRANT``, and every member is failed with
 its re-spray done. A member goes live once the port reset has ended (see Link
 reset and port reset), its link is up again and its ``CONTROL.enable`` is 1.
 While the core is in reset, ring accesses to core registers return the status
-not ready, and an access in progress when the core reset arrives is answered
-not ready.
+not ready. The interface document gives the outcome of an access in progress
+when the core reset arrives, or just after it ends (Temagami-LAG interface,
+Resets at the ports and Concurrent requests).
 
 A ring reset alone drops every frame in flight on the ring and leaves the core
 running with its configuration. Core registers keep their values, and traffic
@@ -218,9 +219,11 @@ picks only a member with replay space.
 Inside the member a write is registered, SEC-DED encoded, and written to the
 entry at the write pointer across all ten macros. Entries are written in
 order. The drain reads entries in write order into a two-flit buffer and sends
-each flit to the MAC as four 128-bit beats. It counts reads in flight and
-issues the read of the next flit when the flit ahead of it loads its beat 2,
-which gives each read five cycles of lead on the beats. A read that returns
+each flit to the MAC as four 128-bit beats. It counts each read from its grant
+until its flit loads beat 2, and issues a read while fewer than two are
+counted, which gives each read five cycles of lead on the beats. With
+``mac_ready`` low, up to three flits are read ahead of the beats, and their
+errors are counted and captured before they leave. A read that returns
 before its buffer slot is free waits in the raw data register. ``mac_ready``
 passes through a register at the partition boundary before it enables the
 beat register, like every other partition input, so the MAC sees a ready
@@ -587,13 +590,16 @@ counter advances only while the flag is set and the hub has pulsed
 ``m`` in each cycle in which another live member delivers a report of channel
 ``c``, whether or not the report is accepted. A report of the channel on the
 member's own link clears the counter. A channel that is silent on every link
-is far-end backpressure and ages nothing.
+is far-end backpressure and ages nothing, while one that is silent on some
+live links only does age.
 
 A further 2-bit saturating counter ages acknowledgments. At a tick it
 advances while some flit that has finished at the MAC is unacknowledged, so
 MAC backpressure ages nothing. An acknowledgment that frees an entry clears
-it. A timeout therefore comes between two and three tick periods after the
-last clearing event.
+it. After a timeout with the link up, ``mac_link_reset`` rises between
+``2 x (TICK + 1) + 3`` and ``3 x (TICK + 1) + 2`` rising edges after the edge
+that samples the last clearing report or acknowledgment at the pins, or the
+beat 3 of the first flit that then ages, if that is later.
 
 Member actions
 --------------
@@ -633,7 +639,8 @@ dropped and counted. The copies carry the original channel and sequence, and
 the far end keeps only the first copy of each.
 
 One member is re-sprayed at a time, and later failures wait in the order in
-which they occurred. Re-spray pauses while no member is live and resumes when
+which they occurred. Members that fail in one cycle wait in member order,
+lowest first. Re-spray pauses while no member is live and resumes when
 one is.
 
 Resume with no member live
@@ -743,8 +750,12 @@ model keeps them.
   during the core reset does not count as that one. This lets a port whose
   links were all down, or all dropped during the reset, still be cleared.
 * It repeats the running count of every channel on every live link at least
-  once in every 64 cycles, even when unchanged, and sends a changed count on
+  once in every 64 cycles, even when unchanged, unless it withholds the
+  channel on every link, which is backpressure. It sends a changed count on
   the live links in turn. The hub does not depend on the order.
+* Its acknowledgment latency, from a flit's beat 3 to the acknowledgment at
+  the pins, is at most ``TICK + 1`` cycles, or healthy members time out
+  (Aging).
 * It acknowledges and discards a flit sent with ``mac_error`` and frees no
   slot for it.
 
