@@ -147,3 +147,11 @@ doc/images/lag_member_eco_cells.png: $(ECO_BUILD)/6_final.odb scripts/eco/pictur
 	  --lef $(ASAP7_CELL_LEFS) $(ASAP7_SRAM_LEFS) --cells $(ECO_BUILD)/eco_cells.txt --spares $(ECO_BUILD)/eco_spares.txt \
 	  --output $(ECO_BUILD)/eco_cells.png
 	convert $(ECO_BUILD)/eco_cells.png -strip -colors 16 PNG8:$@
+
+# the routed gate on the ECO'd layout, whose incremental route starts from
+# the released partition's global route
+.PHONY: member-eco-routed-check
+member-eco-routed-check:
+	$(PYTHON) scripts/check_flow.py --level lag_member --figures $(ECO_BUILD)/6_final.figures \
+	  --drc $(ECO_BUILD)/7_3_route.drc.rpt --route-logs $(MEMBER_BUILD)/5_route.log $(ECO_BUILD)/7_3_route.log \
+	  --overflow-pattern '$(ROUTE_OVERFLOW_PATTERN)'

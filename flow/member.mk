@@ -239,3 +239,11 @@ $(MEMBER_BUILD)/lag_member_fast.lib: $(MEMBER_BUILD)/view.inputs
 	$(MEMBER_ENV) MEMBER_ABSTRACT_FROM=$(MEMBER_ABSTRACT_FROM) VIEW_NAME=fast \
 	VIEW_LIBS='$(call ASAP7_CORNER_LIBS,FF) $(ASAP7_SRAM_LIBS)' \
 	$(PLACE_AND_ROUTE) $(MEMBER_SCRIPTS)/view.tcl > $(MEMBER_BUILD)/view_fast.log 2>&1
+
+# the routed gate: slack at both corners, router violations and the global
+# route's overflow, except where signoff/pending lists them with their figures
+.PHONY: member-routed-check
+member-routed-check:
+	$(PYTHON) scripts/check_flow.py --level lag_member --figures $(MEMBER_BUILD)/6_final.figures \
+	  --drc $(MEMBER_BUILD)/5_route.drc.rpt --route-logs $(MEMBER_BUILD)/5_route.log \
+	  --overflow-pattern '$(ROUTE_OVERFLOW_PATTERN)'
