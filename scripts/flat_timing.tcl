@@ -100,9 +100,9 @@ set clock_tree_built [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
 set typical_only_cells {*/fakeram_256x64 */fakeram7_256x32}
 read_sdc $::env(FLAT_SDC)
 
-# The SRAMs have a typical view only, so their checks take 10% as well as
-# their delays, as the partition's own constraints have it.
-set_timing_derate -early 0.90 -cell_check [get_lib_cells $typical_only_cells]
+# The SRAMs have a typical view only, so their setup and hold checks both
+# grow by 10%, as the partition's own constraints have it.
+set_timing_derate -early 1.10 -cell_check [get_lib_cells $typical_only_cells]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells $typical_only_cells]
 
 proc worst {delay args} {
@@ -353,6 +353,19 @@ if {$mode eq "func"} {
     puts $arrivals "[netlist_name [get_full_name $pin]] $early $late"
   }
   close $arrivals
+}
+
+# worst paths into the SRAMs of every partition copy
+set sram_pins [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ fakeram*"] -filter "direction == input"]
+if {![llength $sram_pins]} {
+  error "flat timing: no SRAM input pin found"
+}
+foreach {check delay} {setup max hold min} {
+  set slack [worst $delay -to $sram_pins]
+  if {$slack eq ""} {
+    error "flat timing: no $check path into an SRAM"
+  }
+  puts $summary [format "sram_%s_worst %.1f" $check $slack]
 }
 
 puts $summary complete

@@ -119,10 +119,10 @@ foreach mode $modes {
     lappend lines [list $mode [string toupper $corner] \
       [dict get $figures setup_worst] [dict get $figures setup_total] [dict get $figures setup_failing] \
       [dict get $figures hold_worst] [dict get $figures hold_total] [dict get $figures hold_failing] \
-      [dict get $figures open_misses]]
+      [dict get $figures sram_setup_worst] [dict get $figures sram_hold_worst] [dict get $figures open_misses]]
   }
 }
-table {10 8 12 12 10 12 12 10 12} {Mode Corner "Setup WNS" "Setup TNS" "Setup failing" "Hold WNS" "Hold TNS" "Hold failing" "Not accepted"} $lines
+table {8 7 9 9 9 9 9 9 10 10 11} {Mode Corner "Setup WNS" "Setup TNS" "Setup failing" "Hold WNS" "Hold TNS" "Hold failing" "SRAM setup WNS" "SRAM hold WNS" "Not accepted"} $lines
 
 set lines {}
 dict for {group by_mode} $rows {
