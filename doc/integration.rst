@@ -303,7 +303,7 @@ Integration redoes three things with the new partition views: the GDS merge
 of every partition copy, flat timing across both levels with the new
 partition netlist and SPEF, and the scan patterns, which must take the new
 chain lengths. The tops' flat timing on the ECO'd partition is recorded in
-run ``tops_eco_01``.
+run ``flat_sram_derate_01``.
 
 Spare cells stand in 22 groups over the partition's logic band for a later
 metal-only fix. Each group holds a scan flop (SDFHx1), NAND2x1, NOR2x1,

@@ -63,3 +63,5 @@ eco_lag_member_02,lag_member,eco,26.6,0.0,8.5,0,0,3168.4,19866
 signoff_lag_member_eco_01,lag_member,signoff,26.6,0.0,8.5,,0,3168.4,19866
 tops_eco_01,both,flat,2.0,0.0,0.5,,,,
 release_1_2,all,signoff,0.9,0.0,0.3,,0,,
+flat_sram_derate_01,both,flat,2.0,0.0,0.5,,,,
+routed_gate_figures,lag_tx,route,2.0,0.0,5.5,1,0,,

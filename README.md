@@ -24,15 +24,17 @@ and of the sign-off rows in `runs/signoff.csv` that the run compared against.
 The partition is the ECO'd layout of release 1.2. The layouts of `lag_tx` and
 `lag_tx4` have the same SHA-256 as in release 1.1, and `lag_tx`'s as in
 release 1.0, so a figure that the 1.2 record does not repeat names the run
-that measured it. Run records are in `runs/` under their names. Figures on
-SRAM paths are estimates, because the kit's SRAM model is typical only and
-is derated by 10%.
+that measured it. Flat timing was run again on the same layouts at commit
+`bc0b254`, with the SRAM hold check derated as inside the partition
+(`flat_sram_derate_01`). Run records are in `runs/` under their names.
+Figures on SRAM paths are estimates, because the kit's SRAM model is typical
+only and is derated by 10%.
 
 | Target (the specification's) | `lag_member` | `lag_tx` | `lag_tx4` |
 |---|---|---|---|
 | Setup, 900 ps at SS with 5% OCV and 27 ps uncertainty | +26.6 ps | +0.9 ps | +19.1 ps |
 | Hold at FF, 8 ps uncertainty, both modes | +8.5 ps | +6.4 ps | +0.3 ps (shift) |
-| Flat timing across levels, setup at SS and hold at FF | | +2.0 ps, +1.2 ps | +17.3 ps, +0.5 ps in shift |
+| Flat timing across levels, setup at SS and hold at FF (`flat_sram_derate_01`) | | +2.0 ps, +1.2 ps; into SRAM pins +94.8 ps, +22.6 ps | +17.3 ps, +0.5 ps in shift; into SRAM pins +94.8 ps, +22.6 ps |
 | Port budgets (ingress 360 ps, MAC 450 ps, ring 4 ns) | | worst port path +39.3 ps setup at SS, +8.1 ps hold at FF (`top_port_figures`) | |
 | Throughput, at least 1022 bits per cycle (511 at four members) | 1024 bits per cycle | 1024 | 512 |
 | Re-spray read latency at most 10 cycles, equal for every member | 7, spread 0 | 7 on members 0 to 7, spread 0 | 7 on members 0 to 3, spread 0 |
@@ -41,7 +43,7 @@ is derated by 10%.
 | Die area (goals 15,650 to 16,150 um2 and at most 202,570 um2) | 15,956 um2, 123.12 x 129.60 um (`release_1_0`) | 195,880 um2, 354.24 x 552.96 um (`release_1_0`) | 97,940 um2, 354.24 x 276.48 um (`lag_tx4_outline`) |
 | Channels at most 10 um | | 8.64 um (`release_1_0`) | 8.64 um (`flat_lag_tx4_01`) |
 | Layers M1-M6 and M1-M7, one M6 track in three reserved | held (`release_1_0`) | held (`release_1_0`) | held (`flat_lag_tx4_01`) |
-| No global-route overflow | | one gcell edge over its free tracks (`top_route_overflow`) | none (`lag_tx4_outline`) |
+| No global-route overflow | none (`routed_gate_figures`) | one gcell edge over its free tracks, and a congestion total of 8 over the adjusted capacity in the first global route (`routed_gate_figures`) | none (`lag_tx4_outline`) |
 | SLVT at most 32% of cells | 2.2% | 11.5% | 7.8% (`flat_lag_tx4_01`) |
 | Static IR drop, 1.0% partition and 2.0% top, 3% in all | 0.86% VDD, 0.85% VSS | 1.63%, 1.53%; sums 2.49%, 2.38% | 1.67%, 1.70%; sums 2.53%, 2.54% |
 | Clock skew across levels (own bound, 90 ps) | | 53.8 ps at SS, 39.4 ps at FF | 39.6 ps at SS, 28.1 ps at FF |
@@ -96,7 +98,10 @@ say which views changed and what integration redoes. These items are open.
 
 - One gcell edge beside the hub holds one wire more than its free tracks
   after the top's global route, which the detailed route clears with no
-  violation (`top_route_overflow`). It stays in `signoff/pending`.
+  violation, and the first global route's congestion report totals 8 over
+  the capacity that the layer adjustment leaves (`top_route_overflow`,
+  `routed_gate_figures`). Both figures stand in `signoff/pending`, and the
+  routed gate fails a flow that does worse than either.
 - The review draw of mutants with seed 7 passes at `lag_tx` on the bench of
   release 1.2, 27 of 30 and 19 of 20 in control logic (`error_capture_bench`).
   Its survivors 2, 5, 18 and 96 are argued and not proved, and 96 was seen to
