@@ -97,7 +97,15 @@ tables.
 Not run
 -------
 
-Flat timing on the partition before its ECO, the placed stand-ins
-(``FLAT_SOURCE=placed``), ``make check-targets`` in full (its IR check reads
+Flat timing on the partition before its ECO, ``make check-targets`` in full (its IR check reads
 sign-off reports that this checkout does not hold) and the sign-off command.
 No level's sign-off reads flat timing, so none is affected.
+
+The placed stand-ins (``make TOP_LEVEL=lag_tx4 FLAT_SOURCE=placed
+flat-timing``, ideal clocks and no wires, as in ``flat_placed_01``) were run
+once with the new script to see that it still runs there. Setup is met in
+both modes, and hold at FF fails at 2,088 endpoints in func (2,100 in shift)
+by up to 16.7 ps, the SRAM inputs that have no hold buffers before the clock
+tree, as ``flat_placed_01`` found with 13.8 ps under the old derate. The
+placed stand-ins are a bring-up aid and are not part of CI or of ``make
+signoff``.

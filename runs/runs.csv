@@ -66,3 +66,4 @@ release_1_2,all,signoff,0.9,0.0,0.3,,0,,
 flat_sram_derate_01,both,flat,2.0,0.0,0.5,,,,
 routed_gate_figures,lag_tx,route,2.0,0.0,5.5,1,0,,
 ci_657fdf1,all,ci,2.0,0.0,5.5,1,0,,
+mutants_seed7_tx_02,lag_tx,mutants,,,,,,,

@@ -102,14 +102,13 @@ say which views changed and what integration redoes. These items are open.
   the capacity that the layer adjustment leaves (`top_route_overflow`,
   `routed_gate_figures`). Both figures stand in `signoff/pending`, and the
   routed gate fails a flow that does worse than either.
-- The review draw of mutants with seed 7 passes at `lag_tx` on the bench of
-  release 1.2, 27 of 30 and 19 of 20 in control logic (`error_capture_bench`).
-  Its survivors 2, 5, 18 and 96 are argued and not proved, and 96 was seen to
-  change the partition's ports in legal use (`mutants_seed7_proofs`). A pin
-  check aimed at 96 was added after the release and has not been drawn at
-  `lag_tx` (`bench_seed7_02`). At `lag_tx4` the seed-7 draw was 25 of 30 on
-  the release's bench; with the checks added after it on main it passes, 29
-  of 30 and 19 of 20, with survivors 7 and 100 (`bench_seed7_02`).
+- The review draw of mutants with seed 7 passes at `lag_tx`, 27 of 30 and
+  20 of 20 in control logic on the bench of main (`mutants_seed7_tx_02`,
+  where the pin check aimed at survivor 96 caught it). Its survivors 2, 5
+  and 18 are argued and not proved (`mutants_seed7_proofs`). At `lag_tx4`
+  the seed-7 draw was 25 of 30 on the release's bench; with the checks added
+  after it on main it passes, 29 of 30 and 19 of 20, with survivors 7 and 100
+  (`bench_seed7_02`).
 - The partition's mutant survivor 23 (the member ring node's core reset) has
   no bench check, and the equivalence tool gave no answer on it in either
   direction (`mutant_member23_proof`).
