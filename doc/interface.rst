@@ -377,15 +377,15 @@ drive it.
 
 ``mac_port_reset`` is 1 only with ``mac_link_reset`` after a core reset.
 During a core reset both are 1 on every member. After it every member holds
-both at 1 until every link is down at the same time and at least one link
-has gone down while carrying ``mac_port_reset`` since the core reset ended.
-All members then drop both in the ninth cycle after the first cycle in which
-every ``mac_link_up`` is low. A link that goes down during the core reset
-does not count. The MAC keeps its link down while
-``mac_link_reset`` is 1, except that any link that is down may train once
-with ``mac_port_reset`` until some link has gone down carrying it since the
-core reset ended. A training during the core reset does not count as that
-one. The far end clears its buffers, sequence history and freed counts
+both at 1 until every link is down at the same time and at least one link has
+gone down while carrying ``mac_port_reset`` since the core reset ended. All
+members then drop both together, and both are 0 from the seventh rising
+``clk`` edge after the first edge at which these conditions hold at the pins.
+A link that goes down during the core reset does not count. The MAC keeps its
+link down while ``mac_link_reset`` is 1, except that any link that is down may
+train once with ``mac_port_reset`` until some link has gone down carrying it
+since the core reset ended. A training during the core reset does not count as
+that one. The far end clears its buffers, sequence history and freed counts
 whenever a link goes down while carrying ``mac_port_reset``, and on no other
 retrain.
 
