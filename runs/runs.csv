@@ -67,3 +67,4 @@ flat_sram_derate_01,both,flat,2.0,0.0,0.5,,,,
 routed_gate_figures,lag_tx,route,2.0,0.0,5.5,1,0,,
 ci_657fdf1,all,ci,2.0,0.0,5.5,1,0,,
 mutants_seed7_tx_02,lag_tx,mutants,,,,,,,
+port_reset_edges_01,both,bench,,,,,,,
