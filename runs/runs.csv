@@ -68,3 +68,4 @@ routed_gate_figures,lag_tx,route,2.0,0.0,5.5,1,0,,
 ci_657fdf1,all,ci,2.0,0.0,5.5,1,0,,
 mutants_seed7_tx_02,lag_tx,mutants,,,,,,,
 port_reset_edges_01,both,bench,,,,,,,
+ci_330c03c,all,ci,2.0,0.0,5.5,1,0,,
